@@ -1,0 +1,896 @@
+===============================================================================
+Maitland-MLE Cache-Mirror Link Engine: Specification
+===============================================================================
+
+.. contents::
+   :depth: 2
+
+1. Design
+=========
+
+The mirror link engine (top module ``mle``) carries mirrored cache writes
+between the two controllers of a dual-controller storage array over one 2GFC
+backplane link. Each controller has one engine, and the two engines are
+identical.
+
+On the outgoing side the engine takes 128-bit mirror descriptors, reads the
+source data from the local cache over a 64-bit AXI4 manager, cuts it into
+frames of up to 2,048 bytes with FC-FS headers and sends them to the external
+PCS as 32-bit transmission words. On the incoming side it checks the frames
+from the partner, writes each good frame into the partner's slot in local
+memory over the same AXI4 manager, and reports committed exchanges on the
+completion channel. A retransmit unit resends from the first unacknowledged
+frame of an exchange after a CRC error at the partner, a timeout or a lost
+credit.
+
+The block is one flat level in sky130hd with eight kit SRAMs, about 37,000
+standard cells at the chosen ``HOT_ENTRIES``, and is closed at end-of-life
+grade at 80 MHz. The ports and registers are specified in the interface
+document (Maitland-MLE Interface, sections 2 to 6).
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has three clock inputs, listed in the table below.
+
+=============  ==========  ================  ==============  ========================================
+Clock          Frequency   Period in SDC     Reset           Relation
+=============  ==========  ================  ==============  ========================================
+``clk_core``   80 MHz      12.5 ns           ``rst_core_n``  main clock
+``clk_reg``    40 MHz      25.0 ns           ``rst_reg_n``   divided from ``clk_core`` outside the
+                                                             block, rising edges aligned
+``clk_link``   53.125 MHz  18.82 ns          ``rst_link_n``  asynchronous to ``clk_core``
+=============  ==========  ================  ==============  ========================================
+
+The register clock enters as a port and is timed together with ``clk_core``.
+Every crossing between the link clock and the core or register clock passes
+through a two-flop synchronizer (``mle_sync``) or an asynchronous FIFO with
+Gray pointers (``mle_cdc_fifo``). The link period is rounded down from
+18.8235 ns.
+
+2.2 Resets
+----------
+
+Each reset input is asserted asynchronously and released through a
+synchronizer (``mle_rst_sync``) in its own domain. A reset of one domain alone
+leaves the others running. No port accepts a transfer while the logic behind
+it is in reset.
+
+The effect of each reset alone is given in the table below.
+
+==============  ==========================================================================
+Reset           Effect
+==============  ==========================================================================
+``rst_core_n``  ``desc_ready``, ``cpl_valid`` and every AXI4 valid and ready output are
+                low. The link transmitter sends idles and the link is down. Every core
+                register, queue and hot line is cleared. After release the four context
+                SRAMs are cleared through port 0 (256 cycles), and until then
+                ``desc_ready`` stays low and received frames are discarded.
+``rst_link_n``  Received words are dropped and nothing is sent. The core sees the link
+                as down. Link counters restart at zero.
+``rst_reg_n``   The AXI4-Lite port accepts nothing. Registers return to their reset
+                values, ``CTRL.CFG_VALID`` is cleared, and the engine keeps its last
+                configuration (section 8.2).
+==============  ==========================================================================
+
+Both sides of each asynchronous FIFO are cleared when either of its domains is
+reset, so the Gray pointers always restart together. The FIFO reset is the AND
+of ``rst_core_n`` and ``rst_link_n``, released through a reset synchronizer in
+each domain.
+
+The AXI4 fabric port behind the block must be reset together with
+``rst_core_n``. A core reset in the middle of a write burst otherwise leaves the
+fabric waiting for the remaining W beats, which the next burst would complete
+at the wrong addresses. This is an integration rule (Maitland-MLE Interface,
+section 7).
+
+2.3 Recovery after a reset
+--------------------------
+
+After a reset of the core or the link domain the link transmitter runs the FC
+link reset (LR answered by LRR, section 6.5) before it sends frames again, so
+both ends restart with 4 credits and empty buffers. After the link reset the
+engine resends every open outgoing exchange from its first unacknowledged
+frame.
+
+A core reset also clears the engine's contexts, so its exchange generations
+restart. After the link reset that follows a core reset, the engine sends a
+RESTART frame and sends no data frame until the partner has answered with
+RESTART_ACK (section 6.7). The partner clears all its incoming contexts and
+restarts all its own open outgoing exchanges from frame 0 before it answers.
+This keeps a new exchange of the reset engine from matching a completed
+generation at the partner, and keeps the partner from resending into contexts
+that no longer exist.
+
+2.4 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run as in section 2.1. In
+``shift`` every clock runs at 20 MHz (50 ns) from the tester, ``test_mode`` and
+``scan_en`` are high, every clock gate is enabled and the reset synchronizers
+are bypassed. The scan chains are stitched after placement, one group of chains
+for each clock, so no chain mixes clocks. ``scan_in[7:0]`` and ``scan_out[7:0]``
+are declared in the RTL, and the scan outputs are tied low until stitching.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units are listed below in the order of the data flow.
+
+=====================  =================  ======  ===========================================
+Unit                   Module             Clock   Function
+=====================  =================  ======  ===========================================
+Descriptor queue       ``mle_desc_q``     core    4-entry descriptor queue, field checks,
+                                                  32-entry table of exchanges in flight
+Segmenter              ``mle_seg``        core    frame jobs, frame cutting, FC-FS headers,
+                                                  fetch requests, ACK and RESTART frames
+AXI4 read              ``mle_axi_rd``     core    AR and R channels, up to five 16-beat
+                                                  bursts in flight, 80-beat prefetch buffer
+Transmit CDC           ``mle_cdc_fifo``   both    8-word asynchronous FIFO of 36-bit words
+Link transmit          ``mle_ltx``        link    SOF, header, payload, CRC-32, EOF, idles,
+                                                  R_RDY, BB_SC, LR and LRR
+Credit                 ``mle_credit``     link    BB_Credit, BB_SC recovery, credit timeout
+Link receive           ``mle_lrx``        link    word decode, delimiting, CRC check,
+                                                  primitive detection
+Receive CDC            ``mle_cdc_fifo``   both    8-word asynchronous FIFO, status on EOF
+Receive intake         ``mle_rx_in``      core    header check, payload into its buffer,
+                                                  context pin, ACKs to ``mle_rtx``
+Commit                 ``mle_commit``     core    bitmap merge, find-first-zero, commit
+                                                  pointer, ACK requests
+AXI4 write             ``mle_axi_wr``     core    AW, W and B channels, payload buffer to
+                                                  memory
+Hot contexts           ``mle_ctx``        core    ``HOT_ENTRIES`` context lines in flops,
+                                                  fill, write-back, clear
+Retransmit and timers  ``mle_rtx``        core    sweep, exchange allocation, ACK handling,
+                                                  timeouts, resend, retry limit, restart
+Completions            ``mle_cpl``        core    8-entry completion queue
+Registers              ``mle_regs``       reg     AXI4-Lite register file, counters, interrupt
+CRC-32                 ``mle_crc32``      link    32-bit parallel CRC, one in each direction
+=====================  =================  ======  ===========================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``mle_sram_512x32``, ``mle_sram_256x32``, ``mle_clk_gate`` (the kit's
+``sdlclkp``, with its test enable from ``test_mode``), ``mle_sync`` (two flops)
+and ``mle_rst_sync``.
+
+3.2 Outgoing path
+-----------------
+
+``mle_desc_q`` checks each descriptor and holds it until its byte range
+overlaps nothing in flight and no older held descriptor (section 7.2). It then
+takes a free entry of the exchange table, which keeps the slot, offset, length
+and tag of the exchange until it completes, and hands the entry to
+``mle_seg``. ``mle_seg`` asks ``mle_rtx`` for an exchange index and
+generation, and turns the exchange into a frame job.
+
+``mle_seg`` runs one frame job at a time. A job is an exchange, a first frame
+and a round, and comes from a new exchange or from a resend request of
+``mle_rtx``. Resend requests go first. For each frame the segmenter gives
+``mle_axi_rd`` a fetch request (source address and beat count) and queues the
+frame's header fields. The transmit side takes the queued headers in the same
+order, writes the six header words and then the payload beats from the
+prefetch buffer into the transmit FIFO, two 32-bit words for each 64-bit beat.
+When the last frame of a job has been written, ``mle_seg`` tells
+``mle_rtx``, which starts the exchange's timeout.
+
+A data frame starts only when the prefetch buffer holds 64 beats of it, or all
+of it if it is shorter. Final ACKs that are due ride in the ``RX_ID`` field of
+the next data frame. ACK frames and RESTART frames are written between data
+frames (section 6.4).
+
+3.3 Incoming path
+-----------------
+
+``mle_lrx`` delimits each frame, checks its CRC and writes the header and
+payload words into the receive FIFO, followed by a status word (section 5.3).
+``mle_rx_in`` checks the header, pins the context line of the frame's exchange
+index in ``mle_ctx`` and writes the payload into the payload buffer that the
+frame's credit gave it. The status word reaches ``mle_commit``, which decides
+in one cycle whether the frame is committed. A committed frame becomes a write
+job for ``mle_axi_wr``, which reads the buffer through port 1 and writes it to
+memory. When every write response of the frame has returned, the writes
+outstanding count of its exchange is decremented, the line is unpinned and the
+buffer is released, which returns its credit with an R_RDY.
+
+ACK frames and final ACKs carried in ``RX_ID`` go from ``mle_rx_in`` to
+``mle_rtx`` through a 4-entry queue. The buffer of an ACK frame is released
+as soon as its status word has been read.
+
+3.4 Commit step
+---------------
+
+The commit step is one cycle. The hot line was selected by a registered entry
+number in the cycle before, so the commit cycle holds only the bitmap merge, a
+32-bit find-first-zero and the pointer update, and writes the line back in the
+same cycle. Back-to-back commits to one exchange need no bypass. The context
+read-modify-write loop is not pipelined.
+
+A frame's EOF reaches its commit decision in at most 12 core cycles: 2 link
+cycles (3 core cycles) from the EOF word to the FIFO write, 3 core cycles
+through the Gray-pointer synchronizer and the read, 1 cycle for status decode,
+1 cycle for the commit, and 4 cycles of margin. The context line was filled
+and pinned when the header arrived, so no SRAM access lies between EOF and the
+decision.
+
+Several units can update one hot line in the same cycle (a commit, a write
+response and a received ACK, for example). Each field has its own write enable,
+and the writes outstanding count is updated by one adder that takes an
+increment and a decrement together.
+
+3.5 Hot contexts
+----------------
+
+``mle_ctx`` holds ``HOT_ENTRIES`` context lines in flops, each with its
+exchange index, a valid bit, a dirty bit and a pin count. A unit that needs a
+line pins it by index. On a miss the line is filled: a victim that is not
+pinned is chosen, written back through port 0 if dirty, and the new index is
+read through port 0 into the victim's entry. The requester waits until the
+line is hot. A line is unpinned by entry number.
+
+At most seven lines can be pinned at once: four received frames (one for each
+payload buffer), one sweep or ACK action of ``mle_rtx``, one exchange
+allocation and one frame being sent. Eight entries therefore always leave a
+victim, and ``HOT_ENTRIES`` is at least 8.
+
+After every core reset all 256 lines of the four context SRAMs are cleared
+through port 0, one index per cycle, before any line is filled.
+
+3.6 Sweep
+---------
+
+``mle_rtx`` walks the 256 indices continuously, one index per cycle, reading
+the outgoing and incoming words of each line through port 1 of ``u_ctx0``,
+``u_ctx1`` and ``u_ack``. Where the swept index is held in a hot line, the hot
+copy is used, since the SRAM copy may be stale. A sweep result is discarded and
+the index read again if a write-back to that index happened between the read
+and the decision.
+
+The sweep starts a resend on a timeout (section 6.3) and fails an exchange at
+the retry limit. In its special passes it sends an ACK frame for each
+unfinished incoming exchange after a lost frame (section 6.6), resends every
+open exchange after a link reset, and clears the incoming contexts and
+restarts the outgoing ones after a RESTART (section 6.7). An action pins the
+line through ``mle_rtx``'s own pin.
+
+4. Context line
+===============
+
+Each of the 256 exchange indices owns one 128-bit context line, held across
+the four 256x32 SRAMs at the same address. The line holds the outgoing
+exchange of that index, its acknowledge and retry state, and the incoming
+exchange of the same index from the partner.
+
+The slot, offset, length and tag of an outgoing exchange are kept in the
+32-entry exchange table of ``mle_desc_q``, which needs them for the overlap
+check anyway, and the line holds the table entry number. The outgoing
+descriptor fields and the incoming state together do not fit 128 bits.
+
+The fields of the four words are given in the tables below. A cleared line
+(all zeros) is an idle index.
+
+``u_ctx0``, outgoing exchange and incoming slot:
+
+=========  ============  =====================================================
+Bits       Field         Meaning
+=========  ============  =====================================================
+[7:0]      ``o_gen``     generation of the last outgoing exchange of the index
+[12:8]     ``o_entry``   exchange table entry
+[15:13]    reserved      zero
+[31:16]    ``i_slot``    slot of the incoming exchange (relative offset [31:16])
+=========  ============  =====================================================
+
+``u_ctx1``, incoming exchange:
+
+=========  =============  ====================================================
+Bits       Field          Meaning
+=========  =============  ====================================================
+[0]        ``i_valid``    an incoming exchange has been seen on this index
+[1]        ``i_done``     the final ACK of generation ``i_gen`` is due or sent
+[2]        ``i_err``      a write of this generation returned SLVERR or DECERR
+[10:3]     ``i_gen``      generation of the incoming exchange
+[16:11]    ``i_commit``   commit pointer: frames committed in order (0 to 32)
+[22:17]    ``i_frames``   frame count, 0 until the End_Sequence frame is
+                          committed
+[25:23]    ``i_wout``     writes outstanding (0 to 4)
+[29:26]    ``i_round``    round of the newest frame received
+[30]       ``i_esent``    an early ACK has been sent in round ``i_round``
+[31]       reserved       zero
+=========  =============  ====================================================
+
+``u_bmp``, reassembly bitmap: bit *n* is set when frame *n* of the incoming
+exchange has been committed.
+
+``u_ack``, outgoing acknowledge and retry state:
+
+=========  =============  ====================================================
+Bits       Field          Meaning
+=========  =============  ====================================================
+[0]        ``o_open``     the outgoing exchange is in flight
+[1]        ``o_waiting``  every frame of the current round has been sent
+[2]        ``o_gap``      an early ACK of the current round arrived while
+                          frames were still being sent
+[8:3]      ``o_frames``   frame count of the exchange (1 to 32)
+[14:9]     ``o_acked``    first unacknowledged frame (0 to 32)
+[18:15]    ``o_round``    resend round, sent as ``SEQ_ID``
+[26:19]    ``o_stamp``    timer tick of the last progress
+[31:27]    reserved       zero
+=========  =============  ====================================================
+
+5. Link words and frames
+========================
+
+5.1 Transmission words
+----------------------
+
+The link ports carry one 32-bit transmission word per ``clk_link`` cycle. Bit
+31 to 24 is the first byte on the wire, and ``k[3]`` flags it as a control
+character. The block uses the ordered sets in the table below; the PCS does the
+8b/10b coding and the running disparity. Received ordered sets are recognized
+on their first two bytes and their third byte, and ``0x95`` and ``0xB5`` are
+both accepted in the second byte of an EOF.
+
+=============  ==============  ====  =============================================
+Ordered set    Word            k     Use
+=============  ==============  ====  =============================================
+IDLE           ``BC95B5B5``    1000  fill between frames
+R_RDY          ``BC954A4A``    1000  one receive buffer released
+BB_SC_s        ``BC959696``    1000  after every 2^BB_SC_N frames sent
+BB_SC_r        ``BC95D6D6``    1000  after every 2^BB_SC_N R_RDYs sent
+LR             ``BC49BF49``    1000  link reset, sent continuously
+LRR            ``BC35BF49``    1000  link reset response, sent continuously
+SOFi3          ``BCB55656``    1000  start of frame 0 of a round
+SOFn3          ``BCB53636``    1000  start of any other frame
+EOFn           ``BC95D5D5``    1000  end of frame
+EOFt           ``BC957575``    1000  end of the last frame of an exchange and of
+                                     every ACK or RESTART frame
+EOFa           ``BC95F5F5``    1000  end of an aborted frame
+=============  ==============  ====  =============================================
+
+A word with any ``k`` bit set that is not one of these, or a data word outside
+a frame, is a code error. Inside a frame it aborts the frame; outside a frame
+it is counted and ignored. LR and LRR are recognized after three consecutive
+words, the other ordered sets on one.
+
+5.2 Frame format
+----------------
+
+A frame is SOF, six header words, 0 to 512 payload words, the CRC word and
+EOF. The CRC-32 of FC-FS (IEEE 802.3 polynomial, initial value all ones,
+result inverted) covers the header and payload, taking each word from bit 31
+down. The header words are given in the table below.
+
+====  ============  =============  ================  ==============
+Word  [31:24]       [23:16]        [15:8]            [7:0]
+====  ============  =============  ================  ==============
+0     ``R_CTL``     ``D_ID``       ``D_ID``          ``D_ID``
+1     ``CS_CTL``    ``S_ID``       ``S_ID``          ``S_ID``
+2     ``TYPE``      ``F_CTL``      ``F_CTL``         ``F_CTL``
+3     ``SEQ_ID``    ``DF_CTL``     ``SEQ_CNT``       ``SEQ_CNT``
+4     ``OX_ID``     ``OX_ID``      ``RX_ID``         ``RX_ID``
+5     Parameter     Parameter      Parameter         Parameter
+====  ============  =============  ================  ==============
+
+The field values are given in the table below. ``D_ID`` is ``PARTNER_ID`` and
+``S_ID`` is ``LOCAL_ID`` on frames sent, and a received frame must carry
+``D_ID`` equal to ``LOCAL_ID`` and ``S_ID`` equal to ``PARTNER_ID``.
+``CS_CTL`` and ``DF_CTL`` are zero.
+
+=============  ================  ==================  ==================
+Field          Data frame        ACK frame           RESTART, RESTART_ACK
+=============  ================  ==================  ==================
+``R_CTL``      ``0x01``          ``0xC0``            ``0xC8``, ``0xC9``
+``TYPE``       ``0xE5``          ``0xE5``            ``0xE5``
+``F_CTL``      ``0x000008``,     ``0x800000``        ``0x800000``
+               ``0x080008`` on
+               the last frame
+``SEQ_ID``     round             round               0
+``SEQ_CNT``    frame number      commit pointer      0
+``OX_ID``      {gen, index}      acknowledged        ``0xFFFF``
+                                 exchange's OX_ID
+``RX_ID``      final ACK or      ``0xFFFF``          ``0xFFFF``
+               ``0xFFFF``
+Parameter      relative offset   [0] final,          0
+                                 [1] write error
+Payload        1 to 512 words    none                none
+=============  ================  ==================  ==================
+
+``F_CTL`` bit 19 is End_Sequence, bit 23 Exchange Context (set on frames of the
+responder) and bit 3 Relative Offset Present.
+
+``OX_ID`` holds the exchange index in its low byte and the generation in its
+high byte. Generation ``0xFF`` is never allocated, so ``0xFFFF`` never names
+an exchange, and an ``RX_ID`` of ``0xFFFF`` means that the frame carries no
+final ACK. The generation that follows ``0xFE`` is ``0x00``.
+
+The relative offset is slot times 65,536 plus offset plus 2,048 times the
+frame number. Frame *n* of an exchange of *L* bytes carries
+min(2,048, *L* - 2,048 *n*) bytes. The last frame sets End_Sequence.
+
+5.3 FIFO words
+--------------
+
+Both asynchronous FIFOs carry 36-bit words, 32 bits of data and 4 flags.
+
+In the transmit FIFO, bit 32 marks the first header word of a frame (the link
+transmitter sends SOF before it), bit 33 the last word of a frame (the
+transmitter sends the CRC and EOF after it), bit 34 selects SOFi3 on a first
+word and EOFt on a last word, and bit 35 on a last word selects EOFa. If the
+FIFO runs empty inside a frame, the transmitter ends the frame with CRC and
+EOFa at once, counts an underrun, and drops the FIFO's words up to the next
+last word.
+
+In the receive FIFO, bit 32 marks the first header word. The CRC word is not
+written. After the last payload word comes a status word with bit 33 set, whose
+data bits are given in the table below.
+
+====  ===============  =============================================
+Bit   Name             Meaning
+====  ===============  =============================================
+0     ``crc_ok``       the CRC matched
+1     ``eof_abort``    EOFa, or the frame was cut by a code error, LR
+                       or loss of sync
+2     ``eof_last``     EOFt
+3     ``too_long``     more than 6 + 512 + 1 words
+4     ``too_short``    fewer than 6 + 1 words
+====  ===============  =============================================
+
+A frame is good when ``crc_ok`` is set and the other four bits are clear.
+
+6. Link protocol
+================
+
+6.1 Exchanges and generations
+-----------------------------
+
+Each mirror descriptor becomes one outgoing exchange. ``mle_rtx`` allocates it
+the next index, in round-robin order, whose outgoing exchange is not open, and
+the generation that follows the index's ``o_gen``. At most 32 outgoing
+exchanges are in flight, one for each entry of the exchange table.
+
+The receiver keeps the incoming exchange of each index. A good data frame
+whose index is not valid, or whose generation follows ``i_gen``, starts a new
+incoming exchange: the incoming fields and the bitmap are cleared, and
+``i_gen`` and ``i_slot`` are set from the frame. A frame of generation
+``i_gen`` belongs to the current exchange. A frame of any other generation is
+stale and is dropped. Write responses of an older generation change nothing.
+
+6.2 Commit and acknowledgement
+------------------------------
+
+A good data frame of the current exchange is handled as follows, in this
+order:
+
+1. If ``i_done`` is set, the frame is not written and the final ACK is queued
+   again.
+2. If the frame's bitmap bit is set, the frame is a duplicate and is dropped.
+3. Otherwise the bit is set, the commit pointer advances to the first zero,
+   ``i_frames`` is set if the frame has End_Sequence, and a write job is
+   queued (``i_wout`` plus one).
+
+Then, if the frame is beyond the commit pointer and no early ACK has been sent
+in the frame's round (``i_esent`` clear or ``i_round`` older), an early ACK
+frame is queued with the commit pointer and the frame's round. A frame of a
+newer round sets ``i_round`` and clears ``i_esent``.
+
+When a frame's last write response returns, ``i_wout`` is decremented and a
+SLVERR or DECERR sets ``i_err``. A final ACK is due when ``i_frames`` is not
+zero, ``i_commit`` equals it and ``i_wout`` is zero. ``i_done`` is then set, an
+incoming completion is issued with the write outcome, and the final ACK is
+queued. A final ACK with no error rides in ``RX_ID`` of the next data frame if
+one is waiting, and is otherwise sent as an ACK frame. A final ACK with an
+error is always an ACK frame.
+
+6.3 Sender side
+---------------
+
+The sender keeps the first unacknowledged frame of each exchange
+(``o_acked``). Received ACKs are applied only to an open exchange of the same
+generation.
+
+- A final ACK (in ``RX_ID`` or an ACK frame with Parameter bit 0) completes the
+  exchange with status OK, or REMOTE_ERROR if Parameter bit 1 is set.
+- An early ACK of an older round is ignored.
+- An early ACK of the current round sets ``o_acked`` to its commit pointer if
+  that is larger. If frames are still being sent, ``o_gap`` is set and the
+  resend follows when the last frame has been sent. Otherwise a resend from
+  ``o_acked`` in the next round is requested.
+- An exchange whose frames have all been sent (``o_waiting``) and whose
+  ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
+  in the next round.
+
+Every resend starts a new round and counts one retry. A resend that would
+exceed ``RETRY_LIMIT`` rounds ends the exchange with an error completion
+(RETRY_LIMIT). ``o_stamp`` is set when the last frame of a round has been sent
+and whenever ``o_acked`` advances. A timer tick is 1,024 core cycles.
+
+An AXI4 read error (SLVERR or DECERR) on any beat of a frame ends that frame
+with EOFa and completes the exchange with status READ_ERROR.
+
+6.4 Frames on the link
+----------------------
+
+Between two frames the transmitter sends at least ``MIN_GAP`` words (reset
+value 2), which may be idles or primitives. R_RDY, BB_SC_s and BB_SC_r are sent
+only between frames, as soon as a gap starts. Queued ACK and RESTART frames
+are sent before the next data frame, but a final ACK with no error waits in
+its queue for a data frame while one is being fetched.
+
+The transmitter sends a data frame or an ACK frame only with a credit, and each
+frame takes one.
+
+6.5 Credit and link reset
+-------------------------
+
+BB_Credit is 4, one for each receive payload buffer. Every payload buffer that
+is released returns its credit with an R_RDY, whatever the reason: written out,
+an ACK or RESTART frame consumed, a duplicate, a completed generation, a stale
+generation, a failed CRC or header check, or an EOFa.
+
+The link reset brings both ends to 4 credits and empty buffers. The link
+states are given in the table below.
+
+=============  =========  ===================================================
+State          Sends      Leaves
+=============  =========  ===================================================
+DOWN           IDLE       to LR_SENT when the link is enabled, the core is
+                          ready, sync is present and the local buffers are
+                          empty
+LR_SENT        LR         to IDLE_WAIT on LRR, to LRR_SENT on LR
+LRR_SENT       LRR        to UP on IDLE, to IDLE_WAIT on LRR
+IDLE_WAIT      IDLE       to UP on IDLE
+UP             frames     to LRR_SENT on LR once the local buffers are
+                          empty, to LR_SENT on a credit timeout once they
+                          are empty, to DOWN on loss of sync or disable
+=============  =========  ===================================================
+
+An engine sends LR, or answers with LRR, only after all its own receive
+payload buffers have been written out or dropped, and it sends no R_RDY for
+buffers that were occupied when the link reset began. On entering UP both the
+credit and the BB_SC counts are reset. The core is told that the link is up
+through a synchronizer, and it then resends every open outgoing exchange from
+its first unacknowledged frame.
+
+The credit timeout starts when the credit is zero and a frame is waiting, and
+runs ``CREDIT_TIMEOUT`` times 64 link cycles.
+
+6.6 BB_SC credit recovery
+-------------------------
+
+With ``BB_SC_N`` = *N* greater than zero, the sender sends BB_SC_s after every
+2^N frames and the receiver sends BB_SC_r after every 2^N R_RDYs. On BB_SC_s the
+receiver compares its count of frames received since the last BB_SC_s with
+2^N. If frames were lost, it sends one R_RDY for each, and the core sends an ACK
+frame for each unfinished incoming exchange (``i_valid`` set and ``i_done``
+clear) with its commit pointer and ``i_round``. The sender resends as on an
+early ACK. On BB_SC_r the sender compares its count of R_RDYs received with
+2^N and adds the missing ones to its credit.
+
+6.7 Restart
+-----------
+
+After the link reset that follows a core reset, the engine sends a RESTART
+frame. The partner waits until it has no received frame in flight, clears the
+incoming fields and the bitmap of all 256 lines, sets ``o_acked`` to 0 and
+requests a resend in a new round for each of its open outgoing exchanges, and
+then answers with RESTART_ACK. The reset engine sends no data frame until
+RESTART_ACK arrives, and sends RESTART again if none has arrived after
+``XCHG_TIMEOUT`` ticks. A RESTART received again repeats the clearing, which
+is harmless because the reset engine has sent no data since.
+
+7. Outgoing exchanges
+=====================
+
+7.1 Descriptors
+---------------
+
+The descriptor fields are given in the interface document (Maitland-MLE
+Interface, section 3). A descriptor fails its field checks when the offset or
+the length is not a multiple of 8 bytes, when offset plus length exceeds
+65,536, or when a reserved bit is set. It then takes no exchange and is
+completed at once with status DESC_ERROR.
+
+The source address of frame *n* is ``CACHE_BASE`` plus slot times 65,536 plus
+offset plus 2,048 times *n*, and the partner writes it at ``REGION_BASE`` plus
+the relative offset. Both base registers are aligned to 4 KB.
+
+7.2 Ordering
+------------
+
+A descriptor whose byte range (slot times 65,536 plus offset, for length
+bytes) overlaps an exchange in flight, or an older descriptor that is still
+held, is held until that one completes, so two mirror writes to one partner
+range land in order. Later descriptors that overlap nothing pass a held one.
+The queue holds 4 descriptors and ``desc_ready`` is low while it is full.
+
+7.3 Reads
+---------
+
+Reads are 16-beat INCR bursts of 64 bits that never cross a 128-byte boundary,
+so a burst is shorter at the ends of a frame whose address is not aligned. A
+read is issued only when its beats of buffer space are free, and up to five
+are in flight. All reads use ID 0.
+
+8. Registers and configuration
+==============================
+
+8.1 Register file
+-----------------
+
+The register map is given in the interface document (Maitland-MLE Interface,
+section 6). The register file runs on ``clk_reg``.
+
+8.2 Configuration held by the core
+----------------------------------
+
+The core keeps its own copy of every configuration register it uses. The copy
+loads from the register file in every cycle while ``CTRL.CFG_VALID`` is set,
+and holds while it is clear. ``CFG_VALID`` is set by software and cleared by
+``rst_reg_n``, so a register reset alone leaves the engine running with its
+last configuration. After a core reset the copy is invalid until it has been
+loaded, and until then ``desc_ready`` is low and received data frames are
+dropped with their R_RDYs.
+
+``BB_SC_N``, ``MIN_GAP`` and ``CREDIT_TIMEOUT`` are used in the link domain.
+They must be changed only while ``CTRL.LINK_ENABLE`` is clear, and cross as
+static signals.
+
+8.3 Events and counters
+-----------------------
+
+Every event is counted in its own domain by a 16-bit wrapping counter and
+crosses to the register clock as a toggle, a Gray count or a handshake, never
+as a one-cycle pulse. Core counters are read over the timed path between the
+related clocks, and link counters through Gray counts and ``mle_sync``.
+
+9. Memories
+===========
+
+The eight SRAMs are the kit's 1RW+1R macros. Every SRAM input is driven from a
+flop, and every SRAM output is captured in a flop with no logic in between.
+The kit SRAMs give read data after the falling edge, so a read has half a
+cycle, and the capture flops are placed beside the macro pins.
+
+The memory map is given in the table below.
+
+=======================  =====================================  ========================  ===================  ==================
+Instance                 Macro                                  Contents                  Port 0 (RW)          Port 1 (R)
+=======================  =====================================  ========================  ===================  ==================
+``u_pay0`` to ``u_pay3`` ``sky130_sram_2kbyte_1rw1r_32x512_8``  receive payload, one      receive intake       AXI4 write reads
+                                                                frame each                writes
+``u_ctx0``, ``u_ctx1``   ``sky130_sram_1kbyte_1rw1r_32x256_8``  outgoing and incoming     fill, write-back,    sweep reads
+                                                                words                     clear
+``u_bmp``                ``sky130_sram_1kbyte_1rw1r_32x256_8``  reassembly bitmaps        fill, write-back,    unused
+                                                                                          clear
+``u_ack``                ``sky130_sram_1kbyte_1rw1r_32x256_8``  acknowledge and retry     fill, write-back,    sweep reads
+                                                                state                     clear
+=======================  =====================================  ========================  ===================  ==================
+
+The SRAM Liberty sets a 0.04 ns transition limit on the address and mask pins
+that no cell can meet at the slow corner. The flow reads a run-time copy of
+that view without the limit, and the SDC holds those pins to the 1.0 ns data
+limit.
+
+10. Budgets
+===========
+
+10.1 Line rate
+--------------
+
+A maximum-size frame is 521 words on the link (SOF, 6 header words, 512 payload
+words, CRC and EOF). At the true word time of 18.8235 ns, a frame and a 2-word
+gap take 523 words, or 787.6 core cycles, against the target of 790. A BB_SC_s
+every 8 frames and a BB_SC_r every 8 R_RDYs add 0.25 word, giving 788.0 cycles.
+A header-only ACK frame costs 11 words with its gap, so a separate final ACK
+for every 2 KB exchange in both directions would take 804 cycles. Final ACKs
+therefore ride in ``RX_ID``, and ACK frames appear only on errors and on an
+idle link. A minimum gap of 6 words would take 793.6 cycles.
+
+10.2 Read latency
+-----------------
+
+Within a frame the link drains one 64-bit beat every 2 x 18.82 / 12.5 = 3.01
+core cycles. A read is issued when 16 beats of the 80-beat buffer are free, so
+64 beats stand ahead of it, buffered or in flight, and they last
+64 x 3.01 = 193 core cycles. A read therefore keeps line rate if its first
+beat returns within 192 cycles of its request, which covers the stated maximum
+of 180 cycles with 12 cycles to spare, and the 8-word transmit FIFO adds about
+12 more. With the plan's 64-beat buffer and four bursts the same count gives
+48 x 3.01 = 145 cycles, short of 180.
+
+10.3 Receive drain
+------------------
+
+The drain of a payload buffer takes 512 cycles of port-1 reads for 256 beats,
+plus the write-response latency, well inside the 3 x 787 cycles that the other
+three credits cover.
+
+10.4 Port budgets and derates
+-----------------------------
+
+The AXI4, descriptor and completion ports leave 12.5 - 5.6 - 0.4 = 6.5 ns
+inside the block, so their first and last flops are placed within the north
+band. The link ports leave 18.82 - 7.5 - 0.4 = 10.9 ns, and the AXI4-Lite
+ports 25 - 12.5 - 0.4 = 12.1 ns.
+
+Cell delays carry the end-of-life derate on top of the 5% OCV in every mode.
+Late factors multiply (1.05 x 1.08 = 1.134), and early factors take the
+smaller of the product and the difference (0.95 - 0.03 = 0.92). The SRAMs
+have only typical views, so they get 1.10 x 1.08 = 1.188 late and
+0.90 - 0.03 = 0.87 early. Nets get 1.05 and 0.95.
+
+11. Unit interfaces
+===================
+
+11.1 Conventions
+----------------
+
+Every internal channel is a valid/ready handshake unless it is marked as a
+pulse or a level. Signals are named from the producer's point of view at the
+top level (``mle``), which wires the units together and holds the eight SRAM
+wrappers, so that each SRAM port is driven by exactly one unit. Every SRAM input
+comes straight from a flop of the unit that drives it. The wrappers hold the
+read capture flops, which load only in the cycle after a read. Read data is
+therefore in the capture flops two clock edges after the unit's request flops
+were loaded.
+
+11.2 Between the core units
+---------------------------
+
+The channels between the descriptor queue, the segmenter and the retransmit
+unit are listed in the table below.
+
+=====================  =================  ===============================================
+Channel                From, to           Payload
+=====================  =================  ===============================================
+``xchg``               desc_q to rtx      ``entry[4:0]``, ``frames[5:0]``: a new exchange
+                                          for table entry ``entry``
+``job``                rtx to seg         ``index[7:0]``, ``gen[7:0]``, ``entry[4:0]``,
+                                          ``first[5:0]``, ``frames[5:0]``, ``round[3:0]``:
+                                          send frames ``first`` to ``frames - 1``
+``sent``               seg to rtx         ``index[7:0]``, ``gen[7:0]``: the last frame of
+                                          a job is in the transmit FIFO
+``rderr``              seg to rtx         ``index[7:0]``, ``gen[7:0]``: a read of the
+                                          exchange failed
+``done``               rtx to desc_q      ``entry[4:0]``, ``status[2:0]``, ``ox_id[15:0]``,
+                                          ``frames[5:0]``: the exchange is over, free the
+                                          entry and issue its completion
+``fack``               rtx to seg         ``ox_id[15:0]``: a final ACK with no error is due
+``ackf``               rtx to seg         ``ox_id[15:0]``, ``pointer[5:0]``, ``round[3:0]``,
+                                          ``final``, ``error``: send an ACK frame
+``ctlf``               rtx to seg         ``kind``: send RESTART (0) or RESTART_ACK (1)
+``data_hold``          rtx to seg, level  send no data frame (restart not yet answered)
+``icpl``               rtx to cpl         ``data[63:0]``: an incoming completion record
+``table``              seg to desc_q,     ``entry[4:0]`` in, ``slot[15:0]``,
+                       combinational      ``offset[15:0]``, ``length[16:0]`` out
+=====================  =================  ===============================================
+
+The retransmit unit is the only client of the hot contexts outside the receive
+path, so it allocates exchanges, applies received ACKs, and issues final ACKs,
+ACK frame requests and incoming completions for the whole core. The receive
+intake, commit and AXI4 write units reach the hot contexts through
+``mle_ctx`` directly, and their interfaces to it and to ``mle_rtx`` are
+internal to that group.
+
+11.3 Between the core and the link
+----------------------------------
+
+The signals that cross between the core and link clocks are listed in the table
+below. Each is synchronized in the unit that reads it.
+
+=====================  ====================  ======  ========================================
+Signal                 From, to              Kind    Meaning
+=====================  ====================  ======  ========================================
+transmit FIFO          seg to ltx            FIFO    36-bit words (section 5.3)
+receive FIFO           lrx to rx_in          FIFO    36-bit words (section 5.3)
+``core_ready``         core to link          level   core out of reset, contexts cleared and
+                                                     configuration loaded
+``rx_empty``           core to link          level   no receive payload buffer is occupied
+``rrdy_count[2:0]``    core to link          Gray    count of released buffers whose R_RDY
+                                                     is due; not advanced while the core
+                                                     sees the link down
+``link_up``            link to core          level   link state UP
+``lost_toggle``        link to core          toggle  BB_SC_s found a lost frame
+``link_enable``        reg to link           level   ``CTRL.LINK_ENABLE``
+link configuration     reg to link           static  ``BB_SC_N``, ``MIN_GAP``,
+                                                     ``CREDIT_TIMEOUT``
+=====================  ====================  ======  ========================================
+
+11.4 Registers, configuration and events
+----------------------------------------
+
+``mle_regs`` holds the register file on ``clk_reg``, the core's configuration
+copy and the core event counters on ``clk_core``, and the link event counters
+on ``clk_link`` with their Gray counts. Units report events to it as one-cycle
+pulses (with a count where several can happen at once) in their own clock.
+
+The configuration copy gives the core ``cfg_loaded`` (the copy has been loaded
+since the last core reset), ``region_base[39:12]``, ``cache_base[39:12]``,
+``local_id[23:0]``, ``partner_id[23:0]``, ``xchg_timeout[6:0]`` and
+``retry_limit[3:0]``.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is 3:1, with the PCS neighbour on the south long edge and the
+cache fabric on the north. At the first synthesis the core area is set to the
+standard-cell area plus the 1.901 mm2 of the eight SRAMs
+(4 x 683.1 x 416.54 um plus 4 x 479.78 x 397.5 um), divided by the starting
+utilization of 0.45. With the planned 0.46 mm2 of cells this gives 5.25 mm2,
+or a core of about 3,970 by 1,323 um. The flow computes the figure from the
+synthesized netlist's area.
+
+12.2 Macro strip
+----------------
+
+The eight SRAMs stand in one east-west strip across the middle of the core,
+turned by 90 degrees. Unturned they would need 4,651 um of width, more than
+the core has. Turned they take 4 x 416.54 + 4 x 397.5 = 3,256 um, which leaves
+nine channels of about 79 um, one at each end included, because every side of
+a macro carries pins. The payload buffers (683 um tall when turned) stand in
+the east half under the AXI4 write logic, turned so that port 0 faces the
+south band and port 1 the north band. The context SRAMs (480 um tall) stand in
+the west half under ``mle_ctx``, turned so that their read-write port faces
+the north band. The strip leaves a south band of about 320 um and a north band
+of about 320 um beside the payload buffers.
+
+12.3 Bands and pins
+-------------------
+
+The south band holds the link units, the link side of both FIFOs and the
+receive intake, which writes port 0 of the payload buffers. The north band
+holds the AXI4 units, the segmenter, commit, hot contexts, retransmit,
+completions and registers. Only the 36-bit transmit FIFO data, the receive
+header fields and the context data pins cross the strip, all through the
+channels. The capture flops of every SRAM read port are placed in the channel
+beside its pins, and soft blockages keep other logic out of the channel
+mouths.
+
+North pins are grouped from west to east as AXI4-Lite, descriptor, completion
+and AXI4, over the units that use them. The link pins sit on the south edge
+under the payload buffers. Signals use li1 to met4, and power runs on met4 and
+met5.
+
+13. Power and clock structure
+=============================
+
+13.1 Power grid
+---------------
+
+The standard-cell rails are joined by met4 straps running north-south and met5
+straps running east-west, and met5 alone crosses the SRAMs. The turned SRAMs'
+rings run east-west on met4, and the met5 straps over them connect to those
+sides. The block's supply pins are the met5 straps at the west and east edges,
+where the chip grid continues them, and static IR drop is computed with those
+ends as the sources and 5 mW for each SRAM. The limit is 3% for each rail.
+
+13.2 Clock trees
+----------------
+
+Each clock has its own tree. From the port to the last level above the leaf
+buffers, every clock net of ``clk_core``, ``clk_reg`` and ``clk_link`` is
+routed on met3 and met4 at double width, and the three clock pins are on met4.
+
+The ``clk_core`` pin stands at the middle of the north edge. One trunk runs to
+a driver at the top of the central channel, and branches of at most about
+2 mm run east and west along both bands, with inverter pairs where a branch is
+long. The budget at the slow corner with the late derate is about 0.7 ns from
+the pin to the central driver, 1.5 ns along a branch and 0.5 ns for the leaf
+and its clock gate, so 2.7 ns against the 3.5 ns limit. Clock gates sit at the
+leaf level. Skew is the spread of arrival times over the core sinks (flops and
+SRAM clock pins) at each corner, measured on the routed database with the
+derates set to one, and must be 0.6 ns or less. Insertion delay is the latest
+arrival at the slow corner with the late derate, and must be 3.5 ns or less.
+The derates alone add about 0.5 ns between sinks whose clocks share only the
+root, and that part is paid in the timing checks.
+
+The ``clk_reg`` tree serves the register file in the north-west, and the
+``clk_link`` tree serves the south band.
