@@ -1,0 +1,61 @@
+# ==============================================================================
+# config.mk : flow settings for mle
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KIT_DIR     ?= $(PROJECT_DIR)/build/flow/kit
+SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAMS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME     = mle
+export DESIGN_NICKNAME = mle
+export PLATFORM        = sky130hd
+export VERILOG_FILES   = $(SYNTH_NETLIST_FILES)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/mle_func.sdc
+
+export ADDITIONAL_LEFS = $(SRAMS:%=$(KIT_DIR)/%.lef)
+export ADDITIONAL_LIBS = $(SRAMS:%=$(KIT_DIR)/%.lib)
+export ADDITIONAL_GDS  = $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+# The SRAMs have a typical view only, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export START_UTILIZATION   = 0.45
+export OUTLINE_ASPECT      = 3
+export MACRO_KEEPOUT       = 4
+export CHANNEL_MOUTH_DEPTH = 40
+
+# Pairs of met5 supply straps, which also set the height of the SRAM strip
+export MET5_PITCH  = 27.2
+export MET5_OFFSET = 13.6
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H           = met3
+export IO_PLACER_V           = met2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS            = 8
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 1
