@@ -140,3 +140,17 @@ clean:
 	rm -rf $(FLOW_OUT)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+.PHONY: test ci model
+
+test:
+	signoff run signoff/mle.toml --only lock,design,bench --out $(BUILD)/signoff/test
+
+ci:
+	bash scripts/ci.sh
+
+model:
+	$(MAKE) -f model/Makefile.model

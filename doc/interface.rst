@@ -228,11 +228,15 @@ The outcome of requests that meet on one address or resource is given below.
 - A register written and read in the same cycle: the read returns the value
   before the write.
 - A write to a read-only register or an unmapped address is ignored.
-- A transfer in the first cycle after a reset: each port is ready in the first
-  cycle after its reset ends, except ``desc_ready``, which rises once the
-  context SRAMs are cleared and the configuration copy is loaded
-  (specification, section 8.2), and the AXI4 manager, which starts no transfer
-  until then.
+- A transfer in the first cycle after a reset: a reset ends inside the block
+  two rising edges of its clock after the reset input is released, when its
+  synchronizer releases. Until then no ready or valid output is high, so a
+  transfer offered in the first cycle after the input rises waits, with its
+  valid held, and is accepted once ready rises. ``lite_awready``,
+  ``lite_wready`` and ``lite_arready`` rise one cycle after the register reset
+  ends. ``desc_ready`` rises only once the context SRAMs are cleared and the
+  configuration copy is loaded (specification, section 8.2), and the AXI4
+  manager starts no transfer until then.
 - Counters: an event and a read of its counter in the same cycle give the
   count before the event.
 
@@ -286,8 +290,9 @@ Offset   Name                 Domain  Counts
 0x12C    ``CNT_RD_ERRORS``    core    AXI4 read error responses
 0x130    ``CNT_WR_ERRORS``    core    AXI4 write error responses
 0x134    ``CNT_DESC_ERRORS``  core    descriptors failing their field checks
-0x138    ``CNT_HDR_ERRORS``   core    frames dropped by the header check or as stale
-0x13C    ``CNT_OUT_DONE``     core    outgoing completions
+0x138    ``CNT_HDR_ERRORS``   core    frames with a good CRC dropped by the header check
+                                      or as stale, and frames with no free buffer
+0x13C    ``CNT_OUT_DONE``     core    outgoing exchanges ended, with any status
 0x140    ``CNT_IN_DONE``      core    incoming completions
 =======  ===================  ======  ===================================================
 

@@ -179,10 +179,11 @@ prefetch buffer into the transmit FIFO, two 32-bit words for each 64-bit beat.
 When the last frame of a job has been written, ``mle_seg`` tells
 ``mle_rtx``, which starts the exchange's timeout.
 
-A data frame starts only when the prefetch buffer holds 64 beats of it, or all
-of it if it is shorter. Final ACKs that are due ride in the ``RX_ID`` field of
-the next data frame. ACK frames and RESTART frames are written between data
-frames (section 6.4).
+A data frame starts only when its first beat is in the prefetch buffer, 64 of
+its beats (or all of them, if it is shorter) have been buffered or requested,
+and a start wait set by the read unit has run out (section 10.2). Final ACKs
+that are due ride in the ``RX_ID`` field of the next data frame. ACK frames and
+RESTART frames are written between data frames (section 6.4).
 
 3.3 Incoming path
 -----------------
@@ -344,7 +345,7 @@ BB_SC_s        ``BC959696``    1000  after every 2^BB_SC_N frames sent
 BB_SC_r        ``BC95D6D6``    1000  after every 2^BB_SC_N R_RDYs sent
 LR             ``BC49BF49``    1000  link reset, sent continuously
 LRR            ``BC35BF49``    1000  link reset response, sent continuously
-SOFi3          ``BCB55656``    1000  start of frame 0 of a round
+SOFi3          ``BCB55656``    1000  start of frame 0 of an exchange
 SOFn3          ``BCB53636``    1000  start of any other frame
 EOFn           ``BC95D5D5``    1000  end of frame
 EOFt           ``BC957575``    1000  end of the last frame of an exchange and of
@@ -352,7 +353,8 @@ EOFt           ``BC957575``    1000  end of the last frame of an exchange and of
 EOFa           ``BC95F5F5``    1000  end of an aborted frame
 =============  ==============  ====  =============================================
 
-A word with any ``k`` bit set that is not one of these, or a data word outside
+A receiver accepts either SOF on any frame. A word with any ``k`` bit set
+that is not one of these, or a data word outside
 a frame, is a code error. Inside a frame it aborts the frame; outside a frame
 it is counted and ignored. LR and LRR are recognized after three consecutive
 words, the other ordered sets on one.
@@ -362,8 +364,14 @@ words, the other ordered sets on one.
 
 A frame is SOF, six header words, 0 to 512 payload words, the CRC word and
 EOF. The CRC-32 of FC-FS (IEEE 802.3 polynomial, initial value all ones,
-result inverted) covers the header and payload, taking each word from bit 31
-down. The header words are given in the table below.
+result inverted) covers the header and payload as a byte sequence, bits
+[31:24] of each word first, each byte least significant bit first. For a CRC
+value *C* so computed, the CRC word is {*C*\[7:0], *C*\[15:8], *C*\[23:16],
+*C*\[31:24]}, so its first byte carries the lowest bits of *C*. The receiver
+runs the CRC over the CRC word too and checks for the residue ``0xDEBB20E3``.
+As an example, the bytes of the ASCII string "12345678" give *C* =
+``0x9AE0DAAF`` and the CRC word ``0xAFDAE09A``. The header words are given in
+the table below.
 
 ====  ============  =============  ================  ==============
 Word  [31:24]       [23:16]        [15:8]            [7:0]
@@ -397,7 +405,8 @@ Field          Data frame        ACK frame           RESTART, RESTART_ACK
                ``0xFFFF``
 Parameter      relative offset   [0] final,          0
                                  [1] write error
-Payload        1 to 512 words    none                none
+Payload        2 to 512 words,   none                none
+               an even number
 =============  ================  ==================  ==================
 
 ``F_CTL`` bit 19 is End_Sequence, bit 23 Exchange Context (set on frames of the
@@ -407,6 +416,12 @@ responder) and bit 3 Relative Offset Present.
 high byte. Generation ``0xFF`` is never allocated, so ``0xFFFF`` never names
 an exchange, and an ``RX_ID`` of ``0xFFFF`` means that the frame carries no
 final ACK. The generation that follows ``0xFE`` is ``0x00``.
+
+Payload bytes travel in address order. Bits [31:24] of a payload word hold
+the byte at the lowest address, and byte lane *i* of a 64-bit AXI4 beat holds
+the byte at the beat's address plus *i*. The first payload word of a beat is
+therefore {``data[7:0]``, ``data[15:8]``, ``data[23:16]``, ``data[31:24]``}
+and the second is made the same way from ``data[63:32]``.
 
 The relative offset is slot times 65,536 plus offset plus 2,048 times the
 frame number. Frame *n* of an exchange of *L* bytes carries
@@ -476,7 +491,12 @@ order:
 Then, if the frame is beyond the commit pointer and no early ACK has been sent
 in the frame's round (``i_esent`` clear or ``i_round`` older), an early ACK
 frame is queued with the commit pointer and the frame's round. A frame of a
-newer round sets ``i_round`` and clears ``i_esent``.
+newer round sets ``i_round`` and clears ``i_esent``. A frame of a round older
+than ``i_round`` sends no early ACK. A frame whose ``SEQ_CNT`` is not below a
+known ``i_frames`` is dropped as stale, so a final ACK can never fall due in
+the cycle of a commit. Where a commit opens a new generation in the same cycle
+as a write response of the older one arrives, the commit wins and the response
+changes nothing.
 
 When a frame's last write response returns, ``i_wout`` is decremented and a
 SLVERR or DECERR sets ``i_err``. A final ACK is due when ``i_frames`` is not
@@ -484,7 +504,8 @@ zero, ``i_commit`` equals it and ``i_wout`` is zero. ``i_done`` is then set, an
 incoming completion is issued with the write outcome, and the final ACK is
 queued. A final ACK with no error rides in ``RX_ID`` of the next data frame if
 one is waiting, and is otherwise sent as an ACK frame. A final ACK with an
-error is always an ACK frame.
+error is always an ACK frame. The receiver of a final ACK ignores its
+``SEQ_ID`` and ``SEQ_CNT``.
 
 6.3 Sender side
 ---------------
@@ -502,12 +523,19 @@ generation.
   ``o_acked`` in the next round is requested.
 - An exchange whose frames have all been sent (``o_waiting``) and whose
   ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
-  in the next round.
+  in the next round. If every frame has been acknowledged (``o_acked`` equals
+  ``o_frames``) and only the final ACK is missing, the last frame is resent,
+  so that the partner answers it with the final ACK again.
 
-Every resend starts a new round and counts one retry. A resend that would
-exceed ``RETRY_LIMIT`` rounds ends the exchange with an error completion
-(RETRY_LIMIT). ``o_stamp`` is set when the last frame of a round has been sent
-and whenever ``o_acked`` advances. A timer tick is 1,024 core cycles.
+Every resend starts a new round and counts one retry, so an exchange uses
+rounds 0 to ``RETRY_LIMIT`` - 1, and a resend that would start round
+``RETRY_LIMIT`` ends the exchange with an error completion (RETRY_LIMIT).
+Resends after a link reset and after a RESTART count too. ``o_stamp`` is set
+when the last frame of a round has been sent and whenever ``o_acked``
+advances. A timer tick is 1,024 core cycles. An early ACK that arrives while a
+resend job of the exchange is still queued only advances ``o_acked``, because a
+job takes ``o_acked`` and ``o_round`` from the line when it is issued. The
+first generation allocated on a cleared index is 1.
 
 An AXI4 read error (SLVERR or DECERR) on any beat of a frame ends that frame
 with EOFa and completes the exchange with status READ_ERROR.
@@ -516,8 +544,10 @@ with EOFa and completes the exchange with status READ_ERROR.
 ----------------------
 
 Between two frames the transmitter sends at least ``MIN_GAP`` words (reset
-value 2), which may be idles or primitives. R_RDY, BB_SC_s and BB_SC_r are sent
-only between frames, as soon as a gap starts. Queued ACK and RESTART frames
+value 2, and a value below 2 counts as 2), which may be idles or primitives.
+R_RDY, BB_SC_s and BB_SC_r are sent only between frames, as soon as a gap
+starts, in the order BB_SC_r, BB_SC_s, R_RDY, so that each BB_SC directly
+follows its 2^N-th frame or R_RDY. Queued ACK and RESTART frames
 are sent before the next data frame, but a final ACK with no error waits in
 its queue for a data frame while one is being fetched.
 
@@ -546,8 +576,14 @@ LRR_SENT       LRR        to UP on IDLE, to IDLE_WAIT on LRR
 IDLE_WAIT      IDLE       to UP on IDLE
 UP             frames     to LRR_SENT on LR once the local buffers are
                           empty, to LR_SENT on a credit timeout once they
-                          are empty, to DOWN on loss of sync or disable
+                          are empty, to DOWN on loss of sync, disable or a
+                          core that is not ready
 =============  =========  ===================================================
+
+A frame that is being sent when the link leaves UP is ended at once with EOFa.
+While a link reset waits for the local buffers to empty, no frame starts.
+After entering UP the transmitter sends at least ``MIN_GAP`` idles before its
+first frame, so that a partner in IDLE_WAIT sees an idle before any SOF.
 
 An engine sends LR, or answers with LRR, only after all its own receive
 payload buffers have been written out or dropped, and it sends no R_RDY for
@@ -557,7 +593,7 @@ through a synchronizer, and it then resends every open outgoing exchange from
 its first unacknowledged frame.
 
 The credit timeout starts when the credit is zero and a frame is waiting, and
-runs ``CREDIT_TIMEOUT`` times 64 link cycles.
+runs ``CREDIT_TIMEOUT`` times 64 link cycles. A value of 0 disables it.
 
 6.6 BB_SC credit recovery
 -------------------------
@@ -565,7 +601,7 @@ runs ``CREDIT_TIMEOUT`` times 64 link cycles.
 With ``BB_SC_N`` = *N* greater than zero, the sender sends BB_SC_s after every
 2^N frames and the receiver sends BB_SC_r after every 2^N R_RDYs. On BB_SC_s the
 receiver compares its count of frames received since the last BB_SC_s with
-2^N. If frames were lost, it sends one R_RDY for each, and the core sends an ACK
+2^N. If frames were lost, it sends one R_RDY for each (at most 4, the BB_Credit), and the core sends an ACK
 frame for each unfinished incoming exchange (``i_valid`` set and ``i_done``
 clear) with its commit pointer and ``i_round``. The sender resends as on an
 early ACK. On BB_SC_r the sender compares its count of R_RDYs received with
@@ -575,7 +611,7 @@ early ACK. On BB_SC_r the sender compares its count of R_RDYs received with
 -----------
 
 After the link reset that follows a core reset, the engine sends a RESTART
-frame. The partner waits until it has no received frame in flight, clears the
+frame. The partner waits until every receive payload buffer is free, clears the
 incoming fields and the bitmap of all 256 lines, sets ``o_acked`` to 0 and
 requests a resend in a new round for each of its open outgoing exchanges, and
 then answers with RESTART_ACK. The reset engine sends no data frame until
@@ -702,6 +738,19 @@ beat returns within 192 cycles of its request, which covers the stated maximum
 of 180 cycles with 12 cycles to spare, and the 8-word transmit FIFO adds about
 12 more. With the plan's 64-beat buffer and four bursts the same count gives
 48 x 3.01 = 145 cycles, short of 180.
+
+At a frame boundary the next frame's reads are still in flight, because they
+were issued only as the current frame freed space, so only about 16 of its
+beats are buffered when its header could start. Waiting for 64 buffered beats
+would cost about 145 cycles a frame (931.9 cycles a frame was measured at 180
+cycles of latency). The frame instead starts once its first beat is buffered,
+64 of its beats have been buffered or requested, and a start wait has run out.
+The read unit sets the wait on every read it issues to 174 - 3 *b* cycles,
+where *b* is the read's first beat within the frame, so that the transmitter,
+which reaches beat *b* about 10 + 3.01 *b* cycles after the frame starts,
+never reaches a beat less than 184 cycles after its read was issued. A unit
+test of the segmenter and read unit measured 787.4 cycles a frame at a fixed
+latency of 180 and 190 cycles, and underruns from 195 cycles.
 
 10.3 Receive drain
 ------------------

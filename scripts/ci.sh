@@ -1,0 +1,35 @@
+#!/bin/bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@"; then
+        echo "=== $name: passed"
+        passed=$((passed + 1))
+    else
+        echo "=== $name: FAILED"
+        failed=$((failed + 1))
+    fi
+}
+
+# Sources, bench and lock
+step bench signoff run signoff/mle.toml --only lock,design,bench --out build/signoff/ci_bench
+
+# Flow through global placement, with its own checks
+step place make place
+step floorplan make check_floorplan
+step equivalence make equiv
+step early signoff run signoff/mle.toml --early build/flow/3_3_place_gp.def --out build/signoff/ci_early
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
