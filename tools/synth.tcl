@@ -53,3 +53,4 @@ write_netlist $netlist
 report_design_area > $report
 stat >> $report
 report_cell_usage >> $report
+report_estimate -path_count 4 > [file rootname $report]_estimate.rpt
