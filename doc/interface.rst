@@ -234,7 +234,8 @@ The outcome of requests that meet on one address or resource is given below.
   transfer offered in the first cycle after the input rises waits, with its
   valid held, and is accepted once ready rises. ``lite_awready``,
   ``lite_wready`` and ``lite_arready`` rise one cycle after the register reset
-  ends. ``desc_ready`` rises only once the context SRAMs are cleared and the
+  ends, so an access offered from the first cycle is accepted at the fourth
+  rising edge of ``clk_reg`` after ``rst_reg_n`` is released. ``desc_ready`` rises only once the context SRAMs are cleared and the
   configuration copy is loaded (specification, section 8.2), and the AXI4
   manager starts no transfer until then.
 - Counters: an event and a read of its counter in the same cycle give the

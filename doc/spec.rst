@@ -540,6 +540,13 @@ first generation allocated on a cleared index is 1.
 An AXI4 read error (SLVERR or DECERR) on any beat of a frame ends that frame
 with EOFa and completes the exchange with status READ_ERROR.
 
+An exchange that ends while a job of it is queued in ``mle_rtx`` loses the
+job. One that ends while ``mle_seg`` holds a job of it keeps its table entry
+until that job has been reported sent, because the segmenter reads the slot,
+offset and length from the entry for every frame. Its completion is issued
+then. The frames of such a job still go out, and the partner answers them as
+frames of a completed generation.
+
 6.4 Frames on the link
 ----------------------
 
@@ -589,8 +596,12 @@ An engine sends LR, or answers with LRR, only after all its own receive
 payload buffers have been written out or dropped, and it sends no R_RDY for
 buffers that were occupied when the link reset began. On entering UP both the
 credit and the BB_SC counts are reset. The core is told that the link is up
-through a synchronizer, and it then resends every open outgoing exchange from
-its first unacknowledged frame.
+through a synchronizer, and it then resends every open outgoing exchange whose
+frames have all been sent (``o_waiting``) from its first unacknowledged frame.
+An exchange that is still being sent goes on. Its frames lost in the link
+reset show as a gap at the partner, which answers with an early ACK, and an
+exchange that had sent nothing yet needs no resend, so the first link-up after
+a reset causes no resend.
 
 The credit timeout starts when the credit is zero and a frame is waiting, and
 runs ``CREDIT_TIMEOUT`` times 64 link cycles. A value of 0 disables it.
@@ -614,9 +625,14 @@ After the link reset that follows a core reset, the engine sends a RESTART
 frame. The partner waits until every receive payload buffer is free, clears the
 incoming fields and the bitmap of all 256 lines, sets ``o_acked`` to 0 and
 requests a resend in a new round for each of its open outgoing exchanges, and
-then answers with RESTART_ACK. The reset engine sends no data frame until
-RESTART_ACK arrives, and sends RESTART again if none has arrived after
-``XCHG_TIMEOUT`` ticks. A RESTART received again repeats the clearing, which
+then answers with RESTART_ACK. Before it answers, the partner also drops the
+final ACKs and ACK frame requests that it has queued, because they name
+exchanges of the reset engine from before its reset. The reset engine sends no
+data frame until RESTART_ACK arrives, ignores every ACK it receives until then
+(in ``RX_ID`` or in an ACK frame), and sends RESTART again if none has arrived
+after ``XCHG_TIMEOUT`` ticks. Its new exchanges reuse OX_IDs of exchanges from
+before the reset, so a stale final ACK would otherwise complete a new exchange
+before any of its data was sent. A RESTART received again repeats the clearing, which
 is harmless because the reset engine has sent no data since.
 
 7. Outgoing exchanges
@@ -672,8 +688,10 @@ last configuration. After a core reset the copy is invalid until it has been
 loaded, and until then ``desc_ready`` is low and received data frames are
 dropped with their R_RDYs.
 
-``BB_SC_N``, ``MIN_GAP`` and ``CREDIT_TIMEOUT`` are used in the link domain.
-They must be changed only while ``CTRL.LINK_ENABLE`` is clear, and cross as
+``CTRL.LINK_ENABLE``, ``BB_SC_N``, ``MIN_GAP`` and ``CREDIT_TIMEOUT`` are used
+in the link domain and are taken from the core's copy, so that they too hold
+through a register reset. ``LINK_ENABLE`` crosses through a synchronizer. The
+other three must be changed only while ``LINK_ENABLE`` is clear, and cross as
 static signals.
 
 8.3 Events and counters
