@@ -70,7 +70,8 @@ Reset           Effect
                 SRAMs are cleared through port 0 (256 cycles), and until then
                 ``desc_ready`` stays low and received frames are discarded.
 ``rst_link_n``  Received words are dropped and nothing is sent. The core sees the link
-                as down. Link counters restart at zero.
+                as down and abandons a received frame that the cleared FIFO cut
+                short, releasing its buffer. Link counters restart at zero.
 ``rst_reg_n``   The AXI4-Lite port accepts nothing. Registers return to their reset
                 values, ``CTRL.CFG_VALID`` is cleared, and the engine keeps its last
                 configuration (section 8.2).
@@ -438,7 +439,8 @@ transmitter sends the CRC and EOF after it), bit 34 selects SOFi3 on a first
 word and EOFt on a last word, and bit 35 on a last word selects EOFa. If the
 FIFO runs empty inside a frame, the transmitter ends the frame with CRC and
 EOFa at once, counts an underrun, and drops the FIFO's words up to the next
-last word.
+last word. A frame cut because the FIFO was cleared by a reset also ends with
+EOFa, but is not counted as an underrun, and nothing is dropped after it.
 
 In the receive FIFO, bit 32 marks the first header word. The CRC word is not
 written. After the last payload word comes a status word with bit 33 set, whose

@@ -52,6 +52,17 @@ module tb;
         pattern = {buffer[3:0], 4'hC, word[23:0]} ^ 32'h5A00_0000;
     endfunction
 
+    // The first byte of a payload word lands at the lowest address, in byte
+    // lane 0 of its beat.
+    function automatic [63:0] beat_of(input integer buffer, input integer beat);
+        reg [31:0] low;
+        reg [31:0] high;
+        low     = pattern(buffer, 2 * beat);
+        high    = pattern(buffer, 2 * beat + 1);
+        beat_of = {high[7:0], high[15:8], high[23:16], high[31:24],
+                   low[7:0], low[15:8], low[23:16], low[31:24]};
+    endfunction
+
     // ------------------------------------------------------------------------
     // Design
     // ------------------------------------------------------------------------
@@ -287,11 +298,11 @@ module tb;
         base = ({REGION, 12'd0} + offset) >> 3;
         for (w = 0; w < count; w = w + 1) begin
             if (!memory.exists(base + w) ||
-                memory[base + w] != {pattern(buffer, 2 * w + 1), pattern(buffer, 2 * w)}) begin
+                memory[base + w] != beat_of(buffer, w)) begin
                 frame_in_memory = 1'b0;
                 $display("beat %0d of buffer %0d wrong: exists %0d got %h expected %h at %h", w, buffer,
                          memory.exists(base + w), memory[base + w],
-                         {pattern(buffer, 2 * w + 1), pattern(buffer, 2 * w)}, (base + w) << 3);
+                         beat_of(buffer, w), (base + w) << 3);
                 break;
             end
         end

@@ -46,6 +46,7 @@ module link_end (
     mle_rst_sync u_fifo_core_rst (.clk(clk_core), .rst_in_n(rst_core_n & rst_link_n), .test_mode(1'b0), .rst_out_n(fifo_core_rst_n));
     mle_rst_sync u_fifo_link_rst (.clk(clk_link), .rst_in_n(rst_core_n & rst_link_n), .test_mode(1'b0), .rst_out_n(fifo_link_rst_n));
 
+    wire        ltx_live;
     wire        ltx_valid;
     wire        ltx_ready;
     wire [35:0] ltx_data;
@@ -78,6 +79,7 @@ module link_end (
         .wr_data   (tx_data),
         .rd_clk    (clk_link),
         .rd_rst_n  (fifo_link_rst_n),
+        .rd_live   (ltx_live),
         .rd_valid  (ltx_valid),
         .rd_ready  (ltx_ready),
         .rd_data   (ltx_data)
@@ -94,6 +96,7 @@ module link_end (
         .wr_data   (lrx_data),
         .rd_clk    (clk_core),
         .rd_rst_n  (fifo_core_rst_n),
+        .rd_live   (),
         .rd_valid  (rx_valid),
         .rd_ready  (rx_ready),
         .rd_data   (rx_data)
@@ -102,6 +105,7 @@ module link_end (
     mle_ltx u_ltx (
         .clk           (clk_link),
         .rst_n         (link_rst_n),
+        .fifo_live     (ltx_live),
         .fifo_valid    (ltx_valid),
         .fifo_ready    (ltx_ready),
         .fifo_data     (ltx_data),

@@ -448,6 +448,17 @@ module mle_partner_pair_tb;
         $finish;
     end
 
+    // A model reports a protocol error and runs on, so the run stops here at
+    // the first one.
+    always @(posedge clk_link)
+        if (west.errors + east.errors != 0) begin
+            if (test.substr(0, 3) == "bad_")
+                $display("PASS %s, reported", test);
+            else
+                $display("FAIL: %s, protocol error", test);
+            $finish;
+        end
+
     // watchdog
     initial begin
         #50ms;

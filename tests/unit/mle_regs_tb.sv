@@ -305,8 +305,8 @@ module tb;
         write(12'h048, 32'h00000ABC, 4'hF);
         write(12'h04C, 32'h00000004, 4'hF);
         write(12'h050, 32'h00000007, 4'hF);
-        if (credit_timeout !== 12'hABC || bb_sc_n !== 4'd4 || min_gap !== 4'd7)
-            fail("link configuration outputs");
+        if (credit_timeout !== 12'd256 || bb_sc_n !== 4'd3 || min_gap !== 4'd2 || link_enable)
+            fail("link configuration taken before CFG_VALID");
 
         // read-only registers and unmapped addresses ignore writes
         write(12'h000, 32'h0, 4'hF);
@@ -348,6 +348,8 @@ module tb;
             || local_id !== 24'hABCDEF || partner_id !== 24'h123456
             || xchg_timeout !== 7'h7F || retry_limit !== 4'd5)
             fail("configuration copy");
+        if (credit_timeout !== 12'hABC || bb_sc_n !== 4'd4 || min_gap !== 4'd9 || link_enable)
+            fail("link configuration outputs");
         write(12'h004, 32'h00000000, 4'hF);
         write(12'h030, 32'h00000077, 4'hF);
         repeat (4) @(posedge clk_core);
@@ -376,8 +378,8 @@ module tb;
         rst_reg_n = 1'b1;
         if (!cfg_loaded || local_id !== 24'h000077)
             fail("register reset changed the copy");
-        if (link_enable)
-            fail("LINK_ENABLE survived the register reset");
+        if (!link_enable)
+            fail("LINK_ENABLE lost in the register reset");
         expect_read(12'h004, 32'h00000000);
         expect_read(12'h030, 32'h00000001);
 

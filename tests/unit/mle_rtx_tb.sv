@@ -169,6 +169,7 @@ module tb;
         .ctlf_kind         (ctlf_kind),
         .data_hold         (data_hold),
         .restart_pending   (restart_pending),
+        .ack_flush         (),
         .icpl_valid        (icpl_valid),
         .icpl_ready        (1'b1),
         .icpl_data         (icpl_data),
@@ -538,9 +539,11 @@ module tb;
         sent(8'd2, 8'd1);
         check(jobs == 5 && j_first == 6'd2 && j_round == 4'd1, "resend after sent with gap");
 
-        // read error
+        // read error, completed once the job is reported sent
         new_exchange(5'd9, 6'd2);
         read_error(8'd3, 8'd1);
+        check(dones == 2, "read error completion waits for the job");
+        sent(8'd3, 8'd1);
         check(dones == 3 && d_status == 3'd2 && d_entry == 5'd9, "read error completion");
 
         // timeout and retry limit
@@ -625,6 +628,13 @@ module tb;
         check(ctlfs == base + 1 && c_kind == 1'b1, "RESTART_ACK sent");
         check(j_first == 6'd0 && j_round == 4'd3 && j_entry == 5'd12, "restart resends from frame 0");
         check(u_ctx1.u_macro.mem[200] == 32'd0, "incoming fields cleared");
+
+        // final ACK while the segmenter holds a job of the exchange
+        base = dones;
+        received(2'd1, {j_gen, j_index}, 6'd0, 4'd0, 1'b1, 1'b0);
+        check(dones == base, "completion waits for the held job");
+        sent(j_index, j_gen);
+        check(dones == base + 1 && d_entry == 5'd12 && d_status == 3'd0, "completion once the held job is sent");
 
         $display("checks: %0d", checks);
         if (errors == 0)

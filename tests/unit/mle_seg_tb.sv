@@ -160,6 +160,7 @@ module tb #(
         .fack_valid   (fack_valid),
         .fack_ready   (fack_ready),
         .fack_ox_id   (fack_ox_id),
+        .ack_flush    (1'b0),
         .ackf_valid   (ackf_valid),
         .ackf_ready   (ackf_ready),
         .ackf_ox_id   (ackf_ox_id),
