@@ -35,14 +35,16 @@ perl -0777 -pe 's/(module\s+mle\s*\([^;]*?)\s*,\s*scan_out\b/$1/; s/\boutput\s+\
 # the scan multiplexers pass the functional data.
 libs=$(printf "'%s', " $EQUIV_LIBS | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'mle'
 verilog_design2_top: 'mle'
 liberty_files: [$libs]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: [clk_core, clk_reg, clk_link]
+clock: ['clk_core', 'clk_reg', 'clk_link']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']

@@ -34,6 +34,11 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
+# The area report by unit comes from a run that keeps every module.
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+    set_keep_hierarchy -all -across
+}
+
 read_rtl -top mle {*}$::env(SYNTH_RTL)
 link_design mle
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
