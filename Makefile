@@ -30,7 +30,7 @@ SYNTH_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv check_floorplan kit clean FORCE
+.PHONY: all synth units floorplan place equiv check_floorplan kit clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,7 +41,7 @@ all: place
 # A stamp changes only when the content of its inputs does, so a stage is
 # redone after a real change and not after a checkout or a touch.
 define stamp
-$(1): FORCE
+$(1): FORCE $(2)
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -86,6 +86,14 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.stamp $(SRAM_LIBS) $(SRAM_LEFS)
 	    || { tail -20 $(FLOW_OUT)/synth.log; exit 1; }
 	@grep -i "area" $(FLOW_OUT)/synth_area.rpt | head -3
 
+# Area by unit, from a run that keeps the module borders
+units: $(FLOW_OUT)/units/synth_area.rpt
+
+$(FLOW_OUT)/units/synth_area.rpt: $(FLOW_OUT)/synth.stamp $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	SYNTH_BY_UNIT=1 $(SYNTH_CMD) $(@D)/synth.v $(@D)/stages $@ > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Floorplan and placement
 # ------------------------------------------------------------------------------
@@ -95,7 +103,7 @@ export SYNTH_NETLIST_FILES := $(abspath $(FLOW_OUT)/synth.v)
 export WORK_HOME           := $(abspath $(FLOW_OUT)/orfs)
 
 FLOOR_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
-PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 FLOOR_ODBS   := $(FLOOR_STAGES:%=$(FLOW_OUT)/%.odb)
 PLACE_ODBS   := $(PLACE_STAGES:%=$(FLOW_OUT)/%.odb)
 
@@ -111,7 +119,7 @@ $(FLOOR_ODBS) &: $(FLOW_OUT)/synth.v $(FLOW_OUT)/floorplan.stamp
 place: $(PLACE_ODBS:.odb=.def) $(FLOW_OUT)/3_place.v
 
 $(PLACE_ODBS) &: $(FLOW_OUT)/2_4_floorplan_pdn.odb $(FLOW_OUT)/place.stamp
-	$(ORFS_CMD) do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_CMD) do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	for stage in $(PLACE_STAGES); do cp $(ORFS_OUT)/$$stage.odb $(FLOW_OUT)/; done
 
 # Every saved database also gets a DEF, which other tools can read, and the
@@ -120,7 +128,7 @@ $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb
 	ODB=$< DEF=$@ $(PNR_SCRIPT) flow/export.tcl > $(@:.def=.export.log) 2>&1 \
 	    || { tail -5 $(@:.def=.export.log); exit 1; }
 
-$(FLOW_OUT)/3_place.v: $(FLOW_OUT)/3_3_place_gp.odb
+$(FLOW_OUT)/3_place.v: $(FLOW_OUT)/3_5_place_dp.odb
 	ODB=$< VERILOG=$@ $(PNR_SCRIPT) flow/export.tcl > $(@:.v=.export.log) 2>&1 \
 	    || { tail -5 $(@:.v=.export.log); exit 1; }
 
@@ -130,8 +138,8 @@ $(FLOW_OUT)/3_place.v: $(FLOW_OUT)/3_3_place_gp.odb
 # The check takes its targets from the flow settings.
 CHECK_SETTINGS = $(shell sed -n 's/^export \(START_UTILIZATION\|MAX_ROUTING_LAYER\|MACRO_KEEPOUT\|SCAN_CHAINS\) *= *\(.*\)$$/\1=\2/p' flow/config.mk)
 
-check_floorplan: $(FLOW_OUT)/3_3_place_gp.def
-	env $(CHECK_SETTINGS) ODB=$(FLOW_OUT)/3_3_place_gp.odb $(PNR_SCRIPT) flow/check_floorplan.tcl
+check_floorplan: $(FLOW_OUT)/3_5_place_dp.def
+	env $(CHECK_SETTINGS) ODB=$(FLOW_OUT)/3_5_place_dp.odb $(PNR_SCRIPT) flow/check_floorplan.tcl
 
 equiv: $(FLOW_OUT)/3_place.v $(FLOW_OUT)/synth.v
 	$(EQUIV_CMD) $(FLOW_OUT)/3_place.v $(FLOW_OUT)/stages $(FLOW_OUT)/equiv

@@ -299,7 +299,7 @@ proc driver_of {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv|bufbuf)_[0-9]+$} [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv|bufbuf|bufinv)_[0-9]+$} [[$driver getMaster] getName]]} {
             return $driver
         }
         set net [[$driver findITerm A] getNet]

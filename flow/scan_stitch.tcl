@@ -72,6 +72,19 @@ foreach share [lsort -real -decreasing -index 1 $shares] {
     incr chains([lindex $share 0])
     incr given
 }
+
+# A small clock still takes a whole chain, so the largest gives one back.
+while {$given > $chain_count} {
+    set largest [lindex $clocks 0]
+    foreach clock $clocks {
+        if {$chains($clock) > $chains($largest)} {
+            set largest $clock
+        }
+    }
+    if {$chains($largest) <= 1} break
+    incr chains($largest) -1
+    incr given -1
+}
 if {$given != $chain_count} {
     error "cannot share $chain_count chains among the clocks"
 }

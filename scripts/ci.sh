@@ -29,7 +29,7 @@ step bench signoff run signoff/mle.toml --only lock,design,bench --out build/sig
 step place make place
 step floorplan make check_floorplan
 step equivalence make equiv
-step early signoff run signoff/mle.toml --early build/flow/3_3_place_gp.def --out build/signoff/ci_early
+step early signoff run signoff/mle.toml --early build/flow/3_5_place_dp.def --out build/signoff/ci_early
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
