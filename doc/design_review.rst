@@ -13,51 +13,52 @@ them. "Not yet covered" stands until such a test or run has passed.
 ======  ========  ==============================================  ==============================================  ==============================
 ID      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ==============================
-DR-01   high      Only buffers written to memory returned an      Every released payload buffer returns its       not yet covered
+DR-01   high      Only buffers written to memory returned an      Every released payload buffer returns its       bench: workload, link_errors
                   R_RDY, so ACK frames, CRC failures, EOFa and    credit (specification, section 6.5).
                   completed-generation frames leaked credits
                   until both directions stopped.
-DR-02   high      A header-only final ACK for every 2 KB          Final ACKs ride in ``RX_ID`` of data frames;    not yet covered
+DR-02   high      A header-only final ACK for every 2 KB          Final ACKs ride in ``RX_ID`` of data frames;    bench: workload (787.4 cycles each way)
                   exchange both ways made 804 core cycles per     ACK frames only on errors and an idle link
                   frame against 790.                              (sections 6.2, 10.1).
-DR-03   high      The incoming completion was issued at the last  The incoming completion is issued when the      not yet covered
+DR-03   high      The incoming completion was issued at the last  The incoming completion is issued when the      bench: axi_errors
                   commit, before the data reached memory, and a   final ACK is due (all frames committed, no
                   later SLVERR never reached firmware.            writes outstanding) and carries the outcome.
-DR-04   high      A commit and a write response updating one      Per-field write enables on hot lines and one    not yet covered
+DR-04   high      A commit and a write response updating one      Per-field write enables on hot lines and one    bench: commit_race; commit unit bench
                   hot line in the same cycle lost the             adder for increment and decrement together
                   decrement, so no final ACK was ever sent.       (section 3.4).
-DR-05   medium    Holding every descriptor of a slot in flight    Hold only on byte-range overlap; later          not yet covered
+DR-05   medium    Holding every descriptor of a slot in flight    Hold only on byte-range overlap; later          bench: overlap
                   serialized sequential writes to one slot.       descriptors pass a held one (section 7.2).
-DR-06   high      Resets left credits and FIFO pointers           Both FIFO sides cleared on either reset; link   not yet covered
+DR-06   high      Resets left credits and FIFO pointers           Both FIFO sides cleared on either reset; link   bench: resets, restart
                   inconsistent (credit 0 for good, 8 frames       reset after core or link reset (sections 2.2,
                   against 4 buffers, a FIFO reading 10 words).    2.3, 6.5).
-DR-07   high      Uninitialized context SRAMs showed phantom      All 256 lines cleared after every core reset,   not yet covered
+DR-07   high      Uninitialized context SRAMs showed phantom      All 256 lines cleared after every core reset,   bench: resets, restart (clear before desc_ready); gate simulation not yet run
                   exchanges and could match a stale completed     with ``desc_ready`` low and the intake closed
                   generation.                                     (section 3.5).
-DR-08   medium    Every frame beyond a gap sent its own early     One early ACK per gap and round; older rounds   not yet covered
+DR-08   medium    Every frame beyond a gap sent its own early     One early ACK per gap and round; older rounds   bench: link_errors
                   ACK, so one CRC error cost several rounds of    ignored (sections 6.2, 6.3).
                   the retry limit.
-DR-09   medium    A frame lost on the wire made the receiving     The receiver sends an ACK frame for each        not yet covered
+DR-09   medium    A frame lost on the wire made the receiving     The receiver sends an ACK frame for each        bench: link_errors (recovery bounded), timeouts
                   engine resend its own exchanges.                unfinished incoming exchange; a credit
                                                                   timeout runs the link reset (sections 6.5,
                                                                   6.6).
-DR-10   high      Two reads in flight kept line rate only below   Prefetch buffer and reads in flight sized       not yet covered
+DR-10   high      Two reads in flight kept line rate only below   Prefetch buffer and reads in flight sized       bench: workload, latency
                   about 82 cycles of read latency.                from the latency budget (section 10.2).
 DR-11   medium    A corner clock pin put the farthest core sink   Clock pin at the middle of the north edge,      not yet covered
                   about 3.8 ns away at the slow corner.           one trunk, branches of about 2 mm, gates at
                                                                   the leaf.
-DR-12   high      The SRAM Liberty's 0.04 ns pin transition       Run-time Liberty copy without the limit; the    not yet covered
+DR-12   high      The SRAM Liberty's 0.04 ns pin transition       Run-time Liberty copy without the limit; the    placement repair ran without a limit stop; sign-off electrical check not yet run
                   limit cannot be met and stops repair.           SDC holds the pins to 1.0 ns (section 9).
-DR-13   high      The trunk rule covered ``clk_core`` only and    The rule covers every clock net of all three    not yet covered
+DR-13   high      The trunk rule covered ``clk_core`` only and    The rule covers every clock net of all three    clock pins on met4 in the floorplan; trunk check not yet run
                   clock pins landed on met2.                      clocks; clock pins on met4.
-DR-14   medium    Core and link events were missed as             Events are counted in their own domain and      not yet covered
+DR-14   medium    Core and link events were missed as             Events are counted in their own domain and      bench: registers, link_errors
                   one-cycle pulses into the register clock.       cross as toggles or Gray counts (section 8.3).
 ======  ========  ==============================================  ==============================================  ==============================
 
 One observation had no failing case. At ``HOT_ENTRIES`` = 32 the commit
 cycle's line select, merge and find-first-zero were estimated near 10 ns with
 the derate, so placed timing must be checked at the chosen size before the
-size is frozen. Not yet covered.
+size is frozen. At the chosen size of 8 the paths into the hot lines had
+2.24 ns of slack after placement (Placement of the trial netlist, section 2).
 
 2. Second review of the plan
 ============================
@@ -68,28 +69,28 @@ specification, and is listed with the test or run that covers it.
 ======  ========  ==============================================  ==============================================  ==============================
 ID      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ==============================
-R2-1    high      After a core reset of one engine its            After the link reset that follows a core        not yet covered
+R2-1    high      After a core reset of one engine its            After the link reset that follows a core        bench: restart
                   generations restart, so a new exchange could    reset the engine sends RESTART; the partner
                   match a completed generation at the partner     clears its incoming contexts and restarts its
                   and be acknowledged unwritten, and the          open outgoing exchanges from frame 0 before it
                   partner's resends could target cleared          answers RESTART_ACK (section 6.7).
                   contexts.
-R2-2    high      A link reset while payload buffers still held   LR is sent, or answered, only once every local  not yet covered
+R2-2    high      A link reset while payload buffers still held   LR is sent, or answered, only once every local  bench: resets
                   committed frames either lost them as            buffer is written out or dropped, and no R_RDY
                   duplicates or overfilled the buffers and        is sent for buffers occupied when the link
                   raised the credit above 4.                      reset began (section 6.5).
-R2-3    high      A core reset in the middle of an AXI4 write     Integration rule: the fabric port is reset      not yet covered
+R2-3    high      A core reset in the middle of an AXI4 write     Integration rule: the fabric port is reset      integration rule; the bench resets its memory with rst_core_n, no run shows the fault
                   burst left the fabric expecting the rest of     with ``rst_core_n`` (Maitland-MLE Interface,
                   the burst, so later data landed at wrong        section 7).
                   addresses.
-R2-4    high      ``RX_ID`` had no value meaning "no ACK", so     Generation ``0xFF`` is never allocated, and     not yet covered
+R2-4    high      ``RX_ID`` had no value meaning "no ACK", so     Generation ``0xFF`` is never allocated, and     every run checks that generation 0xFF is never sent; no run wraps the generation
                   index 255 at generation 255 could be            ``RX_ID`` ``0xFFFF`` means no ACK (section
                   completed by any data frame.                    5.2).
-R2-5    medium    After a register or core reset alone the        The core copy loads only while ``CFG_VALID``    not yet covered
+R2-5    medium    After a register or core reset alone the        The core copy loads only while ``CFG_VALID``    bench: resets, restart
                   core's copy of the region base could take a     is set; after a core reset, data frames are
                   reset value and frames landed at the wrong      dropped until it has loaded (section 8.2).
                   base.
-R2-6    high      The 64-beat prefetch buffer underran in every   80-beat buffer with five bursts in flight,      not yet covered
+R2-6    high      The 64-beat prefetch buffer underran in every   80-beat buffer with five bursts in flight,      bench: workload, latency; segmenter unit bench (787.4 cycles at 180)
                   full frame at the stated 180-cycle read         which covers 192 cycles (section 10.2).
                   latency, because a read's space is freed only
                   as the link drains it.

@@ -37,6 +37,21 @@ name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Scan ports carry no data in functional mode and keep the core ports' budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+# In shift mode the tester drives and samples every port at 20 ns of its
+# 50 ns period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -1,0 +1,37 @@
+==========
+Run table
+==========
+
+Each run that decided something is listed below with its figures. Timing is
+the worst setup slack at ss_100C_1v60 with the derates and uncertainty of
+the functional constraints, on wires estimated from the placement, with
+ideal clocks. Area is the standard-cell area without taps. A dash means that
+the run did not reach the stage that gives the figure.
+
+=====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
+Run                    Commit      Stage reached    WNS ns    TNS   Hold         GR     DRC          Record
+                                                              ns                 over-
+                                                                                 flow
+=====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
+Floorplan proof        666ef18     global route     --        --    --           6      --           floorplan proof
+                                   (SRAMs only)                                  edges
+Trial, HOT_ENTRIES 8   a41fee4     3_3 global       -9.183    -1119 --           --     --           placement record
+                                   placement
+Trial, HOT_ENTRIES 8   a41fee4     3_5 detailed     +0.069    0     --           --     --           placement record
+                                   placement
+Current                1ac9753     3_5 detailed     +1.148    0     --           --     --           placement record
+                                   placement
+=====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
+
+The standard-cell area and counts of the same runs are given in the table
+below.
+
+=====================  ==============  =============  ============
+Run                    Cell area um2   Placed cells   Utilization
+=====================  ==============  =============  ============
+Trial, 3_5             649,499 (3_3)   54,016         49%
+Current, 3_5           657,811 (3_3)   54,823         49%
+=====================  ==============  =============  ============
+
+The utilization counts cells, taps and macros over the core, and was 45% at
+the floorplan, as planned.
