@@ -793,6 +793,27 @@ smaller of the product and the difference (0.95 - 0.03 = 0.92). The SRAMs
 have only typical views, so they get 1.10 x 1.08 = 1.188 late and
 0.90 - 0.03 = 0.87 early. Nets get 1.05 and 0.95.
 
+10.5 Port environment
+---------------------
+
+Every port faces a neighbouring block of the same chip, the cache fabric on
+the north edge and the PCS on the south, with the chip integration's own
+buffers at the boundary. Each input is therefore taken as driven by a
+``sky130_fd_sc_hd__buf_4``, an ordinary mid-strength driver, and each output
+as loaded by 10 fF, the input pins of a few cells and about 100 um of wire.
+The same environment holds for the clock and reset inputs, whose trees begin
+with their own buffers inside the block. The table below lists it by
+interface.
+
+====================================  ===========================  ==========
+Interface                             Input driver                 Load
+====================================  ===========================  ==========
+Descriptor, completion, AXI4          ``sky130_fd_sc_hd__buf_4``   10 fF
+AXI4-Lite                             ``sky130_fd_sc_hd__buf_4``   10 fF
+Link                                  ``sky130_fd_sc_hd__buf_4``   10 fF
+Clocks, resets, test and scan         ``sky130_fd_sc_hd__buf_4``   10 fF
+====================================  ===========================  ==========
+
 11. Unit interfaces
 ===================
 
