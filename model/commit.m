@@ -16,10 +16,10 @@ const
   ACK_BUDGET    : 1;
   SWEEP_BUDGET  : 1;
 
-  -- false gives the write-back of DR-04: one line write, the last one wins
+  -- false gives the write-back of DR-04, where the last line write wins
   FIELD_ENABLES : true;
 
-  -- true makes a fill with every entry pinned an error, false lets it wait
+  -- true makes a fill with every entry pinned an error, else it waits
   VICTIM_NEEDED : false;
 
   SEND_PINNER   : RX_SLOTS;
@@ -37,7 +37,7 @@ const
 
 type
   entry_t  : scalarset(HOT_ENTRIES);
-  index_t  : scalarset(INDICES);
+  index_t  : 0..INDICES-1;
   frame_t  : 0..FRAMES-1;
   count_t  : 0..FRAMES;
   wout_t   : 0..RX_SLOTS;
@@ -101,7 +101,8 @@ var
   fill_victim : entry_t;
   fill_data   : line_t;
 
-  -- sweep: read stage and decision stage
+  -- sweep read and decision stages
+  sweep_next      : index_t;
   sweep_read      : boolean;
   sweep_index     : index_t;
   sweep_data      : line_t;
@@ -112,7 +113,7 @@ var
   ack_left   : 0..ACK_BUDGET;
   sweep_left : 0..SWEEP_BUDGET;
 
-  -- one clock cycle runs in phases; requests are collected, then applied
+  -- a clock cycle runs in phases that collect requests for the edge
   phase  : 0..EDGE_PHASE;
   update : array [entry_t] of update_t;
 
@@ -234,6 +235,7 @@ begin
   undefine fill_victim;
   undefine fill_data;
 
+  sweep_next := 0;
   sweep_read := false;
   undefine sweep_index;
   undefine sweep_data;
@@ -333,6 +335,8 @@ end;
 -- Frame being sent
 --------------------------------------------------------------------------------
 
+-- the header of the frame being sent reads its line in the cycle after the pin
+
 ruleset x : index_t do
   rule "send frame"
     phase = SEND_PHASE & user[SEND_PINNER].state = FREE
@@ -352,7 +356,7 @@ begin
 end;
 
 rule "send side idle"
-  phase = SEND_PHASE
+  phase = SEND_PHASE & user[SEND_PINNER].state != PINNED
 ==>
 begin
   phase := SWEEP_PHASE;
@@ -362,11 +366,10 @@ end;
 -- Sweep
 --------------------------------------------------------------------------------
 
--- The sweep may read any index next, which covers every walk order. The
--- decision uses the hot copy where the index is hot, and otherwise the
+-- The decision uses the hot copy where the index is hot, and otherwise the
 -- port 1 data of the cycle before, which is discarded and read again if a
 -- write-back to that index happened in the read cycle or since.
-procedure sweep_step(act : boolean; next : index_t);
+procedure sweep_step(act : boolean);
 var used : line_t;
 var reread : boolean;
 begin
@@ -395,7 +398,8 @@ begin
   -- port 1 read for the next decision
   if user[SWEEP_PINNER].state = FREE & !act then
     if !reread then
-      sweep_index := next;
+      sweep_index := sweep_next;
+      sweep_next := (sweep_next + 1) % INDICES;
     end;
     sweep_read  := true;
     sweep_data  := store[sweep_index];
@@ -414,21 +418,17 @@ rule "sweep acts"
   phase = SWEEP_PHASE & user[SWEEP_PINNER].state = FREE & sweep_read & sweep_left > 0 &
   (hit(sweep_index) | !sweep_stale)
 ==>
-var next : index_t;
 begin
-  undefine next;
-  sweep_step(true, next);
+  sweep_step(true);
   phase := FILL_PHASE;
 end;
 
-ruleset x : index_t do
-  rule "sweep walks"
-    phase = SWEEP_PHASE & user[SWEEP_PINNER].state = FREE
-  ==>
-  begin
-    sweep_step(false, x);
-    phase := FILL_PHASE;
-  end;
+rule "sweep walks"
+  phase = SWEEP_PHASE & user[SWEEP_PINNER].state = FREE
+==>
+begin
+  sweep_step(false);
+  phase := FILL_PHASE;
 end;
 
 rule "sweep action applied"

@@ -53,7 +53,7 @@ type
                   PRIM_LR, PRIM_LRR, PRIM_IDLE };
 
   -- DRAIN_LR and DRAIN_LRR are UP with a link reset begun and buffers still
-  -- being written out; frames received there are discarded without R_RDY.
+  -- being written out. Frames received there are discarded without R_RDY.
   link_t : enum { UP, DRAIN_LR, DRAIN_LRR, LR_SENT, LRR_SENT, IDLE_WAIT };
 
   line_t    : enum { LINE_IDLE, LINE_LR, LINE_LRR };
@@ -1048,7 +1048,7 @@ ruleset e : engine_t do
     end;
   end;
 
-  -- Writes accepted by the fabric before the reset still land; the fabric
+  -- Writes accepted by the fabric before the reset still land. The fabric
   -- port is reset with the core, so none is left to land later.
   rule "core reset"
     core_reset_left > 0
@@ -1127,8 +1127,8 @@ invariant "credits are conserved"
   endforall;
 
 -- With deadlock detection set to stuck, a state in which no rule can fire is
--- an error unless this rule can: every exchange closed, both links up, no
--- restart pending and nothing on the wires.
+-- an error. This rule keeps the settled end state legal, with every exchange
+-- closed, both links up, no restart pending and nothing on the wires.
 rule "settled"
   wire[0].count = 0 & wire[1].count = 0 &
   forall e : engine_t do

@@ -7,26 +7,26 @@ Run Record: Protocol and Commit Pipeline Models
 
 The protocol model and the commit pipeline model were run with Rumur
 v2025.02.02 on four threads, ahead of the RTL of ``mle_rx_in``,
-``mle_commit``, ``mle_ctx`` and ``mle_rtx``. Five counterexamples were found.
-Three were fixed in the model and are proposed for the specification, one
-is a sizing result, and one is an open weakness of the generation rule. Each
-becomes a testbench test. The final runs are listed in the table below.
+``mle_commit``, ``mle_ctx`` and ``mle_rtx``. Seven counterexamples were
+found. Four were fixed in the model and the fixes are proposed for the
+specification, two are kept as runs that must fail, and one is an open
+weakness of the generation rule. Each becomes a testbench test. The final
+runs of ``make model`` are listed in the table below.
 
-============  =============  =======  =======================================
-Run           States         Time     Result
-============  =============  =======  =======================================
-normal        4,451,878      109 s    pass
-wire_loss     RESULT         TIME     pass
-wire_crc      RESULT         TIME     pass
-rrdy_loss     212,476        5 s      pass
-link_reset    3,889,527      52 s     pass
-core_reset    842,124        16 s     pass
-commit_hot4   RESULT         TIME     pass
-commit_hot3   2,255,969      9 s      stops on "a fill found every hot entry
-                                      pinned", as expected
-commit_dr04   RESULT         TIME     stops on "no update is lost", as
-                                      expected
-============  =============  =======  =======================================
+============  ==========  =====  ===========================================
+Run           States      Time   Result
+============  ==========  =====  ===========================================
+normal        4,451,878   102 s  pass
+wire_loss     454,815     8 s    pass
+wire_crc      142,341     3 s    pass
+rrdy_loss     212,476     5 s    pass
+link_reset    3,889,527   51 s   pass
+core_reset    842,124     15 s   pass
+commit_main   41,969,827  189 s  pass, bounded at 48 rules (8 cycles)
+commit_hot3   24,339,683  104 s  stops on "a fill found every hot entry
+                                 pinned", as expected
+commit_dr04   103,124     0 s    stops on "no update is lost", as expected
+============  ==========  =====  ===========================================
 
 Engine A is engine 0 and engine B is engine 1 in the traces.
 
@@ -121,30 +121,44 @@ requester at the same clock edge. Section 3.5 must say all three.
 6. No victim with fewer entries than pinners
 ============================================
 
-Run ``commit_hot3``, 3 hot entries and 4 pinners. This run is kept to show
-the check failing.
+Run ``commit_hot3``, 3 hot entries, 4 indices and 4 pinners, with a missing
+victim made an error. It is kept to show the check failing::
 
-1. Entry 0 holds index 1, pinned by the sweep action, entry 1 holds index 3
-   and entry 2 holds index 0, pinned by receive slot 0 whose write is
-   outstanding.
-2. Receive slot 1 takes an ACK frame for index 3 and requests a pin on
-   entry 1 in the same cycle as the send side misses on index 2.
-3. The fill finds every entry pinned or requested.
+    The following is the error trace for the error:
+            a fill found every hot entry pinned
+    24339683 states, 28909006 rules fired in 104s.
 
-With 4 hot entries no victim is ever missing (run ``commit_hot4``), so the
-bound is one entry for each pinner, not one more. A waiting requester holds
-no pin, because every unit holds at most one pin and takes it only when its
-line is hot. The specification's 8 entries for 7 pins keep one spare.
+1. Entry 0 holds index 1 and is pinned by the sweep action, and entry 1 is
+   pinned by receive slot 1, which commits in this cycle.
+2. Receive slot 0 takes a new header for index 3, hits entry 2 and requests a
+   pin in the same cycle.
+3. The send side waits on index 2, and the fill finds every entry pinned or
+   requested.
+
+A requester holds no pin while it waits, because every unit holds at most one
+pin and takes it only when its line is hot. The other pinners then hold at
+most 3 lines, so 4 entries for 4 pinners always leave a victim, and the
+specification's 8 entries for 7 pins keep one spare. The run with 4 entries
+and 5 indices did not finish within five minutes, so this bound is argued and
+not checked.
 
 7. Lost decrement with one line write per cycle
 ===============================================
 
 Run ``commit_dr04``, which writes the whole line from the commit when a commit
-and a write response meet on one entry (DR-04).
+and a write response meet on one entry (DR-04)::
 
-RESULT
+    invariant "no update is lost" failed
+    103124 states, 121436 rules fired in 0s.
 
-The run with per-field enables and one adder passes (``commit_hot4``).
+1. Receive slots 0 and 1 and the send side miss on index 0, and the fill
+   installs it.
+2. Slot 0 commits frame 1, so writes outstanding is 1.
+3. In the next cycle slot 0's write response and slot 1's commit of frame 0
+   land on the line together. The line takes the commit's count of 2, where 1
+   is right.
+
+With per-field enables and one adder for the count, ``commit_main`` passes.
 
 8. Generation wrap after an unseen exchange
 ===========================================
@@ -182,4 +196,7 @@ is reused). Neither part has been model-checked.
 ==============
 
 Several fault classes in one run, loss of primitives, a second early timer,
-AXI errors and livelock are not covered. The model README lists the limits.
+AXI errors, livelock and commit sequences beyond 8 cycles are not covered.
+A run of two exchanges from A with a lost frame was stopped at 200 s without
+a result, so the wire fault runs use one exchange from A. The README of the
+models (Protocol and Commit Pipeline Models, section 4) lists the limits.
