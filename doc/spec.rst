@@ -231,9 +231,11 @@ increment and a decrement together.
 ``mle_ctx`` holds ``HOT_ENTRIES`` context lines in flops, each with its
 exchange index, a valid bit, a dirty bit and a pin count. A unit that needs a
 line pins it by index. On a miss the line is filled: a victim that is not
-pinned is chosen, written back through port 0 if dirty, and the new index is
-read through port 0 into the victim's entry. The requester waits until the
-line is hot. A line is unpinned by entry number.
+pinned and not hit by a pin request in the same cycle is chosen, written back
+through port 0 if dirty, and the new index is read through port 0 into the
+victim's entry, which is pinned for the requester as it is installed. The
+victim takes no hit from then until the install. The requester waits until
+the line is hot. A line is unpinned by entry number.
 
 At most seven lines can be pinned at once: four received frames (one for each
 payload buffer), one sweep or ACK action of ``mle_rtx``, one exchange
@@ -471,11 +473,20 @@ the generation that follows the index's ``o_gen``. At most 32 outgoing
 exchanges are in flight, one for each entry of the exchange table.
 
 The receiver keeps the incoming exchange of each index. A good data frame
-whose index is not valid, or whose generation follows ``i_gen``, starts a new
-incoming exchange: the incoming fields and the bitmap are cleared, and
+whose index is not valid, or whose generation differs from ``i_gen``, starts a
+new incoming exchange: the incoming fields and the bitmap are cleared, and
 ``i_gen`` and ``i_slot`` are set from the frame. A frame of generation
-``i_gen`` belongs to the current exchange. A frame of any other generation is
-stale and is dropped. Write responses of an older generation change nothing.
+``i_gen`` belongs to the current exchange. Write responses of an older
+generation change nothing.
+
+A frame of an older generation can never follow a newer one, because the link
+keeps order and the sender reuses an index only once the segmenter has handed
+every frame of the previous exchange to the link (section 6.3). The receiver
+therefore need not know which generation is newer. An earlier rule, which
+took only the next generation as new, stopped an index for good once an
+exchange had failed at the retry limit without the receiver ever seeing it:
+every later generation then looked stale until the counter wrapped. The
+protocol model found that case.
 
 6.2 Commit and acknowledgement
 ------------------------------
@@ -582,7 +593,7 @@ DOWN           IDLE       to LR_SENT when the link is enabled, the core is
                           empty
 LR_SENT        LR         to IDLE_WAIT on LRR, to LRR_SENT on LR
 LRR_SENT       LRR        to UP on IDLE, to IDLE_WAIT on LRR
-IDLE_WAIT      IDLE       to UP on IDLE
+IDLE_WAIT      IDLE       to UP on IDLE, to LRR_SENT on LR
 UP             frames     to LRR_SENT on LR once the local buffers are
                           empty, to LR_SENT on a credit timeout once they
                           are empty, to DOWN on loss of sync, disable or a
@@ -624,18 +635,28 @@ early ACK. On BB_SC_r the sender compares its count of R_RDYs received with
 -----------
 
 After the link reset that follows a core reset, the engine sends a RESTART
-frame. The partner waits until every receive payload buffer is free, clears the
-incoming fields and the bitmap of all 256 lines, sets ``o_acked`` to 0 and
-requests a resend in a new round for each of its open outgoing exchanges, and
-then answers with RESTART_ACK. Before it answers, the partner also drops the
-final ACKs and ACK frame requests that it has queued, because they name
-exchanges of the reset engine from before its reset. The reset engine sends no
-data frame until RESTART_ACK arrives, ignores every ACK it receives until then
-(in ``RX_ID`` or in an ACK frame), and sends RESTART again if none has arrived
-after ``XCHG_TIMEOUT`` ticks. Its new exchanges reuse OX_IDs of exchanges from
-before the reset, so a stale final ACK would otherwise complete a new exchange
-before any of its data was sent. A RESTART received again repeats the clearing, which
-is harmless because the reset engine has sent no data since.
+frame. The reset engine sends no data frame until RESTART_ACK arrives, and
+sends RESTART again if none has arrived after ``XCHG_TIMEOUT`` ticks. Until
+then it also ignores every ACK it receives (in ``RX_ID`` or in an ACK frame).
+Its new exchanges reuse OX_IDs of exchanges from before the reset, so a stale
+final ACK would otherwise complete a new exchange before any of its data was
+sent. The first RESTART_ACK ends the restart, whether a repeated RESTART is
+still due or already sent, and a RESTART_ACK that arrives while no restart is
+pending is dropped.
+
+The partner answers a RESTART as follows. It waits until every receive
+payload buffer is free, drops the final ACKs and ACK frame requests that it
+has queued (they name exchanges of the reset engine from before its reset),
+clears the incoming fields and the bitmap of all 256 lines, sets ``o_acked``
+to 0 and requests a resend in a new round for each of its open outgoing
+exchanges, and then answers with RESTART_ACK.
+
+A RESTART that arrives when the partner has received no data frame and seen
+no link reset since it last answered a RESTART is a repeat of that one. The
+partner answers it at once and clears nothing. The data frames that the reset
+engine sends after the first RESTART_ACK may already stand behind the repeat,
+and a clear that waited for the buffers would erase them after they were
+committed. The protocol model found that case.
 
 7. Outgoing exchanges
 =====================
