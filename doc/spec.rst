@@ -653,7 +653,9 @@ exchanges, and then answers with RESTART_ACK.
 
 A RESTART that arrives when the partner has received no data frame and seen
 no link reset since it last answered a RESTART is a repeat of that one. The
-partner answers it at once and clears nothing. The data frames that the reset
+partner answers it at once and clears nothing. A RESTART that arrives while an
+earlier one is still being handled is judged once that one is answered, and
+data frames are counted in link order, from the previous RESTART. The data frames that the reset
 engine sends after the first RESTART_ACK may already stand behind the repeat,
 and a clear that waited for the buffers would erase them after they were
 committed. The protocol model found that case.

@@ -20,6 +20,12 @@ module tb;
 
     reg         rx_pin_req = 1'b0;
     reg  [7:0]  rx_pin_index = 8'd0;
+    reg         rt_pin_req = 1'b0;
+    reg  [7:0]  rt_pin_index = 8'd0;
+    reg         rt_unpin_valid = 1'b0;
+    reg  [4:0]  rt_unpin_entry = 5'd0;
+    wire        rt_pin_ack;
+    wire [4:0]  rt_pin_entry;
     wire        rx_pin_ack;
     wire [4:0]  rx_pin_entry;
 
@@ -183,16 +189,16 @@ module tb;
         .rx_pin_index    (rx_pin_index),
         .rx_pin_ack      (rx_pin_ack),
         .rx_pin_entry    (rx_pin_entry),
-        .rt_pin_req      (1'b0),
-        .rt_pin_index    (8'd0),
-        .rt_pin_ack      (),
-        .rt_pin_entry    (),
+        .rt_pin_req      (rt_pin_req),
+        .rt_pin_index    (rt_pin_index),
+        .rt_pin_ack      (rt_pin_ack),
+        .rt_pin_entry    (rt_pin_entry),
         .cm_unpin_valid  (unpin_valid),
         .cm_unpin_entry  (unpin_entry),
         .wr_unpin_valid  (wr_unpin_valid),
         .wr_unpin_entry  (wr_unpin_entry),
-        .rt_unpin_valid  (1'b0),
-        .rt_unpin_entry  (5'd0),
+        .rt_unpin_valid  (rt_unpin_valid),
+        .rt_unpin_entry  (rt_unpin_entry),
         .cm_fire         (cm_fire),
         .cm_select       (cm_select),
         .cm_slot         (cm_slot),
@@ -417,6 +423,9 @@ module tb;
     reg [4:0]  ex [0:31];
     integer    k;
     integer    base_jobs;
+    reg [4:0]  victim_entry;
+    reg [7:0]  victim_index;
+    reg        install_seen;
 
     initial begin
         repeat (3) @(negedge clk);
@@ -502,20 +511,30 @@ module tb;
         check(final_again == 1 && last_ce_ox == 16'h0105 && !last_ce_error, "final ACK sent again");
         check(jobs == base_jobs, "completed generation not written");
 
-        // new generation, stale generation, bad frame
+        // new generation, frame past the count, bad frame
         frame(8'd5, 8'd2, 5'd0, 4'd0, 1'b1, 1'b1, e0);
         check(jobs == base_jobs + 1, "new generation written");
         check(line_word(e0)[10:3] == 8'd2 && line_word(e0)[16:11] == 6'd1 && !line_word(e0)[1],
               "new generation fields");
-        frame(8'd5, 8'd7, 5'd0, 4'd0, 1'b0, 1'b1, e0);
-        check(stales == 1 && jobs == base_jobs + 1, "stale generation dropped");
         frame(8'd5, 8'd2, 5'd3, 4'd0, 1'b0, 1'b1, e0);
-        check(stales == 2, "frame past the count dropped");
-        frame(8'd40, 8'd0, 5'd0, 4'd0, 1'b0, 1'b0, e0);
+        check(stales == 1, "frame past the count dropped");
+        frame(8'd40, 8'd0, 5'd0, 4'd0, 1'b0, 1'b0, e1);
         check(jobs == base_jobs + 1, "bad frame not written");
-        check(line_word(e0)[0] == 1'b0, "bad frame leaves the line idle");
-        write_done(last_job_entry, 8'd5, 8'd2, 1'b0);
-        check(fins == 4 && last_fin_ox == 16'h0205, "one-frame exchange completes");
+        check(line_word(e1)[0] == 1'b0, "bad frame leaves the line idle");
+
+        // A generation that is not the next one still opens a new exchange,
+        // since the generations between may have failed unseen.
+        frame(8'd5, 8'd7, 5'd0, 4'd0, 1'b0, 1'b1, e0);
+        check(stales == 1 && jobs == base_jobs + 2, "other generation written");
+        check(line_word(e0)[10:3] == 8'd7 && line_word(e0)[16:11] == 6'd1 && line_word(e0)[22:17] == 6'd0,
+              "other generation opens a new exchange");
+        check(line_word(e0)[25:23] == 3'd1, "one write of the new generation");
+        write_done(e0, 8'd5, 8'd2, 1'b0);
+        check(line_word(e0)[25:23] == 3'd1 && fins == 3, "older write response changes nothing");
+        write_done(e0, 8'd5, 8'd7, 1'b0);
+        frame(8'd5, 8'd7, 5'd1, 4'd0, 1'b1, 1'b1, e0);
+        write_done(e0, 8'd5, 8'd7, 1'b0);
+        check(fins == 4 && last_fin_ox == 16'h0705 && last_fin_frames == 6'd2, "new exchange completes");
 
         // eviction and refill keep the state of 32 exchanges
         for (k = 0; k < 32; k = k + 1) begin
@@ -533,6 +552,48 @@ module tb;
         check(fins == 36, "every refilled exchange completes");
         check(early_acks == 2, "no stray early ACK");
         check(total_pins() == 0, "no pin left");
+
+        // A pin request that hits the next victim in the cycle a fill
+        // starts keeps that line, and the install pins the new line.
+        victim_entry = u_ctx.victim_candidate;
+        victim_index = u_ctx.line_index[victim_entry];
+        check(u_ctx.line_valid[victim_entry] && u_ctx.line_pins[victim_entry] == 3'd0,
+              "next victim hot and unpinned");
+        @(negedge clk);
+        rt_pin_req   = 1'b1;
+        rt_pin_index = victim_index;
+        rx_pin_req   = 1'b1;
+        rx_pin_index = 8'd250;
+        #1;
+        check(rt_pin_ack && rt_pin_entry == victim_entry, "send side hits the next victim");
+        @(negedge clk);
+        rt_pin_req = 1'b0;
+        install_seen = 1'b0;
+        for (k = 0; k < 20 && !install_seen; k = k + 1) begin
+            #1;
+            if (rx_pin_ack) begin
+                install_seen = 1'b1;
+                check(u_ctx.state == 3'd6, "pin given by the install");
+                check(rx_pin_entry != victim_entry, "pinned line not chosen as victim");
+                e0 = rx_pin_entry;
+            end
+            @(negedge clk);
+        end
+        rx_pin_req = 1'b0;
+        check(install_seen, "fill installed");
+        check(u_ctx.line_index[victim_entry] == victim_index && u_ctx.line_pins[victim_entry] == 3'd1,
+              "pinned line kept");
+        check(u_ctx.line_index[e0] == 8'd250 && u_ctx.line_pins[e0] == 3'd1, "new line pinned once");
+        @(negedge clk);
+        rt_unpin_valid = 1'b1;
+        rt_unpin_entry = victim_entry;
+        @(negedge clk);
+        rt_unpin_valid = 1'b0;
+        wr_unpin_valid = 1'b1;
+        wr_unpin_entry = e0;
+        @(negedge clk);
+        wr_unpin_valid = 1'b0;
+        check(total_pins() == 0, "victim test leaves no pin");
 
         // commit held while the ACK queues are full
         cm_space = 1'b0;

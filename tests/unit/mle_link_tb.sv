@@ -311,7 +311,9 @@ module tb;
     // drop_frame[s]: replace the next frame sent by end s with idles
     // drop_rrdy[s]: replace the next R_RDY sent by end s with an idle
     // corrupt[s]: flip a bit in the next data word sent by end s
+    // mute_idle[s]: replace every idle sent by end s with an R_RDY
     reg     drop_frame [0:1];
+    reg     mute_idle [0:1];
     reg     drop_rrdy [0:1];
     reg     corrupt [0:1];
     reg     dropping [0:1];
@@ -351,6 +353,8 @@ module tb;
                 line_data[s] <= wire_data[s] ^ 32'h00010000;
                 corrupt[s]   = 1'b0;
             end
+            if (mute_idle[s] && wire_data[s] == WORD_IDLE && wire_k[s] == 4'b1000)
+                line_data[s] <= WORD_R_RDY;
 
             // gap lengths between back-to-back frames
             if (is_sof) begin
@@ -528,6 +532,7 @@ module tb;
             hold_buffers[s]  = 1'b0;
             release_delay[s] = 20;
             drop_frame[s]    = 1'b0;
+            mute_idle[s]     = 1'b0;
             drop_rrdy[s]     = 1'b0;
             corrupt[s]       = 1'b0;
             dropping[s]      = 1'b0;
@@ -697,6 +702,38 @@ module tb;
         wait_link(400);
         if (link_resets[0] != count_before + 1)
             fail("partner's link reset not answered");
+        for (n = 0; n < 4; n = n + 1) begin
+            make_frame(0, serial, 8, 1'b1);
+            serial = serial + 1;
+            make_frame(1, serial, 8, 1'b1);
+            serial = serial + 1;
+        end
+        wait_drained(20000);
+
+        // LR while waiting for IDLE: end 1 never sees the idles of end 0,
+        // so end 0 waits in IDLE_WAIT until end 1 starts a link reset, and
+        // the idles that end 1 sends while it is down are hidden too
+        mute_idle[0] = 1'b1;
+        rst_link_n[0] = 1'b0;
+        repeat (5) @(posedge clk_link);
+        rst_link_n[0] = 1'b1;
+        repeat (400) @(posedge clk_link);
+        if (link_state[0] != 3'd3 || link_state[1] != 3'd2)
+            fail("ends not in IDLE_WAIT and LRR_SENT");
+        mute_idle[1] = 1'b1;
+        rst_link_n[1] = 1'b0;
+        repeat (5) @(posedge clk_link);
+        rst_link_n[1] = 1'b1;
+        n = 0;
+        while (link_state[0] == 3'd3 && n < 400) begin
+            @(posedge clk_link);
+            n = n + 1;
+        end
+        if (link_state[0] != 3'd2)
+            fail("LR in IDLE_WAIT not answered with LRR");
+        mute_idle[0] = 1'b0;
+        mute_idle[1] = 1'b0;
+        wait_link(400);
         for (n = 0; n < 4; n = n + 1) begin
             make_frame(0, serial, 8, 1'b1);
             serial = serial + 1;

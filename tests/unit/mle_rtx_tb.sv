@@ -38,6 +38,7 @@ module tb;
     reg  [3:0]  aq_round = 4'd0;
     reg         aq_final = 1'b0;
     reg         aq_error = 1'b0;
+    reg         aq_after_data = 1'b1;
     reg         rx_empty = 1'b1;
     reg         ce_valid = 1'b0;
     reg         ce_final = 1'b0;
@@ -181,6 +182,7 @@ module tb;
         .aq_round          (aq_round),
         .aq_final          (aq_final),
         .aq_error          (aq_error),
+        .aq_after_data     (aq_after_data),
         .rx_empty          (rx_empty),
         .ce_valid          (ce_valid),
         .ce_final          (ce_final),
@@ -490,6 +492,7 @@ module tb;
     // ------------------------------------------------------------------------
 
     integer base;
+    integer base_ctlf;
 
     initial begin
         idle(3);
@@ -503,8 +506,24 @@ module tb;
         link_up = 1'b1;
         idle(10);
         check(ctlfs == 1 && c_kind == 1'b0, "RESTART sent once the link is up");
+        xchg_timeout = 7'd1;
+        idle(2600);
+        check(ctlfs >= 2 && c_kind == 1'b0, "RESTART repeated after the timeout");
+
+        // a link reset makes the RESTART due again, and RESTART_ACK ends it
+        base = ctlfs;
+        link_up = 1'b0;
+        idle(20);
         received(2'd3, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
         check(!restart_pending && !data_hold, "RESTART_ACK ends the hold");
+        link_up = 1'b1;
+        idle(2600);
+        check(ctlfs == base, "no RESTART due after RESTART_ACK");
+        received(2'd3, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
+        idle(20);
+        check(!restart_pending && !data_hold && ctlfs == base, "RESTART_ACK with no restart pending dropped");
+        xchg_timeout = 7'd64;
+        idle(700);
         base = resends;
 
         // new exchange, sent, final ACK in RX_ID
@@ -614,12 +633,13 @@ module tb;
         check(jobs == base + 1 && j_entry == 5'd12 && j_round == 4'd1, "resend after link up");
         sent(j_index, j_gen);
 
-        // partner RESTART
+        // partner RESTART, the first after reset is never a repeat
         received(2'd0, {j_gen, j_index}, 6'd2, 4'd1, 1'b0, 1'b0);
         check(jobs == base + 2 && j_first == 6'd2 && j_round == 4'd2, "resend from pointer 2");
         sent(j_index, j_gen);
         base = ctlfs;
         rx_empty = 1'b0;
+        aq_after_data = 1'b0;
         received(2'd2, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
         idle(50);
         check(ctlfs == base, "no RESTART_ACK while frames are in flight");
@@ -635,6 +655,47 @@ module tb;
         check(dones == base, "completion waits for the held job");
         sent(j_index, j_gen);
         check(dones == base + 1 && d_entry == 5'd12 && d_status == 3'd0, "completion once the held job is sent");
+
+        // repeated RESTART: answered at once, nothing cleared or resent
+        new_exchange(5'd13, 6'd3);
+        sent(j_index, j_gen);
+        base = jobs;
+        base_ctlf = ctlfs;
+        u_ctx1.u_macro.mem[210] = {2'b00, 4'd0, 3'd0, 6'd0, 6'd1, 8'd5, 2'b00, 1'b1};
+        rx_empty = 1'b0;
+        aq_after_data = 1'b0;
+        received(2'd2, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
+        idle(10);
+        check(ctlfs == base_ctlf + 1 && c_kind == 1'b1, "repeated RESTART answered at once");
+        idle(1200);
+        check(ctlfs == base_ctlf + 1, "one answer for the repeat");
+        check(jobs == base, "no resend on a repeat");
+        check(u_ctx1.u_macro.mem[210][0], "nothing cleared on a repeat");
+
+        // RESTART after a data frame: cleared again
+        aq_after_data = 1'b1;
+        received(2'd2, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
+        idle(50);
+        check(ctlfs == base_ctlf + 1, "RESTART after data waits for the buffers");
+        rx_empty = 1'b1;
+        idle(1200);
+        check(ctlfs == base_ctlf + 2 && c_kind == 1'b1, "RESTART after data answered");
+        check(u_ctx1.u_macro.mem[210] == 32'd0, "RESTART after data clears");
+        check(jobs == base + 1 && j_entry == 5'd13 && j_first == 6'd0, "RESTART after data resends");
+        sent(j_index, j_gen);
+
+        // RESTART after a link reset: cleared again
+        link_up = 1'b0;
+        idle(20);
+        link_up = 1'b1;
+        idle(700);
+        sent(j_index, j_gen);
+        u_ctx1.u_macro.mem[210] = {2'b00, 4'd0, 3'd0, 6'd0, 6'd1, 8'd5, 2'b00, 1'b1};
+        aq_after_data = 1'b0;
+        received(2'd2, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
+        idle(1200);
+        check(ctlfs == base_ctlf + 3 && c_kind == 1'b1, "RESTART after link reset answered");
+        check(u_ctx1.u_macro.mem[210] == 32'd0, "RESTART after link reset clears");
 
         $display("checks: %0d", checks);
         if (errors == 0)

@@ -90,6 +90,7 @@ module tb;
     wire [3:0]  aq_round;
     wire        aq_final;
     wire        aq_error;
+    wire        aq_after_data;
     wire [3:0]  pay_p0_en;
     wire        pay_p0_we;
     wire [3:0]  pay_p0_mask;
@@ -133,6 +134,7 @@ module tb;
         .aq_round          (aq_round),
         .aq_final          (aq_final),
         .aq_error          (aq_error),
+        .aq_after_data     (aq_after_data),
         .pay_p0_en         (pay_p0_en),
         .pay_p0_we         (pay_p0_we),
         .pay_p0_mask       (pay_p0_mask),
@@ -329,6 +331,7 @@ module tb;
         aq_ready = 1'b1;
         @(negedge clk);
         check(aq_valid && aq_kind == 2'd2, "RESTART queued");
+        check(aq_after_data, "first RESTART marked as after data");
         @(negedge clk);
         aq_ready = 1'b0;
         check(rrdy_count == gray(3'd7), "ACK and RESTART buffers released at once");
@@ -368,6 +371,32 @@ module tb;
         drain();
         check(statuses == 9 && pins == 9 && hdr_errors == 2, "dropped without configuration");
         check(rrdy_count == gray(3'd3), "dropped frame returns its credit");
+        cfg_loaded = 1'b1;
+
+        // RESTART marks, a data frame since the previous RESTART or none
+        put_frame(8'hC8, LOCAL, 24'h800000, 8'd0, 16'd0, 16'hFFFF, 16'hFFFF, 32'h0, 0, 5'b00101);
+        put_frame(8'hC0, LOCAL, 24'h800000, 8'd0, 16'd1, 16'h0313, 16'hFFFF, 32'h0, 0, 5'b00101);
+        put_frame(8'hC8, LOCAL, 24'h800000, 8'd0, 16'd0, 16'hFFFF, 16'hFFFF, 32'h0, 0, 5'b00101);
+        drain();
+        check(aq_valid && aq_kind == 2'd2 && aq_after_data, "RESTART after a data frame marked");
+        @(negedge clk);
+        aq_ready = 1'b1;
+        @(negedge clk);
+        check(aq_valid && aq_kind == 2'd0, "ACK frame between the RESTARTs");
+        @(negedge clk);
+        check(aq_valid && aq_kind == 2'd2 && !aq_after_data, "RESTART with no data frame since the last marked");
+        @(negedge clk);
+        aq_ready = 1'b0;
+        check(!aq_valid, "ACK queue drained after the RESTARTs");
+        put_frame(8'h01, LOCAL, 24'h000008, 8'd0, 16'd1, 16'h0262, 16'hFFFF, 32'h0, 2, 5'b00000);
+        put_frame(8'hC8, LOCAL, 24'h800000, 8'd0, 16'd0, 16'hFFFF, 16'hFFFF, 32'h0, 0, 5'b00101);
+        drain();
+        check(aq_valid && aq_kind == 2'd2 && aq_after_data, "a bad data frame also counts");
+        @(negedge clk);
+        aq_ready = 1'b1;
+        @(negedge clk);
+        aq_ready = 1'b0;
+        release_buffer(s_buffer, 1'b0);
 
         $display("checks: %0d", checks);
         if (errors == 0)
