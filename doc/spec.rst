@@ -479,6 +479,16 @@ new incoming exchange: the incoming fields and the bitmap are cleared, and
 ``i_gen`` belongs to the current exchange. Write responses of an older
 generation change nothing.
 
+A new generation opens only once the writes of the old one have all answered
+(``i_wout`` zero). Until then its frames are dropped like stale frames and the
+sender resends them. An exchange that failed at the retry limit can still
+have writes outstanding at the receiver, and a later exchange on the same
+index may write the same addresses, since the sender no longer holds an
+overlapping descriptor once the failed one has ended. The writes use
+different AXI4 IDs, so without the wait the late write could land over the
+new data after the new exchange was acknowledged. The protocol model found
+that case.
+
 A frame of an older generation can never follow a newer one, because the link
 keeps order and the sender reuses an index only once the segmenter has handed
 every frame of the previous exchange to the link (section 6.3). The receiver
@@ -652,7 +662,7 @@ to 0 and requests a resend in a new round for each of its open outgoing
 exchanges, and then answers with RESTART_ACK.
 
 A RESTART that arrives when the partner has received no data frame and seen
-no link reset since it last answered a RESTART is a repeat of that one. The
+no link reset since it last sent RESTART_ACK is a repeat of that one. The
 partner answers it at once and clears nothing. A RESTART that arrives while an
 earlier one is still being handled is judged once that one is answered, and
 data frames are counted in link order, from the previous RESTART. The data frames that the reset
