@@ -588,7 +588,8 @@ begin
     end;
   end;
 
-  -- pins taken on a hit this cycle or granted by the install
+  -- Pins taken on a hit this cycle, and the pin that the install grants its
+  -- requester at this edge.
   for p : pinner_t do
     if pin_on[p] then
       hot[user[p].entry].pins := hot[user[p].entry].pins + 1;

@@ -123,6 +123,7 @@ type
     restart         : restart_t;
     restart_seen    : boolean;
     restart_ack_due : boolean;
+    restart_repeat  : boolean;
     started         : serial_t;
     next_index      : index_t;
     next_gen        : array [index_t] of generation_t;
@@ -269,6 +270,21 @@ begin
          engine[p].incoming[i].ack = NO_ACK;
 end;
 
+-- Nothing of the restart of engine e is on the wire or waits at the
+-- partner, so only the RESTART timer can move it on.
+function restart_quiet(e : engine_t) : boolean;
+var p : engine_t;
+begin
+  p := partner(e);
+  return !(exists n : slot_t do
+             n < wire[e].count & wire[e].item[n].kind = RESTART
+           endexists) &
+         !(exists n : slot_t do
+             n < wire[p].count & wire[p].item[n].kind = RESTART_ACK
+           endexists) &
+         !engine[p].restart_seen & !engine[p].restart_ack_due;
+end;
+
 procedure push(s : engine_t; it : item_t);
 begin
   if wire[s].count = WIRE_DEPTH then
@@ -352,6 +368,11 @@ begin
       o.o_round := o.o_round + 1;
       o.o_next  := o.o_acked;
       o.o_gap   := false;
+
+      -- with every frame acknowledged, the last one asks for the final ACK
+      if o.o_acked = FRAMES then
+        o.o_next := FRAMES - 1;
+      end;
     end;
   end;
 end;
@@ -466,11 +487,8 @@ begin
 
   -- generation check
   if !engine[e].incoming[i].i_valid |
-     it.generation = (engine[e].incoming[i].i_gen + 1) % GENERATIONS then
+     it.generation != engine[e].incoming[i].i_gen then
     start_incoming(e, i, it);
-  elsif it.generation != engine[e].incoming[i].i_gen then
-    send_rrdy(e);
-    return;
   end;
 
   alias c : engine[e].incoming[i] do
@@ -535,6 +553,7 @@ end;
 procedure begin_reset(e : engine_t; next : link_t);
 begin
   engine[e].link := next;
+  engine[e].restart_repeat := false;
   for b : buffer_t do
     if engine[e].buffer[b].busy then
       engine[e].buffer[b].return_rdy := false;
@@ -551,8 +570,10 @@ begin
   engine[e].frames_received := 0;
   engine[e].rrdy_sent       := 0;
   lost[e] := 0;
+
+  -- an exchange still being sent goes on, and its gap brings an early ACK
   for i : index_t do
-    if engine[e].outgoing[i].o_open then
+    if engine[e].outgoing[i].o_open & engine[e].outgoing[i].o_next = FRAMES then
       resend(e, i);
     end;
   end;
@@ -567,16 +588,20 @@ begin
   switch k
   case PRIM_LR:
     engine[e].line_seen := LINE_LR;
+    engine[e].restart_repeat := false;
     switch engine[e].link
     case UP, DRAIN_LR:
       begin_reset(e, DRAIN_LRR);
     case LR_SENT, IDLE_WAIT:
-      engine[e].link := DRAIN_LRR;
+      assert buffers_empty(e) "LRR with a payload buffer busy";
+      engine[e].link := LRR_SENT;
+      push_kind(e, PRIM_LRR);
     case DRAIN_LRR, LRR_SENT:
     end;
 
   case PRIM_LRR:
     engine[e].line_seen := LINE_LRR;
+    engine[e].restart_repeat := false;
     switch engine[e].link
     case LR_SENT, LRR_SENT:
       engine[e].link := IDLE_WAIT;
@@ -679,6 +704,7 @@ begin
 
     switch it.kind
     case DATA:
+      engine[e].restart_repeat := false;
       take_data(e, it, b);
     case ACK_FRAME:
       take_ack(e, it.generation, it.index, it.final, it.number, it.round);
@@ -687,10 +713,17 @@ begin
       if engine[e].restart != RUNNING then
         error "RESTART while restarting";
       end;
-      engine[e].restart_seen := true;
       send_rrdy(e);
+
+      -- A repeat is answered at once. A RESTART that arrives while the
+      -- clearing or answer of an earlier one waits shares them.
+      if engine[e].restart_repeat then
+        engine[e].restart_ack_due := true;
+      elsif !engine[e].restart_seen & !engine[e].restart_ack_due then
+        engine[e].restart_seen := true;
+      end;
     case RESTART_ACK:
-      -- an answer to a repeated RESTART may arrive after the first answer
+      -- the first answer ends the restart, later ones are dropped
       send_rrdy(e);
       engine[e].restart := RUNNING;
     end;
@@ -715,6 +748,7 @@ begin
     engine[e].restart         := RUNNING;
     engine[e].restart_seen    := false;
     engine[e].restart_ack_due := false;
+    engine[e].restart_repeat  := false;
     engine[e].started         := 0;
     engine[e].next_index      := 0;
     for i : index_t do
@@ -886,6 +920,16 @@ ruleset e : engine_t do
 
   rule "restart timeout"
     engine[e].restart = RESTART_WAIT &
+    restart_quiet(e)
+  ==>
+  begin
+    engine[e].restart := RESTART_DUE;
+  end;
+
+  -- a RESTART timer that expires while the answer is still coming
+  rule "early restart timeout"
+    engine[e].restart = RESTART_WAIT &
+    !restart_quiet(e) &
     restart_left > 0
   ==>
   begin
@@ -912,6 +956,7 @@ ruleset e : engine_t do
   var it : item_t;
   begin
     engine[e].restart_ack_due := false;
+    engine[e].restart_repeat := true;
     undefine it;
     it.kind := RESTART_ACK;
     send_frame(e, it);
@@ -994,12 +1039,8 @@ end;
 
 ruleset e : engine_t do
 
-  -- Frames behind a RESTART wait in their buffers until the clearing is
-  -- done. The model holds the whole wire, so an R_RDY behind such a frame
-  -- waits too.
   rule "deliver"
-    wire[partner(e)].count > 0 &
-    !(engine[e].restart_seen & is_frame(wire[partner(e)].item[0].kind))
+    wire[partner(e)].count > 0
   ==>
   var it : item_t;
   begin
@@ -1023,7 +1064,6 @@ ruleset e : engine_t do
 
   rule "frame with bad CRC"
     wire[partner(e)].count > 0 &
-    !engine[e].restart_seen &
     is_frame(wire[partner(e)].item[0].kind) &
     crc_left > 0
   ==>
@@ -1087,6 +1127,7 @@ ruleset e : engine_t do
     engine[e].restart := RESTART_DUE;
     engine[e].restart_seen := false;
     engine[e].restart_ack_due := false;
+    engine[e].restart_repeat := false;
     engine[e].link := LR_SENT;
     push_kind(e, PRIM_LR);
   end;

@@ -7,26 +7,42 @@ Run Record: Protocol and Commit Pipeline Models
 
 The protocol model and the commit pipeline model were run with Rumur
 v2025.02.02 on four threads, ahead of the RTL of ``mle_rx_in``,
-``mle_commit``, ``mle_ctx`` and ``mle_rtx``. Seven counterexamples were
-found. Four were fixed in the model and the fixes are proposed for the
-specification, two are kept as runs that must fail, and one is an open
-weakness of the generation rule. Each becomes a testbench test. The final
-runs of ``make model`` are listed in the table below.
+``mle_commit``, ``mle_ctx`` and ``mle_rtx``. The first runs found seven
+counterexamples (sections 2 to 8). The specification now states the fixes
+(sections 3.5, 6.1, 6.5 and 6.7), and both models were brought to those rules
+and run again. Their runs found two more faults (sections 9 and 10). Each
+counterexample becomes a testbench test.
 
-============  ==========  =====  ===========================================
-Run           States      Time   Result
-============  ==========  =====  ===========================================
-normal        4,451,878   102 s  pass
-wire_loss     454,815     8 s    pass
-wire_crc      142,341     3 s    pass
-rrdy_loss     212,476     5 s    pass
-link_reset    3,889,527   51 s   pass
-core_reset    842,124     15 s   pass
-commit_main   41,969,827  189 s  pass, bounded at 48 rules (8 cycles)
-commit_hot3   24,339,683  104 s  stops on "a fill found every hot entry
-                                 pinned", as expected
-commit_dr04   103,124     0 s    stops on "no update is lost", as expected
-============  ==========  =====  ===========================================
+The runs of ``make model`` are listed in the table below, before and after the
+change. The times are wall-clock times on four threads of a shared machine.
+
+============  ==========  ==========  =====  ===================================
+Run           States      States      Time   Result now
+              before      now         now
+============  ==========  ==========  =====  ===================================
+normal        4,451,878   4,451,878   108 s  pass
+wire_loss     454,815     458,961     9 s    pass
+wire_crc      142,341     142,341     3 s    pass
+rrdy_loss     212,476     212,476     5 s    pass
+link_reset    3,889,527   5,553,917   86 s   pass
+core_reset    842,124     3,157,250   68 s   pass
+commit_main   41,969,827  41,613,756  283 s  pass, bounded at 48 rules
+                                             (8 cycles)
+commit_hot3   24,339,683  1,826,021   7 s    stops on "a fill found every
+                                             hot entry pinned", as expected
+commit_dr04   103,124     93,133      0 s    stops on "no update is lost",
+                                             as expected
+gen_wrap      31,554      26,351      0 s    fails on "incoming completion
+                                             before the memory holds the
+                                             data" (section 9)
+============  ==========  ==========  =====  ===================================
+
+``gen_wrap`` fails, on a fault that the generation rule does not cover
+(section 9). ``commit_main`` came within 18 s of the five-minute limit on a
+loaded machine, against 189 s before, although the commit model is unchanged.
+The passing protocol runs grew, because a link-up now resends only the
+exchanges whose frames have all been sent, and the RESTART timer now also
+fires when the RESTART is lost (section 11).
 
 Engine A is engine 0 and engine B is engine 1 in the traces.
 
@@ -51,7 +67,8 @@ The model stopped on the unexpected message::
 
 Fix: a RESTART_ACK ends the restart whether a repeated RESTART is due or has
 been sent, and a RESTART_ACK that arrives while the engine runs normally is
-consumed and dropped. The specification, section 6.7, must say both.
+consumed and dropped. Fixed in the specification, section 6.7, and passing in
+run ``core_reset``.
 
 3. LR while waiting for IDLE
 ============================
@@ -68,7 +85,13 @@ timeout and one core reset. A and B each have an exchange open.
 
 The model stopped on ``LR while waiting for IDLE`` after 4,439,576 states.
 Fix: IDLE_WAIT goes to LRR_SENT on LR, as LR_SENT does. The buffers are
-already empty there. Section 6.5 must add the transition.
+already empty there. Fixed in the specification, section 6.5, and the model
+now goes from IDLE_WAIT straight to LRR_SENT. No run of ``make model`` holds a
+credit timeout and a core reset together. The run that does (one of each, one
+early RESTART timer, A 1, B 1) did not finish within five minutes (10,630,000
+states, no error). With LR in IDLE_WAIT made an error again, the same run
+stops on it after 67,790 states, so the case is reached but the fix is not
+checked to the end. Still open as a check.
 
 4. Repeated RESTART clears a completed exchange
 ===============================================
@@ -94,10 +117,15 @@ empty, as section 6.7 states, and kept accepting frames meanwhile.
    exchange.
 
 The model stopped on ``exchange completed twice`` after 1,889,234 states.
-Fix: a RESTART takes effect in frame order. Frames received after a RESTART
-wait in their buffers until its clearing is done, and only then reach the
-header check. The model now holds them, and the same run passes. Section 6.7
-must say that frames behind a RESTART are held, not processed.
+The first fix held frames behind a RESTART in their buffers until its
+clearing was done. The specification, section 6.7, chose another rule: a
+RESTART that arrives when the partner has received no data frame and seen no
+link reset since it last answered a RESTART is a repeat, answered at once with
+nothing cleared. The model now has that rule and no longer holds frames.
+Without either rule, the settings of ``core_reset`` stop on ``exchange
+completed twice`` after 228,128 states (A 1) and 1,285,453 states (A 2).
+Fixed in the specification, section 6.7, and passing in run ``core_reset``.
+Section 10 gives the reading of "answered" that the rule needs.
 
 5. Victim pinned in the cycle it was chosen
 ===========================================
@@ -116,7 +144,8 @@ The model stopped on ``line evicted while pinned`` after 15,232,696 states.
 Fix: a victim must have no pin and no pin request in the cycle it is chosen,
 and it stops hitting from that cycle until the install, so a request for its
 old index waits for a later fill. The installing fill pins the line for its
-requester at the same clock edge. Section 3.5 must say all three.
+requester at the same clock edge. Fixed in the specification, section 3.5,
+and passing in run ``commit_main``.
 
 6. No victim with fewer entries than pinners
 ============================================
@@ -138,9 +167,10 @@ victim made an error. It is kept to show the check failing::
 A requester holds no pin while it waits, because every unit holds at most one
 pin and takes it only when its line is hot. The other pinners then hold at
 most 3 lines, so 4 entries for 4 pinners always leave a victim, and the
-specification's 8 entries for 7 pins keep one spare. The run with 4 entries
-and 5 indices did not finish within five minutes, so this bound is argued and
-not checked.
+specification's 8 entries for 7 pins keep one spare (section 3.5). The run
+with 4 entries and 5 indices did not finish within five minutes, so this bound
+is argued and not checked. Still open as a check, and ``commit_hot3`` keeps
+the failing case.
 
 7. Lost decrement with one line write per cycle
 ===============================================
@@ -158,15 +188,15 @@ and a write response meet on one entry (DR-04)::
    land on the line together. The line takes the commit's count of 2, where 1
    is right.
 
-With per-field enables and one adder for the count, ``commit_main`` passes.
+Per-field enables and one adder for the count are in the specification,
+section 3.4, and the case passes in run ``commit_main``.
 
 8. Generation wrap after an unseen exchange
 ===========================================
 
 A targeted protocol run with one index, generations modulo 2,
 ``RETRY_LIMIT`` = 0, A starting 3 exchanges and one credit timeout stands for
-the wrap of the 255-value counter. It is not part of ``make model``, because
-the fix is not yet decided.
+the wrap of the 255-value counter. It is now run as ``gen_wrap``.
 
 1. A opens generation 0 (exchange 1). B commits frame 0 and then starts a
    link reset on its own credit timeout, so frames 1 and 2 are dropped.
@@ -185,15 +215,99 @@ exchange 1 in memory.
 With 255 generations the same state needs one exchange that fails unseen,
 after which every later generation of that index is dropped as stale (it is
 neither the stored generation nor the next), so each fails at the retry limit
-until the counter wraps back to the stored one. The proposed fix has two
-parts: a frame of any generation other than the stored one opens a new
-exchange, which is safe because the link is in order and an index carries
-one exchange at a time, and an exchange that fails at the retry limit is
-closed at the partner (an abort frame for its OX_ID, answered before the index
-is reused). Neither part has been model-checked.
+until the counter wraps back to the stored one. The specification,
+section 6.1, now opens a new exchange on any generation other than the stored
+one. The abort of a failed exchange at the partner, proposed with it, was not
+taken up.
 
-9. Not checked
-==============
+This trace also rested on a fault of the model. Exchange 2 was closed at
+link-up without having sent a frame, where section 6.5 resends only an
+exchange whose frames have all been sent. With that corrected, one link reset
+can no longer hide a whole exchange, because an exchange has 3 frames and the
+sender 2 credits. The settings are now run as ``gen_wrap`` in ``make model``,
+which still fails, on the fault of section 9. With that fault kept out (an
+index reused only when nothing of its last exchange is on the wire or in a
+buffer), the same settings pass (323,345 states), so no generation wrap is
+left at this size. With 255 values a wrap now needs 254 exchanges in a row on
+one index, each lost whole in every round, which the models do not reach.
+Fixed in the specification, section 6.1, for the case found. Run ``gen_wrap``
+still fails.
+
+9. Late write of a failed exchange
+==================================
+
+Run ``gen_wrap`` after the changes. It is open.
+
+1. A opens generation 0 (exchange 1) and sends frame 0. B has a credit
+   timeout, and frame 0 is dropped in the link reset.
+2. After the link reset A sends frames 1 and 2. B opens the exchange, queues
+   both writes and sends an early ACK with commit pointer 0.
+3. The early ACK shows a gap and a resend would pass the retry limit, so
+   exchange 1 fails while frame 1 of it still waits for its write response
+   at B.
+4. A opens generation 1 (exchange 2) on the same index. B opens a new
+   exchange and writes frames 0 and 1 of it. Writes of the older generation
+   are not counted.
+5. The write of frame 1 of exchange 1 lands after that of exchange 2 on the
+   same address. Frame 2 of exchange 2 is written, and B issues the incoming
+   completion while the memory holds data of exchange 1.
+
+The run stopped on ``incoming completion before the memory holds the data``
+after 26,351 states. An earlier run of the same settings stopped on the final
+ACK of such an exchange instead (``final ACK before the partner memory holds
+the data``).
+
+The two writes use different AXI IDs (their buffer numbers), so the fabric
+need not keep their order, and the interface notes, section 5, promise that
+an overlapping later descriptor lands after the earlier one. Any exchange that
+fails at the retry limit while the partner still holds one of its frames can
+cause this, on any index whose range overlaps. A fix must make the partner
+finish or drop every write of an exchange before a later one to that range is
+acknowledged, or make the sender wait for that before it releases the
+descriptor. The specification does not yet say which.
+
+10. Repeated RESTART after a link reset
+=======================================
+
+A run with one credit timeout, one core reset and one early RESTART timer
+(A 1, B 1), with the repeat rule counted from the clearing, stopped on
+``exchange completed twice`` after 9,770,455 states.
+
+1. B has a core reset and the link reset completes. B sends RESTART, its timer
+   expires early, and a second RESTART is due.
+2. A clears on the first RESTART. Before A sends RESTART_ACK, A has a credit
+   timeout and a link reset.
+3. After the link reset B sends the second RESTART and A sends RESTART_ACK.
+4. A has seen a link reset since the clearing, so the second RESTART is taken
+   as new, and its clearing waits for A's buffers.
+5. B starts an exchange on the RESTART_ACK. A commits it and queues the final
+   ACK, and then the second clearing erases the context. The resend after B's
+   timeout completes the exchange again.
+
+The model now counts from the sending of RESTART_ACK, which is the answer
+that section 6.7 names. A RESTART that arrives while the clearing or the
+answer of an earlier one is still pending shares them. With both, the run did
+not finish within five minutes (section 3), so the fix is not checked to the
+end. The specification, section 6.7, should say that "answered" means
+RESTART_ACK sent, and how a RESTART is handled while one is pending. Open.
+
+11. Other changes to the protocol model
+=======================================
+
+Three rules of the model differed from the specification and were corrected.
+
+- At link-up the model resent every open exchange. It now resends only those
+  whose frames have all been sent (section 6.5).
+- A resend with every frame acknowledged sent nothing. It now sends the last
+  frame, so that the partner sends the final ACK again (section 6.3).
+- The RESTART timer fired only as the early-timer fault, so a RESTART lost in
+  a link reset left a stuck state. It now also fires when nothing of the
+  restart is on the wire or pending at the partner. An early expiry stays a
+  budgeted fault.
+
+
+12. Not checked
+===============
 
 Several fault classes in one run, loss of primitives, a second early timer,
 AXI errors, livelock and commit sequences beyond 8 cycles are not covered.
