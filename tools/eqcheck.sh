@@ -32,7 +32,8 @@ perl -0777 -pe 's/(module\s+mle\s*\([^;]*?)\s*,\s*scan_out\b/$1/; s/\boutput\s+\
 # Job
 # ------------------------------------------------------------------------------
 # With three clocks the glitch rule is off, and scan_en is held low so that
-# the scan multiplexers pass the functional data.
+# the scan multiplexers pass the functional data. Both sides start from the
+# three resets, since the netlist's power-up state need not be the RTL's.
 libs=$(printf "'%s', " $EQUIV_LIBS | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -47,6 +48,8 @@ coarse_cells: true
 clock: ['clk_core', 'clk_reg', 'clk_link']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_link_n: 0, rst_reg_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: $EQUIV_THREADS
 budget_wall_s: 1800
