@@ -124,6 +124,9 @@ type
     restart_seen    : boolean;
     restart_ack_due : boolean;
     restart_repeat  : boolean;
+    restart_held    : boolean;
+    restart_new     : boolean;
+    restart_data    : boolean;
     started         : serial_t;
     next_index      : index_t;
     next_gen        : array [index_t] of generation_t;
@@ -282,7 +285,8 @@ begin
          !(exists n : slot_t do
              n < wire[p].count & wire[p].item[n].kind = RESTART_ACK
            endexists) &
-         !engine[p].restart_seen & !engine[p].restart_ack_due;
+         !engine[p].restart_seen & !engine[p].restart_ack_due &
+         !engine[p].restart_held;
 end;
 
 procedure push(s : engine_t; it : item_t);
@@ -488,6 +492,12 @@ begin
   -- generation check
   if !engine[e].incoming[i].i_valid |
      it.generation != engine[e].incoming[i].i_gen then
+
+    -- new generation waits for old writes
+    if engine[e].incoming[i].i_valid & engine[e].incoming[i].i_wout > 0 then
+      send_rrdy(e);
+      return;
+    end;
     start_incoming(e, i, it);
   end;
 
@@ -705,6 +715,9 @@ begin
     switch it.kind
     case DATA:
       engine[e].restart_repeat := false;
+      if engine[e].restart_seen | engine[e].restart_ack_due then
+        engine[e].restart_data := true;
+      end;
       take_data(e, it, b);
     case ACK_FRAME:
       take_ack(e, it.generation, it.index, it.final, it.number, it.round);
@@ -715,13 +728,20 @@ begin
       end;
       send_rrdy(e);
 
-      -- A repeat is answered at once. A RESTART that arrives while the
-      -- clearing or answer of an earlier one waits shares them.
-      if engine[e].restart_repeat then
+      -- A RESTART that arrives while an earlier one is still pending is
+      -- held and judged when RESTART_ACK goes out. It is new only if a data
+      -- frame came between the two, so a link reset between them is no cause.
+      if engine[e].restart_held then
+        error "third RESTART before the first is answered";
+      elsif engine[e].restart_seen | engine[e].restart_ack_due then
+        engine[e].restart_held := true;
+        engine[e].restart_new := engine[e].restart_data;
+      elsif engine[e].restart_repeat then
         engine[e].restart_ack_due := true;
-      elsif !engine[e].restart_seen & !engine[e].restart_ack_due then
+      else
         engine[e].restart_seen := true;
       end;
+      engine[e].restart_data := false;
     case RESTART_ACK:
       -- the first answer ends the restart, later ones are dropped
       send_rrdy(e);
@@ -749,6 +769,9 @@ begin
     engine[e].restart_seen    := false;
     engine[e].restart_ack_due := false;
     engine[e].restart_repeat  := false;
+    engine[e].restart_held    := false;
+    engine[e].restart_new     := false;
+    engine[e].restart_data    := false;
     engine[e].started         := 0;
     engine[e].next_index      := 0;
     for i : index_t do
@@ -957,6 +980,20 @@ ruleset e : engine_t do
   begin
     engine[e].restart_ack_due := false;
     engine[e].restart_repeat := true;
+
+    -- held RESTART judged
+    if engine[e].restart_held then
+      if engine[e].restart_new then
+        engine[e].restart_seen := true;
+      else
+        engine[e].restart_ack_due := true;
+      end;
+      engine[e].restart_held := false;
+      engine[e].restart_new := false;
+    else
+      engine[e].restart_data := false;
+    end;
+
     undefine it;
     it.kind := RESTART_ACK;
     send_frame(e, it);
@@ -1128,6 +1165,9 @@ ruleset e : engine_t do
     engine[e].restart_seen := false;
     engine[e].restart_ack_due := false;
     engine[e].restart_repeat := false;
+    engine[e].restart_held := false;
+    engine[e].restart_new := false;
+    engine[e].restart_data := false;
     engine[e].link := LR_SENT;
     push_kind(e, PRIM_LR);
   end;
@@ -1175,6 +1215,7 @@ rule "settled"
   forall e : engine_t do
     engine[e].link = UP & engine[e].restart = RUNNING &
     !engine[e].restart_seen & !engine[e].restart_ack_due &
+    !engine[e].restart_held &
     forall i : index_t do !engine[e].outgoing[i].o_open endforall
   endforall
 ==>

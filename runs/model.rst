@@ -10,8 +10,9 @@ v2025.02.02 on four threads, ahead of the RTL of ``mle_rx_in``,
 ``mle_commit``, ``mle_ctx`` and ``mle_rtx``. The first runs found seven
 counterexamples (sections 2 to 8). The specification now states the fixes
 (sections 3.5, 6.1, 6.5 and 6.7), and both models were brought to those rules
-and run again. Their runs found two more faults (sections 9 and 10). Each
-counterexample becomes a testbench test.
+and run again. Their runs found two more faults (sections 9 and 10), which the
+specification now also settles, in sections 6.1 and 6.7. Each counterexample
+becomes a testbench test.
 
 The runs of ``make model`` are listed in the table below, before and after the
 change. The times are wall-clock times on four threads of a shared machine.
@@ -20,29 +21,30 @@ change. The times are wall-clock times on four threads of a shared machine.
 Run           States      States      Time   Result now
               before      now         now
 ============  ==========  ==========  =====  ===================================
-normal        4,451,878   4,451,878   108 s  pass
-wire_loss     454,815     458,961     9 s    pass
+normal        4,451,878   4,451,878   119 s  pass
+wire_loss     458,961     458,961     10 s   pass
 wire_crc      142,341     142,341     3 s    pass
 rrdy_loss     212,476     212,476     5 s    pass
-link_reset    3,889,527   5,553,917   86 s   pass
-core_reset    842,124     3,157,250   68 s   pass
-commit_main   41,969,827  41,613,756  283 s  pass, bounded at 48 rules
+link_reset    5,553,917   5,553,917   90 s   pass
+core_reset    3,157,250   2,921,070   64 s   pass
+gen_wrap      26,351      5,252,691   90 s   pass (one resend and one early
+                                             timeout, section 9)
+commit_main   41,613,756  41,620,679  198 s  pass, bounded at 48 rules
                                              (8 cycles)
-commit_hot3   24,339,683  1,826,021   7 s    stops on "a fill found every
+commit_hot3   1,826,021   1,347,978   6 s    stops on "a fill found every
                                              hot entry pinned", as expected
-commit_dr04   103,124     93,133      0 s    stops on "no update is lost",
+commit_dr04   93,133      106,088     0 s    stops on "no update is lost",
                                              as expected
-gen_wrap      31,554      26,351      0 s    fails on "incoming completion
-                                             before the memory holds the
-                                             data" (section 9)
 ============  ==========  ==========  =====  ===================================
 
-``gen_wrap`` fails, on a fault that the generation rule does not cover
-(section 9). ``commit_main`` came within 18 s of the five-minute limit on a
-loaded machine, against 189 s before, although the commit model is unchanged.
-The passing protocol runs grew, because a link-up now resends only the
-exchanges whose frames have all been sent, and the RESTART timer now also
-fires when the RESTART is lost (section 11).
+Every run passes or stops where intended, and ``make -f
+model/Makefile.model`` ends with no error after 13 min 38 s, compilation
+included. ``gen_wrap`` passes with the wait of section 9. ``core_reset`` fell
+by 236,180 states, because a RESTART that arrives while an earlier one is
+pending is now held and answered on its own (section 10). The commit model is
+unchanged, and the counts of its bounded and stopping runs vary from run to
+run with the order of the four threads. ``commit_main`` took 198 s, against
+283 s on a more loaded machine.
 
 Engine A is engine 0 and engine B is engine 1 in the traces.
 
@@ -224,19 +226,19 @@ This trace also rested on a fault of the model. Exchange 2 was closed at
 link-up without having sent a frame, where section 6.5 resends only an
 exchange whose frames have all been sent. With that corrected, one link reset
 can no longer hide a whole exchange, because an exchange has 3 frames and the
-sender 2 credits. The settings are now run as ``gen_wrap`` in ``make model``,
-which still fails, on the fault of section 9. With that fault kept out (an
+sender 2 credits. The settings were then run as ``gen_wrap`` in ``make
+model``, which failed on the fault of section 9. With that fault kept out (an
 index reused only when nothing of its last exchange is on the wire or in a
 buffer), the same settings pass (323,345 states), so no generation wrap is
 left at this size. With 255 values a wrap now needs 254 exchanges in a row on
 one index, each lost whole in every round, which the models do not reach.
-Fixed in the specification, section 6.1, for the case found. Run ``gen_wrap``
-still fails.
+Fixed in the specification, section 6.1, for the case found, and passing in
+run ``gen_wrap`` with the settings of section 9.
 
 9. Late write of a failed exchange
 ==================================
 
-Run ``gen_wrap`` after the changes. It is open.
+Run ``gen_wrap`` before the fix.
 
 1. A opens generation 0 (exchange 1) and sends frame 0. B has a credit
    timeout, and frame 0 is dropped in the link reset.
@@ -261,10 +263,32 @@ The two writes use different AXI IDs (their buffer numbers), so the fabric
 need not keep their order, and the interface notes, section 5, promise that
 an overlapping later descriptor lands after the earlier one. Any exchange that
 fails at the retry limit while the partner still holds one of its frames can
-cause this, on any index whose range overlaps. A fix must make the partner
-finish or drop every write of an exchange before a later one to that range is
-acknowledged, or make the sender wait for that before it releases the
-descriptor. The specification does not yet say which.
+cause this, on any index whose range overlaps.
+
+Fix: a new generation opens only once the writes of the old one have all
+answered (writes outstanding zero). Until then its frames are dropped like
+stale frames, with the buffer released and its R_RDY returned, and the sender
+resends them after its exchange timeout. Fixed in the specification,
+section 6.1, and passing in run ``gen_wrap``. With the wait taken out of the
+model again, the same run stops on ``incoming completion before the memory
+holds the data`` after 199,683 states, so the case is reached.
+
+The settings of ``gen_wrap`` changed with the fix. With no resend allowed
+(``RETRY_LIMIT`` = 0, as before), an exchange whose frames are all dropped
+during the wait fails without the partner seeing it. The next exchange of the
+index then comes back to the stored generation, and the run stops on ``frame
+of another exchange accepted under this generation`` after 35,610 states.
+This is the wrap of section 8 with a counter of 2 values. The exchange timer
+fires only when nothing of the index is left in a partner buffer, so the old
+writes have answered before the resend, and with 255 values the case still
+needs 254 exchanges in a row lost whole. ``gen_wrap`` now keeps the shared
+``RETRY_LIMIT`` = 1 and one early timeout. The early timeout is what lets
+exchange 1 fail at the retry limit with a write still outstanding.
+
+The specification does not say what happens when the ``RETRY_LIMIT``
+register allows a single round. No resend is then possible, so an exchange
+whose frames were all dropped during the wait ends with a RETRY_LIMIT error
+completion and is not mirrored. Open.
 
 10. Repeated RESTART after a link reset
 =======================================
@@ -284,12 +308,23 @@ A run with one credit timeout, one core reset and one early RESTART timer
    ACK, and then the second clearing erases the context. The resend after B's
    timeout completes the exchange again.
 
-The model now counts from the sending of RESTART_ACK, which is the answer
-that section 6.7 names. A RESTART that arrives while the clearing or the
-answer of an earlier one is still pending shares them. With both, the run did
-not finish within five minutes (section 3), so the fix is not checked to the
-end. The specification, section 6.7, should say that "answered" means
-RESTART_ACK sent, and how a RESTART is handled while one is pending. Open.
+Fix: the repeat window is counted from the RESTART_ACK sent. A RESTART that
+arrives while an earlier one is still being handled is held and judged once
+that one is answered. It is a repeat, answered at once with its own
+RESTART_ACK and nothing cleared, unless a data frame arrived between the two
+in link order, so the link reset of step 2 does not make the second RESTART
+new. Fixed in the specification, section 6.7. The model had let such a
+RESTART share the answer of the first, and now holds it as the specification
+states. A third RESTART while one is held is an error of the model, and no
+run of ``make model`` reaches it.
+
+The settings of this case (A 1, B 1, one credit timeout, one core reset, one
+early RESTART timer) still run past five minutes. With the rule of
+section 6.7 the run was cut at 300 s after 21,150,000 states with no error.
+With a link reset counted as a reason to take a held RESTART as new, the same
+settings stop on ``exchange completed twice`` after 2,859,623 states, with
+the steps above, so the case is reached. The fix is not checked to the end,
+and the combined run stays out of ``make model``. Still open as a check.
 
 11. Other changes to the protocol model
 =======================================
@@ -311,6 +346,9 @@ Three rules of the model differed from the specification and were corrected.
 
 Several fault classes in one run, loss of primitives, a second early timer,
 AXI errors, livelock and commit sequences beyond 8 cycles are not covered.
+A single round allowed by the ``RETRY_LIMIT`` register is not modelled, and
+with no resend the ``gen_wrap`` settings stop on a wrap at 2 generation
+values (section 9).
 A run of two exchanges from A with a lost frame was stopped at 200 s without
 a result, so the wire fault runs use one exchange from A. The README of the
 models (Protocol and Commit Pipeline Models, section 4) lists the limits.
