@@ -553,7 +553,10 @@ generation.
 Every resend starts a new round and counts one retry, so an exchange uses
 rounds 0 to ``RETRY_LIMIT`` - 1, and a resend that would start round
 ``RETRY_LIMIT`` ends the exchange with an error completion (RETRY_LIMIT).
-Resends after a link reset and after a RESTART count too. ``o_stamp`` is set
+Resends after a link reset and after a RESTART count too. With
+``RETRY_LIMIT`` at 1 no resend is possible, so any frame that is lost or
+dropped (including by the wait of section 6.1) ends its exchange with an error
+completion. ``o_stamp`` is set
 when the last frame of a round has been sent and whenever ``o_acked``
 advances. A timer tick is 1,024 core cycles. An early ACK that arrives while a
 resend job of the exchange is still queued only advances ``o_acked``, because a
