@@ -162,3 +162,51 @@ ci:
 
 model:
 	$(MAKE) -f model/Makefile.model
+
+# ------------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ------------------------------------------------------------------------------
+.PHONY: cts grt route final gds
+
+CTS_INPUTS := flow/config.mk flow/cts.tcl flow/post_cts.tcl tools/tools.mk
+GRT_INPUTS := flow/config.mk flow/route.tcl flow/antenna.tcl
+
+$(eval $(call stamp,$(FLOW_OUT)/cts.stamp,$(CTS_INPUTS)))
+$(eval $(call stamp,$(FLOW_OUT)/grt.stamp,$(GRT_INPUTS)))
+
+cts: $(FLOW_OUT)/4_1_cts.def
+
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_5_place_dp.odb $(FLOW_OUT)/cts.stamp
+	$(ORFS_CMD) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	cp $(ORFS_OUT)/4_1_cts.odb $@
+
+# Global routing is judged before the detailed route is started.
+grt: $(FLOW_OUT)/5_1_grt.def
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/grt.stamp
+	$(ORFS_CMD) do-5_1_grt
+	cp $(ORFS_OUT)/5_1_grt.odb $@
+
+ROUTE_STAGES := 5_2_route 5_3_fillcell
+ROUTE_ODBS   := $(ROUTE_STAGES:%=$(FLOW_OUT)/%.odb)
+
+route: $(ROUTE_ODBS:.odb=.def)
+
+$(ROUTE_ODBS) &: $(FLOW_OUT)/5_1_grt.odb
+	$(ORFS_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	for stage in $(ROUTE_STAGES); do cp $(ORFS_OUT)/$$stage.odb $(FLOW_OUT)/; done
+
+# The final database, DEF and netlist, as the sign-off reads them
+FINAL_FILES := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v
+
+final: $(FINAL_FILES) $(FLOW_OUT)/final.gds
+
+$(FINAL_FILES) &: $(FLOW_OUT)/5_3_fillcell.odb
+	$(ORFS_CMD) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	for ext in odb def v; do cp $(ORFS_OUT)/6_final.$$ext $(FLOW_OUT)/final.$$ext; done
+
+gds: $(FLOW_OUT)/final.gds
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
+	$(ORFS_CMD) do-gds
+	cp $(ORFS_OUT)/6_final.gds $@

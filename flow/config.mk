@@ -59,3 +59,29 @@ export SCAN_CHAINS            = 8
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Timing repair runs in the post-tree hook, after the constraints are read
+# again with the tree in place. The flow has dropped SDC_FILE by then.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MLE_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Sign-off extracts with the kit's maximum RC at the slow corner, so the
+# repairs keep a margin on slew and load.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# The stock antenna repair on global routes keeps no margin, so the hook
+# replaces it. Repair after detailed routing stays as stock.
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/antenna.tcl
+export SKIP_ANTENNA_REPAIR          = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
