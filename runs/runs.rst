@@ -21,6 +21,8 @@ Trial, HOT_ENTRIES 8   a41fee4     3_5 detailed     +0.069    0     --          
                                    placement
 Current                1ac9753     3_5 detailed     +1.148    0     --           --     --           placement record
                                    placement
+Routed                 61af3e9     detailed route,  +0.77     0     +0.07 (ff)   2      0            routing record
+                                   extracted
 =====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -31,6 +33,7 @@ Run                    Cell area um2   Placed cells   Utilization
 =====================  ==============  =============  ============
 Trial, 3_5             649,499 (3_3)   54,016         49%
 Current, 3_5           657,811 (3_3)   54,823         49%
+Routed                 813,659         not counted    not counted
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at

@@ -13,7 +13,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/flow/3_5_place_dp.def"
+def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -56,13 +56,16 @@ output_ns = [0.0, 20.0]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The run-time LEF copies carry the input pins' antenna gate area.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef   = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
 # SRAM pins and scan
