@@ -750,18 +750,18 @@ cycle, and the capture flops are placed beside the macro pins.
 
 The memory map is given in the table below.
 
-=======================  =====================================  ========================  ===================  ==================
-Instance                 Macro                                  Contents                  Port 0 (RW)          Port 1 (R)
-=======================  =====================================  ========================  ===================  ==================
-``u_pay0`` to ``u_pay3`` ``sky130_sram_2kbyte_1rw1r_32x512_8``  receive payload, one      receive intake       AXI4 write reads
-                                                                frame each                writes
-``u_ctx0``, ``u_ctx1``   ``sky130_sram_1kbyte_1rw1r_32x256_8``  outgoing and incoming     fill, write-back,    sweep reads
-                                                                words                     clear
-``u_bmp``                ``sky130_sram_1kbyte_1rw1r_32x256_8``  reassembly bitmaps        fill, write-back,    unused
-                                                                                          clear
-``u_ack``                ``sky130_sram_1kbyte_1rw1r_32x256_8``  acknowledge and retry     fill, write-back,    sweep reads
-                                                                state                     clear
-=======================  =====================================  ========================  ===================  ==================
+==========================  =====================================  ========================  ===================  ==================
+Instance                    Macro                                  Contents                  Port 0 (RW)          Port 1 (R)
+==========================  =====================================  ========================  ===================  ==================
+``u_pay0`` to ``u_pay3``    ``sky130_sram_2kbyte_1rw1r_32x512_8``  receive payload, one      receive intake       AXI4 write reads
+                                                                   frame each                writes
+``u_ctx0``, ``u_ctx1``      ``sky130_sram_1kbyte_1rw1r_32x256_8``  outgoing and incoming     fill, write-back,    sweep reads
+                                                                   words                     clear
+``u_bmp``                   ``sky130_sram_1kbyte_1rw1r_32x256_8``  reassembly bitmaps        fill, write-back,    unused
+                                                                                             clear
+``u_ack``                   ``sky130_sram_1kbyte_1rw1r_32x256_8``  acknowledge and retry     fill, write-back,    sweep reads
+                                                                   state                     clear
+==========================  =====================================  ========================  ===================  ==================
 
 The SRAM Liberty sets a 0.04 ns transition limit on the address and mask pins
 that no cell can meet at the slow corner. The flow reads a run-time copy of

@@ -8,22 +8,17 @@ the functional constraints, on wires estimated from the placement, with
 ideal clocks. Area is the standard-cell area without taps. A dash means that
 the run did not reach the stage that gives the figure.
 
-=====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
-Run                    Commit      Stage reached    WNS ns    TNS   Hold         GR     DRC          Record
-                                                              ns                 over-
-                                                                                 flow
-=====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
-Floorplan proof        666ef18     global route     --        --    --           6      --           floorplan proof
-                                   (SRAMs only)                                  edges
-Trial, HOT_ENTRIES 8   a41fee4     3_3 global       -9.183    -1119 --           --     --           placement record
-                                   placement
-Trial, HOT_ENTRIES 8   a41fee4     3_5 detailed     +0.069    0     --           --     --           placement record
-                                   placement
-Current                1ac9753     3_5 detailed     +1.148    0     --           --     --           placement record
-                                   placement
-Routed                 61af3e9     detailed route,  +0.77     0     +0.07 (ff)   2      0            routing record
-                                   extracted
-=====================  ==========  ===============  ========  ====  ===========  =====  ===========  ===========================
+======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
+Run                     Commit   Stage reached         WNS ns   TNS ns   Hold ns     Overflow  DRC    Record
+======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
+Floorplan proof         666ef18  global route, SRAMs   --       --       --          6 edges   --     floorplan proof
+                                 and flops only
+Trial, HOT_ENTRIES 8    a41fee4  global placement      -9.183   -1119    --          --        --     placement record
+Trial, HOT_ENTRIES 8    a41fee4  detailed placement    +0.069   0        --          --        --     placement record
+Current                 1ac9753  detailed placement    +1.148   0        --          --        --     placement record
+Routed                  61af3e9  detailed route,       +0.77    0        +0.07 (ff)  2 tracks  0      routing record
+                                 extracted
+======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
 below.
