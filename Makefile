@@ -196,17 +196,51 @@ $(ROUTE_ODBS) &: $(FLOW_OUT)/5_1_grt.odb
 	$(ORFS_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	for stage in $(ROUTE_STAGES); do cp $(ORFS_OUT)/$$stage.odb $(FLOW_OUT)/; done
 
-# The final database, DEF and netlist, as the sign-off reads them
-FINAL_FILES := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v
+# The final database, DEF and netlist, as the sign-off reads them, and the
+# parasitics that the flow extracted from it
+FINAL_FILES := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef
 
 final: $(FINAL_FILES) $(FLOW_OUT)/final.gds
 
 $(FINAL_FILES) &: $(FLOW_OUT)/5_3_fillcell.odb
 	$(ORFS_CMD) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	for ext in odb def v; do cp $(ORFS_OUT)/6_final.$$ext $(FLOW_OUT)/final.$$ext; done
+	for ext in odb def v spef; do cp $(ORFS_OUT)/6_final.$$ext $(FLOW_OUT)/final.$$ext; done
 
 gds: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
+
+# ------------------------------------------------------------------------------
+# Checks of the routed design
+# ------------------------------------------------------------------------------
+# The checks judge whichever routed database is there and never start the
+# flow. CHECK_ODB and CHECK_SPEF can name another run's files.
+.PHONY: checks clock_report trunk_check hold_share
+
+CHECK_ODB  ?= $(FLOW_OUT)/final.odb
+CHECK_SPEF ?= $(FLOW_OUT)/final.spef
+
+SKEW_LIMIT       := 0.6
+INSERTION_LIMIT  := 3.5
+HOLD_SHARE_LIMIT := 8
+
+checks: clock_report trunk_check hold_share
+
+# Each corner runs in a session of its own, and both are reported before
+# the target fails on either.
+clock_report: $(SRAM_LIBS)
+	@status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    CORNER=$$corner ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
+	    SKEW_LIMIT=$(SKEW_LIMIT) INSERTION_LIMIT=$(INSERTION_LIMIT) \
+	    $(PNR_SCRIPT) flow/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
+trunk_check:
+	ODB=$(CHECK_ODB) $(PNR_SCRIPT) flow/check_trunks.tcl
+
+hold_share:
+	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl
