@@ -627,7 +627,9 @@ frames have all been sent (``o_waiting``) from its first unacknowledged frame.
 An exchange that is still being sent goes on. Its frames lost in the link
 reset show as a gap at the partner, which answers with an early ACK, and an
 exchange that had sent nothing yet needs no resend, so the first link-up after
-a reset causes no resend.
+a reset causes no resend. An exchange whose last frame is cut by the link
+reset before the segmenter reports it sent leaves no gap at the partner, and
+is recovered only by its timeout.
 
 The credit timeout starts when the credit is zero and a frame is waiting, and
 runs ``CREDIT_TIMEOUT`` times 64 link cycles. A value of 0 disables it.

@@ -312,6 +312,72 @@ module mle_partner_pair_tb;
                 expect_count("east restart answers", east.restarts_answered, 1, 2);
             end
 
+            // The answer is held past the RESTART timer, so the second
+            // RESTART comes while the first is handled and is a repeat.
+            "restart_delay": begin
+                east.restart_ack_delay = 25000;
+                traffic(3, 16384);
+                wait_cycles(6000);
+                west.core_reset();
+                forget_open(1'b1);
+                traffic(3, 16384, 50);
+                wait_done(4000);
+                wait_cycles(26000);
+                expect_count("west restarts", west.restarts_sent, 2, 2);
+                expect_count("east restarts received", east.restarts_received, 2, 2);
+                expect_count("east repeats", east.restart_repeats, 1, 1);
+                expect_count("east restart answers", east.restarts_answered, 2, 2);
+                expect_count("west RESTART_ACKs dropped", west.restart_acks_dropped, 1, 1);
+            end
+
+            // The repeat leaves right after the first RESTART_ACK, with the
+            // new exchanges behind it.
+            "restart_repeat": begin
+                int done_before;
+
+                traffic(3, 16384);
+                wait_cycles(6000);
+                west.repeat_restart = 1;
+                west.core_reset();
+                forget_open(1'b1);
+                while (west.restart_unanswered)
+                    @(posedge clk_link);
+                done_before = east.in_exchanges_done;
+                traffic(3, 16384, 50);
+                wait_done(4000);
+                expect_count("west restarts", west.restarts_sent, 2, 2);
+                expect_count("east repeats", east.restart_repeats, 1, 1);
+                expect_count("west RESTART_ACKs dropped", west.restart_acks_dropped, 1, 1);
+                expect_count("east exchanges done after the restart", east.in_exchanges_done - done_before, 3, 3);
+            end
+
+            // LR from east in place of the IDLE finds west in IDLE_WAIT.
+            "idle_wait_lr": begin
+                traffic(3, 16384);
+                wait_cycles(6000);
+                east.lr_after_lrr = 1;
+                west.link_down(50);
+                wait_done(4000);
+                expect_count("east LR after LRR still due", east.lr_after_lrr, 0, 0);
+                expect_count("west link resets", west.link_resets, 2, 2);
+            end
+
+            // The middle exchange on index 5 is lost whole and fails.
+            "generation": begin
+                west.fixed_index    = 5;
+                west.retry_limit    = 2;
+                west.timeout_cycles = 3000;
+                send(1'b1, 20, 0, 4096);
+                wait_done(2000);
+                west.drop_tx_frame = 4;
+                send(1'b1, 21, 0, 4096, 3);
+                wait_done(2000);
+                send(1'b1, 22, 0, 4096);
+                wait_done(2000);
+                expect_count("west frames lost", west.out_frames_dropped, 4, 4);
+                expect_count("east exchanges done", east.in_exchanges_done, 2, 2);
+            end
+
             "link_down": begin
                 traffic(6, 16384);
                 wait_cycles(6000);
