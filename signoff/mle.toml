@@ -141,9 +141,3 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 scheme = "static"
 from   = ["u_regs.bb_sc_n", "u_regs.min_gap", "u_regs.credit_timeout"]
 reason = "link settings that software changes only while LINK_ENABLE is clear, as the interface document's integration rules require"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ltx.link_tx_k[3]"]
-to     = ["scan_out"]
-reason = "the last flop of the link clock's scan chain drives a scan output, which carries data only in shift mode, where every clock is the tester clock"
