@@ -88,7 +88,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # ----------------------------------------------------------------------------
 # Structure
