@@ -71,3 +71,27 @@ The placed count includes the clock tree and about 9,900 hold buffers, which
 the project's own check puts at 7.0% of the cell area against 8%. The same
 checks find the core clock's insertion delay at 4.46 ns against 3.5 ns and
 6.0 mm of trunk wire off met3 and met4 (own checks record).
+
+4. Second run
+=============
+
+With the crossing entry dropped and the power workload named as the bench
+lists it, the whole run was repeated with ``--record`` on the same routed
+block (from a clean checkout of commit 333b46d, whose RTL and layout scripts
+are those of 19ba2d3). It ended::
+
+   PASS  power        5 of 5 items passed, 648 s
+   PASS  ir           2 of 2 items passed, 929 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mle: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+That checkout had no locked limits beside it, so the lock comparison had
+nothing to judge; the limits file itself is the locked one. Power on the
+workload run (836 us) was 113.2 mW, of which the SRAMs' own models gave
+70.1 mW and the clock 15.3 mW. The static IR drop was 1.16% (20.9 mV) on
+VDD and 1.12% on VSS, against 3%, with the met5 strap ends as the sources.
+
+The block is still not signed off, because the project's own checks on the
+same database miss: the core clock's insertion delay is 4.46 ns against
+3.5 ns, and 6.0 mm of trunk wire runs off met3 and met4. The figures of this
+run stand in ``runs/signoff.csv``.
