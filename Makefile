@@ -164,6 +164,64 @@ model:
 	$(MAKE) -f model/Makefile.model
 
 # ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+# The design starts from X with idle neighbours, and its control outputs are
+# judged in reset and after release. The netlist is copied first, because the
+# flow may rewrite it during the run.
+.PHONY: reset_sim reset_sim_rtl reset_sim_netlist reset_sim_bad
+
+NETLIST ?= $(FLOW_OUT)/final.v
+
+RESET_OUT       := $(BUILD)/reset_sim
+RESET_TB        := tests/reset/mle_reset_tb.sv
+RESET_NAME      := $(basename $(notdir $(NETLIST)))
+RESET_NETLIST   := $(RESET_OUT)/$(RESET_NAME).v
+RESET_BAD_RTL   := $(RTL:rtl/%=$(RESET_OUT)/bad_rtl/%)
+RESET_SIM_LIMIT := 900
+SRAM_MODELS     := $(sort $(wildcard tb/models/*.v))
+CELL_MODELS     := $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
+
+# A run passes only on a clean exit with the testbench's own PASS line, so a
+# run that stops early, times out or checks nothing fails. The arguments are
+# the run's name and its design sources.
+define reset_sim_run
+( start=$$(date +%s); status=0; \
+  timeout $(RESET_SIM_LIMIT) $(RESET_SIM_CMD) $(RESET_TB) $(2) $(SRAM_MODELS) \
+      > $(RESET_OUT)/$(1).log 2>&1 || status=$$?; \
+  grep 'reset_sim:' $(RESET_OUT)/$(1).log; \
+  echo "reset_sim $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+  [ $$status -eq 0 ] && grep -q '^reset_sim: PASS$$' $(RESET_OUT)/$(1).log )
+endef
+
+reset_sim:
+	@status=0; \
+	$(MAKE) --no-print-directory reset_sim_rtl || status=1; \
+	$(MAKE) --no-print-directory reset_sim_netlist || status=1; \
+	exit $$status
+
+reset_sim_rtl:
+	@mkdir -p $(RESET_OUT)
+	@$(call reset_sim_run,rtl,$(RTL)) || { echo "reset_sim rtl: FAILED, see $(RESET_OUT)/rtl.log"; exit 1; }
+
+reset_sim_netlist:
+	@test -f $(NETLIST) || { echo "reset_sim netlist: FAILED, $(NETLIST) does not exist"; exit 1; }
+	@mkdir -p $(RESET_OUT)
+	cp $(NETLIST) $(RESET_NETLIST)
+	@$(call reset_sim_run,$(RESET_NAME),$(RESET_NETLIST)) \
+	    || { echo "reset_sim $(RESET_NAME): FAILED, see $(RESET_OUT)/$(RESET_NAME).log"; exit 1; }
+
+# The RTL copy lacks one register reset and must fail on that output.
+reset_sim_bad:
+	@mkdir -p $(RESET_OUT)
+	sh tests/reset/drop_reset.sh rtl $(RESET_OUT)/bad_rtl
+	@$(call reset_sim_run,bad_rtl,$(RESET_BAD_RTL)) && { echo "reset_sim_bad: FAILED, the bad copy passed"; exit 1; }; \
+	grep -q 'reset_sim: lite_awready is unknown' $(RESET_OUT)/bad_rtl.log \
+	    && grep -q 'reset_sim: FAIL$$' $(RESET_OUT)/bad_rtl.log \
+	    || { echo "reset_sim_bad: FAILED, the bad copy did not fail on lite_awready"; exit 1; }; \
+	echo "reset_sim_bad: passed, the bad copy failed on lite_awready"
+
+# ------------------------------------------------------------------------------
 # Clock trees, routing and GDS
 # ------------------------------------------------------------------------------
 .PHONY: cts grt route final gds
@@ -244,3 +302,53 @@ trunk_check:
 
 hold_share:
 	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# The chain lengths are traced from the netlist copy by a script, never taken
+# from the simulation. scan_sim_bad runs a copy with one flop of a chain
+# bypassed against the lengths of the intact netlist, and passes only when
+# the simulation fails on that chain.
+.PHONY: scan_sim scan_sim_bad
+
+SCAN_OUT       := $(BUILD)/scan_sim/$(basename $(notdir $(NETLIST)))
+SCAN_BAD_OUT   := $(SCAN_OUT)_bad
+SCAN_TB        := tests/scan/mle_scan_tb.sv
+SCAN_MODELS    := $(sort $(wildcard tb/models/*.v))
+SCAN_SIM_LIMIT := 900
+BROKEN_CHAIN   := 3
+
+# Arguments: the run folder, which holds the chain include, and the netlist
+define scan_sim_run
+( start=$$(date +%s); status=0; \
+  timeout $(SCAN_SIM_LIMIT) $(SCAN_SIM_CMD) +incdir+$(1) $(SCAN_TB) $(SCAN_MODELS) $(2) \
+      > $(1)/sim.log 2>&1 || status=$$?; \
+  grep -E 'scan shift|^chain [0-9]' $(1)/sim.log; \
+  echo "scan_sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+  exit $$status )
+endef
+
+define scan_trace
+test -f $(NETLIST) || { echo "scan_sim: FAIL, no netlist $(NETLIST)"; exit 1; }
+rm -rf $(1)
+mkdir -p $(1)
+cp $(NETLIST) $(1)/intact.v
+python3 tests/scan/chains.py $(1)/intact.v mle $(CELL_DIR)/verilog/sky130_fd_sc_hd.v $(SCAN_MODELS) \
+    --include $(1)/mle_scan_chains.svh --list $(1)/chains.txt
+endef
+
+scan_sim:
+	@$(call scan_trace,$(SCAN_OUT))
+	@$(call scan_sim_run,$(SCAN_OUT),$(SCAN_OUT)/intact.v) && grep -q '^scan shift PASS' $(SCAN_OUT)/sim.log \
+	    || { tail -5 $(SCAN_OUT)/sim.log; echo "scan_sim: FAIL, see $(SCAN_OUT)/sim.log"; exit 1; }
+
+scan_sim_bad:
+	@$(call scan_trace,$(SCAN_BAD_OUT))
+	@python3 tests/scan/break_chain.py $(SCAN_BAD_OUT)/intact.v $(SCAN_BAD_OUT)/chains.txt $(BROKEN_CHAIN) $(SCAN_BAD_OUT)/broken.v
+	@if $(call scan_sim_run,$(SCAN_BAD_OUT),$(SCAN_BAD_OUT)/broken.v); then \
+	    echo "scan_sim_bad: FAIL, the broken chain passed"; exit 1; fi
+	@grep -q '^scan shift: chain $(BROKEN_CHAIN) cycle .* expected' $(SCAN_BAD_OUT)/sim.log \
+	    && grep -q 'scan shift FAIL: 1 of 8 chains' $(SCAN_BAD_OUT)/sim.log \
+	    || { echo "scan_sim_bad: FAIL, the run did not fail on chain $(BROKEN_CHAIN) alone"; exit 1; }
+	@echo "scan_sim_bad: PASS, chain $(BROKEN_CHAIN) failed as it must"

@@ -45,3 +45,22 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 EQUIV_CMD = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
             EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SYNTH_LIBS)" \
             EQUIV_THREADS=$(THREADS) sh tools/eqcheck.sh
+
+# ------------------------------------------------------------------------------
+# Reset simulation
+# ------------------------------------------------------------------------------
+# Four states from an unknown start. The kit's cell models run with zero delay
+# and without their specify blocks, so a netlist starts from X like the RTL.
+RESET_SIM_CMD = $(SIM_EXE) sim --top mle_reset_tb --threads 1 --build-threads 2 \
+                -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS:%=-v %)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# The kit's functional cell models run in four states without their specify
+# blocks. Flops get a clock-to-Q of 1 ns through UNIT_DELAY while clock
+# buffers and gates switch in zero time, so that no flop behind a deeper
+# clock tree takes its neighbour's new value on the same edge.
+SCAN_SIM_CMD = $(SIM_EXE) sim --top mle_scan_tb --threads 2 --build-threads 2 \
+               -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1' \
+               -v $(CELL_DIR)/verilog/primitives.v -v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
