@@ -175,3 +175,299 @@ The following items failed or were not checked.
   typical-only SRAM view, so the arrivals at them, and the skew that they
   enter, are estimates.
 - The trunk check judges no via, and no net behind a clock gate.
+
+6. Four-state reset simulation
+==============================
+
+6.1 Method
+----------
+
+A short simulation shows that no control output of ``mle`` is unknown in
+reset or after it. The testbench (``tests/reset/mle_reset_tb.sv``) starts
+the design with every flop, latch and SRAM word unknown, and the simulator
+runs in four states throughout, so a bit that no reset reaches stays X. The
+clocks run at the periods of the specification: ``clk_core`` at 12.5 ns,
+``clk_reg`` at 25.0 ns with its rising edges on those of ``clk_core``, and
+``clk_link`` at 18.82 ns with an offset of 3.1 ns. The three resets start
+unknown and fall together 1 ns into the run, before the first clock edge, so
+the flops are cleared by the asynchronous assertion. They are held for 16
+core cycles. ``rst_core_n`` and ``rst_reg_n`` are released at a falling edge
+of ``clk_core``, and ``rst_link_n`` at the next falling edge of ``clk_link``.
+The run then lasts 512 core cycles (6.4 us), which covers the clearing of
+the context SRAMs in the first 256.
+
+Every input is held at the idle value in the table below. Readys are held
+low as well as valids, so that a valid register without a reset cannot be
+cleared by a handshake.
+
+==========================================================  ==============================
+Inputs                                                      Value
+==========================================================  ==============================
+``desc_valid``, ``cpl_ready``, every AXI4 and AXI4-Lite     0
+valid and ready input
+``desc_data``, AXI4 read data, IDs and responses,           0
+AXI4-Lite addresses, data and strobes
+``link_rx_data``, ``link_rx_k``                             IDLE (``BC95B5B5``, k ``1000``)
+``link_rx_sync``                                            1
+``test_mode``, ``scan_en``, ``scan_in``                     0
+==========================================================  ==============================
+
+6.2 Outputs and samples
+-----------------------
+
+The outputs are classed in the table below. Handshakes, the interrupt, the
+constant attributes and the link words are judged. A data bus is left out
+only where a valid qualifies it.
+
+=======================================================  ==========  ===================  ===================================
+Outputs                                                  Clock       Kind                 Judged
+=======================================================  ==========  ===================  ===================================
+``desc_ready``, ``cpl_valid``                            core        handshake            yes
+``axi_arvalid``, ``axi_rready``, ``axi_awvalid``,        core        handshake            yes
+``axi_wvalid``, ``axi_bready``
+``axi_arid``, ``axi_arsize``, ``axi_arburst``,           core        constant             yes
+``axi_arcache``, ``axi_arprot``
+``axi_awsize``, ``axi_awburst``, ``axi_awcache``,        core        constant             yes
+``axi_awprot``, ``axi_wstrb``
+``lite_awready``, ``lite_wready``, ``lite_bvalid``,      register    handshake            yes
+``lite_arready``, ``lite_rvalid``
+``lite_irq``                                             register    level interrupt      yes
+``lite_bresp``, ``lite_rresp``                           register    constant             yes
+``link_tx_data``, ``link_tx_k``                          link        transmission word    yes, and IDLE after release
+``cpl_data``                                             core        data                 no, qualified by ``cpl_valid``
+``axi_araddr``, ``axi_arlen``                            core        data                 no, qualified by ``axi_arvalid``
+``axi_awid``, ``axi_awaddr``, ``axi_awlen``              core        data                 no, qualified by ``axi_awvalid``
+``axi_wdata``, ``axi_wlast``                             core        data                 no, qualified by ``axi_wvalid``
+``lite_rdata``                                           register    data                 no, qualified by ``lite_rvalid``
+``scan_out``                                             shift       scan data            no, read only while ``scan_en``
+                                                                                          is high
+=======================================================  ==========  ===================  ===================================
+
+The link words are judged because the link is down while ``LINK_ENABLE`` is
+clear, and a link that is down sends IDLE. Each output is sampled at every
+falling edge of its own clock, halfway between the edges at which it
+changes. Sampling starts at the first falling edge after a rising edge in
+reset, and stops at the release. It starts again at the third rising edge
+after the release. A reset ends inside the block two rising edges after its
+input rises, when its two-flop synchronizer releases, and the AXI4-Lite
+readys rise one edge later (Maitland-MLE Interface, section 5). Those two edges after the release are not
+judged.
+
+A bit that is X or Z fails the run. The first unknown sample of each output
+is printed with its name, and the total count at the end. The run also
+fails when a window holds fewer samples than its clock gives (a stopped
+clock or a reset that never rises), when it has not ended after 20 us of
+simulated time, and when the simulator does not exit cleanly with the
+testbench's PASS line within 900 s. ``make reset_sim`` runs the RTL and the
+netlist named by ``NETLIST`` (``build/flow/final.v`` unless stated), which is
+copied to ``build/reset_sim/`` first.
+
+6.3 Results
+-----------
+
+The simulation was run on the RTL and on two netlists, with the simulator
+listed in Tools of the flow, section 1, and the kit's cell models. The table below gives the
+samples judged in reset and after the release, for the core, register and
+link clocks.
+
+================================  ===========  ===============  ==================  =======  ==========  ======
+Design                            Cells        In reset         After release       Unknown  Wall time   Result
+================================  ===========  ===============  ==================  =======  ==========  ======
+RTL, commit 065b582               (RTL)        15, 8, 10        510, 254, 338       0        0.3 s       pass
+Placed netlist (``3_place.v``)    54,823       15, 8, 10        510, 254, 338       0        0.4 s       pass
+Routed netlist (``final.v``)      68,275       15, 8, 10        510, 254, 338       0        1.0 s       pass
+================================  ===========  ===============  ==================  =======  ==========  ======
+
+The routed netlist comes from a flow run synthesized from the RTL of commit
+065b582. The placed netlist was exported before the RTL changes of
+commits 70517fb and 0b1b2f1, so it stands for an older RTL. The wall times
+include compilation. Each run printed::
+
+   reset_sim: cycles checked in reset: core 15, register 8, link 10
+   reset_sim: cycles checked after release: core 510, register 254, link 338
+   reset_sim: 0 unknown output samples, 0 link words not idle
+   reset_sim: PASS
+
+6.4 Failure on a bad input
+--------------------------
+
+``make reset_sim_bad`` runs ``tests/reset/drop_reset.sh``, which copies the
+RTL to ``build/reset_sim/bad_rtl`` and removes the reset of ``aw_held``, the
+held write address flag of the register port. The target passes only when
+that run fails with ``lite_awready`` unknown. The run printed::
+
+   reset_sim: lite_awready is unknown (1'bx) at register cycle 3 after release
+   reset_sim: cycles checked in reset: core 15, register 8, link 10
+   reset_sim: cycles checked after release: core 510, register 254, link 338
+   reset_sim: 254 unknown output samples, 0 link words not idle
+   reset_sim: unknown output lite_awready, first at register cycle 3 after release
+   reset_sim: FAIL
+   reset_sim bad_rtl: exit 1 after 0 s
+   reset_sim_bad: passed, the bad copy failed on lite_awready
+
+In reset ``lite_awready`` reads 0 even in the bad copy, because the cleared
+``port_live`` masks the unknown flag. It becomes unknown when ``port_live``
+rises after the release. The other ways in which the check cannot run were
+each seen to fail, as the table below lists. The two testbench copies with
+a stopped clock were made once, outside the make targets.
+
+===================================================  =================================================
+Input                                                Outcome
+===================================================  =================================================
+RTL copy without the reset of ``aw_held``            fails, ``lite_awready`` unknown, 254 samples
+``NETLIST`` naming a file that does not exist        fails, the netlist does not exist
+A netlist with a syntax error                        fails, the simulator exits 1
+``RESET_SIM_LIMIT=0.05``                             fails, the run is stopped after 0.05 s (exit 124)
+Testbench copy with ``clk_reg`` stopped              fails, 0 register samples in either window
+Testbench copy with ``clk_link`` stopped             fails, the run does not end within 20 us
+===================================================  =================================================
+
+6.5 Not checked
+---------------
+
+The following items were not checked.
+
+- The inputs stay idle. An unknown that only a first transfer would expose,
+  and the outputs during traffic, are left to the self-checking testbench.
+- The cell models run with zero delay and without timing checks, so a
+  glitch, a setup or hold violation at a synchronizer, and the delays of the
+  reset and clock trees are not modelled. A one-off run of the routed
+  netlist with a 1 ns clock-to-Q in the flop models gave the same result.
+- The two rising edges after each release are not judged.
+- The data buses are not judged. They read 0 at the end of each run.
+- In the routed netlist ``scan_out[2]`` and ``scan_out[4]`` are unknown
+  after reset, because the last flops of those chains have no reset. Scan
+  outputs carry data only in shift mode.
+- The RTL simulation takes the ``else`` branch of an ``if`` on an unknown
+  condition, which can hide an unknown. The netlist runs propagate it
+  through the gates instead.
+- One phase of ``clk_link`` against ``clk_core`` was simulated.
+
+7. Scan shift simulation
+========================
+
+7.1 Method
+----------
+
+The simulation shifts a pseudo-random pattern through the eight scan chains
+of a netlist at once and compares each scan output with its scan input,
+delayed by the length of its chain. ``make scan_sim`` runs it on the netlist
+named by ``NETLIST`` (``build/flow/final.v`` unless stated), which is copied
+to ``build/scan_sim/`` first.
+
+The chain lengths are not taken from the simulation. ``tests/scan/chains.py``
+traces each chain in the netlist copy, from ``scan_out[i]`` back through
+buffers, inverters and scan flops (Q to SCD) to ``scan_in[i]``, and follows
+each flop's clock back through buffers and clock gates to its port. It writes
+the length, polarity and clock of each chain into an include in the run
+folder. It fails on a statement that it cannot read, a cell that no model
+defines, a chain that is empty, cut by a tie cell, looped, started at another
+input or clocked by two clocks or on a falling edge, and on a scan flop that
+lies on no chain.
+
+The testbench (``tests/scan/mle_scan_tb.sv``) holds ``test_mode`` and
+``scan_en`` high and the three resets released, ties the functional inputs
+low, and drives ``clk_core``, ``clk_reg`` and ``clk_link`` at 20 MHz with
+aligned edges. Every flop starts unknown. Each chain takes its own 31-bit
+LFSR, and the run lasts twice the longest chain plus 16 cycles, so that each
+chain is filled with the pattern and emptied again. The scan outputs are
+strobed 20 ns after each rising edge. From cycle L - 1 on, a chain of L
+flops must show the bit applied L - 1 edges earlier, inverted for an
+inverting chain, and an X or Z fails as well as a wrong bit. A run passes
+only on a clean exit with the testbench's PASS line and the expected number
+of compared bits on every chain. A length below one, a crash of the
+simulator, and a run past 900 s fail.
+
+The cells are the kit's functional models without their timing. Each flop
+has a clock-to-Q of 1 ns and every other cell switches in zero time, so the
+depth of a clock tree cannot make a flop take its neighbour's new value on
+the same edge. A run with zero delay in the flops gave the same result on
+both netlists.
+
+7.2 Results
+-----------
+
+The simulation was run on the placed netlist of an earlier flow run
+(``3_place.v``, exported before commits 70517fb and 0b1b2f1) and on the
+routed netlist (``final.v``) of the flow run of commit 065b582. Each
+netlist was copied before use. The table below gives the figures.
+
+===================================  ======================  ======================
+Figure                               Placed netlist          Routed netlist
+===================================  ======================  ======================
+Scan flops, all on a chain           15,897                  15,898
+Chains 0 to 5, ``clk_core``          2,430 and 5 of 2,431    6 of 2,431
+Chain 6, ``clk_link``                807                     807
+Chain 7, ``clk_reg``                 505                     505
+Buffers and inverters on the chains  718                     9,352
+Inverting chains                     none                    none
+Shift cycles                         4,878                   4,878
+Bits compared                        23,135                  23,134
+Wrong or unknown bits                0                       0
+Simulation wall time                 2 s                     3 s
+Target wall time, trace included     8.4 s                   9.8 s
+Result                               pass                    pass
+===================================  ======================  ======================
+
+The traced lengths of the routed netlist are those that the stitch printed
+in that flow run (``Scan chains: clk_core:2431`` six times, ``clk_link:807``,
+``clk_reg:505``). Of the buffers on the routed chains, 8,479 are hold
+buffers. Each scan output first read a known value at cycle L - 1, so every
+flop of each chain started unknown and was flushed. The routed run
+printed::
+
+   scan shift: 4878 cycles of 50 ns, chains of 2431 flops at most
+   chain 0  clk_core   2431 flops  known from cycle  2430   2448 bits compared      0 wrong      0 unknown
+   chain 6  clk_link    807 flops  known from cycle   806   4072 bits compared      0 wrong      0 unknown
+   chain 7   clk_reg    505 flops  known from cycle   504   4374 bits compared      0 wrong      0 unknown
+   scan shift PASS: 8 chains, 4878 cycles
+
+7.3 Failure on a bad input
+--------------------------
+
+``make scan_sim_bad`` traces the intact copy, then runs
+``tests/scan/break_chain.py``, which writes a second copy in which the middle
+flop of chain 3 is bypassed (the next flop's SCD takes the bypassed flop's
+SCD net). The simulation of that copy uses the lengths of the intact one.
+The target passes only when the run fails with wrong bits on chain 3 and on
+no other chain. On the routed netlist it printed::
+
+   break_chain: chain 3 bypasses flop 1215 (u_axi_wr.order[0][0]$_DFFE_PP_), u_axi_wr.order[0][1]$_DFFE_PP_ SCD from \u_commit.wj_beats[5] instead of \u_axi_wr.order[0][0]
+   scan shift: chain 3 cycle 2430 scan_out 1, expected 0
+   scan shift: chain 3 cycle 2432 scan_out 0, expected 1
+   chain 3  clk_core   2431 flops  known from cycle  2429   2448 bits compared   1248 wrong      0 unknown
+   scan shift FAIL: 1 of 8 chains
+   scan_sim: exit 1 after 2 s
+   scan_sim_bad: PASS, chain 3 failed as it must
+
+The other ways in which the check cannot run were each seen to fail, as the
+table below lists. The copies marked by hand were made once, outside the
+make targets.
+
+===================================================  ==================================================
+Input                                                Outcome
+===================================================  ==================================================
+Chain 3 with one flop bypassed, placed netlist       fails, 1,248 of 2,448 bits wrong on chain 3
+Chain 3 with one flop bypassed, routed netlist       fails, 1,248 of 2,448 bits wrong on chain 3
+The same copy given to the tracer                    fails, 1 scan flop on no chain
+One SCD of chain 4 on an undriven net, by hand       fails, 2,448 unknown bits on chain 4
+Include with chain 2 one flop longer, by hand        fails, 1,220 bits wrong on chain 2
+``NETLIST`` naming a file that does not exist        fails, no netlist
+The synthesized netlist, before stitching            fails, chain 0 cut by a tie cell after 0 flops
+A statement that is not Verilog, by hand             fails, the tracer names the line
+A cell that no model defines, by hand                fails, the tracer names the cell
+``SCAN_SIM_LIMIT=1``                                 fails, the run is stopped (exit 124)
+===================================================  ==================================================
+
+7.4 Not checked
+---------------
+
+The following items were not checked.
+
+- The simulation has no timing. Hold on the chains in shift mode is left to
+  the timing sign-off, and the run shows only the connection and order of
+  the chains.
+- Capture is not simulated. ``scan_en`` stays high, so the functional paths
+  into the flops and the reset behaviour in test mode are not exercised.
+- The SRAM outputs stay unknown. They reach no chain.
+- The placed netlist is from an older RTL than the routed one.
