@@ -36,6 +36,10 @@ ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # of its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 0.3 -max_slew 0.18
 
+# The router takes a net's layers by name only through its own command, so
+# the global-route hook hands the trunk nets to this script.
+export TRUNK_LAYERS_TCL = $(abspath tools/trunk_layers.tcl)
+
 # A one-off script in the same tool, for DEF and netlist export
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
