@@ -226,8 +226,8 @@ reset_sim_bad:
 # ------------------------------------------------------------------------------
 .PHONY: cts grt route final gds
 
-CTS_INPUTS := flow/config.mk flow/cts.tcl flow/post_cts.tcl tools/tools.mk
-GRT_INPUTS := flow/config.mk flow/route.tcl flow/antenna.tcl
+CTS_INPUTS := flow/config.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl tools/tools.mk
+GRT_INPUTS := flow/config.mk flow/route.tcl flow/antenna.tcl tools/trunk_layers.tcl
 
 $(eval $(call stamp,$(FLOW_OUT)/cts.stamp,$(CTS_INPUTS)))
 $(eval $(call stamp,$(FLOW_OUT)/grt.stamp,$(GRT_INPUTS)))

@@ -45,9 +45,9 @@ set allowance [[[lindex [$block getRows] 0] getSite] getHeight]
 # Trunk nets
 # ------------------------------------------------------------------------------
 # A trunk net is reached from a clock port through buffers and inverters
-# alone, and every one of its loads is a buffer or an inverter. Clock gates
-# are at the leaf level, so a net that drives a gate, a flop or an SRAM is
-# a leaf net, and nothing behind a gate is followed.
+# alone, and drives no flop and no SRAM. Clock gates are at the leaf level,
+# so a net may drive them and stay a trunk net, but nothing behind a gate is
+# followed.
 proc is_repeater {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -74,16 +74,19 @@ foreach clock {clk_core clk_reg clk_link} {
         set pending [lrange $pending 1 end]
         set trunk 1
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+            if {[$iterm getIoType] ne "INPUT"} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[string match *lclkp* [[$inst getMaster] getName]]} {
+                continue
+            }
             if {![is_repeater $inst]} {
                 set trunk 0
                 continue
             }
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
                 }
             }

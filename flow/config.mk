@@ -66,6 +66,29 @@ export GPL_TIMING_DRIVEN      = 1
 # Timing repair runs in the post-tree hook, after the constraints are read
 # again with the tree in place. The flow has dropped SDC_FILE by then.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
+
+# The clk_core tree is built by flow/clock_tree.tcl ahead of the tree
+# builder, which then builds clk_reg and clk_link only. A leaf buffer drives
+# at most 12 sinks within 120 um, which holds the clock pin slew at the
+# typical corner, and a gate gets a copy for each 250 um region of its
+# flops. Taps take up to 24 gates and leaf buffers, and a sector up to 16
+# taps. The central and sector drivers are inverters. The delay cells are
+# listed with a first guess of their delay at the slow corner, which each
+# balance round corrects.
+export CLOCK_TREE_TCL       = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CLOCK_CENTRE_X       = 1995.5
+export CLOCK_CENTRE_Y       = 1040
+export CLOCK_LEAF_SIZE      = 12
+export CLOCK_LEAF_SPAN      = 120
+export CLOCK_REGION_SPAN    = 250
+export CLOCK_TAP_SIZE       = 24
+export CLOCK_SECTOR_SIZE    = 16
+export CLOCK_TRUNK_CELL     = clkinv_16
+export CLOCK_TAP_CELL       = clkbuf_16
+export CLOCK_LEAF_CELL      = clkbuf_8
+export CLOCK_GATE_CELL      = sdlclkp_4
+export CLOCK_DELAY_CELLS    = clkdlybuf4s50_1:1.1 clkdlybuf4s25_1:0.7 clkdlybuf4s15_1:0.5 clkbuf_2:0.3
+export CLOCK_BALANCE_MARGIN = 0.1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MLE_SDC                = $(SDC_FILE)
@@ -76,7 +99,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # ------------------------------------------------------------------------------
 # Sign-off extracts with the kit's maximum RC at the slow corner, so the
 # repairs keep a margin on slew and load.
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 35
 export CAP_MARGIN  = 20
 
 # The stock antenna repair on global routes keeps no margin, so the hook

@@ -32,7 +32,7 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # ------------------------------------------------------------------------------
 # The leaf level holds the leaf buffers and the clock gates. A trunk net is
 # a clock net reached from the port through buffers and inverters alone,
-# whose loads are all buffers or inverters.
+# which drives no flop and no SRAM. Nets behind a gate are leaf nets.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 
 set block [ord::get_db_block]
@@ -47,20 +47,22 @@ while {[llength $pending] > 0} {
     set pending [lrange $pending 1 end]
     set trunk 1
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
         set inst   [$iterm getInst]
         set master [$inst getMaster]
         set cell   [lindex [get_lib_cells -quiet */[$master getName]] 0]
-        if {[$master isBlock] || $cell eq "" || ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        if {[$master isBlock] || $cell eq ""} {
             set trunk 0
-            continue
-        }
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend pending [$out getNet]
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                    lappend pending [$out getNet]
+                }
             }
+        } elseif {![string match *lclkp* [$master getName]]} {
+            set trunk 0
         }
     }
     if {$trunk} {
@@ -72,3 +74,10 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "Clock trunks: [llength $trunk_nets] nets get rule clock_trunk"
+
+# The clock layer range binds only nets that reach no clock pin, and the
+# taps drive the clock gates, so the router is given the trunk nets' layers
+# by name where it can take them.
+if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
+    source $::env(TRUNK_LAYERS_TCL)
+}
