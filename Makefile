@@ -275,7 +275,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 # ------------------------------------------------------------------------------
 # The checks judge whichever routed database is there and never start the
 # flow. CHECK_ODB and CHECK_SPEF can name another run's files.
-.PHONY: checks clock_report trunk_check hold_share
+.PHONY: checks clock_report trunk_check hold_share utilization
 
 CHECK_ODB  ?= $(FLOW_OUT)/final.odb
 CHECK_SPEF ?= $(FLOW_OUT)/final.spef
@@ -284,7 +284,13 @@ SKEW_LIMIT       := 0.6
 INSERTION_LIMIT  := 3.5
 HOLD_SHARE_LIMIT := 8
 
-checks: clock_report trunk_check hold_share
+# Every check runs and reports before the target fails on any of them.
+checks:
+	@status=0; \
+	for check in clock_report trunk_check hold_share utilization; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Each corner runs in a session of its own, and both are reported before
 # the target fails on either.
@@ -302,6 +308,19 @@ trunk_check:
 
 hold_share:
 	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl
+
+# The synthesized database gives the areas that sized the core, and the
+# routed outline is held to the starting utilization with them.
+UTILIZATION_TOLERANCE := 0.02
+START_UTILIZATION      = $(shell sed -n 's/^export START_UTILIZATION *= *//p' flow/config.mk)
+
+utilization:
+	@area=$$(AREA_ONLY=1 ODB=$(FLOW_OUT)/1_synth.odb $(PNR_SCRIPT) flow/check_utilization.tcl | sed -n 's/^area //p'); \
+	test -n "$$area" || { echo "utilization: FAIL, no area from $(FLOW_OUT)/1_synth.odb"; exit 1; }; \
+	set -- $$area; \
+	SYNTH_CELLS=$$1 SYNTH_MACROS=$$2 START_UTILIZATION=$(START_UTILIZATION) \
+	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ODB=$(CHECK_ODB) \
+	$(PNR_SCRIPT) flow/check_utilization.tcl
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -352,3 +371,21 @@ scan_sim_bad:
 	    && grep -q 'scan shift FAIL: 1 of 8 chains' $(SCAN_BAD_OUT)/sim.log \
 	    || { echo "scan_sim_bad: FAIL, the run did not fail on chain $(BROKEN_CHAIN) alone"; exit 1; }
 	@echo "scan_sim_bad: PASS, chain $(BROKEN_CHAIN) failed as it must"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The whole build from RTL to GDS, the sign-off command and the project's own
+# checks, each of which runs and reports before the target fails.
+.PHONY: signoff
+
+SIGNOFF_OUT := $(BUILD)/signoff/full
+
+signoff:
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in checks scan_sim scan_sim_bad reset_sim reset_sim_bad; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status
