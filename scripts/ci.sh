@@ -22,15 +22,20 @@ step() {
     fi
 }
 
-# Sources, bench and lock
-step bench signoff run signoff/mle.toml --only lock,design,bench,mutants --out build/signoff/ci_bench -j 8
+# Sources, bench, mutants and coverage, the last since the RTL freeze
+step bench signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j 8
+
+# Four-state reset simulation of the RTL
+step reset_rtl make reset_sim_rtl
+step reset_bad make reset_sim_bad
 
 # Flow through global placement, with its own checks
 step place make place THREADS=4
 step floorplan make check_floorplan THREADS=4
-# The equivalence of the placed netlist to the RTL gave no answer within its
-# time budget in any job tried (the equivalence run record), so it stays out of
-# CI and open until a job that decides it is found.
+step equiv make equiv THREADS=4
+step reset_placed make reset_sim_netlist NETLIST=build/flow/3_place.v
+step scan make scan_sim NETLIST=build/flow/3_place.v
+step scan_bad make scan_sim_bad NETLIST=build/flow/3_place.v
 step early signoff run signoff/mle.toml --early build/flow/3_5_place_dp.def --out build/signoff/ci_early -j 4
 
 echo "$passed passed, $failed failed"
