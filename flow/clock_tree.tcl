@@ -63,8 +63,9 @@ proc centre {items} {
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
+# A net never takes the name of a cell, which Verilog forbids.
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] [regsub {^clk_core_} $name clknet_core_]]
     $net setSigType CLOCK
     return $net
 }
