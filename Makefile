@@ -270,6 +270,13 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
 
+# The committed picture of the routed layout, drawn from the final DEF
+.PHONY: picture
+
+picture: $(FLOW_OUT)/final.def $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(FLOW_OUT)/final.def PNG=runs/mle_routed.png \
+	    openroad -no_splash -exit flow/picture.tcl
+
 # ------------------------------------------------------------------------------
 # Checks of the routed design
 # ------------------------------------------------------------------------------
