@@ -5,14 +5,17 @@ Checks of the routed design
 1. Checks
 =========
 
-Three targets of the specification are not measured by the sign-off
+Four targets of the specification are not measured by the sign-off
 command, so the project checks them on the routed database with scripts
 of its own. They run in the place-and-route tool and read
 ``build/flow/final.odb`` and the parasitics that the flow extracted from
 it (``build/flow/final.spef``), or the files named by ``CHECK_ODB`` and
 ``CHECK_SPEF``. Each exits with an error on a miss, and also when an
-input, a sink or a trunk net cannot be read. ``make checks`` runs all
-three.
+input, a sink or a trunk net cannot be read. ``make checks`` runs all of
+them and fails after the last if any failed. The four-state reset
+simulation and the scan shift simulation of sections 6 and 7 are the
+project's other own checks, and ``make signoff`` runs them all after the
+sign-off command.
 
 The table below lists the checks.
 
@@ -24,6 +27,8 @@ Target                         Limit           Make target         Script
 Clock trunks                   met3 and met4,  ``trunk_check``     ``flow/check_trunks.tcl``
                                double width
 Hold buffers                   8% of area      ``hold_share``      ``flow/check_hold_share.tcl``
+Starting utilization           45%, within 2   ``utilization``     ``flow/check_utilization.tcl``
+                               points
 =============================  ==============  ==================  ==============================
 
 2. Rules of measurement
@@ -50,11 +55,14 @@ for reference.
 ----------------
 
 A trunk net is reached from the ``clk_core``, ``clk_reg`` or ``clk_link``
-port through buffers and inverters alone, and all of its loads are buffers
-or inverters. Clock gates are at the leaf level, as in section 13.2 of the
-specification, so a net that drives a gate, a flop or an SRAM is a leaf
-net and the tree behind a gate is not followed. This is the rule by which
-the flow gives these nets the trunk wire rule before global routing.
+port through buffers and inverters alone, and drives no flop and no SRAM.
+Clock gates are at the leaf level, as in section 13.2 of the
+specification, so a net may drive gates and still be a trunk net, but the
+tree behind a gate is not followed. With the own ``clk_core`` tree the
+taps, which drive gates and leaf buffers, and the delay cells ahead of
+them are trunk nets. This is the rule by which the flow gives these nets
+the trunk wire rule and their layers before global routing. Up to commit
+19ba2d3 a net that drove a gate was taken as a leaf net.
 
 Every wire segment of a trunk net is measured by layer and width, with its
 length taken as the long side less the width. Vias and the router's
@@ -92,48 +100,81 @@ over the area of the standard cells, without fillers, taps and the SRAMs.
 A cell of that name that is not a buffer, or no such cell at all, fails
 the check, because it means that the naming has changed.
 
+2.4 Starting utilization
+------------------------
+
+The core was sized at the first floorplan so that the synthesized cells and
+the SRAMs fill 45% of it. The check reads the cell and SRAM areas from the
+synthesized database (``build/flow/1_synth.odb``) in a first run, and holds
+the routed core to that share within 2 points. It also prints the die and
+core outlines and the routed utilization, which counts every cell, tap and
+SRAM but no filler or decap cell.
+
 3. Results
 ==========
 
-The checks were run on two routed databases: the first routed pass, from
-the RTL of commit 61af3e9, and a full flow run at commit 19ba2d3. The
-table below gives their figures.
+The checks were run on three routed databases: the first routed pass, from
+the RTL of commit 61af3e9, a full flow run at commit 19ba2d3 with the stock
+clock tree, and a full flow run at commit fcc76d1 with the own ``clk_core``
+tree (the core clock tree record). All three have the RTL of the frozen
+commit or an earlier one. The table below gives their figures.
 
-==============================  =============  =============  ========
-Figure                          61af3e9        19ba2d3        Limit
-==============================  =============  =============  ========
-``clk_core`` sinks              14,601         14,602
-Skew, ss, derates at one        0.659 ns       0.438 ns       0.6 ns
-Skew, ff, derates at one        0.275 ns       0.221 ns       0.6 ns
-Insertion, ss, with derates     4.270 ns       4.464 ns       3.5 ns
-Skew, ss, with derates          0.745 ns       0.495 ns
-Skew, ff, with derates          0.309 ns       0.240 ns
-Latest arrival, ss, at one      3.776 ns       3.948 ns
-Trunk nets                      377            319
-Trunk wire                      57.9 mm        59.3 mm
-Trunk wire off the rule         3.88 mm        6.03 mm        0
-Trunk nets off the rule         77             81             0
-Hold buffers                    7,778          9,907
-Hold buffer share               6.02 %         7.01 %         8 %
-==============================  =============  =============  ========
+==============================  =============  =============  =============  ========
+Figure                          61af3e9        19ba2d3        fcc76d1        Limit
+==============================  =============  =============  =============  ========
+``clk_core`` sinks              14,601         14,602         14,602
+Skew, ss, derates at one        0.659 ns       0.438 ns       0.532 ns       0.6 ns
+Skew, ff, derates at one        0.275 ns       0.221 ns       0.209 ns       0.6 ns
+Insertion, ss, with derates     4.270 ns       4.464 ns       4.025 ns       3.5 ns
+Skew, ss, with derates          0.745 ns       0.495 ns       0.604 ns
+Skew, ff, with derates          0.309 ns       0.240 ns       0.236 ns
+Latest arrival, ss, at one      3.776 ns       3.948 ns       3.587 ns
+Trunk nets                      377            319            2,590
+Trunk wire                      57.9 mm        59.3 mm        105.8 mm
+Trunk wire off the rule         3.88 mm        6.03 mm        0.26 mm        0
+Trunk nets off the rule         77             81             51             0
+Hold buffers                    7,778          9,907          4,315
+Hold buffer share               6.02 %         7.01 %         2.71 %         8 %
+Starting utilization            not run        not run        45.0 %         45 +- 2 %
+Routed utilization              not run        not run        52.1 %
+==============================  =============  =============  =============  ========
 
-The clock figures of the first pass are those of the routing record,
-section 3. The clock report of the second run read::
+The trunk nets of commit fcc76d1 are counted by the rule of section 2.2,
+which takes in the taps and the delay cells ahead of the gates; the earlier
+columns count by the older rule. The clock report of that run read::
+
+   clk_core at ss_100C_1v60, 14602 sinks, parasitics from final.spef
+   derates   earliest    latest      skew   latest sink
+   on           3.421     4.025     0.604   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
+   off          3.055     3.587     0.532   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
+   check_clocks ss_100C_1v60: FAIL insertion 4.025 ns over 3.500
+
+Its off-rule trunk wire is single-width met3 (208 um) and met4 (48 um),
+with no length on met1 or met2 outside the pin windows. The worst nets
+were::
+
+   clknet_core_east_sector4             clk_core      1395.5         36.5  met4,met3
+   clknet_core_tap71                    clk_core       350.3         32.3  met3
+   clknet_core_east                     clk_core      2239.2         24.9  met4,met3
+   check_trunks: FAIL 256.4 um off the rule on 51 of 2590 nets
+
+The utilization check read::
+
+   die                                   4069.16 x 1370.88 um, 5.578 mm2
+   core                                  4048.92 x 1349.12 um, 5.462 mm2
+   starting utilization                       45.0 %
+   routed utilization                         52.1 %
+   check_utilization: pass, starting utilization 0.450 against 0.45
+
+On the run of commit 19ba2d3 the off-rule trunk wire lay on met1 (2.90 mm)
+and met2 (3.07 mm), with 0.05 mm of single-width met3 and met4, and its
+clock report read::
 
    clk_core at ss_100C_1v60, 14602 sinks, parasitics from 6_final.spef
    derates   earliest    latest      skew   latest sink
    on           3.970     4.464     0.495   u_txfifo.g_entry[4].word[21]$_DFF_P_/CLK
    off          3.509     3.948     0.438   u_txfifo.g_entry[4].word[21]$_DFF_P_/CLK
    check_clocks ss_100C_1v60: FAIL insertion 4.464 ns over 3.500
-
-On the second run the off-rule trunk wire lies on met1 (2.90 mm) and met2
-(3.07 mm), with 0.05 mm of single-width met3 and met4. Its worst nets
-were::
-
-   clknet_4_3_0_clk_core                clk_core       768.7        629.9  met2,met1
-   clknet_0_clk_reg                     clk_reg        843.2        496.1  met2,met1
-   clknet_11_26__f_clk_core             clk_core       434.6        396.2  met2,met1
-   check_trunks: FAIL 6025.7 um off the rule on 81 of 319 nets
 
 4. Failures on bad inputs
 =========================
@@ -154,6 +195,11 @@ Target              Input                                     Outcome
 ``trunk_check``     a database that does not exist            fails
 ``hold_share``      ``HOLD_SHARE_LIMIT=5``                    fails, 6.02 % over 5 %
 ``hold_share``      the placed database                       fails, no hold buffers found
+``utilization``     ``START_UTILIZATION=0.60``, routed        fails, 0.450 against 0.60
+                    database of commit fcc76d1
+``utilization``     the same with the specification's 0.45    passes
+``trunk_check``     the routed database of commit fcc76d1,    fails, 0.26 mm off the rule on 51 nets
+                    rule of section 2.2
 ==================  ========================================  ==========================================
 
 5. Open items
@@ -161,10 +207,11 @@ Target              Input                                     Outcome
 
 The following items failed or were not checked.
 
-- ``clk_core`` insertion misses 3.5 ns on both databases, and the skew at
-  ss missed 0.6 ns on the first pass.
-- The trunk rule is missed on both databases, mostly by long runs on met1
-  and met2.
+- ``clk_core`` insertion misses 3.5 ns on every database, by 0.53 ns with
+  the own tree. The attempts and the cause are in the core clock tree
+  record.
+- The trunk rule is missed by 0.26 mm of single-width jogs on met3 and met4
+  with the own tree, and by long runs on met1 and met2 with the stock one.
 - Skew and insertion of ``clk_reg`` and ``clk_link`` are reported by the
   routing scripts but not judged, since the specification gives limits for
   the core clock alone.
@@ -175,6 +222,8 @@ The following items failed or were not checked.
   typical-only SRAM view, so the arrivals at them, and the skew that they
   enter, are estimates.
 - The trunk check judges no via, and no net behind a clock gate.
+- The utilization check holds the outline to the synthesized area. The
+  routed utilization is printed but has no limit of its own.
 
 6. Four-state reset simulation
 ==============================

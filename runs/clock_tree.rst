@@ -1,0 +1,178 @@
+=====================================
+Core clock tree
+=====================================
+
+1. Tree
+=======
+
+The ``clk_core`` tree is built by ``flow/clock_tree.tcl`` in the hook ahead
+of the flow's tree builder, which then builds ``clk_reg`` and ``clk_link``
+alone and leaves every net of the core tree as it is. The table below lists
+its levels from the pin to the flops, as built at commit fcc76d1.
+
+=====================  ===================  ========  =====================================
+Level                  Cell                 Count     Placed
+=====================  ===================  ========  =====================================
+Central drivers        ``clkinv_16``        2         top of the central channel
+Sector drivers         ``clkinv_16``        9         among the taps of the sector
+Taps                   ``clkbuf_16``        128       centre of up to 24 gates and buffers
+Clock gates            ``sdlclkp_4``        1,973     one copy for each 250 um region
+Leaf buffers           ``clkbuf_8``         4,302     centre of up to 12 sinks within
+                                                      120 um
+Delay cells            ``clkdlybuf4s*``,    2,390     ahead of a gate or leaf buffer
+                       ``clkbuf_2``
+=====================  ===================  ========  =====================================
+
+The pin is at the middle of the north edge, and the port net runs as one
+trunk to the two central drivers. The central and sector drivers form an
+inverter pair, because one inverter drives the long branch wires in about
+half the time of a buffer and its input load stays on the short port net.
+Every flop and SRAM clock pin hangs on a leaf buffer, and a gate drives
+leaf buffers only. Sinks are gathered by cutting their set in two across
+the longer side of its box, at the median, until each group meets its count
+and span.
+
+Groups differ in load, and a path through a gate is slower than one
+through a free leaf buffer, so the script balances the tree before it
+hands over. It reads the latest arrival at the sinks behind each gate and
+free leaf buffer with placement parasitics, and puts delay cells ahead of
+every one that is early by more than 0.1 ns, choosing the largest cell
+whose first-guess delay fits. Three rounds brought the spread from 2.76 to
+3.77 ns down to 3.32 to 3.74 ns at placement.
+
+The flow's inverter repair ahead of the builder copies clock inverters, and
+the builder resizes the cells of a tree, so the script marks its cells as
+not to be touched. A clock gate copy shares the gate's enable and scan
+enable, so the enable nets gain fanout at this stage.
+
+2. Runs
+=======
+
+Each idea was judged at placement, on the flow's placed database, by the
+latest arrival of a ``clk_core`` sink at ss with the functional derates,
+from a script that builds the tree, legalizes and estimates. The kept ones
+were routed. The table below gives the figures.
+
+==============================================  ==============  ==============  ==================
+Tree                                            Placed, ns      Routed, ns      Clock pin slew,
+                                                                                typical
+==============================================  ==============  ==============  ==================
+Stock builder, flow settings                    3.83 to 4.09    3.97 to 4.46    134 ps
+Stock builder, clusters of 48 within 120 um     4.00 to 4.30    not routed
+Stock builder, clock buffers 4, 8, 16 only      5.14 to 5.36    not routed
+Stock builder, gate copies allowed              3.19 to 3.58    not routed
+Own, gates drive flops, buffer pair             2.98 to 3.46    3.26 to 3.69    267 ps, 3,930 over
+Own, gates drive flops, inverter pair           2.89 to 3.39    not routed
+Own, gates at the tap level                     4.07 to 4.65    not routed
+Own, leaf buffers, 22 sectors                   3.35 to 3.86    not routed
+Own, leaf buffers, 14 sectors                   3.23 to 3.72    not routed
+Own, leaf buffers, 9 sectors (kept)             3.20 to 3.69    3.51 to 4.10    136 ps
+Own, leaf buffers, 7 sectors                    3.29 to 3.75    not routed
+==============================================  ==============  ==============  ==================
+
+After the slew margin of the repairs was raised (section 4), the flow
+placed the design again, and three more ideas were judged on that
+placement against the kept tree. The table below gives them.
+
+==============================================  ==============  ==============================
+Tree                                            Placed, ns      Note
+==============================================  ==============  ==============================
+Own, kept settings                              3.17 to 3.62    routed 3.42 to 4.03
+Own, two central drivers a half, 17 sectors     3.42 to 3.82    pin net carries 4 inverters
+Own, two central drivers a half, 12 sectors     3.29 to 3.75
+Own, gate copies of up to 3 flops within 40     3.34 to 3.72    6,782 copies, 512 taps,
+um, no leaf buffer behind a gate                                32 sectors
+==============================================  ==============  ==============================
+
+More central drivers load the pin's net, which the sign-off drives with a
+``buf_4``, and more taps load the central drivers, so each change moved the
+time to another level.
+
+A gate that drives groups of up to 16 flops within 250 um itself does not
+hold the clock pin slew. On the routed tree of that kind 4,744 of 9,967 pins behind ``sdlclkp_4`` were over
+150 ps at the typical corner, down to groups of three flops, and sign-off's
+clock check failed::
+
+   fail slew/func/tt_025C_1v80: 267.27 ps (at most 150), u_ctx.g_line[5].in_q[8]$_DFFE_PP_/CLK; 3930 of 15898 pins over
+
+The kept tree therefore has a leaf buffer under every gate, which costs a
+level. Fewer sectors load the central drivers less and the sector drivers
+more, and nine was the best of four counts.
+
+3. Where the time goes
+======================
+
+The latest sink of the kept tree, routed and extracted at commit fcc76d1,
+is ``u_pay1.p1_capture[0]``, a capture flop of a payload SRAM read port in
+the channel beside it. The table below gives the rising arrival at the
+output of each cell on its way, at ss with the derates.
+
+====================================  ================  ===========  =========
+Cell                                  Type              Arrival ns   Stage ns
+====================================  ================  ===========  =========
+``clk_core_east`` input               pin net           0.46         0.46
+``clk_core_east_sector1``             two inverters     2.14         1.68
+``clk_core_tap53``                    ``clkbuf_16``     2.88         0.74
+``u_pay1.u_p1_gate.u_cell``           ``sdlclkp_4``     3.59         0.71
+``clk_core_gate109_leaf_1``           ``clkbuf_8``      4.02         0.43
+====================================  ================  ===========  =========
+
+Five cells stand between the pin and a flop, and at ss with the late cell
+derate of 1.134 each costs 0.4 to 0.9 ns. The branches to the east and west
+ends are 2 mm of double-width wire, and the central driver of the east half
+drives 0.67 pF, its sector driver 0.50 pF, so the inverter pair takes
+1.7 ns with the kit's largest inverter. The gate and its leaf buffer take
+1.1 ns even at light load. The routed tree is about 0.4 ns slower at its
+latest sink than at placement, because the trunk nets are kept to met3 and
+met4 at double width and detour there, and the capture flops in the SRAM
+channels are reached through the channel mouths.
+
+4. Results
+==========
+
+The own checks on the routed database of commit fcc76d1 read::
+
+   clk_core at ss_100C_1v60, 14602 sinks, parasitics from final.spef
+   derates   earliest    latest      skew   latest sink
+   on           3.421     4.025     0.604   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
+   off          3.055     3.587     0.532   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
+   check_clocks ss_100C_1v60: FAIL insertion 4.025 ns over 3.500
+
+The table below compares the kept tree with the stock one on routed
+databases.
+
+==================================  ============  ============  ========
+Figure                              19ba2d3,      fcc76d1,      Limit
+                                    stock tree    own tree
+==================================  ============  ============  ========
+Insertion, ss, with derates         4.464 ns      4.025 ns      3.5 ns
+Skew, ss, derates at one            0.438 ns      0.532 ns      0.6 ns
+Skew, ff, derates at one            0.221 ns      0.209 ns      0.6 ns
+Clock pin slew, typical             134 ps        139 ps        150 ps
+Trunk wire off the rule             6.03 mm       0.26 mm       0
+Trunk wire                          59.3 mm       105.8 mm
+Hold buffer share                   7.01 %        2.71 %        8 %
+``clk_core`` clock cells            about 3,100   about 8,800
+==================================  ============  ============  ========
+
+The trunk rule now holds on 99.8% of the trunk wire. The rest is 51 jogs
+of up to 37 um at single width on met3 and met4, which the detailed router
+writes where the doubled wire meets an obstruction. A trial route of the
+same tree with the rule at the default spacing left 109 um of such jogs, so
+the doubled spacing, which keeps coupling off the trunks, was kept. The
+lower skew of the
+own tree more than halved the hold buffers. The first run of the kept tree
+missed the sign-off's slew limit of 1 ns on 14 enable pins of gate copies
+(1.16 ns), whose nets gained fanout with the copies, so the repairs on
+global routes now keep a slew margin of 35% in place of 20%.
+
+5. Open items
+=============
+
+- The insertion delay misses 3.5 ns by 0.6 ns. The stock builder, the
+  stock builder with its own options and gate copies, and the own tree with
+  its variants were each tried, and none met it with the clock pin slew
+  held. It stands in ``signoff/pending`` with this figure.
+- 0.26 mm of trunk wire is at single width.
+- The balance reads placement parasitics, so the routed spread of 0.60 ns
+  with the derates is wider than the 0.42 ns at placement.
