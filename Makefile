@@ -22,6 +22,7 @@ SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(SRAMS:%=$(KIT_OUT)/%.lib)
 SRAM_LEFS := $(SRAMS:%=$(KIT_OUT)/%.lef)
+CELL_LEF  := $(KIT_OUT)/sky130_fd_sc_hd_merged.lef
 
 SYNTH_LIBS = $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIBS))
 SYNTH_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -29,6 +30,10 @@ SYNTH_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
              $(abspath $(SRAM_LEFS))
 
 include tools/tools.mk
+
+# The flow reads the run-time copy of the cell LEF. The platform sets it
+# after the design's settings, so it is given on the command line.
+ORFS_CMD += SC_LEF=$(abspath $(CELL_LEF))
 
 .PHONY: all synth units floorplan place equiv check_floorplan kit clean FORCE
 .DELETE_ON_ERROR:
@@ -52,7 +57,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.
 PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl
 
 $(eval $(call stamp,$(FLOW_OUT)/synth.stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS)))
-$(eval $(call stamp,$(FLOW_OUT)/floorplan.stamp,$(FLOORPLAN_INPUTS) $(SRAM_LEFS)))
+$(eval $(call stamp,$(FLOW_OUT)/floorplan.stamp,$(FLOORPLAN_INPUTS) $(SRAM_LEFS) $(CELL_LEF)))
 $(eval $(call stamp,$(FLOW_OUT)/place.stamp,$(PLACE_INPUTS)))
 
 # ------------------------------------------------------------------------------
@@ -72,7 +77,14 @@ $(KIT_OUT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-kit: $(SRAM_LIBS) $(SRAM_LEFS)
+# The standard-cell LEF gets the contacts that the cells' layout holds and
+# the LEF leaves out.
+$(CELL_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef flow/cell_lef.py
+	@mkdir -p $(@D)
+	python3 flow/cell_lef.py $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+kit: $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEF)
 
 # ------------------------------------------------------------------------------
 # Synthesis

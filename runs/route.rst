@@ -82,6 +82,10 @@ for a lasting cure.
 3. Clock trees
 ==============
 
+The stock ``clk_core`` tree of this record has since been replaced by the
+design's own tree, whose runs are in the core clock tree record. The
+``clk_reg`` and ``clk_link`` trees are still built as below.
+
 The stock tree builder is used with a skew bound of 0.3 ns. The trunk rule
 is given to the finished tree just before global routing, after every
 repair of the tree stage, so that it reaches the nets that the repairs
