@@ -160,6 +160,8 @@ module tb #(
         .fack_valid   (fack_valid),
         .fack_ready   (fack_ready),
         .fack_ox_id   (fack_ox_id),
+        .fack_pointer (6'd0),
+        .fack_round   (4'd0),
         .ack_flush    (1'b0),
         .ackf_valid   (ackf_valid),
         .ackf_ready   (ackf_ready),
