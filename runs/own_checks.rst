@@ -113,35 +113,37 @@ SRAM but no filler or decap cell.
 3. Results
 ==========
 
-The checks were run on three routed databases: the first routed pass, from
+The checks were run on four routed databases: the first routed pass, from
 the RTL of commit 61af3e9, a full flow run at commit 19ba2d3 with the stock
-clock tree, and a full flow run at commit fcc76d1 with the own ``clk_core``
-tree (the core clock tree record). All three have the RTL of the frozen
-commit or an earlier one. The table below gives their figures.
+clock tree, and full flow runs at commits fcc76d1 and ba04363 with the own
+``clk_core`` tree (the core clock tree record). The last has the cell LEF
+with the hidden SET_B contact (sign-off record, section 5) and the one RTL
+change after the freeze (testbench record, section 4.1), and is the one
+recorded by the sign-off. The table below gives their figures.
 
-==============================  =============  =============  =============  ========
-Figure                          61af3e9        19ba2d3        fcc76d1        Limit
-==============================  =============  =============  =============  ========
-``clk_core`` sinks              14,601         14,602         14,602
-Skew, ss, derates at one        0.659 ns       0.438 ns       0.532 ns       0.6 ns
-Skew, ff, derates at one        0.275 ns       0.221 ns       0.209 ns       0.6 ns
-Insertion, ss, with derates     4.270 ns       4.464 ns       4.025 ns       3.5 ns
-Skew, ss, with derates          0.745 ns       0.495 ns       0.604 ns
-Skew, ff, with derates          0.309 ns       0.240 ns       0.236 ns
-Latest arrival, ss, at one      3.776 ns       3.948 ns       3.587 ns
-Trunk nets                      377            319            2,590
-Trunk wire                      57.9 mm        59.3 mm        105.8 mm
-Trunk wire off the rule         3.88 mm        6.03 mm        0.26 mm        0
-Trunk nets off the rule         77             81             51             0
-Hold buffers                    7,778          9,907          4,315
-Hold buffer share               6.02 %         7.01 %         2.71 %         8 %
-Starting utilization            not run        not run        45.0 %         45 +- 2 %
-Routed utilization              not run        not run        52.1 %
-==============================  =============  =============  =============  ========
+==============================  ===========  ===========  ===========  ===========  ==========
+Figure                          61af3e9      19ba2d3      fcc76d1      ba04363      Limit
+==============================  ===========  ===========  ===========  ===========  ==========
+``clk_core`` sinks              14,601       14,602       14,602       14,602
+Skew, ss, derates at one        0.659 ns     0.438 ns     0.532 ns     0.542 ns     0.6 ns
+Skew, ff, derates at one        0.275 ns     0.221 ns     0.209 ns     0.223 ns     0.6 ns
+Insertion, ss, with derates     4.270 ns     4.464 ns     4.025 ns     4.181 ns     3.5 ns
+Skew, ss, with derates          0.745 ns     0.495 ns     0.604 ns     0.612 ns
+Skew, ff, with derates          0.309 ns     0.240 ns     0.236 ns     0.250 ns
+Latest arrival, ss, at one      3.776 ns     3.948 ns     3.587 ns     3.726 ns
+Trunk nets                      377          319          2,590        2,864
+Trunk wire                      57.9 mm      59.3 mm      105.8 mm     105.6 mm
+Trunk wire off the rule         3.88 mm      6.03 mm      0.26 mm      0.35 mm      0
+Trunk nets off the rule         77           81           51           61           0
+Hold buffers                    7,778        9,907        4,315        5,269
+Hold buffer share               6.02 %       7.01 %       2.71 %       3.34 %       8 %
+Starting utilization            not run      not run      45.0 %       45.0 %       45 +- 2 %
+Routed utilization              not run      not run      52.1 %       51.9 %
+==============================  ===========  ===========  ===========  ===========  ==========
 
-The trunk nets of commit fcc76d1 are counted by the rule of section 2.2,
+The trunk nets of the own tree are counted by the rule of section 2.2,
 which takes in the taps and the delay cells ahead of the gates; the earlier
-columns count by the older rule. The clock report of that run read::
+columns count by the older rule. The clock report of commit fcc76d1 read::
 
    clk_core at ss_100C_1v60, 14602 sinks, parasitics from final.spef
    derates   earliest    latest      skew   latest sink
@@ -149,7 +151,14 @@ columns count by the older rule. The clock report of that run read::
    off          3.055     3.587     0.532   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
    check_clocks ss_100C_1v60: FAIL insertion 4.025 ns over 3.500
 
-Its off-rule trunk wire is single-width met3 (208 um) and met4 (48 um),
+and that of commit ba04363::
+
+   on           3.569     4.181     0.612   u_txfifo.g_entry[3].word[13]$_DFF_P_/CLK
+   off          3.184     3.726     0.542   u_txfifo.g_entry[3].word[13]$_DFF_P_/CLK
+   check_clocks ss_100C_1v60: FAIL insertion 4.181 ns over 3.500
+   check_trunks: FAIL 347.3 um off the rule on 61 of 2864 nets
+
+The off-rule trunk wire of commit fcc76d1 is single-width met3 (208 um) and met4 (48 um),
 with no length on met1 or met2 outside the pin windows. The worst nets
 were::
 
@@ -158,13 +167,17 @@ were::
    clknet_core_east                     clk_core      2239.2         24.9  met4,met3
    check_trunks: FAIL 256.4 um off the rule on 51 of 2590 nets
 
-The utilization check read::
+The utilization check of commit ba04363 read::
 
-   die                                   4069.16 x 1370.88 um, 5.578 mm2
-   core                                  4048.92 x 1349.12 um, 5.462 mm2
+   die                                   4074.22 x 1373.60 um, 5.596 mm2
+   core                                  4053.98 x 1351.84 um, 5.480 mm2
    starting utilization                       45.0 %
-   routed utilization                         52.1 %
+   routed utilization                         51.9 %
    check_utilization: pass, starting utilization 0.450 against 0.45
+
+The outline of commit ba04363 is 5 um wider and 3 um taller than before,
+because the RTL change added cells and the core is sized from the
+synthesized area.
 
 On the run of commit 19ba2d3 the off-rule trunk wire lay on met1 (2.90 mm)
 and met2 (3.07 mm), with 0.05 mm of single-width met3 and met4, and its
@@ -196,7 +209,7 @@ Target              Input                                     Outcome
 ``hold_share``      ``HOLD_SHARE_LIMIT=5``                    fails, 6.02 % over 5 %
 ``hold_share``      the placed database                       fails, no hold buffers found
 ``utilization``     ``START_UTILIZATION=0.60``, routed        fails, 0.450 against 0.60
-                    database of commit fcc76d1
+                    database of commit ad4fcde
 ``utilization``     the same with the specification's 0.45    passes
 ``trunk_check``     the routed database of commit fcc76d1,    fails, 0.26 mm off the rule on 51 nets
                     rule of section 2.2
@@ -207,11 +220,12 @@ Target              Input                                     Outcome
 
 The following items failed or were not checked.
 
-- ``clk_core`` insertion misses 3.5 ns on every database, by 0.53 ns with
-  the own tree. The attempts and the cause are in the core clock tree
+- ``clk_core`` insertion misses 3.5 ns on every database, by 0.68 ns with
+  the own tree at commit ba04363 and by 0.53 ns at fcc76d1. The attempts and the cause are in the core clock tree
   record.
-- The trunk rule is missed by 0.26 mm of single-width jogs on met3 and met4
-  with the own tree, and by long runs on met1 and met2 with the stock one.
+- The trunk rule is missed by 0.35 mm of single-width jogs on met3 and met4
+  with the own tree at commit ba04363, and by long runs on met1 and met2
+  with the stock one.
 - Skew and insertion of ``clk_reg`` and ``clk_link`` are reported by the
   routing scripts but not judged, since the specification gives limits for
   the core clock alone.
