@@ -93,9 +93,10 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MLE_SDC                = $(SDC_FILE)
 # Sign-off's extraction at the fast corner read hold 0.115 ns below the
-# flow's on the worst SRAM input path, and a margin of 0.1 ns left -0.025 ns
-# there, so the repairs aim at 0.2 ns.
-export HOLD_SLACK_MARGIN      = 0.2
+# flow's on the worst SRAM input path. A margin of 0.1 ns left -0.025 ns
+# there, and 0.2 ns took the hold buffers to 8.6% of the cell area, over
+# the limit of 8%.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ------------------------------------------------------------------------------
 # Routing
