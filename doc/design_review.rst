@@ -43,12 +43,12 @@ DR-09   medium    A frame lost on the wire made the receiving     The receiver s
                                                                   6.6).
 DR-10   high      Two reads in flight kept line rate only below   Prefetch buffer and reads in flight sized       bench: workload, latency
                   about 82 cycles of read latency.                from the latency budget (section 10.2).
-DR-11   medium    A corner clock pin put the farthest core sink   Clock pin at the middle of the north edge,      own clock report on the own tree: skew 0.54 ns passes, insertion 4.18 ns misses (open)
+DR-11   medium    A corner clock pin put the farthest core sink   Clock pin at the middle of the north edge,      own clock report on the own tree: skew 0.52 ns passes, insertion 4.14 ns misses (open)
                   about 3.8 ns away at the slow corner.           one trunk, branches of about 2 mm, gates at
                                                                   the leaf.
 DR-12   high      The SRAM Liberty's 0.04 ns pin transition       Run-time Liberty copy without the limit; the    sign-off electrical check on the routed design, 168 SRAM pins held to 1.0 ns
                   limit cannot be met and stops repair.           SDC holds the pins to 1.0 ns (section 9).
-DR-13   high      The trunk rule covered ``clk_core`` only and    The rule covers every clock net of all three    own trunk-layer check on the own tree: 0.35 mm of 105.6 mm at single width (open)
+DR-13   high      The trunk rule covered ``clk_core`` only and    The rule covers every clock net of all three    own trunk-layer check on the own tree: 0.35 mm of 105.1 mm at single width (open)
                   clock pins landed on met2.                      clocks; clock pins on met4.
 DR-14   medium    Core and link events were missed as             Events are counted in their own domain and      bench: registers, link_errors
                   one-cycle pulses into the register clock.       cross as toggles or Gray counts (section 8.3).

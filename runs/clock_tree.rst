@@ -166,23 +166,24 @@ missed the sign-off's slew limit of 1 ns on 14 enable pins of gate copies
 (1.16 ns), whose nets gained fanout with the copies, so the repairs on
 global routes now keep a slew margin of 35% in place of 20%.
 
-The rebuild at commit ba04363 reads a cell LEF that declares one more
-contact in the sdfstp cells (sign-off record, section 5) and has the one RTL
-change after the freeze (testbench record, section 4.1), which adds cells
-and so widens the outline a little. With the same tree settings it got
-1,314 gate copies and 2,668 delay cells, the groups spread from 3.49 to
-3.93 ns at placement, and the routed tree gave an insertion delay of
-4.181 ns, a skew of 0.542 ns and 0.35 mm of trunk wire off the rule (own
-checks record). The insertion delay thus moves by about 0.15 ns with the
-placement. That database is the one recorded by the sign-off.
+The rebuild at commit 5e73bd7 reads a cell LEF that declares one more
+contact in the sdfstp cells, holds a hold margin of 0.15 ns (sign-off
+record, section 5) and has the one RTL change after the freeze (testbench
+record, section 4.1), which adds 120 flops and widens the outline a little.
+With the same tree settings it got 1,314 gate copies and 2,668 delay cells,
+the groups spread from 3.49 to 3.93 ns at placement, and the routed tree
+gave an insertion delay of 4.139 ns, a skew of 0.523 ns and 0.35 mm of
+trunk wire off the rule (own checks record). The insertion delay moved by
+about 0.15 ns between placements. That database is the one recorded by the
+sign-off.
 
 5. Open items
 =============
 
-- The insertion delay misses 3.5 ns by 0.68 ns at commit ba04363. The stock builder, the
+- The insertion delay misses 3.5 ns by 0.64 ns at commit 5e73bd7. The stock builder, the
   stock builder with its own options and gate copies, and the own tree with
   its variants were each tried, and none met it with the clock pin slew
   held. It stands in ``signoff/pending`` with this figure.
-- 0.35 mm of trunk wire is at single width at commit ba04363.
+- 0.35 mm of trunk wire is at single width at commit 5e73bd7.
 - The balance reads placement parasitics, so the routed spread of 0.60 ns
   with the derates is wider than the 0.42 ns at placement.

@@ -115,30 +115,31 @@ SRAM but no filler or decap cell.
 
 The checks were run on four routed databases: the first routed pass, from
 the RTL of commit 61af3e9, a full flow run at commit 19ba2d3 with the stock
-clock tree, and full flow runs at commits fcc76d1 and ba04363 with the own
+clock tree, and full flow runs at commits fcc76d1 and 5e73bd7 with the own
 ``clk_core`` tree (the core clock tree record). The last has the cell LEF
-with the hidden SET_B contact (sign-off record, section 5) and the one RTL
-change after the freeze (testbench record, section 4.1), and is the one
-recorded by the sign-off. The table below gives their figures.
+with the hidden SET_B contact and the hold margin of 0.15 ns (sign-off
+record, section 5) and the one RTL change after the freeze (testbench
+record, section 4.1), and is the one recorded by the sign-off. The table
+below gives their figures.
 
 ==============================  ===========  ===========  ===========  ===========  ==========
-Figure                          61af3e9      19ba2d3      fcc76d1      ba04363      Limit
+Figure                          61af3e9      19ba2d3      fcc76d1      5e73bd7      Limit
 ==============================  ===========  ===========  ===========  ===========  ==========
-``clk_core`` sinks              14,601       14,602       14,602       14,602
-Skew, ss, derates at one        0.659 ns     0.438 ns     0.532 ns     0.542 ns     0.6 ns
-Skew, ff, derates at one        0.275 ns     0.221 ns     0.209 ns     0.223 ns     0.6 ns
-Insertion, ss, with derates     4.270 ns     4.464 ns     4.025 ns     4.181 ns     3.5 ns
-Skew, ss, with derates          0.745 ns     0.495 ns     0.604 ns     0.612 ns
-Skew, ff, with derates          0.309 ns     0.240 ns     0.236 ns     0.250 ns
-Latest arrival, ss, at one      3.776 ns     3.948 ns     3.587 ns     3.726 ns
-Trunk nets                      377          319          2,590        2,864
-Trunk wire                      57.9 mm      59.3 mm      105.8 mm     105.6 mm
+``clk_core`` sinks              14,601       14,602       14,602       14,722
+Skew, ss, derates at one        0.659 ns     0.438 ns     0.532 ns     0.523 ns     0.6 ns
+Skew, ff, derates at one        0.275 ns     0.221 ns     0.209 ns     0.207 ns     0.6 ns
+Insertion, ss, with derates     4.270 ns     4.464 ns     4.025 ns     4.139 ns     3.5 ns
+Skew, ss, with derates          0.745 ns     0.495 ns     0.604 ns     0.589 ns
+Skew, ff, with derates          0.309 ns     0.240 ns     0.236 ns     0.233 ns
+Latest arrival, ss, at one      3.776 ns     3.948 ns     3.587 ns     3.689 ns
+Trunk nets                      377          319          2,590        2,863
+Trunk wire                      57.9 mm      59.3 mm      105.8 mm     105.1 mm
 Trunk wire off the rule         3.88 mm      6.03 mm      0.26 mm      0.35 mm      0
-Trunk nets off the rule         77           81           51           61           0
-Hold buffers                    7,778        9,907        4,315        5,269
-Hold buffer share               6.02 %       7.01 %       2.71 %       3.34 %       8 %
+Trunk nets off the rule         77           81           51           52           0
+Hold buffers                    7,778        9,907        4,315        8,157
+Hold buffer share               6.02 %       7.01 %       2.71 %       5.43 %       8 %
 Starting utilization            not run      not run      45.0 %       45.0 %       45 +- 2 %
-Routed utilization              not run      not run      52.1 %       51.9 %
+Routed utilization              not run      not run      52.1 %       52.2 %
 ==============================  ===========  ===========  ===========  ===========  ==========
 
 The trunk nets of the own tree are counted by the rule of section 2.2,
@@ -151,12 +152,13 @@ columns count by the older rule. The clock report of commit fcc76d1 read::
    off          3.055     3.587     0.532   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
    check_clocks ss_100C_1v60: FAIL insertion 4.025 ns over 3.500
 
-and that of commit ba04363::
+and that of commit 5e73bd7::
 
-   on           3.569     4.181     0.612   u_txfifo.g_entry[3].word[13]$_DFF_P_/CLK
-   off          3.184     3.726     0.542   u_txfifo.g_entry[3].word[13]$_DFF_P_/CLK
-   check_clocks ss_100C_1v60: FAIL insertion 4.181 ns over 3.500
-   check_trunks: FAIL 347.3 um off the rule on 61 of 2864 nets
+   on           3.550     4.139     0.589   u_axi_rd.beat_bank[56].beat[21]$_DFF_P_/CLK
+   off          3.167     3.689     0.523   u_axi_rd.beat_bank[56].beat[21]$_DFF_P_/CLK
+   check_clocks ss_100C_1v60: FAIL insertion 4.139 ns over 3.500
+   check_trunks: FAIL 346.2 um off the rule on 52 of 2863 nets
+   check_hold_share: pass, 5.43 % within 8 %
 
 The off-rule trunk wire of commit fcc76d1 is single-width met3 (208 um) and met4 (48 um),
 with no length on met1 or met2 outside the pin windows. The worst nets
@@ -167,15 +169,15 @@ were::
    clknet_core_east                     clk_core      2239.2         24.9  met4,met3
    check_trunks: FAIL 256.4 um off the rule on 51 of 2590 nets
 
-The utilization check of commit ba04363 read::
+The utilization check of commit 5e73bd7 read::
 
    die                                   4074.22 x 1373.60 um, 5.596 mm2
    core                                  4053.98 x 1351.84 um, 5.480 mm2
    starting utilization                       45.0 %
-   routed utilization                         51.9 %
+   routed utilization                         52.2 %
    check_utilization: pass, starting utilization 0.450 against 0.45
 
-The outline of commit ba04363 is 5 um wider and 3 um taller than before,
+The outline from commit ba04363 on is 5 um wider and 3 um taller than before,
 because the RTL change added cells and the core is sized from the
 synthesized area.
 
@@ -220,11 +222,11 @@ Target              Input                                     Outcome
 
 The following items failed or were not checked.
 
-- ``clk_core`` insertion misses 3.5 ns on every database, by 0.68 ns with
-  the own tree at commit ba04363 and by 0.53 ns at fcc76d1. The attempts and the cause are in the core clock tree
+- ``clk_core`` insertion misses 3.5 ns on every database, by 0.64 ns with
+  the own tree at commit 5e73bd7 and by 0.53 ns at fcc76d1. The attempts and the cause are in the core clock tree
   record.
 - The trunk rule is missed by 0.35 mm of single-width jogs on met3 and met4
-  with the own tree at commit ba04363, and by long runs on met1 and met2
+  with the own tree at commit 5e73bd7, and by long runs on met1 and met2
   with the stock one.
 - Skew and insertion of ``clk_reg`` and ``clk_link`` are reported by the
   routing scripts but not judged, since the specification gives limits for
