@@ -183,32 +183,29 @@ survivor.
 ----------
 
 The checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of
-the sign-off command were run again on the new bench. They passed, and the
-mutation check printed::
+the sign-off command were run again on the new bench, first on the frozen
+RTL and then with the RTL change of section 4.1, and passed both times. The
+full sign-off run of commit 5e73bd7 gave the same survivors::
 
-   PASS  bench        15 of 15 items passed, 48 s
-   PASS  coverage     3 of 3 items passed, 52 s
-   PASS  mutants      2 of 2 items passed, 366 s
+   PASS  mutants      2 of 2 items passed, 945 s
          note: survivor 26 (all): rtl/mle_regs.v:428: u_regs.link_counts[58] stuck at 0
          note: survivor 94 (control): rtl/mle_rx_in.v:277: 'in_frame && (hdr_count != 3'd6)' stuck at 1 as the condition of 'end else if (in_frame && (hdr_count != 3'd6)) begin', in the logic of u_rx_in.ox_id
          note: survivor 107 (control): rtl/mle_cdc_fifo.v:59: u_rxfifo.wr_live stuck at 1
-   figures: bench_tx_frame_cycles=787.4 bench_rx_frame_cycles=787.4
 
-Mutant 16 is now caught by ``test=axi_errors,seed=5``. The table below compares
-the two runs.
+The table below compares the full sign-off runs of commits fcc76d1 and
+5e73bd7.
 
 ======================================  ===============  ===============
-Figure                                  Third full run   New bench
+Figure                                  fcc76d1          5e73bd7
 ======================================  ===============  ===============
 Mutants caught over all modules         28 of 30         29 of 30
 Mutants caught in control logic         18 of 20         18 of 20
 Line coverage                           99.6%            99.6%
 Branch coverage                         98.0%            98.0%
-Ten runs in the simulator               32.7 s           25.6 s
+Ten runs in the simulator               32.7 s           33.6 s
 ``FIGURE tx_frame_cycles``              787.4            787.4
 ``FIGURE rx_frame_cycles``              787.4            787.4
 ======================================  ===============  ===============
 
-The simulator times depend on the load of the machine, which was lower in
-the second run. The gate-level simulations and the other checks were not run
-for this change.
+The bench also passed on the synthesized and final netlists of 5e73bd7 in
+that run (gate simulation).

@@ -4,8 +4,12 @@ Run table
 
 Each run that decided something is listed below with its figures. Timing is
 the worst setup slack at ss_100C_1v60 with the derates and uncertainty of
-the functional constraints, on wires estimated from the placement, with
-ideal clocks. Area is the standard-cell area without taps. A dash means that
+the functional constraints, as the stage gives it: on wires estimated from
+the placement with ideal clocks up to placement, with the built trees from
+the tree stage on, and on the sign-off's own extraction in its rows. Hold
+is the worst at ff_n40C_1v95 where so marked, otherwise the flow's hold
+margin reached at the stage. DRC counts the router's violations, and in
+the sign-off rows the violations of the kit's deck. Area is the standard-cell area without taps. A dash means that
 the run did not reach the stage that gives the figure.
 
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
@@ -18,6 +22,21 @@ Trial, HOT_ENTRIES 8    a41fee4  detailed placement    +0.069   0        --     
 Current                 1ac9753  detailed placement    +1.148   0        --          --        --     placement record
 Routed                  61af3e9  detailed route,       +0.77    0        +0.07 (ff)  2 tracks  0      routing record
                                  extracted
+Full flow, stock tree   19ba2d3  sign-off, extracted   +0.527   0        +0.062 ff   2 tracks  0      sign-off record
+Own core clock tree     fcc76d1  tree and repair       +0.958   0        +0.100      --        --     core clock tree
+                                                                                                      record
+Own core clock tree     fcc76d1  global route          +0.78    0        --          2 tracks  --     core clock tree
+                                                                                                      record
+Own core clock tree     fcc76d1  sign-off, extracted   +0.689   0        +0.024 ff   --        26     sign-off record
+Cell LEF and final ACK  ba04363  tree and repair       +1.057   0        +0.100      --        --     sign-off record
+fields
+Cell LEF and final ACK  ba04363  global route          +0.87    0        --          2 tracks  --     sign-off record
+fields
+Cell LEF and final ACK  ba04363  sign-off, extracted   +0.891   0        -0.025 ff   --        0      sign-off record
+fields
+Hold margin 0.15 ns     5e73bd7  tree and repair       +0.296   0        +0.150      --        --     sign-off record
+Hold margin 0.15 ns     5e73bd7  global route          +0.52    0        --          3 tracks  --     sign-off record
+Hold margin 0.15 ns     5e73bd7  sign-off, extracted   +0.582   0        +0.039 ff   --        0      sign-off record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -29,6 +48,10 @@ Run                    Cell area um2   Placed cells   Utilization
 Trial, 3_5             649,499 (3_3)   54,016         49%
 Current, 3_5           657,811 (3_3)   54,823         49%
 Routed                 813,659         not counted    not counted
+Stock tree, 19ba2d3    830,804         68,332         51.1%
+Own tree, fcc76d1      888,090         68,966         52.1%
+Own tree, ba04363      886,640         69,917         51.9%
+Own tree, 5e73bd7      903,903         73,024         52.2%
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at

@@ -1,5 +1,5 @@
 ============================
-First full sign-off run
+Full sign-off runs
 ============================
 
 1. Result
@@ -95,3 +95,115 @@ The block is still not signed off, because the project's own checks on the
 same database miss: the core clock's insertion delay is 4.46 ns against
 3.5 ns, and 6.0 mm of trunk wire runs off met3 and met4. The figures of this
 run stand in ``runs/signoff.csv``.
+
+5. Runs with the own core clock tree
+====================================
+
+The design's own ``clk_core`` tree (core clock tree record) replaced the
+stock one at commit b2bfe2b. The first quick run of it (slack, electrical
+and clocks) failed the slew limit of 1 ns on 14 enable pins of gate
+copies::
+
+   fail slew/func/ss_100C_1v60: 14 pins over; worst u_axi_rd.beat_bank[66].u_gate.u_cell_copy11/GATE 1.16 ns (at most 1), ANTENNA_91/DIODE 1.154 ns (at most 1)
+
+The copies share the gate's enable, whose net gained fanout after the last
+repair that saw it. The repairs on global routes now keep a slew margin of
+35% in place of 20%.
+
+The whole run on commit fcc76d1 then passed 28 checks, including
+electrical, slack (+0.689 ns setup at ss, +0.024 ns hold at ff), clocks,
+crossings, equiv, rtl, gatesim, power (131.9 mW) and IR drop, and failed
+DRC::
+
+   FAIL  drc          3 of 4 items passed, 2751 s
+           fail rule/ct.1_b: 26 of 'ct.1_b : maximum length of mcon : 0.17um' at (2583.71, 115.69) in mle, (2583.71, 121.30) in mle, (2472.39, 170.09) in mle and 23 more
+
+Every marker lies on the first SET_B port of an ``sdfstp`` cell. The cell's
+layout holds a contact at (6.64, 1.445) to (6.81, 1.615) under that port,
+which its LEF does not declare, and the router set its own contact
+0.125 um beside it for the reset net, so the two merged into one contact
+0.295 um long. The flow now reads a run-time copy of the cell LEF that
+declares the contact (``flow/cell_lef.py``), and the rebuilt GDS holds no
+contact longer than 0.17 um. The earlier runs had the same cells and no
+such marker, because the router had reached those pins elsewhere.
+
+A whole run of commit ad4fcde from a clean checkout was stopped during
+its DRC, because the RTL change of commit ba04363 (testbench record,
+section 4.1) followed. The whole run of ba04363 from a clean checkout
+passed 28 checks, DRC and LVS among them, with no merged contact left, and
+failed hold at the fast corner::
+
+   FAIL  slack        43 of 45 items passed, 541 s
+           fail hold/func/ff_n40C_1v95: -0.025148 ns (at least 0), u_rx_in.pay_p0_wdata[6]$_DFFE_PP0P_/Q to u_pay1.u_macro/din0[6]; 5 of 35403 endpoints miss, by 0.06497 ns in all
+
+Two of the five endpoints are data pins of ``u_pay1`` and three are paths
+between beat banks of the prefetch buffer. On the worst one the flow's own
+timing read +0.090 ns against sign-off's -0.025 ns, because sign-off
+extracts with the kit's minimum RC at the fast corner. The repairs held a
+margin of 0.1 ns. Four more builds, each judged by the sign-off's slack
+and electrical checks and the own checks, decided the new margin. The table
+below gives them.
+
+=================  ==========  ==========  ===========  ===================================
+Hold margin,       Hold at ff  Setup at    Hold         Other
+slew margin                    ss          buffers
+=================  ==========  ==========  ===========  ===================================
+0.1 ns, 35%        -0.025 ns   +0.891 ns   3.3%         none
+0.2 ns, 35%        +0.041 ns   +0.285 ns   8.6%         slew 1.013 ns on 3 enable pins
+0.15 ns, 45%       -0.008 ns   +0.888 ns   5.4%         skew 0.78 ns, slew 1.235 ns at an
+                                                        SRAM pin
+0.17 ns, 45%       +0.069 ns   +0.689 ns   6.6%         skew 0.82 ns, slew 1.369 ns at an
+                                                        SRAM pin
+0.15 ns, 35%       +0.039 ns   +0.582 ns   5.4%         none (kept, commit 5e73bd7)
+=================  ==========  ==========  ===========  ===================================
+
+The hold buffer share is the project's own check (limit 8%). A slew margin
+of 45% let the repairs buffer leaf clock nets, which widened the core clock
+skew beyond 0.6 ns, so it was dropped.
+
+The run that is recorded was made on commit 5e73bd7, from a clean checkout
+with the locked limits beside it (``make final``, then
+``signoff run signoff/mle.toml --record``). Its netlist is identical to that
+of the working build whose own checks are recorded. It ended::
+
+   PASS  lvs          11 of 11 items passed, 1626 s
+   PASS  drc          3 of 3 items passed, 2683 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mle: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF PASS. The lock comparison passed against the locked
+limits, and the checks with nothing to judge were frozen, rebuilt, levels,
+faults and record (whose figures this run wrote). The table below gives the
+main figures of the run.
+
+=============================  ====================  =====================
+Figure                         Value                 Limit
+=============================  ====================  =====================
+Setup slack, func, ss          +0.582 ns             0
+Hold slack, func, ff           +0.039 ns             0
+Setup slack, shift, ss         +1.986 ns             0
+Clock pin slew, typical        119 ps                150 ps
+Port skew                      0.246 ns              clocks check passes
+Die outline                    4,074.22 x 1,373.60   3:1
+                               um, 5.596 mm2
+Core                           4,053.98 x 1,351.84
+                               um, 5.480 mm2
+Synthesized cells              44,997                1.5 x the planned size
+Placed cells                   73,024                about 37,000
+Cell area                      0.904 mm2
+Utilization                    52.2%                 45% at the floorplan
+Wire length                    4.66 m, 711,560 vias
+Power, workload                133.1 mW (SRAM 70.1,
+                               clock 34.7)
+Static IR drop                 1.25% (22.5 mV)       3%
+Coverage                       99.6% lines, 98.0%    90%
+                               branches
+Mutants                        29 of 30, 18 of 20    26 of 30, 14 of 20
+Router violations, DRC         0, 0                  0
+=============================  ====================  =====================
+
+The block is still not signed off, because the project's own checks on the
+same database miss: the core clock's insertion delay is 4.14 ns against
+3.5 ns, and 0.35 mm of trunk wire is at single width (own checks record).
+The figures of this run stand in ``runs/signoff.csv``.
