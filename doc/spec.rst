@@ -23,9 +23,14 @@ completion channel. A retransmit unit resends from the first unacknowledged
 frame of an exchange after a CRC error at the partner, a timeout or a lost
 credit.
 
-The block is one flat level in sky130hd with eight kit SRAMs, about 37,000
-standard cells at the chosen ``HOT_ENTRIES``, and is closed at end-of-life
-grade at 80 MHz. The ports and registers are specified in the interface
+The block is one flat level in sky130hd with eight kit SRAMs, and is closed
+at end-of-life grade at 80 MHz. The requirements estimated about 37,000
+placed standard cells. The corrected estimate at ``HOT_ENTRIES`` = 8, the
+low end of the accepted range, is about 45,000 cells after synthesis and
+55,000 after placement. The prefetch buffer in flops, the exchange table's
+range comparators and the retransmit unit's queues account for the
+difference (sizing record, section 2). The locked cell limit is a ceiling on
+the synthesized netlist, not a planned size. The ports and registers are specified in the interface
 document (Maitland-MLE Interface, sections 2 to 6).
 
 2. Clocks, resets and modes
@@ -953,8 +958,12 @@ cache fabric on the north. At the first synthesis the core area is set to the
 standard-cell area plus the 1.901 mm2 of the eight SRAMs
 (4 x 683.1 x 416.54 um plus 4 x 479.78 x 397.5 um), divided by the starting
 utilization of 0.45. With the planned 0.46 mm2 of cells this gives 5.25 mm2,
-or a core of about 3,970 by 1,323 um. The flow computes the figure from the
-synthesized netlist's area.
+or a core of about 3,970 by 1,323 um. At RTL freeze the flow computed it
+from the synthesized netlist's area, which gave a die of 4,074.22 by
+1,373.60 um (5.596 mm2) and a core of 4,053.98 by 1,351.84 um. The outline
+is now a constant of the floorplan, and the locked limits hold the die area
+to it. The margin between die and core is 22 sites at the sides and 4 rows
+at the top and bottom, for the pins and the ends of the supply straps.
 
 12.2 Macro strip
 ----------------

@@ -36,8 +36,13 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
+# The outline was fixed at RTL freeze: a core of 4,053.98 by 1,351.84 um,
+# sized from the synthesized area at a starting utilization of 45% with the
+# macros counted as cells, in a 3:1 outline. The margin of 22 sites and 4
+# rows holds the pins and the ends of the supply straps.
+export DIE_AREA            = 0 0 4074.22 1373.60
+export CORE_AREA           = 10.12 10.88 4064.10 1362.72
 export START_UTILIZATION   = 0.45
-export OUTLINE_ASPECT      = 3
 export MACRO_KEEPOUT       = 4
 export CHANNEL_MOUTH_DEPTH = 40
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl : core outline from the synthesized area
+# floorplan.tcl : report of the fixed outline against the cell area
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -23,27 +23,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is sized for the starting utilization with the macros counted as
-# cells, in a 3:1 outline, and snapped to whole sites and rows.
-set site_width 0.46
-set row_height 2.72
-set core_area  [expr {($cell_area + $macro_area) / $::env(START_UTILIZATION)}]
-set aspect     $::env(OUTLINE_ASPECT)
+# The outline was fixed at RTL freeze and is given in the settings. The
+# synthesized area is only reported against it.
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-
-# Room between die and core for the pins and the ends of the supply straps
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-                          [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%.3f mm2), utilization %.3f" \
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2), utilization %.3f against %.2f" \
           $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
-          [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+          [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(START_UTILIZATION)]
