@@ -325,6 +325,16 @@ clock_report: $(SRAM_LIBS)
 trunk_check:
 	ODB=$(CHECK_ODB) $(PNR_SCRIPT) flow/check_trunks.tcl
 
+# Stage table of the latest clk_core sink, and the budget it is held to
+.PHONY: clock_path clock_budget
+
+clock_path: $(SRAM_LIBS)
+	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
+	    $(PNR_SCRIPT) flow/report_clock_path.tcl
+
+clock_budget:
+	python3 flow/clock_budget.py $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
 hold_share:
 	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl
 

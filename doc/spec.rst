@@ -1016,18 +1016,63 @@ Each clock has its own tree. From the port to the last level above the leaf
 buffers, every clock net of ``clk_core``, ``clk_reg`` and ``clk_link`` is
 routed on met3 and met4 at double width, and the three clock pins are on met4.
 
-The ``clk_core`` pin stands at the middle of the north edge. One trunk runs to
-a driver at the top of the central channel, and branches of at most about
-2 mm run east and west along both bands, with inverter pairs where a branch is
-long. The budget at the slow corner with the late derate is about 0.7 ns from
-the pin to the central driver, 1.5 ns along a branch and 0.5 ns for the leaf
-and its clock gate, so 2.7 ns against the 3.5 ns limit. Clock gates sit at the
-leaf level. Skew is the spread of arrival times over the core sinks (flops and
-SRAM clock pins) at each corner, measured on the routed database with the
-derates set to one, and must be 0.6 ns or less. Insertion delay is the latest
-arrival at the slow corner with the late derate, and must be 3.5 ns or less.
-The derates alone add about 0.5 ns between sinks whose clocks share only the
-root, and that part is paid in the timing checks.
+The ``clk_core`` pin stands at the middle of the north edge, above the
+central channel of the SRAM strip. Every driver of the tree is also a branch
+point, and none carries more than about 1.5 mm of double-width wire or
+0.3 pF, because the first trees showed that a single inverter driving 0.5 to
+0.7 pF of branch wire and taps costs far more than the wire itself. The
+levels are:
+
+- a ``clkbuf_16`` at the pin, driving the trunk to the top of the channel;
+- two ``clkinv_16`` central drivers there, one for each band;
+- a ``clkinv_16`` head for each pair of band drivers, at the top of the
+  channel for the north band and at its bottom for the south band;
+- ``clkinv_16`` band drivers, each driving up to four sector drivers along
+  its half band;
+- ``clkinv_16`` sector drivers among their taps, up to 16 taps within
+  800 um;
+- ``clkbuf_16`` taps, up to 14 gate copies or leaf buffers within 280 um;
+- at the last level either a copy of a clock gate (``sdlclkp_4``), driving at
+  most six of its flops within 100 um without a leaf buffer, or a
+  ``clkbuf_8`` leaf driving at most twelve free sinks within 120 um.
+
+Each gate copy takes the enables of its gate, and the enable nets are
+buffered to hold the 1.0 ns data transition limit. A branch that the clock
+reaches early gets a buffer or delay cell at its input, from the heads down,
+so that one cell serves a whole early branch.
+
+The table below gives the stage budget at ss_100C_1v60 with the late
+derates (1.134 on cells, 1.05 on wires), from the kit's Liberty tables at
+0.15 fF/um and 0.09 ohm/um of double-width wire. Counts are those of the
+built tree, and the port driver is the ``buf_4`` that the constraints
+assume.
+
+=================  =============  =====  ======  =======  =======  ========  =======
+Level              Cell           Count  Fanout  Wire um  Load pF  Slew in   Sum ns
+                                                                   ns
+=================  =============  =====  ======  =======  =======  ========  =======
+Port driver        ``buf_4``          1       1       40    0.013     0.010    0.211
+Pin buffer         ``clkbuf_16``      1       2      380    0.134     0.085    0.623
+Central driver     ``clkinv_16``      2       7      200    0.298     0.228    1.035
+Half-band head     ``clkinv_16``      9       2    1,500    0.302     0.320    1.498
+Band driver        ``clkinv_16``     17       4    1,000    0.303     0.317    1.976
+Sector driver      ``clkinv_16``     58      12      700    0.194     0.338    2.345
+Tap                ``clkbuf_16``    537      14      400    0.116     0.222    2.806
+Gate copy          ``sdlclkp_4``  3,846       6      100    0.025     0.203    3.283
+Leaf buffer        ``clkbuf_8``     630      12      200    0.050     0.203    3.212
+=================  =============  =====  ======  =======  =======  ========  =======
+
+The latest sink is budgeted at 3.28 ns, or 3.63 ns at 0.20 fF/um. The tree
+aims at 3.2 ns or less routed, because insertion delay moved by about
+0.15 ns between placements of earlier trees. The table is printed by
+``flow/clock_budget.py`` from the Liberty file.
+
+Skew is the spread of arrival times over the core sinks (flops and SRAM
+clock pins) at each corner, measured on the routed database with the
+derates set to one, and must be 0.6 ns or less. Insertion delay is the
+latest arrival at the slow corner with the late derate, and must be 3.5 ns
+or less. The derates alone add about 0.5 ns between sinks whose clocks share
+only the root, and that part is paid in the timing checks.
 
 The ``clk_reg`` tree serves the register file in the north-west, and the
 ``clk_link`` tree serves the south band.

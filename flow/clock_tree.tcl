@@ -9,7 +9,6 @@ set prefix sky130_fd_sc_hd__
 
 set leaf_size    $::env(CLOCK_LEAF_SIZE)
 set leaf_span    [expr {int($::env(CLOCK_LEAF_SPAN) * $dbu)}]
-set region_span  [expr {int($::env(CLOCK_REGION_SPAN) * $dbu)}]
 set tap_size     $::env(CLOCK_TAP_SIZE)
 set leaf_master  [$db findMaster ${prefix}$::env(CLOCK_LEAF_CELL)]
 set gate_master  [$db findMaster ${prefix}$::env(CLOCK_GATE_CELL)]
@@ -142,17 +141,18 @@ foreach iterm [$port_net getITerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Gates and leaf buffers
+# Gate copies and leaf buffers
 # ------------------------------------------------------------------------------
-# Every flop and SRAM clock pin hangs on a leaf buffer, which holds the clock
-# pin slew that a gate cannot. A gate whose flops lie far apart gets a copy
-# for each region, with the gate's enables, at the centre of its leaf
-# buffers. The gates and the leaf buffers of free flops make up the level
-# below the taps.
+# A gate gets a copy for each small group of its flops, placed among them,
+# so that it drives them without a leaf buffer and holds the clock pin slew.
+# Every copy takes the gate's enables. Free flops and SRAM clock pins hang
+# on leaf buffers. Gate copies and leaf buffers make up the level below the
+# taps.
+set gate_size    $::env(CLOCK_GATE_SIZE)
+set gate_span    [expr {int($::env(CLOCK_GATE_SPAN) * $dbu)}]
 set branch_items {}
 set leaf_nets    {}
 set copies       0
-set number       0
 foreach gate $gates {
     set gclk  [[$gate findITerm GCLK] getNet]
     set loads {}
@@ -165,7 +165,7 @@ foreach gate $gates {
     $gclk setSigType CLOCK
 
     set copy 0
-    foreach region [split_groups $loads 1000000 $region_span] {
+    foreach group [split_groups $loads $gate_size $gate_span] {
         if {$copy == 0} {
             set cell $gate
             set net  $gclk
@@ -180,22 +180,20 @@ foreach gate $gates {
                     [$cell findITerm $pin] connect [$iterm getNet]
                 }
             }
-            move_loads $region $net
+            move_loads $group $net
             incr copies
         }
         incr copy
-        incr number
-        lassign [add_leaves $net $region $leaf_master $leaf_size $leaf_span clk_core_gate${number}_leaf] inputs nets
-        set leaf_nets [concat $leaf_nets $nets [list $net]]
-        place_at $cell [centre $inputs]
-        lappend branch_items [concat [list [$cell findITerm CLK]] [centre $inputs]]
+        lappend leaf_nets $net
+        place_at $cell [centre $group]
+        lappend branch_items [concat [list [$cell findITerm CLK]] [centre $group]]
     }
 }
 
 lassign [add_leaves $port_net $free $leaf_master $leaf_size $leaf_span clk_core_leaf] inputs nets
 set leaf_nets    [concat $leaf_nets $nets]
 set branch_items [concat $branch_items $inputs]
-puts "Clock tree: [llength $gates] gates with $copies copies, [llength $leaf_nets] nets below the gates"
+puts "Clock tree: [llength $gates] gates with $copies copies, [llength $inputs] leaf buffers"
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -203,7 +201,7 @@ puts "Clock tree: [llength $gates] gates with $copies copies, [llength $leaf_net
 set taps {}
 set trunk_nets [list $port_net]
 set number 0
-foreach group [split_groups $branch_items $tap_size [expr {1 << 40}]] {
+foreach group [split_groups $branch_items $tap_size [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]] {
     incr number
     set net [new_net clk_core_tap$number]
     set tap [new_cell $tap_master clk_core_tap$number $port_net $net [centre $group]]
@@ -214,52 +212,133 @@ foreach group [split_groups $branch_items $tap_size [expr {1 << 40}]] {
 puts "Clock tree: $number taps"
 
 # ------------------------------------------------------------------------------
-# Central drivers and sectors
+# Distribution from the pin to the taps
 # ------------------------------------------------------------------------------
-# The pin is in the middle of the north edge, and one trunk runs from it to
-# a driver for each half of the band at the top of the central channel. The
-# taps of each half are cut into sectors west to east, and a sector driver
-# stands among its taps.
-set port_box  [[$block findBTerm clk_core] getBBox]
-set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set centre_xy [list [expr {int($::env(CLOCK_CENTRE_X) * $dbu)}] [expr {int($::env(CLOCK_CENTRE_Y) * $dbu)}]]
-set sector_size $::env(CLOCK_SECTOR_SIZE)
+# The pin is in the middle of the north edge, above the central channel of
+# the SRAM strip. A buffer at the pin drives one trunk to the two central
+# drivers at the top of the channel, one for each band, which drive the
+# heads of the half bands: the north heads beside them, the south heads at
+# the bottom of the channel.
+# Each head drives the band drivers along its half band, and each of those
+# its sector drivers, which stand among their taps.
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-foreach side {west east} {
-    set side_taps {}
-    foreach item $taps {
-        if {([lindex $item 1] < $port_x) == ($side eq "west")} {
-            lappend side_taps $item
-        }
+set strip_bottom 1e12
+set strip_top    0
+set channel_west 0
+set channel_east 1e12
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
-    set branch_net [new_net clk_core_$side]
-    new_cell $trunk_master clk_core_$side $port_net $branch_net $centre_xy
-    lappend trunk_nets $branch_net
+    set box [$inst getBBox]
+    set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
+    set strip_top    [expr {max($strip_top, [$box yMax])}]
+    if {[$box xMax] <= $port_x} {
+        set channel_west [expr {max($channel_west, [$box xMax])}]
+    }
+    if {[$box xMin] >= $port_x} {
+        set channel_east [expr {min($channel_east, [$box xMin])}]
+    }
+}
+set channel_x  [expr {($channel_west + $channel_east) / 2}]
+set strip_mid  [expr {($strip_bottom + $strip_top) / 2}]
+set head_gap   [expr {int($::env(CLOCK_HEAD_GAP) * $dbu)}]
+set core_top   [[$block getCoreArea] yMax]
 
-    set count [expr {max(1, ([llength $side_taps] + $sector_size - 1) / $sector_size)}]
-    set size  [expr {([llength $side_taps] + $count - 1) / $count}]
-    set side_taps [lsort -integer -index 1 $side_taps]
-    set number 0
-    for {set first 0} {$first < [llength $side_taps]} {incr first $size} {
-        incr number
-        set group [lrange $side_taps $first [expr {$first + $size - 1}]]
-        set net   [new_net clk_core_${side}_sector$number]
-        new_cell $trunk_master clk_core_${side}_sector$number $branch_net $net [centre $group]
-        move_loads $group $net
-        lappend trunk_nets $net
-    }
-    puts "Clock tree: $number sectors in the $side half"
+set pin_net [new_net clk_core_pin]
+new_cell $tap_master clk_core_pin $port_net $pin_net [list $port_x [expr {$core_top - $head_gap}]]
+lappend trunk_nets $pin_net
+
+# Each band has its own central driver, both at the top of the channel.
+foreach band {north south} {
+    set centre_net($band) [new_net clk_core_centre_$band]
+    new_cell $trunk_master clk_core_centre_$band $pin_net $centre_net($band) \
+        [list $channel_x [expr {$strip_top + $head_gap}]]
+    lappend trunk_nets $centre_net($band)
 }
 
-# Every other cell was created on the port net and moved, so only the two
-# central drivers are left there. The gates need the true clock, so the
+set sector_size  $::env(CLOCK_SECTOR_SIZE)
+set sector_span  [expr {int($::env(CLOCK_SECTOR_SPAN) * $dbu)}]
+set driver_size  $::env(CLOCK_DRIVER_SIZE)
+set driver_span  [expr {int($::env(CLOCK_DRIVER_SPAN) * $dbu)}]
+set head_size    $::env(CLOCK_HEAD_SIZE)
+set head_items   {}
+set driver_items {}
+set sector_items {}
+foreach band {north south} {
+    foreach side {west east} {
+        set quarter ${band}_$side
+        set parent  $centre_net($band)
+        set quarter_taps {}
+        foreach item $taps {
+            set north [expr {[lindex $item 2] >= $strip_mid}]
+            set west  [expr {[lindex $item 1] < $channel_x}]
+            if {$north == ($band eq "north") && $west == ($side eq "west")} {
+                lappend quarter_taps $item
+            }
+        }
+        if {[llength $quarter_taps] == 0} {
+            continue
+        }
+
+        set sectors {}
+        set number 0
+        foreach group [split_groups $quarter_taps $sector_size $sector_span] {
+            incr number
+            set net  [new_net clk_core_${quarter}_sector$number]
+            set cell [new_cell $trunk_master clk_core_${quarter}_sector$number $parent $net [centre $group]]
+            move_loads $group $net
+            lappend sectors [concat [list [$cell findITerm A]] [centre $group]]
+            lappend sector_items [lindex $sectors end]
+            lappend trunk_nets $net
+        }
+
+        set drivers {}
+        foreach group [split_groups $sectors $driver_size $driver_span] {
+            set name clk_core_${quarter}_driver[expr {[llength $drivers] + 1}]
+            set net  [new_net $name]
+            set cell [new_cell $trunk_master $name $parent $net [centre $group]]
+            move_loads $group $net
+            lappend drivers [concat [list [$cell findITerm A]] [centre $group]]
+            lappend driver_items [lindex $drivers end]
+            lappend trunk_nets $net
+        }
+
+        # Heads stand at the end of the central channel and drive their band
+        # drivers along the half band.
+        set head_y [expr {$band eq "north" ? $strip_top + $head_gap : $strip_bottom - $head_gap}]
+        set head_x [expr {$side eq "west" ? $channel_x - $head_gap : $channel_x + $head_gap}]
+        set heads 0
+        foreach group [split_groups $drivers $head_size [expr {1 << 40}]] {
+            incr heads
+            set net [new_net clk_core_${quarter}_head$heads]
+            set cell [new_cell $trunk_master clk_core_${quarter}_head$heads $parent $net [list $head_x $head_y]]
+            lappend head_items [list [$cell findITerm A] $head_x $head_y]
+            move_loads $group $net
+            lappend trunk_nets $net
+        }
+        set number "$heads heads, [llength $drivers] band drivers, $number"
+        puts "Clock tree: $quarter has [llength $quarter_taps] taps, $number sectors"
+    }
+}
+
+# Every cell below the pin buffer was created on the port net and moved, so
+# only the pin buffer is left there. The gates need the true clock, so the
 # inverters from the pin to a tap must pair up.
 foreach iterm [$port_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![regexp {^clk_core_(west|east)$} [[$iterm getInst] getName]]} {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clk_core_pin"} {
         error "Clock tree: [[$iterm getInst] getName] left on the port net"
     }
 }
-set inverters [expr {2 * [is_inverter $trunk_master] + [is_inverter $tap_master]}]
+foreach iterm [$pin_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match clk_core_centre_* [[$iterm getInst] getName]]} {
+        error "Clock tree: [[$iterm getInst] getName] left on the pin buffer's net"
+    }
+}
+set inverters [expr {4 * [is_inverter $trunk_master] + 2 * [is_inverter $tap_master]}]
 if {$inverters % 2 != 0} {
     error "Clock tree: $inverters inverters from the pin to a tap"
 }
@@ -267,10 +346,12 @@ if {$inverters % 2 != 0} {
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
-# Groups differ in load and a gate is slower than a delay-free path, so each
-# item of the level below the taps that the clock reaches early gets delay
-# cells ahead of it, at most what it lacks against the latest. The cells'
-# delays are measured again after each round.
+# Branches differ in load, so a branch whose sinks the clock reaches early
+# gets a delay cell at its input, at most what it lacks against the latest
+# sink. The levels are taken from the heads down, so one cell high in the
+# tree serves a whole early branch, and arrivals are measured again before
+# each level. A branch of the trunk takes buffers, because a delay cell
+# driving a trunk inverter is slowed by its load far beyond its own delay.
 proc sink_arrival {net} {
     set late 0.0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -299,50 +380,77 @@ proc item_arrival {iterm} {
 }
 
 set_propagated_clock [get_clocks clk_core]
-set delay_cells {}
-foreach name $::env(CLOCK_DELAY_CELLS) {
-    lassign [split $name :] cell estimate
-    lappend delay_cells [list [$db findMaster ${prefix}$cell] $estimate]
-}
-set margin $::env(CLOCK_BALANCE_MARGIN)
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach item $branch_items {
-        lappend arrivals [item_arrival [lindex $item 0]]
+proc delay_cells {names} {
+    set cells {}
+    foreach name $names {
+        lassign [split $name :] cell estimate
+        lappend cells [list [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $estimate]
     }
-    set latest   [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    puts [format "Clock tree: round %d, groups reached from %.3f to %.3f ns" $round $earliest $latest]
+    return $cells
+}
+set trunk_delays [delay_cells $::env(CLOCK_TRUNK_DELAY_CELLS)]
+set leaf_delays  [delay_cells $::env(CLOCK_DELAY_CELLS)]
+set margin $::env(CLOCK_BALANCE_MARGIN)
+set added    0
+set removed  0
+set inserted {}
+set levels [list heads $head_items $trunk_delays drivers $driver_items $trunk_delays \
+                 sectors $sector_items $trunk_delays taps $taps $leaf_delays \
+                 "gates and leaves" $branch_items $leaf_delays]
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    foreach {level items delay_cells} $levels {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach item $items {
+            lappend arrivals [item_arrival [lindex $item 0]]
+        }
+        set latest [sink_arrival [get_nets [$port_net getName]]]
 
-    set placed 0
-    foreach item $branch_items arrival $arrivals {
-        set lack [expr {$latest - $arrival}]
-        set choice ""
-        foreach cell $delay_cells {
-            if {[lindex $cell 1] <= $lack - $margin} {
-                set choice [lindex $cell 0]
-                break
+        set placed 0
+        foreach item $items arrival $arrivals {
+            set lack [expr {$latest - $arrival}]
+            set choice ""
+            foreach cell $delay_cells {
+                if {[lindex $cell 1] <= $lack - $margin} {
+                    set choice [lindex $cell 0]
+                    break
+                }
+            }
+            if {$choice eq ""} {
+                continue
+            }
+            set input [lindex $item 0]
+            set parent [$input getNet]
+            incr added
+            set net [new_net clk_core_pad$added]
+            set pad [new_cell $choice clk_core_pad$added $parent $net [lrange $item 1 2]]
+            $input disconnect
+            $input connect $net
+            lappend inserted [list $input $parent $pad $net]
+            incr placed
+        }
+
+        # A cell that made its branch the latest is taken out again.
+        estimate_parasitics -placement
+        foreach entry $inserted {
+            lassign $entry input parent pad net
+            if {[item_arrival $input] > $latest} {
+                $input disconnect
+                $input connect $parent
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $net
+                incr placed -1
+                incr removed
+            } else {
+                lappend leaf_nets $net
             }
         }
-        if {$choice eq ""} {
-            continue
-        }
-        set input [lindex $item 0]
-        incr added
-        set net [new_net clk_core_pad$added]
-        new_cell $choice clk_core_pad$added [$input getNet] $net [lrange $item 1 2]
-        $input disconnect
-        $input connect $net
-        lappend leaf_nets $net
-        incr placed
-    }
-    if {$placed == 0} {
-        break
+        set inserted {}
+        puts [format "Clock tree: round %d, %s reached from %.3f ns, latest sink %.3f ns, %d delay cells" \
+                  $round $level [tcl::mathfunc::min {*}$arrivals] $latest $placed]
     }
 }
-puts "Clock tree: $added delay cells"
+puts "Clock tree: [expr {$added - $removed}] delay cells, $removed taken out again"
 
 # ------------------------------------------------------------------------------
 # Hand-off to the tree builder

@@ -73,27 +73,35 @@ export GPL_TIMING_DRIVEN      = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 
 # The clk_core tree is built by flow/clock_tree.tcl ahead of the tree
-# builder, which then builds clk_reg and clk_link only. A leaf buffer drives
-# at most 12 sinks within 120 um, which holds the clock pin slew at the
-# typical corner, and a gate gets a copy for each 250 um region of its
-# flops. Taps take up to 24 gates and leaf buffers, and a sector up to 16
-# taps. The central and sector drivers are inverters. The delay cells are
-# listed with a first guess of their delay at the slow corner, which each
-# balance round corrects.
+# builder, which then builds clk_reg and clk_link only. Every driver is also
+# a branch point: a buffer at the pin, a central inverter, a head for each
+# half band, band drivers and sector drivers, then the taps. A gate gets a
+# copy for each group of up to 6 flops within 50 um, which holds the clock
+# pin slew without a leaf buffer, and free sinks hang on leaf buffers of up
+# to 12 within 120 um. The stage budget is derived in the specification,
+# section 13.2. The delay cells are listed with a first guess of their delay
+# at the slow corner, which each balance round corrects.
 export CLOCK_TREE_TCL       = $(PROJECT_DIR)/flow/clock_tree.tcl
-export CLOCK_CENTRE_X       = 1995.5
-export CLOCK_CENTRE_Y       = 1040
+export CLOCK_GATE_SIZE      = 6
+export CLOCK_GATE_SPAN      = 100
 export CLOCK_LEAF_SIZE      = 12
 export CLOCK_LEAF_SPAN      = 120
-export CLOCK_REGION_SPAN    = 250
-export CLOCK_TAP_SIZE       = 24
+export CLOCK_TAP_SIZE       = 14
+export CLOCK_TAP_SPAN       = 280
 export CLOCK_SECTOR_SIZE    = 16
+export CLOCK_SECTOR_SPAN    = 800
+export CLOCK_DRIVER_SIZE    = 4
+export CLOCK_DRIVER_SPAN    = 1500
+export CLOCK_HEAD_SIZE      = 2
+export CLOCK_HEAD_GAP       = 8
 export CLOCK_TRUNK_CELL     = clkinv_16
 export CLOCK_TAP_CELL       = clkbuf_16
 export CLOCK_LEAF_CELL      = clkbuf_8
 export CLOCK_GATE_CELL      = sdlclkp_4
-export CLOCK_DELAY_CELLS    = clkdlybuf4s50_1:1.1 clkdlybuf4s25_1:0.7 clkdlybuf4s15_1:0.5 clkbuf_2:0.3
-export CLOCK_BALANCE_MARGIN = 0.1
+export CLOCK_DELAY_CELLS    = clkdlybuf4s50_1:1.1 clkdlybuf4s25_1:0.7 clkdlybuf4s15_1:0.5 clkbuf_2:0.3 clkbuf_1:0.2
+export CLOCK_TRUNK_DELAY_CELLS = clkbuf_16:0.3
+export CLOCK_BALANCE_MARGIN = 0.15
+export CLOCK_BALANCE_ROUNDS = 2
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MLE_SDC                = $(SDC_FILE)
