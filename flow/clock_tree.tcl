@@ -75,6 +75,33 @@ proc place_at {inst xy} {
     $inst setPlacementStatus PLACED
 }
 
+# Cells whose output is a trunk net stand clear of the SRAMs, because the
+# macros' met4 ring sides and pins along their edges leave no room there for
+# the doubled wire, and the router narrows it to pass.
+set ::macro_boxes {}
+set clearance [expr {int($::env(CLOCK_MACRO_CLEARANCE) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                                  [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+}
+
+proc clear_of_macros {xy} {
+    lassign $xy x y
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 proc new_cell {master name input_net output_net xy} {
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     foreach iterm [$inst getITerms] {
@@ -87,6 +114,9 @@ proc new_cell {master name input_net output_net xy} {
         } elseif {[$mterm getIoType] eq "OUTPUT"} {
             $iterm connect $output_net
         }
+    }
+    if {![string match clk_core_leaf* $name]} {
+        set xy [clear_of_macros $xy]
     }
     place_at $inst $xy
     return $inst

@@ -33,7 +33,10 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # The leaf level holds the leaf buffers and the clock gates. A trunk net is
 # a clock net reached from the port through buffers and inverters alone,
 # which drives no flop and no SRAM. Nets behind a gate are leaf nets.
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+# The rule doubles the width and keeps the default spacing. With doubled
+# spacing the wire no longer fits between the via stacks that join the met1
+# rails to each met4 strap every row, and the router narrowed it there.
+create_ndr -name clock_trunk -width {met3:met4 *2}
 
 set block [ord::get_db_block]
 set trunk_nets {}
