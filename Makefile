@@ -394,17 +394,172 @@ scan_sim_bad:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The whole build from RTL to GDS, the sign-off command and the project's own
-# checks, each of which runs and reports before the target fails.
+# The whole build from RTL to GDS and the hand-off views, the sign-off
+# command and the project's own checks, each of which runs and reports before
+# the target fails.
 .PHONY: signoff
 
 SIGNOFF_OUT := $(BUILD)/signoff/full
+OWN_CHECKS  := checks scan_sim scan_sim_bad reset_sim reset_sim_bad \
+               liberty_check liberty_check_bad lef_check lef_check_bad
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) || status=1; \
-	for check in checks scan_sim scan_sim_bad reset_sim reset_sim_bad; do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Every view is written from the final database of this checkout. The small
+# text views are committed under views/ and held equal to these by the
+# sign-off's rebuilt check. Netlists, GDS and SPEF stay in the build.
+.PHONY: views views_update liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
+
+VIEWS_OUT    := $(BUILD)/views
+VIEWS_WORK   := $(VIEWS_OUT)/work
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+RC_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
+FINAL_ODB    := $(FLOW_OUT)/final.odb
+
+# The slow corner takes the kit's maximum RC, the fast one its minimum and
+# the typical one its nominal.
+RC_RULES_ss_100C_1v60 := $(RC_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_ff_n40C_1v95 := $(RC_DIR)/rules.openrcx.sky130A.min.calibre
+RC_RULES_tt_025C_1v80 := $(RC_DIR)/rules.openrcx.sky130A.nom.calibre
+
+VIEW_LIBS  := $(VIEW_CORNERS:%=$(VIEWS_OUT)/mle_%.lib)
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_OUT)/mle_%.spef)
+VIEW_FILES := $(VIEWS_OUT)/mle.gds $(VIEWS_OUT)/mle.v $(VIEWS_OUT)/mle.pg.v $(VIEWS_OUT)/mle.lef \
+              $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_OUT)/mle.sdc $(VIEWS_OUT)/mle_pins.txt
+
+views: $(VIEW_FILES)
+
+# The GDS of the flow is already merged with the SRAM and cell layouts.
+$(VIEWS_OUT)/mle.gds: $(FLOW_OUT)/final.gds
+	@mkdir -p $(@D)
+	ln -sfn ../flow/final.gds $@
+
+$(VIEWS_OUT)/mle.v $(VIEWS_OUT)/mle.pg.v &: $(FINAL_ODB) flow/views/netlists.tcl
+	@mkdir -p $(VIEWS_WORK)
+	ODB=$< VERILOG=$(VIEWS_OUT)/mle.v PG_VERILOG=$(VIEWS_OUT)/mle.pg.v \
+	    $(PNR_SCRIPT) flow/views/netlists.tcl > $(VIEWS_WORK)/netlists.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/netlists.log; exit 1; }
+
+$(VIEWS_OUT)/mle.lef: $(FINAL_ODB) flow/views/abstract_lef.tcl
+	@mkdir -p $(VIEWS_WORK)
+	ODB=$< LEF=$@ $(PNR_SCRIPT) flow/views/abstract_lef.tcl > $(VIEWS_WORK)/abstract_lef.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/abstract_lef.log; exit 1; }
+
+$(VIEWS_OUT)/mle_%.spef: $(FINAL_ODB) flow/views/extract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	ODB=$< SPEF=$@ RC_RULES=$(RC_RULES_$*) \
+	    $(PNR_SCRIPT) flow/views/extract.tcl > $(VIEWS_WORK)/extract_$*.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/extract_$*.log; exit 1; }
+
+# The timing models are written without the ports' driving cell, which would
+# count in every arc, and each corner in a session of its own.
+$(VIEWS_WORK)/mle_func_nodrive.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(VIEWS_OUT)/mle_%.lib: $(FINAL_ODB) $(VIEWS_OUT)/mle_%.spef $(VIEWS_WORK)/mle_func_nodrive.sdc \
+                        flow/views/timing_model.tcl $(SRAM_LIBS)
+	CORNER=$* ODB=$< SPEF=$(VIEWS_OUT)/mle_$*.spef SDC=$(VIEWS_WORK)/mle_func_nodrive.sdc \
+	    KIT_DIR=$(KIT_OUT) LIB=$@ \
+	    $(PNR_SCRIPT) flow/views/timing_model.tcl > $(VIEWS_WORK)/timing_model_$*.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/timing_model_$*.log; exit 1; }
+
+$(VIEWS_OUT)/mle.sdc: $(FINAL_ODB) $(FUNC_SDC) flow/views/integration_sdc.tcl $(SRAM_LIBS)
+	@mkdir -p $(VIEWS_WORK)
+	ODB=$< SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) VIEW=$@ \
+	    $(PNR_SCRIPT) flow/views/integration_sdc.tcl > $(VIEWS_WORK)/integration_sdc.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/integration_sdc.log; exit 1; }
+
+$(VIEWS_OUT)/mle_pins.txt: $(FLOW_OUT)/final.def flow/views/pins.py
+	@mkdir -p $(@D)
+	python3 flow/views/pins.py order $< $@
+
+# The committed copies of the text views, renewed after a change of layout
+# or constraints
+COMMITTED_VIEWS := $(VIEWS_OUT)/mle.lef $(VIEW_LIBS) $(VIEWS_OUT)/mle.sdc $(VIEWS_OUT)/mle_pins.txt
+
+views_update: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# ------------------------------------------------------------------------------
+# Checks of the views
+# ------------------------------------------------------------------------------
+# The Liberty check times the routed block flat with its own SPEF and then
+# the model under the same budgets, a corner a session, and fails on any port
+# arc that differs by more than LIBERTY_TOLERANCE. The bad run alters one
+# arc of a copy of the slow model and must fail on that port.
+#
+# The model's clock-to-output arcs take the cell derate as a whole, where
+# the flat timing gives wires the smaller net derate. On the long scan output
+# wires that makes the model 62 ps late at the slow corner, about 1% of the
+# arc, so the tolerance is 80 ps.
+LIBERTY_TOLERANCE := 0.08
+LIBERTY_BAD_PORT  := desc_valid
+LEF_TOLERANCE     := 0.005
+LEF_BAD_PIN       := desc_valid
+
+# One corner of the check, run by the targets above it on views that are
+# already built
+LIBERTY_CORNER ?= ss_100C_1v60
+LIBERTY_MODEL  ?= $(VIEWS_OUT)/mle_$(LIBERTY_CORNER).lib
+LIBERTY_RUN    ?= liberty_$(LIBERTY_CORNER)
+
+liberty_corner:
+	@mkdir -p $(VIEWS_WORK)
+	@sed '/^set_driving_cell/d' $(VIEWS_OUT)/mle.sdc > $(VIEWS_WORK)/check.sdc
+	@STEP=flat CORNER=$(LIBERTY_CORNER) FIGURES=$(VIEWS_WORK)/flat_$(LIBERTY_CORNER).tsv \
+	    TOLERANCE=$(LIBERTY_TOLERANCE) ODB=$(FINAL_ODB) SPEF=$(VIEWS_OUT)/mle_$(LIBERTY_CORNER).spef \
+	    SDC=$(VIEWS_WORK)/mle_func_nodrive.sdc KIT_DIR=$(KIT_OUT) WRAPPER=$(VIEWS_WORK)/wrapper.v \
+	    $(PNR_SCRIPT) flow/views/check_liberty.tcl > $(VIEWS_WORK)/$(LIBERTY_RUN)_flat.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/$(LIBERTY_RUN)_flat.log; exit 1; }
+	@STEP=model CORNER=$(LIBERTY_CORNER) FIGURES=$(VIEWS_WORK)/flat_$(LIBERTY_CORNER).tsv \
+	    TOLERANCE=$(LIBERTY_TOLERANCE) LIB=$(LIBERTY_MODEL) SDC=$(VIEWS_WORK)/check.sdc \
+	    FUNC_SDC=$(FUNC_SDC) WRAPPER=$(VIEWS_WORK)/wrapper.v \
+	    $(PNR_SCRIPT) flow/views/check_liberty.tcl > $(VIEWS_WORK)/$(LIBERTY_RUN).log 2>&1; \
+	status=$$?; grep '^check_liberty\|^  ' $(VIEWS_WORK)/$(LIBERTY_RUN).log; exit $$status
+
+liberty_check: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_OUT)/mle.sdc $(VIEWS_WORK)/mle_func_nodrive.sdc
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) --no-print-directory liberty_corner LIBERTY_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+liberty_check_bad: $(VIEWS_OUT)/mle_ss_100C_1v60.lib $(VIEWS_OUT)/mle_ss_100C_1v60.spef \
+                   $(VIEWS_OUT)/mle.sdc $(VIEWS_WORK)/mle_func_nodrive.sdc
+	@mkdir -p $(VIEWS_WORK)
+	python3 flow/views/bad_copy.py arc $< $(LIBERTY_BAD_PORT) setup_rising 0.2 $(VIEWS_WORK)/mle_bad.lib
+	@if $(MAKE) --no-print-directory liberty_corner LIBERTY_MODEL=$(VIEWS_WORK)/mle_bad.lib LIBERTY_RUN=liberty_bad; then \
+	    echo "liberty_check_bad: FAIL, the altered model passed"; exit 1; fi
+	@grep -q '^  $(LIBERTY_BAD_PORT) setup: ' $(VIEWS_WORK)/liberty_bad.log \
+	    && grep -q 'FAIL 1 port arcs differ' $(VIEWS_WORK)/liberty_bad.log \
+	    || { echo "liberty_check_bad: FAIL, the run did not fail on $(LIBERTY_BAD_PORT) alone"; exit 1; }
+	@echo "liberty_check_bad: PASS, the altered $(LIBERTY_BAD_PORT) setup arc failed as it must"
+
+# The LEF check compares the outline and every pin with the final DEF. The
+# bad run moves one pin of a copy of the LEF by one track.
+lef_check: $(VIEWS_OUT)/mle.lef $(FLOW_OUT)/final.def
+	python3 flow/views/pins.py check $< $(FLOW_OUT)/final.def mle $(LEF_TOLERANCE)
+
+lef_check_bad: $(VIEWS_OUT)/mle.lef $(FLOW_OUT)/final.def
+	@mkdir -p $(VIEWS_WORK)
+	python3 flow/views/bad_copy.py pin $< $(LEF_BAD_PIN) 0.46 $(VIEWS_WORK)/mle_bad.lef
+	@if python3 flow/views/pins.py check $(VIEWS_WORK)/mle_bad.lef $(FLOW_OUT)/final.def mle $(LEF_TOLERANCE) \
+	    > $(VIEWS_WORK)/lef_bad.log; then \
+	    echo "lef_check_bad: FAIL, the moved pin passed"; exit 1; fi
+	@cat $(VIEWS_WORK)/lef_bad.log
+	@grep -q '^  $(LEF_BAD_PIN) at ' $(VIEWS_WORK)/lef_bad.log && grep -q 'FAIL 1 differences' $(VIEWS_WORK)/lef_bad.log \
+	    || { echo "lef_check_bad: FAIL, the run did not fail on $(LEF_BAD_PIN) alone"; exit 1; }
+	@echo "lef_check_bad: PASS, the moved $(LEF_BAD_PIN) failed as it must"

@@ -1,0 +1,31 @@
+# ==============================================================================
+# extract.tcl : parasitics of the routed block at one corner
+# ==============================================================================
+
+read_db $::env(ODB)
+
+# ------------------------------------------------------------------------------
+# Cut resistance
+# ------------------------------------------------------------------------------
+# The technology LEF gives the cut layers no resistance, and the extraction
+# rules hold wires only, so each via gets the kit's typical value in ohms.
+# The platform's RC table gives via3 and via4 a tenth or less of these, which
+# left hold at the fast corner 75 ps better than the sign-off read it.
+set cut_ohms {
+    mcon  9.3
+    via   4.5
+    via2  3.41
+    via3  3.41
+    via4  0.38
+}
+set tech [ord::get_db_tech]
+dict for {layer ohms} $cut_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(SPEF)
