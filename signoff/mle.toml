@@ -141,3 +141,23 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 scheme = "static"
 from   = ["u_regs.bb_sc_n", "u_regs.min_gap", "u_regs.credit_timeout"]
 reason = "link settings that software changes only while LINK_ENABLE is clear, as the interface document's integration rules require"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built     = "build/views/*.txt"
