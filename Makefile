@@ -419,7 +419,7 @@ signoff:
 # Every view is written from the final database of this checkout. The small
 # text views are committed under views/ and held equal to these by the
 # sign-off's rebuilt check. Netlists, GDS and SPEF stay in the build.
-.PHONY: views views_update liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
+.PHONY: views views_update clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
 
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
@@ -492,6 +492,15 @@ COMMITTED_VIEWS := $(VIEWS_OUT)/mle.lef $(VIEW_LIBS) $(VIEWS_OUT)/mle.sdc $(VIEW
 views_update: $(COMMITTED_VIEWS)
 	@mkdir -p views
 	cp $^ views/
+
+# Rows of the clock table of the integration notes, from the views' SPEF
+clock_figures: $(VIEW_SPEFS)
+	@for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner ODB=$(FINAL_ODB) SDC=$(FUNC_SDC) SPEF=$(VIEWS_OUT)/mle_$$corner.spef KIT_DIR=$(KIT_OUT) \
+	    $(PNR_SCRIPT) flow/views/clock_figures.tcl > $(VIEWS_WORK)/clock_figures_$$corner.log 2>&1 \
+	        || { tail -5 $(VIEWS_WORK)/clock_figures_$$corner.log; exit 1; }; \
+	    grep '^``' $(VIEWS_WORK)/clock_figures_$$corner.log; \
+	done
 
 # ------------------------------------------------------------------------------
 # Checks of the views

@@ -3,10 +3,10 @@
 # mle.sdc : functional constraints of the mle block for integration
 # ==============================================================================
 
-# Port budgets count from the clock edge at the block's registers. The chip
-# balances its own tree to the block's insertion delay (Maitland-MLE
-# Integration Notes, section 5). The timing derates are held in the Liberty
-# models, and the chip applies its own.
+# Port budgets count from the mean clock arrival at the block's registers,
+# to which the chip balances its own tree (Maitland-MLE Cache-Mirror Link
+# Engine: Integration Notes, section 4.2). The derates are left out, because
+# the chip applies the block's and its own (section 8.2 there).
 
 # ------------------------------------------------------------------------------
 # Clocks

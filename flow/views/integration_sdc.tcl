@@ -51,6 +51,7 @@ proc object_text {objects} {
             Clock   { lappend kinds get_clocks; lappend names [get_name $object] }
             Pin     { lappend kinds get_pins;   lappend names [get_full_name $object] }
             Instance { lappend kinds get_cells; lappend names [get_full_name $object] }
+            Net     { lappend kinds get_nets;   lappend names [get_full_name $object] }
             default { error "cannot write an object of type $type" }
         }
     }
@@ -201,10 +202,10 @@ set header {
 # mle.sdc : functional constraints of the mle block for integration
 # ==============================================================================
 
-# Port budgets count from the clock edge at the block's registers. The chip
-# balances its own tree to the block's insertion delay (Maitland-MLE
-# Integration Notes, section 5). The timing derates are held in the Liberty
-# models, and the chip applies its own.}
+# Port budgets count from the mean clock arrival at the block's registers,
+# to which the chip balances its own tree (Maitland-MLE Cache-Mirror Link
+# Engine: Integration Notes, section 4.2). The derates are left out, because
+# the chip applies the block's and its own (section 8.2 there).}
 set view [open $::env(VIEW) w]
 puts $view [string trim $header]
 puts $view [join $output \n]
