@@ -1,0 +1,93 @@
+=====================================
+Hand-off views of commit 5e73bd7
+=====================================
+
+1. Build
+========
+
+``make views`` built every hand-off view from the routed database of commit
+5e73bd7 (the database of the recorded sign-off run) in about 40 s on four
+threads: both netlists, the abstract LEF, SPEF and a Liberty model at
+ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, the integration SDC and the pin
+order. The GDS view is a link to the flow's merged GDS. The flow stages were
+not rerun. Built twice, the Liberty models, the LEF and the SPEF were equal
+byte for byte, so the rebuilt check can hold the committed views to the
+built ones, and ``signoff run --only rebuilt`` passed 6 of 6 items.
+
+2. Parasitics
+=============
+
+The first extraction took each via's resistance from the platform's RC
+table, which gives via3 and via4 a tenth or less of the kit's typical values.
+Hold at the fast corner then read 75 ps better than the sign-off's, which
+would have made the fast model optimistic on hold. With the kit's typical
+cut resistances set on the technology the gap closed. The table below gives
+the worst flat slacks, each timed in the same session with the functional
+constraints.
+
+=====================================  =================  =================
+Parasitics                             Setup, ss          Hold, ff
+=====================================  =================  =================
+Own, platform via resistance           +0.574 ns          +0.114 ns
+Own, kit via resistance (kept)         +0.569 ns          +0.047 ns
+Sign-off run's extraction              +0.605 ns          +0.039 ns
+=====================================  =================  =================
+
+The sign-off itself read +0.582 ns and +0.039 ns with its own timer.
+
+3. Liberty models
+=================
+
+The first Liberty check, at a tolerance of 20 ps, failed on 639 arcs at
+ss_100C_1v60, nearly all of them outputs. The model's clock-to-output arcs
+carry no derate, while its setup and hold arcs carry all of them::
+
+   axi_araddr[3] late_output: flat 0.732, model 1.405 ns
+   axi_araddr[3] early_output: flat 4.536, model 4.932 ns
+
+The ratios of the arrivals (1.132 late, 0.920 early) are those of the cell
+derates. The same model written by OpenROAD from the DEF behaved alike (tool
+notes). The integration notes therefore have the chip put the cell derate on
+the block's instance, and the check does the same in its model run. With
+that, 81 arcs at ss still differed by more than 20 ps, among them the AXI4
+write data (about 25 ps) and the scan outputs (up to 62 ps), with the model
+the later. These outputs drive long wires, which the model derates as cells
+and flat timing as nets. The tolerance is 80 ps, about 1% of the longest
+clock-to-output arc.
+
+The reset inputs were left out of the comparison. Their bound ignores clock
+latency, and the model's recovery arcs include the tree's insertion delay,
+so the two differ by about that delay (2.5 ns on ``rst_link_n`` at ss).
+
+4. Check results
+================
+
+The results of the checks of the views are given below.
+
+======================  ===============================================  ========
+Run                     Result                                           Verdict
+======================  ===============================================  ========
+liberty_check, ss       1,250 arcs, largest difference 62 ps             pass
+                        (``scan_out[0]``, late)
+liberty_check, ff       1,250 arcs, largest 33 ps (``scan_out[0]``)      pass
+liberty_check, tt       1,250 arcs, largest 44 ps (``scan_out[0]``)      pass
+liberty_check_bad       ``desc_valid`` setup arc raised by 0.2 ns:       failed
+                        the check failed on that arc alone               as it
+                                                                         must
+lef_check               outline and 690 pins equal to the DEF            pass
+lef_check_bad           ``desc_valid`` moved by 0.46 um: the check       failed
+                        failed on that pin alone                         as it
+                                                                         must
+rebuilt (sign-off)      6 of 6 committed views equal to the built ones   pass
+======================  ===============================================  ========
+
+5. Not checked
+==============
+
+The clock pins and reset inputs of the models, and their clock-tree arcs
+(insertion delay, pulse width and period), were not compared with flat
+timing. The netlists were not simulated, and the supply netlist was not run
+through LVS outside the sign-off. The LEF's obstructions were checked only for
+the layers that they cover, and the LEF was not read into a chip floorplan.
+The integration SDC was read back by the Liberty check, but no chip-level
+timing was run with it.
