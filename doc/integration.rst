@@ -82,7 +82,7 @@ each strap whole as the pin, together with a 1.6 um square at each end.
 3.2 IR drop
 -----------
 
-The specification's limit of 3% static drop for each rail is shared between
+The specification's limit of 3% static drop for each rail is split between
 the block and the chip, whose drops add. The block's own drop, with the
 strap ends as ideal sources and each SRAM at 5 mW, is given below with the
 share that remains for the chip's grid up to the strap ends.

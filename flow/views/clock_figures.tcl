@@ -33,7 +33,8 @@ proc arrivals {clock} {
 # With the derates
 # ------------------------------------------------------------------------------
 # The port budgets count from the mean of each register's early and late
-# arrival with the derates, which the sign-off's SDC helper gives.
+# arrival with the derates, as mean_clock_arrival of the sign-off's SDC
+# procedures gives it.
 set clocks {clk_core clk_reg clk_link}
 foreach clock $clocks {
     dict set derated $clock latest [lindex [arrivals $clock] end]
