@@ -495,6 +495,7 @@ views_update: $(COMMITTED_VIEWS)
 
 # Rows of the clock table of the integration notes, from the views' SPEF
 clock_figures: $(VIEW_SPEFS)
+	@mkdir -p $(VIEWS_WORK)
 	@for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner ODB=$(FINAL_ODB) SDC=$(FUNC_SDC) SPEF=$(VIEWS_OUT)/mle_$$corner.spef KIT_DIR=$(KIT_OUT) \
 	    $(PNR_SCRIPT) flow/views/clock_figures.tcl > $(VIEWS_WORK)/clock_figures_$$corner.log 2>&1 \
