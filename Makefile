@@ -282,12 +282,29 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
 
-# The committed picture of the routed layout, drawn from the final DEF
-.PHONY: picture
+# The committed pictures of the routed layout, drawn from the final DEF
+.PHONY: picture picture_units picture_clock
 
-picture: $(FLOW_OUT)/final.def $(SRAM_LEFS)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(FLOW_OUT)/final.def PNG=runs/mle_routed.png \
+PICTURE_DEF ?= $(FLOW_OUT)/final.def
+PICTURE_OUT := $(BUILD)/pictures
+PYTHON_EXE  ?= python3
+
+picture: $(PICTURE_DEF) $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_routed.png \
 	    openroad -no_splash -exit flow/picture.tcl
+
+picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
+	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png \
+	    $(PYTHON_EXE) flow/picture_units.py
+
+# The trunk is found by a walk through the database from the port, and its
+# wires are then drawn from the DEF.
+picture_clock: $(PICTURE_DEF) $(SRAM_LEFS)
+	@mkdir -p $(PICTURE_OUT)
+	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) TREE=$(PICTURE_OUT)/clock_trunk.txt \
+	    openroad -no_splash -exit flow/clock_trunk.tcl
+	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) TREE=$(PICTURE_OUT)/clock_trunk.txt PNG=runs/mle_clock_tree.png \
+	    $(PYTHON_EXE) flow/picture_clock.py
 
 # ------------------------------------------------------------------------------
 # Checks of the routed design
