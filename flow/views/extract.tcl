@@ -8,7 +8,8 @@ read_db $::env(ODB)
 # Cut resistance
 # ------------------------------------------------------------------------------
 # The technology LEF gives the cut layers no resistance, and the extraction
-# rules hold wires only, so each via gets the kit's typical value in ohms.
+# rules hold wires only, so each via gets the typical contact resistance of
+# the kit's Magic technology file (its first extraction style), in ohms.
 # The platform's RC table gives via3 and via4 a tenth or less of these, which
 # left hold at the fast corner 75 ps better than the sign-off read it.
 set cut_ohms {
