@@ -257,14 +257,39 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/grt.stamp
 	$(ORFS_CMD) do-5_1_grt
 	cp $(ORFS_OUT)/5_1_grt.odb $@
 
-ROUTE_STAGES := 5_2_route 5_3_fillcell
-ROUTE_ODBS   := $(ROUTE_STAGES:%=$(FLOW_OUT)/%.odb)
+route: $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_fillcell.def
 
-route: $(ROUTE_ODBS:.odb=.def)
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb
+	$(ORFS_CMD) do-5_2_route
+	cp $(ORFS_OUT)/5_2_route.odb $@
 
-$(ROUTE_ODBS) &: $(FLOW_OUT)/5_1_grt.odb
-	$(ORFS_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	for stage in $(ROUTE_STAGES); do cp $(ORFS_OUT)/$$stage.odb $(FLOW_OUT)/; done
+# ECO on the routed database: repairs against the extracted parasitics of
+# each corner, incremental global and detailed routing of the changed nets.
+# Its database takes the place of the route stage's, which the fill stage
+# reads.
+.PHONY: eco
+
+ECO_OUT    := $(FLOW_OUT)/eco
+ECO_INPUTS := flow/config.mk flow/eco.tcl $(FUNC_SDC)
+RC_DIR     := $(PDK_ROOT)/sky130A/libs.tech/openlane
+ECO_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\|SLEW_MARGIN\|CAP_MARGIN\) *= *\(.*\)$$/\1=\2/p' flow/config.mk)
+
+$(eval $(call stamp,$(FLOW_OUT)/eco.stamp,$(ECO_INPUTS)))
+
+eco: $(FLOW_OUT)/5_4_eco.odb
+
+$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/eco.stamp $(SRAM_LIBS)
+	@mkdir -p $(ECO_OUT)
+	env $(ECO_SETTINGS) ODB_IN=$< ODB_OUT=$@ ECO_DIR=$(ECO_OUT) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
+	    RC_RULES_SLOW=$(RC_DIR)/rules.openrcx.sky130A.max.calibre \
+	    RC_RULES_FAST=$(RC_DIR)/rules.openrcx.sky130A.min.calibre \
+	    $(PNR_SCRIPT) flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
+	@grep '^eco' $(ECO_OUT)/eco.log
+
+$(FLOW_OUT)/5_3_fillcell.odb: $(FLOW_OUT)/5_4_eco.odb
+	cp $< $(ORFS_OUT)/5_2_route.odb
+	$(ORFS_CMD) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_OUT)/5_3_fillcell.odb $@
 
 # The final database, DEF and netlist, as the sign-off reads them, and the
 # parasitics that the flow extracted from it
@@ -451,7 +476,6 @@ signoff:
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-RC_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
 FINAL_ODB    := $(FLOW_OUT)/final.odb
 
 # The slow corner takes the kit's maximum RC, the fast one its minimum and

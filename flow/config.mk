@@ -126,3 +126,12 @@ export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/route.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/antenna.tcl
 export SKIP_ANTENNA_REPAIR          = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# The ECO repairs against extracted parasitics, so its margins are small.
+# Sign-off read hold at the fast corner within 0.01 ns of zero on a port
+# path that the flow's repair had left at its margin on estimated wires.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN  = 0.05
