@@ -367,8 +367,12 @@ clock_report: $(SRAM_LIBS)
 trunk_check:
 	ODB=$(CHECK_ODB) $(PNR_SCRIPT) flow/check_trunks.tcl
 
+# The same check, listing every off-rule segment with what lies beside it
+trunk_jogs:
+	TRUNK_JOGS=1 ODB=$(CHECK_ODB) $(PNR_SCRIPT) flow/check_trunks.tcl || true
+
 # Stage table of the latest clk_core sink, and the budget it is held to
-.PHONY: clock_path clock_budget
+.PHONY: clock_path clock_budget trunk_jogs
 
 clock_path: $(SRAM_LIBS)
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \

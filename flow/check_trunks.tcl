@@ -168,6 +168,7 @@ proc outside_length {box windows} {
     return [expr {max(0, $high - $low - $inside)}]
 }
 
+set off_segments {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set unrouted {}
@@ -208,6 +209,9 @@ foreach {clock net} $trunk_nets {
         }
         incr off_by($key) $off
         incr net_off $off
+        if {$off > 0} {
+            lappend off_segments [list [$net getName] $layer $box $off]
+        }
         if {$off > 0 && $layer ni $net_layers} {
             lappend net_layers $layer
         }
@@ -249,6 +253,69 @@ foreach row [lrange $worst 0 9] {
         break
     }
     puts [format "%-36s %-9s %10.1f %12.1f  %s" $name $clock [um $net_total] [um $net_off] [join $layers ,]]
+}
+
+# ------------------------------------------------------------------------------
+# Off-rule segments and what they meet
+# ------------------------------------------------------------------------------
+# With TRUNK_JOGS set, each off-rule segment is listed with the supply shapes
+# and SRAMs within 2 um of it, to find what made the router narrow it.
+if {[info exists ::env(TRUNK_JOGS)] && $::env(TRUNK_JOGS)} {
+    set reach [expr {2 * $dbu}]
+    set supply {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set name "via [[$via getBottomLayer] getName]"
+                } else {
+                    set name "[[$box getTechLayer] getName] [$net getName]"
+                }
+                lappend supply [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    puts ""
+    puts [format "%-34s %-5s %9s %9s %7s  %s" "off-rule segment" layer "x um" "y um" "um" "meets"]
+    foreach segment [lsort -integer -decreasing -index 3 $off_segments] {
+        lassign $segment name layer box off
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        set meets {}
+        foreach item [concat $supply $macros] {
+            lassign $item what ix0 iy0 ix1 iy1
+            if {$ix1 < $x0 || $ix0 > $x1 || $iy1 < $y0 || $iy0 > $y1} {
+                continue
+            }
+            if {[string match "via *" $what] || [lindex $what 0] in [list $layer met4 met5] || [string match u_* $what]} {
+                lappend meets $what
+            }
+        }
+        set meets [lsort -unique $meets]
+        if {[llength $meets] == 0} {
+            set meets [list "no supply shape or SRAM"]
+        }
+        puts [format "%-34s %-5s %9.2f %9.2f %7.2f  %s" $name $layer \
+                  [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+                  [um $off] [join $meets ", "]]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -135,3 +135,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # path that the flow's repair had left at its margin on estimated wires.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.05
+export ECO_ROUNDS       = 3

@@ -55,72 +55,76 @@ extract
 lassign [summary before] setup hold setup_count hold_count
 
 # ------------------------------------------------------------------------------
-# Repairs
+# Repair rounds
 # ------------------------------------------------------------------------------
-# Every cell is noted with its master and place, so that the nets of new,
-# resized or moved cells can be found after the repairs.
+# A round repairs slew, then setup and hold below their margins, legalizes
+# only new and changed cells, and routes again the nets of those cells. Slew
+# repair and the new wires move hold, so a round that ends below zero is
+# followed by another.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
-}
-if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-}
 
-# Only new and changed cells are legalized, so the routed cells stay put.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {![info exists before($name)] || $before($name) ne $now} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    # Every cell is noted with its master and place first.
+    array unset before
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
-            lappend touched $net
+    global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+    set changed {}
+    set locked  {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {![info exists before($name)] || $before($name) ne $now} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "eco: [llength $changed] cells new or changed, [llength $touched] nets to route again"
 
-# ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
-global_route -end_incremental
-if {[llength $touched] > 0} {
-    detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco round $round: [llength $changed] cells new or changed, [llength $touched] nets to route again"
+
+    global_route -end_incremental
+    if {[llength $touched] > 0} {
         detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
+        for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+            repair_antennas
+            detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
+        }
+    }
+
+    extract
+    lassign [summary "after round $round"] setup hold setup_count hold_count
+    if {[llength $touched] == 0 || ($setup >= 0 && $hold >= 0)} {
+        break
     }
 }
 
-extract
-summary after
 write_db $::env(ODB_OUT)
