@@ -455,7 +455,8 @@ scan_sim_bad:
 # the target fails.
 .PHONY: signoff
 
-SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_OUT  := $(BUILD)/signoff/full
+SIGNOFF_ARGS ?= --record
 OWN_CHECKS  := checks scan_sim scan_sim_bad reset_sim reset_sim_bad \
                liberty_check liberty_check_bad lef_check lef_check_bad
 
@@ -463,7 +464,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
