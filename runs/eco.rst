@@ -1,0 +1,74 @@
+=====================================
+ECO stage
+=====================================
+
+1. Stage
+========
+
+The ECO runs on the routed database after detailed routing and before
+fill, as ``make eco`` (``flow/eco.tcl``), and the fill and final stages read
+its database. ``make final`` and ``make signoff`` run it, so every final
+figure comes from a database that make rebuilds.
+
+A round extracts the routed database at each corner with the kit's rules
+(maximum RC for ss_100C_1v60, minimum for ff_n40C_1v95) and the kit's via
+resistances, and then:
+
+1. repairs slew and load with the flow's margins (35% and 20%);
+2. repairs setup below 0.1 ns and hold below 0.05 ns;
+3. legalizes the new and changed cells, with every other cell locked;
+4. removes the wires of every net of those cells, routes them again
+   globally and in detail, and repairs antennas if any are found;
+5. extracts again and reports.
+
+A round that ends with setup or hold below zero is followed by another, up
+to three. The settings are ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN`` and
+``ECO_ROUNDS`` in ``flow/config.mk``.
+
+2. Rounds
+=========
+
+The table below gives each ECO run on the layout of the present clock tree.
+Figures are the ECO's own extraction, worst of all endpoints.
+
+===============================  ===========  ===========  =========  =========  =========
+Run                              Setup ns     Hold ns      Cells      Nets       Router
+                                 before,      before,      new or     routed     violations
+                                 after        after        changed    again
+===============================  ===========  ===========  =========  =========  =========
+Trial, hold margin 0.1 ns        0.668,       -0.050,      1,743      3,130      0
+                                 0.667        +0.129
+Commit a873a20, hold margin      0.668,       -0.050,      628        1,103      0
+0.05 ns, one round               0.667        +0.129
+Trial on a tree that kept the    0.937,       +0.082,      194        344        not read
+drivers out of the channels      0.929        +0.001
+===============================  ===========  ===========  =========  =========  =========
+
+The hold margin of 0.1 ns repaired 67 endpoints with 1,169 hold buffers for
+the same worst hold as 0.05 ns, so 0.05 ns was kept. In the last trial the
+first version of the script skipped hold repair because hold was above its
+margin, and the slew repair and new wires then took hold down to 0.001 ns.
+Every round now runs all three repairs, and a round that ends below zero is
+repeated.
+
+The sign-off's slack, electrical and clock checks on the layout after the
+ECO of commit a873a20 (run ``so_eco1``) read::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       22 of 22 items passed
+   figures: period_ns=12.5 setup_slack_ns=0.73283 hold_slack_ns=0.12714
+
+Before the ECO, on the same layout, the sign-off read hold +0.009 ns at
+ff_n40C_1v95 on the input path from ``axi_rlast`` (run ``so_v8``).
+
+3. Not done
+===========
+
+- The ECO does not touch clock nets, so it cannot mend skew or insertion
+  delay.
+- The ECO's own extraction reads 11 pins over the slew limit before and
+  after its round, which its repair does not remove. Which nets they are
+  was not read. The sign-off's electrical check passes on the same layout.
+- No functional ECO (a patch of the RTL) has been needed, so no patch in
+  ``eco/`` exists.
