@@ -342,6 +342,28 @@ utilization:
 	$(PNR_SCRIPT) flow/check_utilization.tcl
 
 # ------------------------------------------------------------------------------
+# Timing exceptions
+# ------------------------------------------------------------------------------
+# The endpoints that each exception covers, in each mode at the slow corner
+.PHONY: exception_report
+
+STA            := sta
+EXCEPTION_OUT  := $(BUILD)/exceptions
+EXCEPTION_SPEF ?= $(CHECK_SPEF)
+
+exception_report:
+	@mkdir -p $(EXCEPTION_OUT)
+	@status=0; \
+	for mode in func shift; do \
+	    NETLIST=$(FLOW_OUT)/final.v SPEF=$(EXCEPTION_SPEF) SDC=constraints/mle_$$mode.sdc \
+	    MODE=$$mode KIT_DIR=$(KIT_OUT) CORNER=ss_100C_1v60 \
+	    $(STA) -no_splash -exit flow/report_exceptions.tcl > $(EXCEPTION_OUT)/$$mode.log 2>&1 || status=1; \
+	    grep -v '^Warning' $(EXCEPTION_OUT)/$$mode.log > $(EXCEPTION_OUT)/$$mode.rpt; \
+	    grep -E '^(FAIL|Error|exceptions)' $(EXCEPTION_OUT)/$$mode.rpt | sed "s/^/$$mode: /"; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 # The chain lengths are traced from the netlist copy by a script, never taken
