@@ -117,7 +117,8 @@ that no longer exist.
 The block has two modes. In ``func`` the clocks run as in section 2.1. In
 ``shift`` every clock runs at 20 MHz (50 ns) from the tester, ``test_mode`` and
 ``scan_en`` are high, every clock gate is enabled and the reset synchronizers
-are bypassed. The scan chains are stitched after placement, one group of chains
+are bypassed. The tester holds the three reset inputs released while the
+chains shift. The scan chains are stitched after placement, one group of chains
 for each clock, so no chain mixes clocks. ``scan_in[7:0]`` and ``scan_out[7:0]``
 are declared in the RTL, and the scan outputs are tied low until stitching.
 
