@@ -344,8 +344,10 @@ utilization:
 # ------------------------------------------------------------------------------
 # Timing exceptions
 # ------------------------------------------------------------------------------
-# The endpoints that each exception covers, in each mode at the slow corner
-.PHONY: exception_report
+# The endpoints that each exception covers, in each mode at the slow corner.
+# exception_report_bad passes only when the report fails on an exception
+# that covers nothing.
+.PHONY: exception_report exception_report_bad
 
 STA            := sta
 EXCEPTION_OUT  := $(BUILD)/exceptions
@@ -362,6 +364,20 @@ exception_report:
 	    grep -E '^(FAIL|Error|exceptions)' $(EXCEPTION_OUT)/$$mode.rpt | sed "s/^/$$mode: /"; \
 	done; \
 	exit $$status
+
+EXCEPTION_BAD_SDC := tests/cases/exceptions_unmatched.sdc
+
+exception_report_bad:
+	@mkdir -p $(EXCEPTION_OUT)
+	@if NETLIST=$(FLOW_OUT)/final.v SPEF=$(EXCEPTION_SPEF) SDC=$(EXCEPTION_BAD_SDC) \
+	    MODE=shift KIT_DIR=$(KIT_OUT) CORNER=ss_100C_1v60 \
+	    $(STA) -no_splash -exit flow/report_exceptions.tcl > $(EXCEPTION_OUT)/bad.log 2>&1; then \
+	    echo "exception_report_bad: FAIL, the unmatched exception passed"; exit 1; fi
+	@grep 'FAIL line' $(EXCEPTION_OUT)/bad.log
+	@test "$$(grep -c '^FAIL' $(EXCEPTION_OUT)/bad.log)" = 1 \
+	    && grep -q '^FAIL line 9: set_false_path covers no endpoint' $(EXCEPTION_OUT)/bad.log \
+	    || { echo "exception_report_bad: FAIL, the report did not fail on line 9 alone"; exit 1; }
+	@echo "exception_report_bad: PASS, the unmatched exception failed as it must"
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
