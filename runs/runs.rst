@@ -37,6 +37,8 @@ fields
 Hold margin 0.15 ns     5e73bd7  tree and repair       +0.296   0        +0.150      --        --     sign-off record
 Hold margin 0.15 ns     5e73bd7  global route          +0.52    0        --          3 tracks  --     sign-off record
 Hold margin 0.15 ns     5e73bd7  sign-off, extracted   +0.582   0        +0.039 ff   --        0      sign-off record
+Shift constraints       68286aa  sign-off timing on    +0.582   0        +0.039 ff   --        --     constraints record
+                                 5e73bd7's layout
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
