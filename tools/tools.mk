@@ -50,6 +50,23 @@ EQUIV_CMD = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
             EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SYNTH_LIBS)" \
             EQUIV_THREADS=$(THREADS) sh tools/eqcheck.sh
 
+# A changed copy of the RTL is synthesized and proved against the RTL from
+# reset. An undecided search ends as no answer and fails.
+EQUIV_BUDGET ?= 1200
+MUTANT_EQUIV_CMD = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
+                   EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SYNTH_LIBS)" \
+                   SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_LIBS="$(SYNTH_LIBS)" \
+                   SYNTH_LEFS="$(SYNTH_LEFS)" EQUIV_THREADS=$(THREADS) \
+                   EQUIV_BUDGET=$(EQUIV_BUDGET) sh tools/eqcheck_mutant.sh
+
+# ------------------------------------------------------------------------------
+# Long testbench runs
+# ------------------------------------------------------------------------------
+# The top-level testbench in four states, with the kit's clock gate models
+# and without their specify blocks.
+BENCH_SIM_CMD = $(SIM_EXE) sim --top mle_tb --threads 1 --build-threads 2 --timescale 1ns/1ps \
+                -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS:%=-v %) -Itb -Imodel
+
 # ------------------------------------------------------------------------------
 # Reset simulation
 # ------------------------------------------------------------------------------
