@@ -176,6 +176,41 @@ model:
 	$(MAKE) -f model/Makefile.model
 
 # ------------------------------------------------------------------------------
+# Long testbench runs and mutant proofs
+# ------------------------------------------------------------------------------
+# Runs of the top-level testbench kept out of the sign-off runs. gen_wrap
+# takes about a minute, short_resets a few seconds. PATCH names a patch from
+# tests/mutants/, applied to a copy of the RTL first, so that a run can be
+# seen to fail. A run passes only on its own PASS line.
+.PHONY: gen_wrap short_resets mutant_equiv
+
+LONG_OUT               = $(BUILD)/long_runs/$@
+LONG_SEED_gen_wrap     := 12
+LONG_SEED_short_resets := 11
+BENCH_SOURCES          := model/mle_ref_pkg.sv tb/mle_partner.sv tb/mle_axi_mem.sv tb/mle_tb.sv
+
+gen_wrap short_resets:
+	rm -rf $(LONG_OUT)
+	mkdir -p $(LONG_OUT)
+	cp -r rtl $(LONG_OUT)/rtl
+	$(if $(PATCH),patch -s -d $(LONG_OUT) -p0 < $(PATCH))
+	@timeout 1800 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(RTL:%=$(LONG_OUT)/%) $(BENCH_SOURCES) \
+	    +test=$@ +seed=$(LONG_SEED_$@) +period_ns=12.5 > $(LONG_OUT)/run.log 2>&1; \
+	grep -E 'PHASE|ERROR|BENCH|indices' $(LONG_OUT)/run.log | tail -12; \
+	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
+
+# The changed copy is synthesized and proved against the RTL from reset.
+MUTANT_OUT := $(BUILD)/mutant_equiv
+
+mutant_equiv: $(SRAM_LIBS) $(SRAM_LEFS)
+	@test -n "$(PATCH)" || { echo "mutant_equiv: FAIL, no PATCH given"; exit 1; }
+	rm -rf $(MUTANT_OUT)
+	mkdir -p $(MUTANT_OUT)
+	cp -r rtl $(MUTANT_OUT)/rtl
+	patch -s -d $(MUTANT_OUT) -p0 < $(PATCH)
+	$(MUTANT_EQUIV_CMD) $(MUTANT_OUT)/rtl $(MUTANT_OUT)/work
+
+# ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 # The design starts from X with idle neighbours, and its control outputs are
