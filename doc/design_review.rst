@@ -83,7 +83,7 @@ R2-3    high      A core reset in the middle of an AXI4 write     Integration ru
                   burst left the fabric expecting the rest of     with ``rst_core_n`` (Maitland-MLE Interface,
                   the burst, so later data landed at wrong        section 7).
                   addresses.
-R2-4    high      ``RX_ID`` had no value meaning "no ACK", so     Generation ``0xFF`` is never allocated, and     every run checks that generation 0xFF is never sent; no run wraps the generation
+R2-4    high      ``RX_ID`` had no value meaning "no ACK", so     Generation ``0xFF`` is never allocated, and     every run checks that generation 0xFF is never sent; the gen_wrap run, outside CI, takes every index from 0xFE to 0x00 under traffic (generation wrap record)
                   index 255 at generation 255 could be            ``RX_ID`` ``0xFFFF`` means no ACK (section
                   completed by any data frame.                    5.2).
 R2-5    medium    After a register or core reset alone the        The core copy loads only while ``CFG_VALID``    bench: resets, restart

@@ -75,24 +75,26 @@ and the third full sign-off run left the four survivors of section 4.
 ====================
 
 The full sign-off run on commit fcc76d1 caught 28 of 30 mutants over all modules and 18
-of 20 in control logic, above the bars of 26 and 14. The four survivors were
-studied from the specification, and one of them now fails a new phase of the
-``axi_errors`` run. The table below gives each survivor, the reason that no
-run saw it, and what was done.
+of 20 in control logic, above the bars of 26 and 14. Each survivor was
+studied from the specification and given a new check, which was run on a
+copy of the RTL with the mutant (for 26, 94 and 107 from the patches in
+``tests/mutants/``). The
+table below gives each survivor, its new check, whether that check fails on
+the mutant, and the run that holds the check.
 
-========  ============================  =================================  ===================================  ==================
-Mutant    Fault                         Reason not seen                    New check                            Fails on mutant
-========  ============================  =================================  ===================================  ==================
-16        ``u_ctx1`` port 0 read data   no run read back a line whose      17-frame exchange with a write       yes
-          bit 15 stuck at 0             commit pointer was 16 to 31 and    error, line pushed out by 20 short
-                                        then sent the pointer              exchanges, final ACK sent again
-26        ``CNT_UNDERRUNS`` read        the bit needs 1,024 underruns      none                                 not covered
-          value bit 10 stuck at 0
-94        ``ox_id`` loaded outside a    equivalent, see below              none                                 equivalent
-          frame
-107       receive FIFO ``wr_live``      no difference that the             none                                 not covered
-          stuck at 1                    specification constrains
-========  ============================  =================================  ===================================  ==================
+========  ===========================  ======================================  ==================  ===================
+Mutant    Fault                        New check                               Fails on mutant     Run
+========  ===========================  ======================================  ==================  ===================
+16        ``u_ctx1`` port 0 read data  17-frame exchange with a write error,   yes                 ``axi_errors``
+          bit 15 stuck at 0            line pushed out by 20 short
+                                       exchanges, final ACK sent again
+26        ``CNT_UNDERRUNS`` read       1,100 one-frame exchanges that run      yes                 ``latency``
+          value bit 10 stuck at 0      dry, count read back exactly
+94        ``ox_id`` loaded outside a   equivalence of the mutated RTL with     no answer           ``make
+          frame                        the RTL from reset                                          mutant_equiv``
+107       receive FIFO ``wr_live``     10 ns core resets as a partner frame    no, outputs alike   ``short_resets``
+          stuck at 1                   starts, outputs traced against the RTL
+========  ===========================  ======================================  ==================  ===================
 
 4.1 Mutant 16
 -------------
@@ -142,11 +144,31 @@ the bench and passes in all ten.
 
 Bit 10 of the ``CNT_UNDERRUNS`` read value is set only from a count of 1,024,
 and every count is one data frame that ran out of transmit FIFO words on the
-link. At an assumed 200 core cycles for each such frame, which was not
-measured, 1,024 of them take about 200,000 core cycles, or some 10 s of
-simulation. The ten runs may take 40 s together and take about 34 s now, so
-this survivor stays, as the long counters that the mutation bars allow for.
-The low bits of the same counter are read in the ``latency`` run.
+link. A frame starts 174 cycles after its first read is issued
+(specification, section 10.2), so a short frame underruns only when its
+second beat comes later than that. The memory model now holds back the
+second beat of every burst by a set number of cycles. The ``latency`` run
+ends with 1,100 descriptors of 16 bytes, one frame each, at a read latency
+of 170 cycles and a gap of 30 cycles after the first beat, with
+``RETRY_LIMIT`` 1 and ``XCHG_TIMEOUT`` 1. The reads of the four queued frames
+overlap, so the series takes about 51 core cycles a frame. Each exchange may
+end OK or at the retry limit. The run counts the frames that the engine ends
+with EOFa on the link and reads ``CNT_UNDERRUNS`` back, which must equal the
+count before the series plus that number and reach 1,024.
+
+On commit 2c9cc6f the run printed::
+
+   1067 frames ended with EOFa in 1100 exchanges
+   CNT_UNDERRUNS after the underrun series = 1068
+   PHASE PASS more than 1,024 underruns of one-frame exchanges
+
+and on a copy with the mutant::
+
+   ERROR CNT_UNDERRUNS after the underrun series reads 44, expected 1068 to 1068
+   BENCH FAIL run latency: 1 bench errors, 0 partner errors
+
+The run grows from 259 us to 965 us of simulated time, and from 1.4 s to
+about 3 s in the sign-off command's simulator.
 
 4.3 Mutant 94
 -------------
@@ -158,26 +180,74 @@ also for an abandoned frame, and by the ACK queue. Each of these needs either
 the frame's context line pinned or all six header words received. The pin is
 requested in the cycle in which the fifth header word loads ``ox_id``, and a
 complete header passes that word, so every read of ``ox_id`` follows a load
-that the design and the mutant make alike. The mutant is equivalent, and the
-proof in the sign-off command ran out of time on it.
+that the design and the mutant make alike. By this argument the mutant is
+equivalent, but no proof has decided it.
+
+``make mutant_equiv PATCH=tests/mutants/94_rx_in_ox_id.patch`` synthesizes
+the mutated RTL and proves it against the RTL with all three resets held for
+four clocks at the start, scan off and an unknown of the RTL taken as any
+value. The table below gives the jobs that were run.
+
+==================================  ========  =======  ===============================================
+Job                                 Threads   Budget   Outcome
+==================================  ========  =======  ===============================================
+whole block, from reset             4         1,500 s  no answer after 1,100 s of search (18 min),
+                                                       the 16 ``ox_id`` points undecided
+whole block, ``make mutant_equiv``  2         1,200 s  no answer after 971 s of search (16 min),
+                                                       the same 16 points undecided
+``mle_rx_in`` alone, status fields  2         900 s    not equal in 26 cycles
+taken only with ``st_valid``
+==================================  ========  =======  ===============================================
+
+The search found no relation between the ``ox_id`` registers of the two
+designs, since they differ between frames and agree only where they are
+read. The job on the unit alone has free inputs, and its difference drives
+``pin_ack`` without a pin request, which ``mle_ctx`` never does, so it says
+nothing of the block. The mutant stays a survivor.
 
 4.4 Mutant 107
 --------------
 
 ``wr_live`` is low while the write side of the receive FIFO is in reset and in
 the first link cycle after it. Stuck at 1, it lets the FIFO take a word in
-those cycles. During the reset the pointers are held, so the word only lands
-in entry 0, which is written again before it can be read. After a link reset
-the link receiver leaves reset in the same cycle and offers nothing then.
-After a core reset the link goes down within three link cycles of its
-assertion, and the link receiver writes only frames that it accepted while the
-link was up. A word therefore meets that first cycle only when a core reset of
-less than about two link cycles cuts a frame that is being received. That
-frame is discarded by the design and by the mutant alike, and its credit
-returns with the link reset. The mutant may hold a payload buffer a few cycles
-longer, which could delay that link reset, but the specification sets no bound
-that this breaks. The mutant is not proved equivalent, and it remains a
-survivor.
+that first cycle. A core reset alone asserts the FIFO reset at once and
+releases it two link cycles after ``rst_core_n`` rises, while the link stays
+up until three link cycles after the reset began. A word of a frame being
+received therefore meets that cycle only after a core reset shorter than
+about two link cycles, and the first header word of the frame meets it only
+after one shorter than one link cycle that starts just after the SOF.
+
+The run ``short_resets`` applies nine core resets of 10 ns, starting 0 to
+12 ns after the link edge at which the engine takes a partner SOF. By the
+specification (section 2.2) each must end with the link reset once, one
+RESTART frame from the engine, the partner's exchange ended OK and no header
+error counted, since core counters restart at zero and a cut frame is not a
+header error. The outputs of the block were printed in every clock cycle of
+a build of the design and one of the mutated copy in the sign-off command's
+simulator, and were alike in all nine cases. In each case the first header
+word of the cut frame was offered in the FIFO's first cycle, which only the
+mutated copy takes. Its receive intake then held payload buffer 0 for up to
+three core cycles (seen in six cases) and released it without an R_RDY,
+because the core already saw the link down. The link reset
+that follows waits for the 256-cycle context clear, so those three cycles
+never show. The mutant stays a survivor.
+
+The same run fails on the RTL, at every one of the nine resets in the
+simulator (``make short_resets``) and at eight of them in the sign-off
+command's simulator::
+
+   ERROR engine repeated its RESTART after 17 cycles with XCHG_TIMEOUT 64
+   ERROR engine sent 2 RESTART frames after one core reset
+
+After so short a reset the core's synchronizer of ``link_up`` leaves reset
+while the link domain still shows the link up. ``mle_rtx`` then sees a link
+rise and queues a RESTART, which the segmenter holds until after the link
+reset, and it queues a second one when it sees the link fall and rise
+again. The partner answers both, the second as a repeat, and the traffic
+recovers, but section 6.7 allows a second RESTART only after ``XCHG_TIMEOUT``
+ticks. The RTL is frozen, so the run stays out of the sign-off runs and this
+finding stays open. The core reset of 30 cycles in the ``resets`` run does
+not show it.
 
 4.5 Result
 ----------
@@ -192,20 +262,37 @@ full sign-off run of commit 5e73bd7 gave the same survivors::
          note: survivor 94 (control): rtl/mle_rx_in.v:277: 'in_frame && (hdr_count != 3'd6)' stuck at 1 as the condition of 'end else if (in_frame && (hdr_count != 3'd6)) begin', in the logic of u_rx_in.ox_id
          note: survivor 107 (control): rtl/mle_cdc_fifo.v:59: u_rxfifo.wr_live stuck at 1
 
-The table below compares the full sign-off runs of commits fcc76d1 and
-5e73bd7.
-
-======================================  ===============  ===============
-Figure                                  fcc76d1          5e73bd7
-======================================  ===============  ===============
-Mutants caught over all modules         28 of 30         29 of 30
-Mutants caught in control logic         18 of 20         18 of 20
-Line coverage                           99.6%            99.6%
-Branch coverage                         98.0%            98.0%
-Ten runs in the simulator               32.7 s           33.6 s
-``FIGURE tx_frame_cycles``              787.4            787.4
-``FIGURE rx_frame_cycles``              787.4            787.4
-======================================  ===============  ===============
-
 The bench also passed on the synthesized and final netlists of 5e73bd7 in
 that run (gate simulation).
+
+After the checks of sections 4.2 to 4.4 the checks ``lock``, ``design``,
+``bench`` and ``mutants`` were run on commit 1c1ce0c with
+``signoff run signoff/mle.toml --only lock,design,bench,mutants -j 4``. All
+four passed, mutant 26 now fails the ``latency`` run, and 94 and 107
+survive::
+
+   PASS  mutants      2 of 2 items passed, 425 s
+         note: control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+         note: survivor 94 (control): rtl/mle_rx_in.v:277: 'in_frame && (hdr_count != 3'd6)' stuck at 1 as the condition of 'end else if (in_frame && (hdr_count != 3'd6)) begin', in the logic of u_rx_in.ox_id
+         note: survivor 107 (control): rtl/mle_cdc_fifo.v:59: u_rxfifo.wr_live stuck at 1
+
+In control logic one further mutant was proved equivalent by the command
+and 97 was set aside by its rule, and both were replaced by new draws. The
+coverage check and the gate simulations were not run on 1c1ce0c. The table
+below compares the sign-off runs of commits fcc76d1, 5e73bd7 and 1c1ce0c.
+
+======================================  ===============  ===============  ===============
+Figure                                  fcc76d1          5e73bd7          1c1ce0c
+======================================  ===============  ===============  ===============
+Mutants caught over all modules         28 of 30         29 of 30         30 of 30
+Mutants caught in control logic         18 of 20         18 of 20         18 of 20
+Line coverage                           99.6%            99.6%            not run
+Branch coverage                         98.0%            98.0%            not run
+Ten runs in the simulator               32.7 s           33.6 s           25.1 s
+``FIGURE tx_frame_cycles``              787.4            787.4            787.4
+``FIGURE rx_frame_cycles``              787.4            787.4            787.4
+======================================  ===============  ===============  ===============
+
+The ten runs of commit d98281d took 26.1 s in a run of the same day, so the
+time of the runs follows the load of the machine more than the bench. The
+``latency`` run alone grew from 1.4 s to 3.1 s.
