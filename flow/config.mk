@@ -136,3 +136,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_ROUNDS       = 3
+export ECO_TRUNK_PASSES = 8
