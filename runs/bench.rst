@@ -245,9 +245,19 @@ rise and queues a RESTART, which the segmenter holds until after the link
 reset, and it queues a second one when it sees the link fall and rise
 again. The partner answers both, the second as a repeat, and the traffic
 recovers, but section 6.7 allows a second RESTART only after ``XCHG_TIMEOUT``
-ticks. The RTL is frozen, so the run stays out of the sign-off runs and this
-finding stays open. The core reset of 30 cycles in the ``resets`` run does
-not show it.
+ticks. The core reset of 30 cycles in the ``resets`` run does not show it.
+
+This failing run is the reason for the second RTL change after the freeze.
+``mle_rtx`` cleared its record of a sent RESTART whenever it saw the link
+fall, so a RESTART queued before the link reset was followed by another
+once the link came up. The specification repeats a RESTART only after
+``XCHG_TIMEOUT`` ticks, and the protocol model has no such clearing either
+(a link reset leaves its engine waiting for the answer or the timer). The
+clearing was removed, so a RESTART lost in a link reset is sent again by
+the timer. With the change ``make short_resets`` passes at all nine resets,
+``make gen_wrap`` passes, and the sign-off's ``bench`` check passed 15 of
+15 runs (run ``so_rfix``, tx and rx 787.4 cycles a frame). ``short_resets``
+now runs in CI.
 
 4.5 Result
 ----------

@@ -25,6 +25,9 @@ step() {
 # Sources, bench, mutants and coverage, the last since the RTL freeze
 step bench signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j 8
 
+# Short core resets as a partner frame arrives
+step short_resets make short_resets
+
 # Four-state reset simulation of the RTL
 step reset_rtl make reset_sim_rtl
 step reset_bad make reset_sim_bad
