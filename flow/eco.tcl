@@ -224,6 +224,7 @@ set allowance [[[lindex [$block getRows] 0] getSite] getHeight]
 set wide      [expr {2 * [[[ord::get_db_tech] findLayer met3] getWidth]}]
 set reach     [expr {int(1.5 * [$block getDefUnits])}]
 set trunks    [trunk_nets $block]
+set previous  {}
 for {set pass 1} {$pass <= $::env(ECO_TRUNK_PASSES)} {incr pass} {
     set narrow {}
     set jog_nets {}
@@ -241,6 +242,70 @@ for {set pass 1} {$pass <= $::env(ECO_TRUNK_PASSES)} {incr pass} {
         puts "eco trunk pass $pass: no narrow trunk segment"
         break
     }
+
+    # A segment that a pass left as it was leaves a pin past the pin window,
+    # usually beside a strap's via stack. The cell of the nearest pin is moved
+    # 5 um away from it, so that the router reaches the pin another way.
+    if {$narrow eq $previous} {
+        global_route -start_incremental
+        set moved {}
+        foreach segment $narrow {
+            lassign $segment layer x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            set nearest ""
+            set best 1e12
+            foreach net $jog_nets {
+                foreach iterm [$net getITerms] {
+                    set box [$iterm getBBox]
+                    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest $iterm
+                    }
+                }
+            }
+            set inst [$nearest getInst]
+            if {[[$inst getMaster] isBlock] || $inst in $moved} {
+                continue
+            }
+            lassign [$inst getLocation] cell_x cell_y
+            set step [expr {int(5 * [$block getDefUnits])}]
+            set cell_x [expr {$x > $cell_x ? $cell_x - $step : $cell_x + $step}]
+            $inst setLocation $cell_x $cell_y
+            lappend moved $inst
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set touched {}
+        foreach inst $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+                    lappend touched $net
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+            }
+        }
+        global_route -end_incremental
+        puts "eco trunk pass $pass: [llength $moved] cells moved from pins that the passes left narrow,\
+              [llength $touched] nets routed again"
+        detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
+        set previous {}
+        continue
+    }
+    set previous $narrow
 
     # Signal nets whose wire box meets a segment are read shape by shape.
     set neighbours {}
