@@ -43,12 +43,12 @@ DR-09   medium    A frame lost on the wire made the receiving     The receiver s
                                                                   6.6).
 DR-10   high      Two reads in flight kept line rate only below   Prefetch buffer and reads in flight sized       bench: workload, latency
                   about 82 cycles of read latency.                from the latency budget (section 10.2).
-DR-11   medium    A corner clock pin put the farthest core sink   Clock pin at the middle of the north edge,      own clock report on the own tree: skew 0.52 ns passes, insertion 4.14 ns misses (open)
+DR-11   medium    A corner clock pin put the farthest core sink   Clock pin at the middle of the north edge,      own clock report, commit 725b123: insertion 3.135 ns, skew 0.459 ns (see R3-1)
                   about 3.8 ns away at the slow corner.           one trunk, branches of about 2 mm, gates at
                                                                   the leaf.
 DR-12   high      The SRAM Liberty's 0.04 ns pin transition       Run-time Liberty copy without the limit; the    sign-off electrical check on the routed design, 168 SRAM pins held to 1.0 ns
                   limit cannot be met and stops repair.           SDC holds the pins to 1.0 ns (section 9).
-DR-13   high      The trunk rule covered ``clk_core`` only and    The rule covers every clock net of all three    own trunk-layer check on the own tree: 0.35 mm of 105.1 mm at single width (open)
+DR-13   high      The trunk rule covered ``clk_core`` only and    The rule covers every clock net of all three    own trunk-layer check, commit 725b123: all 148.0 mm on the rule (see R3-2)
                   clock pins landed on met2.                      clocks; clock pins on met4.
 DR-14   medium    Core and link events were missed as             Events are counted in their own domain and      bench: registers, link_errors
                   one-cycle pulses into the register clock.       cross as toggles or Gray counts (section 8.3).
@@ -94,4 +94,35 @@ R2-6    high      The 64-beat prefetch buffer underran in every   80-beat buffer
                   full frame at the stated 180-cycle read         which covers 192 cycles (section 10.2).
                   latency, because a read's space is freed only
                   as the link drains it.
+======  ========  ==============================================  ==============================================  ==============================
+
+3. Review of the clock structure and closure
+============================================
+
+The clock structure of the plan was revised after the first routed trees,
+and the closure work raised the further cases below. Each was shown with a
+failing figure from a run, and is listed with the run that covers the fix.
+
+======  ========  ==============================================  ==============================================  ==============================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==============================
+R3-1    high      Single inverters drove 0.67 and 0.50 pF of      Every driver is a branch point with at most     own clock report and stage
+                  branch wire and taps with slews near 0.7 ns,    about 0.45 pF; gate copies of up to 6 flops     table, commit 725b123: 3.135 ns
+                  so the routed insertion delay was 4.14 ns       drive them without a leaf buffer; stage         at ss with the derates, skew
+                  against 3.5 ns.                                 budget in the specification, section 13.2.      0.459 ns (clock tree record)
+R3-2    medium    0.35 mm of trunk wire was single width where    Trunk cells 20 um clear of the SRAMs, default   own trunk-layer check, commit
+                  the router met via stacks, SRAM edges and       spacing in the trunk rule, and trunk repair     725b123: 148.0 mm on the rule
+                  signal wires on the tracks beside the trunk.    in the ECO stage (ECO record).
+R3-3    medium    The reset ports covered 11,688 endpoints in     The tester holds the resets released while      sign-off exceptions check:
+                  shift mode through the synchronizer bypass,     the chains shift, by case analysis in shift     2,388 endpoints under 13
+                  by a false hold path and a maximum delay.       (specification, section 2.4).                   exceptions (constraints record)
+R3-4    low       Shift setup slack read +1.99 ns at a 50 ns      The functional crossing bound was dropped from  sign-off slack check, shift at
+                  period because the functional 12.5 ns           the shift constraints, and the hold cut         ss: +22.3 ns (constraints
+                  crossing bound had been copied into shift.      between the clocks kept.                        record)
+R3-5    high      After a 10 ns core reset the engine sent a      A link reset no longer clears the record of a   short_resets run (in CI),
+                  second RESTART 17 cycles after the first,       sent RESTART, as in the protocol model; a lost  gen_wrap run, sign-off bench
+                  where a repeat must wait XCHG_TIMEOUT ticks.    RESTART is sent again by the timer.             (testbench record, 4.4)
+R3-6    medium    Sign-off read hold at ff_n40C_1v95 of           An ECO stage repairs against the extracted      sign-off slack check after the
+                  +0.009 ns on the ``axi_rlast`` input after the  parasitics of each corner after routing.        ECO (ECO record)
+                  flow's repair on estimated wires.
 ======  ========  ==============================================  ==============================================  ==============================

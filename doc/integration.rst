@@ -9,8 +9,10 @@ The mirror link engine ``mle`` is delivered as one hardened sky130hd block
 with eight kit SRAMs inside. It faces the PCS on its south edge and the cache
 fabric on its north edge, runs at 80 MHz on ``clk_core``, and was closed at
 the end-of-life derates of the Maitland-MLE Specification, section 10.4.
-Every figure below comes from the routed database of commit 5e73bd7 and the
-views built from it, unless the text names another run.
+Every figure below comes from the routed database of commit 725b123 and the
+views built from it, unless the text names another run. The full sign-off
+run of that commit, rebuilt from a clean checkout by ``make signoff``, gave
+SIGNOFF PASS.
 
 1.1 Outline and placement
 -------------------------
@@ -90,10 +92,12 @@ share that remains for the chip's grid up to the strap ends.
 ================================  ====================  =========================
 Figure                            Value                 Source
 ================================  ====================  =========================
-Block power, workload, typical    133.1 mW              sign-off run of 5e73bd7
-Block static drop, worst rail     1.25% (22.5 mV)       sign-off run of 5e73bd7
-Chip share at the strap ends      at most 1.75%         3% less the block's drop
-                                  (31.5 mV)
+Block power, workload, typical    143.1 mW              full sign-off run of
+                                                        725b123
+Block static drop, worst rail     1.24% (22.4 mV)       full sign-off run of
+                                                        725b123
+Chip share at the strap ends      at most 1.75%         3% less the block's drop,
+                                  (31.5 mV)             rounded down
 ================================  ====================  =========================
 
 4. Clocks
@@ -127,7 +131,7 @@ passes a synchronizer or an asynchronous FIFO and needs no relation.
 The chip balances its own registers on each interface to the block's mean
 register arrival, from which the port budgets count (section 6). The figures
 of each tree at each corner are given in the table below. They were measured
-on the routed database of commit 5e73bd7 with the parasitics of the views
+on the routed database of commit 725b123 with the parasitics of the views
 (section 8) by ``make clock_figures``, which prints the rows of this table.
 Sinks are the clock pins of the flops and SRAMs at their rising edge.
 Earliest, latest and skew are without derates. The derated columns carry the
@@ -139,19 +143,20 @@ reference of the port budgets.
 Clock         Corner          Sinks   Earliest  Latest    Skew      Latest,   Mean,
                                       (ns)      (ns)      (ns)      derated   derated
 ============  ==============  ======  ========  ========  ========  ========  ========
-``clk_core``  ss_100C_1v60     14722     3.342     3.938     0.596     4.411     3.741
-``clk_reg``   ss_100C_1v60       505     2.012     2.129     0.117     2.405     2.137
-``clk_link``  ss_100C_1v60       807     2.048     2.241     0.193     2.531     2.189
-``clk_core``  ff_n40C_1v95     14722     1.159     1.414     0.256     1.576     1.331
-``clk_reg``   ff_n40C_1v95       505     0.709     0.771     0.063     0.869     0.775
-``clk_link``  ff_n40C_1v95       807     0.773     0.830     0.057     0.936     0.819
-``clk_core``  tt_025C_1v80     14722     1.781     2.129     0.348     2.378     2.019
-``clk_reg``   tt_025C_1v80       505     1.091     1.174     0.083     1.325     1.182
-``clk_link``  tt_025C_1v80       807     1.152     1.238     0.086     1.397     1.215
+``clk_core``  ss_100C_1v60     14722     2.489     2.963     0.474     3.342     2.816
+``clk_reg``   ss_100C_1v60       505     2.259     2.410     0.151     2.709     2.425
+``clk_link``  ss_100C_1v60       807     1.885     1.984     0.099     2.241     1.977
+``clk_core``  ff_n40C_1v95     14722     0.951     1.122     0.171     1.260     1.071
+``clk_reg``   ff_n40C_1v95       505     0.821     0.862     0.041     0.964     0.868
+``clk_link``  ff_n40C_1v95       807     0.701     0.757     0.056     0.853     0.747
+``clk_core``  tt_025C_1v80     14722     1.394     1.648     0.254     1.856     1.574
+``clk_reg``   tt_025C_1v80       505     1.238     1.308     0.069     1.468     1.316
+``clk_link``  tt_025C_1v80       807     1.041     1.110     0.069     1.252     1.099
 ============  ==============  ======  ========  ========  ========  ========  ========
 
-The ``clk_core`` tree will be rebuilt to meet the specification's insertion
-limit of 3.5 ns, so these rows will change.
+The latest derated arrival of ``clk_core`` at ss_100C_1v60, 3.342 ns, is
+within the specification's insertion limit of 3.5 ns, and its skew without
+derates, 0.474 ns, is within the limit of 0.6 ns.
 
 5. Resets
 =========
@@ -215,7 +220,7 @@ uncertainty is 0.4 ns. The block's transition limit is 1.0 ns on data and
 
 The block has eight scan chains, stitched by location, one group of chains
 for each clock so that no chain mixes clocks. The chains are listed below,
-with lengths traced from the final netlist of commit 5e73bd7.
+with lengths traced from the final netlist of commit 725b123.
 
 =====  ============  =======  ===================================
 Chain  Clock         Flops    Ports
@@ -285,24 +290,42 @@ database, with the kit's calibre-derived RC rules and the kit's typical via
 resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohm). The
 slow corner takes the maximum rules, the fast corner the minimum and the
 typical corner the nominal, so the corners differ in wire resistance and
-capacitance as well as in cells. Timed flat with the functional constraints,
-the routed database of commit 5e73bd7 gave +0.569 ns setup at ss_100C_1v60
-and +0.047 ns hold at ff_n40C_1v95 with these files, and +0.605 and
-+0.039 ns with the sign-off run's own extraction in the same session.
+capacitance as well as in cells. The routed database of commit 725b123 was
+timed flat with the functional constraints, once with these files and once
+with the extraction of its full sign-off run, in the same session. The worst
+slacks are given below.
+
+==============================  ================  ================
+Parasitics                      Setup, ss_100C    Hold, ff_n40C
+==============================  ================  ================
+Views' SPEF                     +0.192 ns         +0.110 ns
+Sign-off run's extraction       +0.417 ns         +0.107 ns
+Sign-off run's own timer        +0.409 ns         +0.116 ns
+==============================  ================  ================
+
+With the views' SPEF the worst setup path at ss runs from the input
+``axi_wready`` to ``u_axi_wr.axi_wdata[11]``. The same path has +0.426 ns
+with the sign-off run's extraction, because the views' SPEF gives its larger
+nets 5 to 10% more capacitance and its launch clock 0.106 ns more latency.
+The slow model is written with the views' SPEF, so its setup arcs on this
+input are expected to be later than the sign-off's timing by about as much.
+Neither that nor the cause of the difference between the two extractions
+was examined.
 
 8.4 Checks of the views
 -----------------------
 
 Two checks of the project judge the views, and both run in ``make signoff``.
 Each was seen to fail on a spoiled copy (``liberty_check_bad`` and
-``lef_check_bad``). Their results on commit 5e73bd7 are given below.
+``lef_check_bad``). Their results in the full sign-off run of commit 725b123
+are given below.
 
 ===============  ==============================================  ================================
 Check            Comparison                                      Result
 ===============  ==============================================  ================================
 liberty_check    setup and hold of each input, late and early    1,250 arcs at each corner, within
-                 clock-to-output of each output, model against   62 ps at ss, 33 ps at ff and 44
-                 flat timing with the same budgets and SPEF,     ps at tt; tolerance 80 ps
+                 clock-to-output of each output, model against   41 ps at ss, 19 ps at ff and 24
+                 flat timing with the same budgets and SPEF,     ps at tt (tolerance 80 ps)
                  one corner a session
 lef_check        outline, and each pin's direction, layer,       690 pins equal
                  side and position, against the final DEF

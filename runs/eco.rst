@@ -25,6 +25,17 @@ A round that ends with setup or hold below zero is followed by another, up
 to three. The settings are ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN`` and
 ``ECO_ROUNDS`` in ``flow/config.mk``.
 
+Trunk repair follows the rounds. Where signal wires take the tracks beside
+a clock trunk, the router narrows the trunk to single width. Each pass finds
+the trunk nets with a narrow segment on met3 or met4, or any segment on a
+lower layer, away from their pins, removes their wires and those of the
+signal nets with met3 or met4 wire within 1.5 um of such a segment, and
+routes them again. A pass that finds the same segments as the one before
+moves the cell of the nearest pin 5 um away, since such a segment is a pin
+approach beside a strap's via stack that routing alone does not change. The
+passes stop when no segment is left, after at most ``ECO_TRUNK_PASSES``
+(8).
+
 2. Rounds
 =========
 
@@ -43,6 +54,26 @@ Commit a873a20, hold margin      0.668,       -0.050,      628        1,103     
 Trial on a tree that kept the    0.937,       +0.082,      194        344        not read
 drivers out of the channels      0.929        +0.001
 ===============================  ===========  ===========  =========  =========  =========
+
+The final layout, of commit 725b123 (RTL change of the testbench record,
+section 4.4), went through the ECO as below, from its log::
+
+   eco before: setup 0.280 ns (0 endpoints below zero), hold 0.054 ns (0 below zero), slew 6, load 0
+   eco round 1: 445 cells new or changed, 793 nets to route again
+   eco after round 1: setup 0.280 ns (0 endpoints below zero), hold 0.126 ns (0 below zero), slew 6, load 0
+   eco trunk pass 1: 32 narrow segments on 18 trunk nets, 99 signal nets beside them routed again
+   eco trunk pass 2: 13 narrow segments on 9 trunk nets, 33 signal nets beside them routed again
+   eco trunk pass 3: 4 narrow segments on 4 trunk nets, 8 signal nets beside them routed again
+   eco trunk pass 4: 2 narrow segments on 2 trunk nets, 4 signal nets beside them routed again
+   eco trunk pass 5: 2 cells moved from pins that the passes left narrow, 4 nets routed again
+   eco trunk pass 6: no narrow trunk segment
+   eco after trunk repair: setup 0.280 ns (0 endpoints below zero), hold 0.126 ns (0 below zero), slew 6, load 0
+
+The trunk-layer check then passed with 148.0 mm of trunk wire on the rule.
+The trunk repair was developed on the layout of commit a873a20 (154 um
+off the rule before it). There, eight passes without moving cells left
+12.4 um on one net, and a trial in which the band taken up widened by
+0.5 um with each pass took up more nets and left 125 um on ten.
 
 The hold margin of 0.1 ns repaired 67 endpoints with 1,169 hold buffers for
 the same worst hold as 0.05 ns, so 0.05 ns was kept. In the last trial the

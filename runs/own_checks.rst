@@ -113,34 +113,52 @@ SRAM but no filler or decap cell.
 3. Results
 ==========
 
-The checks were run on four routed databases: the first routed pass, from
+The checks were run on five routed databases: the first routed pass, from
 the RTL of commit 61af3e9, a full flow run at commit 19ba2d3 with the stock
 clock tree, and full flow runs at commits fcc76d1 and 5e73bd7 with the own
-``clk_core`` tree (the core clock tree record). The last has the cell LEF
-with the hidden SET_B contact and the hold margin of 0.15 ns (sign-off
-record, section 5) and the one RTL change after the freeze (testbench
-record, section 4.1), and is the one recorded by the sign-off. The table
-below gives their figures.
+``clk_core`` tree of the first kind (the core clock tree record, section
+6), and the release run of commit 725b123. The table below gives their
+figures.
 
-==============================  ===========  ===========  ===========  ===========  ==========
-Figure                          61af3e9      19ba2d3      fcc76d1      5e73bd7      Limit
-==============================  ===========  ===========  ===========  ===========  ==========
-``clk_core`` sinks              14,601       14,602       14,602       14,722
-Skew, ss, derates at one        0.659 ns     0.438 ns     0.532 ns     0.523 ns     0.6 ns
-Skew, ff, derates at one        0.275 ns     0.221 ns     0.209 ns     0.207 ns     0.6 ns
-Insertion, ss, with derates     4.270 ns     4.464 ns     4.025 ns     4.139 ns     3.5 ns
-Skew, ss, with derates          0.745 ns     0.495 ns     0.604 ns     0.589 ns
-Skew, ff, with derates          0.309 ns     0.240 ns     0.236 ns     0.233 ns
-Latest arrival, ss, at one      3.776 ns     3.948 ns     3.587 ns     3.689 ns
-Trunk nets                      377          319          2,590        2,863
-Trunk wire                      57.9 mm      59.3 mm      105.8 mm     105.1 mm
-Trunk wire off the rule         3.88 mm      6.03 mm      0.26 mm      0.35 mm      0
-Trunk nets off the rule         77           81           51           52           0
-Hold buffers                    7,778        9,907        4,315        8,157
-Hold buffer share               6.02 %       7.01 %       2.71 %       5.43 %       8 %
-Starting utilization            not run      not run      45.0 %       45.0 %       45 +- 2 %
-Routed utilization              not run      not run      52.1 %       52.2 %
-==============================  ===========  ===========  ===========  ===========  ==========
+==============================  ===========  ===========  ===========  ===========  ===========  ==========
+Figure                          61af3e9      19ba2d3      fcc76d1      5e73bd7      725b123      Limit
+==============================  ===========  ===========  ===========  ===========  ===========  ==========
+``clk_core`` sinks              14,601       14,602       14,602       14,722       14,722
+Skew, ss, derates at one        0.659 ns     0.438 ns     0.532 ns     0.523 ns     0.459 ns     0.6 ns
+Skew, ff, derates at one        0.275 ns     0.221 ns     0.209 ns     0.207 ns     0.179 ns     0.6 ns
+Insertion, ss, with derates     4.270 ns     4.464 ns     4.025 ns     4.139 ns     3.135 ns     3.5 ns
+Skew, ss, with derates          0.745 ns     0.495 ns     0.604 ns     0.589 ns     0.521 ns
+Skew, ff, with derates          0.309 ns     0.240 ns     0.236 ns     0.233 ns     0.202 ns
+Latest arrival, ss, at one      3.776 ns     3.948 ns     3.587 ns     3.689 ns     2.773 ns
+Trunk nets                      377          319          2,590        2,863        1,886
+Trunk wire                      57.9 mm      59.3 mm      105.8 mm     105.1 mm     148.0 mm
+Trunk wire off the rule         3.88 mm      6.03 mm      0.26 mm      0.35 mm      0            0
+Trunk nets off the rule         77           81           51           52           0            0
+Hold buffers                    7,778        9,907        4,315        8,157        3,958
+Hold buffer share               6.02 %       7.01 %       2.71 %       5.43 %       2.34 %       8 %
+Starting utilization            not run      not run      45.0 %       45.0 %       45.0 %       45 +- 2 %
+Routed utilization              not run      not run      52.1 %       52.2 %       52.0 %
+==============================  ===========  ===========  ===========  ===========  ===========  ==========
+
+The last column is the release run, ``make signoff`` from a clean checkout
+of commit 725b123, with the rebuilt ``clk_core`` tree (core clock tree
+record, sections 1 to 5), the ECO stage with its trunk repair (ECO record)
+and the second RTL change after the freeze (testbench record, section 4.4).
+Every own check passed there::
+
+   check_clocks ss_100C_1v60: pass
+   check_clocks ff_n40C_1v95: pass
+   check_trunks: pass, 147997.2 um of trunk wire on the rule
+   check_hold_share: pass, 2.34 % within 8 %
+   check_utilization: pass, starting utilization 0.450 against 0.45
+   scan shift PASS: 8 chains, 4918 cycles
+   reset_sim: PASS
+   check_liberty ss_100C_1v60: pass
+   check_liberty ff_n40C_1v95: pass
+   check_liberty tt_025C_1v80: pass
+   check_lef: pass
+
+and each bad-input run failed as it must.
 
 The trunk nets of the own tree are counted by the rule of section 2.2,
 which takes in the taps and the delay cells ahead of the gates; the earlier

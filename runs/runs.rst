@@ -39,6 +39,18 @@ Hold margin 0.15 ns     5e73bd7  global route          +0.52    0        --     
 Hold margin 0.15 ns     5e73bd7  sign-off, extracted   +0.582   0        +0.039 ff   --        0      sign-off record
 Shift constraints       68286aa  sign-off timing on    +0.582   0        +0.039 ff   --        --     constraints record
                                  5e73bd7's layout
+Trunk cells clear of    28698d3  sign-off slack,       +0.812   0        +0.009 ff   --        --     core clock tree
+SRAMs                            extracted                                                            record
+ECO stage               a873a20  sign-off slack,       +0.733   0        +0.127 ff   --        --     ECO record
+                                 extracted
+ECO stage               c80daea  sign-off, extracted   +0.733   0        +0.127 ff   --        0      sign-off record
+RTL change, trunk       725b123  tree and repair       +0.103   0        +0.150      --        --     core clock tree
+repair                                                                                                record
+RTL change, trunk       725b123  global route          +0.33    0        --          4 tracks  --     core clock tree
+repair                                                                                                record
+RTL change, trunk       725b123  ECO, extracted        +0.280   0        +0.126 ff   --        0      ECO record
+repair
+Release                 725b123  sign-off, extracted   +0.409   0        +0.116 ff   --        0      sign-off record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -54,7 +66,9 @@ Stock tree, 19ba2d3    830,804         68,332         51.1%
 Own tree, fcc76d1      888,090         68,966         52.1%
 Own tree, ba04363      886,640         69,917         51.9%
 Own tree, 5e73bd7      903,903         73,024         52.2%
+Release, 725b123       888,588         67,084         52.0%
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at
-the floorplan, as planned.
+the floorplan, as planned. The placed cells of the release row are
+counted from its DEF, without taps, fill and antenna diodes.

@@ -207,3 +207,67 @@ The block is still not signed off, because the project's own checks on the
 same database miss: the core clock's insertion delay is 4.14 ns against
 3.5 ns, and 0.35 mm of trunk wire is at single width (own checks record).
 The figures of this run stand in ``runs/signoff.csv``.
+
+6. Release run
+==============
+
+``make signoff`` ran whole from a clean checkout of commit 725b123: every
+stage from RTL to GDS, the ECO stage, the hand-off views, the sign-off
+command with ``--record`` and every own check with its bad-input run. It
+took 2,736 s on 4 flow threads and exited 0. The sign-off command's last
+lines read::
+
+   PASS  lvs          11 of 11 items passed, 1352 s
+   PASS  drc          3 of 3 items passed, 2351 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_tx_frame_cycles=787.4 bench_rx_frame_cycles=787.4 synth_cells=44918
+     die_area_um2=5.5963e+06 core_area_um2=5.4803e+06 cell_area_um2=8.8859e+05
+     wire_length_um=4.4234e+06 power_mw=143.07 period_ns=12.5 setup_slack_ns=0.40927
+     hold_slack_ns=0.11617 timed_endpoints=82423 exceptions=13 excepted_endpoints=2388
+     max_delays_ns=12.5
+   SIGNOFF PASS mle: 30 passed; not applicable: frozen, levels, faults, record
+
+A full run of commit c80daea, the rebuilt tree with the first ECO stage
+before the second RTL change and the trunk repair, had also passed all 30
+checks (setup +0.733 ns, hold +0.127 ns, power 141 mW), and its
+``make signoff`` failed only on the trunk-layer check (154 um off the rule).
+
+The rebuilt check held the committed LEF, Liberty models, integration SDC
+and pin order equal to the ones built in the run. ``frozen`` and ``faults``
+have nothing to judge, because no ECO patch of the RTL exists and the
+project plants no faults of its own, and ``levels`` because the block is one
+level. The recorded figures stand in ``runs/signoff.csv``. The table below
+gives the main figures against the specification's limits.
+
+=============================  ====================  =====================
+Figure                         Value                 Limit
+=============================  ====================  =====================
+Setup slack, func, ss          +0.409 ns             0
+Hold slack, func, ff           +0.116 ns             0
+Setup slack, shift, ss         +21.783 ns            0
+Clock pin slew, typical        125 ps                150 ps
+Port skew, ``clk_core``        0.221 ns              0.5 ns
+Synthesized cells              44,918                1.5 x the planned size
+Placed cells                   67,084, without       about 37,000 (estimate)
+                               taps, fill and
+                               diodes
+Cell area                      0.889 mm2
+Wire length                    4.42 m
+Power, workload                143.1 mW (SRAM 70.1,
+                               clock 45.3)
+Static IR drop                 1.24% (22.4 mV) VDD,  3% per rail
+                               1.21% (21.7 mV) VSS
+Coverage                       99.6% lines, 98.0%    90%
+                               branches
+Mutants                        30 of 30, 18 of 20    85% all, 70% control
+Exceptions                     13, 2,388 endpoints
+Router violations, DRC, LVS    0, 0, clean           0
+=============================  ====================  =====================
+
+The worst setup path at ss runs from the ``axi_wready`` input to the write
+data register, and the worst hold path at ff is a scan connection between
+two prefetch beats. The own checks
+of the same run all passed (own checks record, section 3), so the block is
+signed off at this commit. SRAM paths, power and IR drop are estimates,
+because the SRAMs have typical timing views only, their power comes from
+those views, and the IR drop takes 5 mW for each.

@@ -1,5 +1,5 @@
 =====================================
-Hand-off views of commit 5e73bd7
+Hand-off views
 =====================================
 
 1. Build
@@ -62,24 +62,42 @@ so the two differ by about that delay (2.5 ns on ``rst_link_n`` at ss).
 4. Check results
 ================
 
-The results of the checks of the views are given below.
+The views were built again from the final layout of commit 725b123 and
+committed with it. The full sign-off run of that commit, ``make signoff``
+in a clean checkout, ran the checks after the sign-off command, which gave
+SIGNOFF PASS. Its log reads::
 
-======================  ===============================================  ========
-Run                     Result                                           Verdict
-======================  ===============================================  ========
-liberty_check, ss       1,250 arcs, largest difference 62 ps             pass
-                        (``scan_out[0]``, late)
-liberty_check, ff       1,250 arcs, largest 33 ps (``scan_out[0]``)      pass
-liberty_check, tt       1,250 arcs, largest 44 ps (``scan_out[0]``)      pass
-liberty_check_bad       ``desc_valid`` setup arc raised by 0.2 ns:       failed
-                        the check failed on that arc alone               as it
-                                                                         must
-lef_check               outline and 690 pins equal to the DEF            pass
-lef_check_bad           ``desc_valid`` moved by 0.46 um: the check       failed
-                        failed on that pin alone                         as it
-                                                                         must
-rebuilt (sign-off)      6 of 6 committed views equal to the built ones   pass
-======================  ===============================================  ========
+   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0406 ns (scan_out[0] late_output: flat -0.432, model -0.473)
+   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0186 ns (scan_out[0] late_output: flat 4.067, model 4.049)
+   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0244 ns (scan_out[0] late_output: flat 2.768, model 2.743)
+   check_lef: outline 4074.22 x 1373.6 um, 690 pins compared, obstructions on li1, met1, met2, met3, met4, met5, nwell, pwell
+   check_lef: pass
+
+The table below gives the results on both layouts. The largest Liberty
+difference is on ``scan_out[0]`` at every corner, with the model the later.
+
+======================  ==========================  ==========================  ========
+Run                     Commit 5e73bd7              Commit 725b123, full        Verdict
+                                                    sign-off run
+======================  ==========================  ==========================  ========
+liberty_check, ss       1,250 arcs, largest 62 ps   1,250 arcs, largest 41 ps   pass
+liberty_check, ff       1,250 arcs, largest 33 ps   1,250 arcs, largest 19 ps   pass
+liberty_check, tt       1,250 arcs, largest 44 ps   1,250 arcs, largest 24 ps   pass
+liberty_check_bad       failed on the raised        failed on the raised        failed
+                        ``desc_valid`` setup arc    ``desc_valid`` setup arc    as it
+                        alone                       alone                       must
+lef_check               outline and 690 pins        outline and 690 pins        pass
+                        equal to the DEF            equal to the DEF
+lef_check_bad           failed on the moved         failed on the moved         failed
+                        ``desc_valid`` pin alone    ``desc_valid`` pin alone    as it
+                                                                                must
+rebuilt (sign-off)      6 of 6 views equal          6 of 6 views equal          pass
+======================  ==========================  ==========================  ========
+
+The bad runs raise the ``desc_valid`` setup arc of a copy of the slow model
+by 0.2 ns and move the pin in a copy of the LEF by 0.46 um. The parasitics
+comparison of section 2 was repeated on commit 725b123, and its figures
+are in the Integration Notes, section 8.3.
 
 5. Not checked
 ==============
