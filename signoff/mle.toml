@@ -161,3 +161,17 @@ built     = "build/views/*.sdc"
 [[rebuilt]]
 committed = "views/*.txt"
 built     = "build/views/*.txt"
+
+# ----------------------------------------------------------------------------
+# Power goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# Total power and the clock network's share on the unchanged workload run,
+# as the power check gives them; release 1.0 read 143.07 and 45.28 mW.
+[[goal]]
+figure = "power_mw"
+max = 128
+
+[[goal]]
+figure = "clock_power_mw"
+max = 30
