@@ -414,7 +414,38 @@ clock_path: $(SRAM_LIBS)
 	    $(PNR_SCRIPT) flow/report_clock_path.tcl
 
 clock_budget:
-	python3 flow/clock_budget.py $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+	python3 flow/clock_budget.py $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    --power-liberty $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# ------------------------------------------------------------------------------
+# Clock network power
+# ------------------------------------------------------------------------------
+# clock_power judges a tree on the tree stage's database with placement
+# parasitics and the workload's enable activity of each clock gate.
+# clock_power_signoff tabulates the sign-off's own instance power of the
+# final layout. gate_activity renews the activity table from a sign-off run.
+.PHONY: clock_power clock_power_signoff gate_activity
+
+POWER_ODB       ?= $(FLOW_OUT)/4_1_cts.odb
+POWER_OUT       := $(BUILD)/power
+SIGNOFF_POWER   ?= $(BUILD)/signoff/full/power
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+
+clock_power: $(SRAM_LIBS)
+	@mkdir -p $(POWER_OUT)
+	ODB=$(POWER_ODB) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) GATE_ACTIVITY=flow/clock_gate_activity.tcl \
+	    OUT=$(POWER_OUT)/clock_power.txt $(PNR_SCRIPT) flow/clock_power.tcl
+	@cat $(POWER_OUT)/clock_power.txt
+
+clock_power_signoff: $(SRAM_LIBS)
+	@mkdir -p $(POWER_OUT)
+	ODB=$(CHECK_ODB) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) POWER_TABLE=$(SIGNOFF_POWER)/instances.tsv \
+	    SPEF=$(SIGNOFF_PARASITICS)/tt_025C_1v80.spef \
+	    OUT=$(POWER_OUT)/clock_power_signoff.txt $(PNR_SCRIPT) flow/clock_power.tcl
+	@cat $(POWER_OUT)/clock_power_signoff.txt
+
+gate_activity:
+	python3 flow/gate_activity.py $(BUILD)/signoff/full/activity/activity.tcl flow/clock_gate_activity.tcl
 
 hold_share:
 	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl

@@ -77,6 +77,34 @@ class Cell:
                 break
         else:
             raise KeyError(name + " has no arc from " + input_pin)
+        self.energy = {}
+        for match in re.finditer(r"internal_power\s*\(\s*\)\s*\{", output):
+            arc = block(output, match.start())
+            if re.search(r'related_pin\s*:\s*"' + input_pin + '"', arc) and "rise_power" in arc:
+                self.energy = {name: table(arc, name) for name in ("rise_power", "fall_power")}
+                break
+        # A clock gate also spends energy in its latch on every clock edge
+        # while it is closed.
+        self.input_energy = None
+        for match in re.finditer(r"internal_power\s*\(\s*\)\s*\{", pin):
+            arc = block(pin, match.start())
+            values = re.search(r"values\s*\(\s*\"([^\"]*)\"", arc)
+            if values:
+                self.input_energy = numbers(values.group(1))
+                self.input_slews = numbers(re.search(r"index_1\s*\(\"([^\"]*)\"", arc).group(1))
+                break
+
+    def cycle_energy(self, slew, load):
+        """Internal energy in pJ of one rising and one falling output edge."""
+        return sum(lookup(self.energy[name], slew, load) for name in ("rise_power", "fall_power"))
+
+    def closed_energy(self, slew):
+        """Internal energy in pJ of one clock cycle at the input alone."""
+        if self.input_energy is None:
+            return 0.0
+        index, fraction = interpolate(self.input_slews, slew)
+        low, high = self.input_energy[index], self.input_energy[index + 1]
+        return 2 * (low + (high - low) * fraction)
 
     def stage(self, rising_in, slew, load):
         rising_out = rising_in != self.inverting
@@ -97,45 +125,63 @@ def pin_capacitance(text, cell, pin):
 # Levels
 # ------------------------------------------------------------------------------
 # Each level: name, cell, count, fanout, load cell and pin, wire length in um.
-# The wire lengths are those of the tree's structure on the fixed outline.
-LEVELS = [
-    ("port driver",    "buf_4",     1,   1,  ("clkbuf_16", "A"),   40),
-    ("pin buffer",     "clkbuf_16", 1,   2,  ("clkinv_16", "A"),   380),
-    ("central driver", "clkinv_16", 2,   7,  ("clkinv_16", "A"),   200),
-    ("half-band head", "clkinv_16", 9,   2,  ("clkinv_16", "A"),   1500),
-    ("band driver",    "clkinv_16", 17,  4,  ("clkinv_16", "A"),   1000),
-    ("sector driver",  "clkinv_16", 58,  12, ("clkbuf_16", "A"),   700),
-    ("tap",            "clkbuf_16", 537, 14, ("sdlclkp_4", "CLK"), 400),
+# The wire lengths are those of the tree's structure on the fixed outline,
+# and the counts those of the built tree.
+TRUNK = [
+    ("port driver",    "buf_4",     1,     1,  ("clkbuf_16", "A"),   40),
+    ("pin buffer",     "clkbuf_16", 1,     2,  ("clkinv_16", "A"),   380),
+    ("central driver", "clkinv_16", 2,     8,  ("clkinv_16", "A"),   200),
+    ("half-band head", "clkinv_16", 12,    2,  ("clkinv_16", "A"),   1500),
+    ("band driver",    "clkinv_16", 23,    4,  ("clkinv_16", "A"),   1000),
+    ("sector driver",  "clkinv_16", 88,    14, ("sdlclkp_4", "CLK"), 700),
 ]
-LAST_LEVELS = [
-    ("gate copy",      "sdlclkp_4", 6,   ("sdfxtp_1", "CLK"), 100),
-    ("leaf buffer",    "clkbuf_8",  12,  ("sdfxtp_1", "CLK"), 200),
-]
+# The two branches below a sector driver. Gated cells switch only while
+# their gate is open.
+BRANCHES = {
+    "gated": [
+        ("gate copy",         "sdlclkp_4", 1120, 4,  ("clkbuf_8", "A"),  300, True),
+        ("gated leaf buffer", "clkbuf_8",  2279, 12, ("sdfxtp_1", "CLK"), 200, True),
+    ],
+    "free": [
+        ("tap",               "clkbuf_16", 60,   14, ("clkbuf_8", "A"),  400, False),
+        ("leaf buffer",       "clkbuf_8",  404,  12, ("sdfxtp_1", "CLK"), 200, False),
+    ],
+}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty")
+    parser.add_argument("--power-liberty", help="typical-corner Liberty for the power estimate")
     parser.add_argument("--wire-cap", type=float, default=0.15, help="fF per um")
     parser.add_argument("--wire-res", type=float, default=0.09, help="ohm per um, double-width met4")
     parser.add_argument("--cell-derate", type=float, default=1.134)
     parser.add_argument("--net-derate", type=float, default=1.05)
     parser.add_argument("--input-slew", type=float, default=0.01, help="ns at the port driver's input")
+    parser.add_argument("--frequency", type=float, default=80.0, help="MHz")
+    parser.add_argument("--voltage", type=float, default=1.8, help="V at the typical corner")
+    parser.add_argument("--gated-activity", type=float, default=0.0224,
+                        help="gated clock edges per clock edge, flop-weighted mean of the workload")
     args = parser.parse_args()
 
-    text = open(args.liberty).read()
-    cells = {}
+    def loader(path):
+        text = open(path).read()
+        cells = {}
 
-    def cell(name):
-        if name not in cells:
-            if "lclkp" in name:
-                pins = ("CLK", "GCLK")
-            elif "inv" in name:
-                pins = ("A", "Y")
-            else:
-                pins = ("A", "X")
-            cells[name] = Cell(text, PREFIX + name, *pins)
-        return cells[name]
+        def cell(name):
+            if name not in cells:
+                if "lclkp" in name:
+                    pins = ("CLK", "GCLK")
+                elif "inv" in name:
+                    pins = ("A", "Y")
+                else:
+                    pins = ("A", "X")
+                cells[name] = Cell(text, PREFIX + name, *pins)
+            return cells[name]
+        return text, cell
+
+    text, cell = loader(args.liberty)
+    power_text, power_cell = loader(args.power_liberty) if args.power_liberty else (None, None)
 
     def stage(rising, slew, name, fanout, load_cell, wire):
         load_pin = pin_capacitance(text, PREFIX + load_cell[0], load_cell[1])
@@ -147,23 +193,48 @@ def main():
         out_slew = (out_slew ** 2 + (2.2 * wire_delay) ** 2) ** 0.5
         return rising, load, delay * args.cell_derate + wire_delay * args.net_derate, out_slew
 
-    print(f"{'Level':16} {'Cell':10} {'Count':>5} {'Fanout':>6} {'Wire um':>7} {'Load pF':>7} "
-          f"{'Slew in ns':>10} {'Stage ns':>8} {'Sum ns':>7}")
-    rising, slew, total = True, args.input_slew, 0.0
+    def power(name, count, load, slew, gated):
+        """Estimated mW of a level at the typical corner, with the slow corner's slew."""
+        if power_cell is None:
+            return None
+        unit = power_cell(name)
+        activity = args.gated_activity if gated else 1.0
+        switching = load * args.voltage ** 2
+        energy = activity * (unit.cycle_energy(slew, load) + switching)
+        if "lclkp" in name:
+            energy += (1 - activity) * unit.closed_energy(slew)
+        return count * energy * args.frequency * 1e-3
+
     rows = []
-    for name, cell_name, count, fanout, load_cell, wire in LEVELS:
+    rising, slew, total = True, args.input_slew, 0.0
+    for name, cell_name, count, fanout, load_cell, wire in TRUNK:
         slew_in = slew
         rising, load, delay, slew = stage(rising, slew, cell_name, fanout, load_cell, wire)
         total += delay
-        rows.append((name, cell_name, count, fanout, wire, load, slew_in, delay, total))
+        mw = power(cell_name, count, load, slew_in, False) if name != "port driver" else None
+        rows.append((name, cell_name, count, fanout, wire, load, slew_in, delay, total, mw))
     if not rising:
-        sys.exit("clock_budget: the taps see an inverted clock")
-    for name, cell_name, fanout, load_cell, wire in LAST_LEVELS:
-        _, load, delay, _ = stage(rising, slew, cell_name, fanout, load_cell, wire)
-        rows.append((name, cell_name, "", fanout, wire, load, slew, delay, total + delay))
-    for name, cell_name, count, fanout, wire, load, slew_in, delay, cumulative in rows:
-        print(f"{name:16} {cell_name:10} {count!s:>5} {fanout:>6} {wire:>7} {load:7.3f} "
-              f"{slew_in:10.3f} {delay:8.3f} {cumulative:7.3f}")
+        sys.exit("clock_budget: the tap level sees an inverted clock")
+    for branch in BRANCHES.values():
+        branch_rising, branch_slew, branch_total = rising, slew, total
+        for name, cell_name, count, fanout, load_cell, wire, gated in branch:
+            slew_in = branch_slew
+            branch_rising, load, delay, branch_slew = stage(branch_rising, branch_slew, cell_name,
+                                                            fanout, load_cell, wire)
+            branch_total += delay
+            rows.append((name, cell_name, count, fanout, wire, load, slew_in, delay, branch_total,
+                         power(cell_name, count, load, slew_in, gated)))
+
+    print(f"{'Level':18} {'Cell':10} {'Count':>5} {'Fanout':>6} {'Wire um':>7} {'Load pF':>7} "
+          f"{'Slew in ns':>10} {'Stage ns':>8} {'Sum ns':>7} {'Power mW':>8}")
+    estimate = 0.0
+    for name, cell_name, count, fanout, wire, load, slew_in, delay, cumulative, mw in rows:
+        figure = f"{mw:8.2f}" if mw is not None else f"{'':8}"
+        estimate += mw or 0.0
+        print(f"{name:18} {cell_name:10} {count!s:>5} {fanout:>6} {wire:>7} {load:7.3f} "
+              f"{slew_in:10.3f} {delay:8.3f} {cumulative:7.3f} {figure}")
+    if power_cell is not None:
+        print(f"clk_core tree estimate: {estimate:.1f} mW")
 
 
 if __name__ == "__main__":
