@@ -354,7 +354,7 @@ picture: $(PICTURE_DEF) $(SRAM_LEFS)
 	    openroad -no_splash -exit flow/picture.tcl
 
 picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
-	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png \
+	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png COMMIT=$$(git describe --always --dirty) \
 	    $(PYTHON_EXE) flow/picture_units.py
 
 # The trunk is found by a walk through the database from the port, and its

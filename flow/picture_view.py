@@ -27,20 +27,27 @@ def lef_files(kit_dir):
 
 
 def macros(kit_dir):
-    """Class and size of every LEF macro, by name."""
+    """Class, size and output pins of every LEF macro, by name."""
     found = {}
     for path in lef_files(kit_dir):
         macro = None
+        pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.replace(";", " ").split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
-                    found[macro] = {"class": "", "size": (0.0, 0.0)}
+                    found[macro] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
                 elif macro and len(words) >= 2 and words[0] == "CLASS":
                     found[macro]["class"] = " ".join(words[1:])
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     found[macro]["size"] = (float(words[1]), float(words[3]))
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    found[macro]["outputs"].add(pin)
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
                 elif macro and words[:2] == ["END", macro]:
                     macro = None
     return found
@@ -66,6 +73,34 @@ def read_def(def_path, kit_dir, routing):
     layout = pya.Layout()
     layout.read(def_path, options)
     return layout, config.instance_property_name, config.net_property_name
+
+
+def nets(def_path, skip_use=()):
+    """Yield the (component, pin) pairs of every DEF net, ports left out."""
+    with open(def_path) as design:
+        for line in design:
+            if line.startswith("NETS "):
+                break
+        pins = []
+        use = None
+        for line in design:
+            words = line.split()
+            if not words or words[0] == "NEW":
+                continue
+            if words[0] in ("-", "END"):
+                if pins and use not in skip_use:
+                    yield pins
+                if words[0] == "END":
+                    return
+                pins = []
+                use = None
+                words = words[2:]
+            if words and words[0] == "(":
+                header = words[:words.index("+")] if "+" in words else words
+                pins.extend((unescape(header[at + 1]), header[at + 2])
+                            for at in range(0, len(header) - 3, 4) if header[at + 1] != "PIN")
+            if "USE" in words:
+                use = words[words.index("USE") + 1]
 
 
 def instances(layout, name_key, masters):
