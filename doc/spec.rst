@@ -1016,57 +1016,78 @@ ends as the sources and 5 mW for each SRAM. The limit is 3% for each rail.
 Each clock has its own tree. From the port to the last level above the leaf
 buffers, every clock net of ``clk_core``, ``clk_reg`` and ``clk_link`` is
 routed on met3 and met4 at double width, and the three clock pins are on met4.
+A trunk net is a clock net reached from the port through buffers, inverters
+and clock gates that drives no flop and no SRAM clock pin.
 
 The ``clk_core`` pin stands at the middle of the north edge, above the
 central channel of the SRAM strip. Every driver of the tree is also a branch
 point, and none carries more than about 1.5 mm of double-width wire or
-0.3 pF, because the first trees showed that a single inverter driving 0.5 to
-0.7 pF of branch wire and taps costs far more than the wire itself. The
-levels are:
+0.45 pF, because a single inverter driving 0.5 to 0.7 pF of branch wire costs
+far more delay than the wire itself. The trunk levels are:
 
 - a ``clkbuf_16`` at the pin, driving the trunk to the top of the channel;
 - two ``clkinv_16`` central drivers there, one for each band;
-- a ``clkinv_16`` head for each pair of band drivers, at the top of the
+- ``clkinv_16`` heads, each driving up to two band drivers, at the top of the
   channel for the north band and at its bottom for the south band;
 - ``clkinv_16`` band drivers, each driving up to four sector drivers along
   its half band;
-- ``clkinv_16`` sector drivers among their taps, up to 16 taps within
-  800 um;
-- ``clkbuf_16`` taps, up to 14 gate copies or leaf buffers within 280 um;
-- at the last level either a copy of a clock gate (``sdlclkp_4``), driving at
-  most six of its flops within 100 um without a leaf buffer, or a
-  ``clkbuf_8`` leaf driving at most twelve free sinks within 120 um.
+- ``clkinv_16`` sector drivers among their loads, up to 24 within 800 um.
 
-Each gate copy takes the enables of its gate, and the enable nets are
-buffered to hold the 1.0 ns data transition limit. A branch that the clock
-reaches early gets a buffer or delay cell at its input, from the heads down,
-so that one cell serves a whole early branch.
+The sector drivers feed the tap level, which holds two kinds of branch:
+
+- Gated branches. The flops of one clock gate are spread over up to
+  1.5 mm, because each sits beside the logic of its bit. They are grouped
+  into gated leaf buffers (``clkbuf_8``) of up to twelve flops within
+  120 um, and the gate gets a copy (``sdlclkp_4``) for up to four of its
+  leaf buffers within 200 um. Every copy takes the gate's enables.
+- Free branches. Free flops and the SRAM clock pins hang on leaf buffers of
+  up to twelve sinks within 120 um, a ``clkbuf_4`` where the estimated load
+  is 0.030 pF or less and a ``clkbuf_8`` above it. Up to fourteen leaf
+  buffers within 280 um hang on a tap, a ``clkbuf_8`` up to an estimated
+  0.080 pF and a ``clkbuf_16`` above it.
+
+A gate copy and the leaf buffers behind it switch only while the enable is
+set, which on the workload is 2.2% of the cycles, weighted by flops. The
+gated leaves therefore cost little power, and the copies only spend the
+energy of their latch on each clock edge. Placing the copies at the tap
+level rather than beside the flops trades that saving for one more cell
+delay behind the sector driver, which the insertion limit can carry.
+
+A branch that the clock reaches early gets a delay cell at its input, from
+the heads down, so that one cell serves a whole early branch. Free branches
+take them at the tap or the leaf, and gated branches at the gated leaf,
+behind the copy, where they switch only with the gated clock. A branch is
+padded to within 0.15 ns of the latest sink, which leaves 0.45 ns of the
+skew limit to routing and the corners.
 
 The table below gives the stage budget at ss_100C_1v60 with the late
 derates (1.134 on cells, 1.05 on wires), from the kit's Liberty tables at
-0.15 fF/um and 0.09 ohm/um of double-width wire. Counts are those of the
-built tree, and the port driver is the ``buf_4`` that the constraints
-assume.
+0.15 fF/um and 0.09 ohm/um of double-width wire, and an estimate of each
+level's power at tt_025C_1v80 from the Liberty energy tables at 80 MHz.
+Counts are those of the built tree, and the port driver is the ``buf_4``
+that the constraints assume. The two branches below the sector drivers are
+given separately.
 
-=================  =============  =====  ======  =======  =======  ========  =======
-Level              Cell           Count  Fanout  Wire um  Load pF  Slew in   Sum ns
-                                                                   ns
-=================  =============  =====  ======  =======  =======  ========  =======
-Port driver        ``buf_4``          1       1       40    0.013     0.010    0.211
-Pin buffer         ``clkbuf_16``      1       2      380    0.134     0.085    0.623
-Central driver     ``clkinv_16``      2       7      200    0.298     0.228    1.035
-Half-band head     ``clkinv_16``      9       2    1,500    0.302     0.320    1.498
-Band driver        ``clkinv_16``     17       4    1,000    0.303     0.317    1.976
-Sector driver      ``clkinv_16``     58      12      700    0.194     0.338    2.345
-Tap                ``clkbuf_16``    537      14      400    0.116     0.222    2.806
-Gate copy          ``sdlclkp_4``  3,846       6      100    0.025     0.203    3.283
-Leaf buffer        ``clkbuf_8``     630      12      200    0.050     0.203    3.212
-=================  =============  =====  ======  =======  =======  ========  =======
+=================  =============  =====  ======  =======  =======  ==========  ========  ======  ========
+Level              Cell           Count  Fanout  Wire um  Load pF  Slew in ns  Stage ns  Sum ns  Power mW
+=================  =============  =====  ======  =======  =======  ==========  ========  ======  ========
+Port driver        ``buf_4``          1       1       40    0.013       0.010     0.211   0.211
+Pin buffer         ``clkbuf_16``      1       2      380    0.134       0.085     0.412   0.623      0.05
+Central driver     ``clkinv_16``      2       8      200    0.337       0.228     0.446   1.068      0.19
+Half-band head     ``clkinv_16``     12       2     1500    0.302       0.359     0.484   1.552      1.01
+Band driver        ``clkinv_16``     23       4     1000    0.303       0.322     0.481   2.033      1.94
+Sector driver      ``clkinv_16``     88      14      700    0.161       0.339     0.336   2.369      4.17
+Gate copy          ``sdlclkp_4``   1120       4      300    0.061       0.196     0.609   2.978      3.98
+Gated leaf buffer  ``clkbuf_8``    2279      12      200    0.050       0.305     0.456   3.434      1.02
+Tap                ``clkbuf_16``     60      14      400    0.115       0.196     0.446   2.815      2.66
+Leaf buffer        ``clkbuf_8``     404      12      200    0.050       0.202     0.406   3.221      8.10
+=================  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 
-The latest sink is budgeted at 3.28 ns, or 3.63 ns at 0.20 fF/um. The tree
-aims at 3.2 ns or less routed, because insertion delay moved by about
-0.15 ns between placements of earlier trees. The table is printed by
-``flow/clock_budget.py`` from the Liberty file.
+The latest sink is budgeted at 3.43 ns on a gated branch, against the
+3.5 ns limit, and the tree at 23.1 mW. The power estimate leaves out the delay cells and the
+clock pins' wire beyond the fixed wire lengths of the table. The table is
+printed by ``flow/clock_budget.py`` from the Liberty files
+(``make clock_budget``).
 
 Skew is the spread of arrival times over the core sinks (flops and SRAM
 clock pins) at each corner, measured on the routed database with the

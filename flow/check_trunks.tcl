@@ -44,10 +44,8 @@ set allowance [[[lindex [$block getRows] 0] getSite] getHeight]
 # ------------------------------------------------------------------------------
 # Trunk nets
 # ------------------------------------------------------------------------------
-# A trunk net is reached from a clock port through buffers and inverters
-# alone, and drives no flop and no SRAM. Clock gates are at the leaf level,
-# so a net may drive them and stay a trunk net, but nothing behind a gate is
-# followed.
+# A trunk net is reached from a clock port through buffers, inverters and
+# clock gates, and drives no flop and no SRAM.
 proc is_repeater {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -78,10 +76,7 @@ foreach clock {clk_core clk_reg clk_link} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match *lclkp* [[$inst getMaster] getName]]} {
-                continue
-            }
-            if {![is_repeater $inst]} {
+            if {![is_repeater $inst] && ![string match *lclkp* [[$inst getMaster] getName]]} {
                 set trunk 0
                 continue
             }

@@ -225,14 +225,22 @@ def main():
             rows.append((name, cell_name, count, fanout, wire, load, slew_in, delay, branch_total,
                          power(cell_name, count, load, slew_in, gated)))
 
-    print(f"{'Level':18} {'Cell':10} {'Count':>5} {'Fanout':>6} {'Wire um':>7} {'Load pF':>7} "
-          f"{'Slew in ns':>10} {'Stage ns':>8} {'Sum ns':>7} {'Power mW':>8}")
+    header = ["Level", "Cell", "Count", "Fanout", "Wire um", "Load pF", "Slew in ns", "Stage ns",
+              "Sum ns", "Power mW"]
+    lines = []
     estimate = 0.0
     for name, cell_name, count, fanout, wire, load, slew_in, delay, cumulative, mw in rows:
-        figure = f"{mw:8.2f}" if mw is not None else f"{'':8}"
         estimate += mw or 0.0
-        print(f"{name:18} {cell_name:10} {count!s:>5} {fanout:>6} {wire:>7} {load:7.3f} "
-              f"{slew_in:10.3f} {delay:8.3f} {cumulative:7.3f} {figure}")
+        lines.append([name[0].upper() + name[1:], f"``{cell_name}``", str(count), str(fanout), str(wire),
+                      f"{load:.3f}", f"{slew_in:.3f}", f"{delay:.3f}", f"{cumulative:.3f}",
+                      f"{mw:.2f}" if mw is not None else ""])
+    widths = [max(len(row[column]) for row in lines + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def text(row):
+        return "  ".join(value.ljust(width) if column < 2 else value.rjust(width)
+                         for column, (value, width) in enumerate(zip(row, widths))).rstrip()
+    print("\n".join([rule, text(header), rule] + [text(row) for row in lines] + [rule]))
     if power_cell is not None:
         print(f"clk_core tree estimate: {estimate:.1f} mW")
 

@@ -10,9 +10,8 @@ set prefix sky130_fd_sc_hd__
 set leaf_size    $::env(CLOCK_LEAF_SIZE)
 set leaf_span    [expr {int($::env(CLOCK_LEAF_SPAN) * $dbu)}]
 set tap_size     $::env(CLOCK_TAP_SIZE)
-set leaf_master  [$db findMaster ${prefix}$::env(CLOCK_LEAF_CELL)]
+set pin_master   [$db findMaster ${prefix}$::env(CLOCK_PIN_CELL)]
 set gate_master  [$db findMaster ${prefix}$::env(CLOCK_GATE_CELL)]
-set tap_master   [$db findMaster ${prefix}$::env(CLOCK_TAP_CELL)]
 set trunk_master [$db findMaster ${prefix}$::env(CLOCK_TRUNK_CELL)]
 
 # ------------------------------------------------------------------------------
@@ -49,6 +48,61 @@ proc split_groups {items size span} {
     set half   [expr {$count / 2}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
                    [split_groups [lrange $sorted $half end] $size $span]]
+}
+
+# Groups are grown from the westmost free item, each time by the item
+# nearest to the group's centre, while the group holds at most the given
+# count and spans at most the given half-perimeter.
+proc cluster_groups {items size span} {
+    set left   [lsort -integer -index 1 $items]
+    set groups {}
+    while {[llength $left] > 0} {
+        set seed [lindex $left 0]
+        set left [lrange $left 1 end]
+        lassign [lrange $seed 1 2] x0 y0
+        set x1 $x0
+        set y1 $y0
+        set group [list $seed]
+        set sx $x0
+        set sy $y0
+        while {[llength $group] < $size} {
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            set best ""
+            set best_distance 0
+            set index 0
+            foreach item $left {
+                lassign [lrange $item 1 2] x y
+                if {$x - [lindex $seed 1] > $span} {
+                    break
+                }
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign [lrange [lindex $left $best] 1 2] x y
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {$nx1 - $nx0 + $ny1 - $ny0 > $span} {
+                break
+            }
+            lassign [list $nx0 $ny0 $nx1 $ny1] x0 y0 x1 y1
+            lappend group [lindex $left $best]
+            set left [lreplace $left $best $best]
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        lappend groups $group
+    }
+    return $groups
 }
 
 proc centre {items} {
@@ -115,7 +169,7 @@ proc new_cell {master name input_net output_net xy} {
             $iterm connect $output_net
         }
     }
-    if {![string match clk_core_leaf* $name]} {
+    if {![string match clk_core_*leaf* $name]} {
         set xy [clear_of_macros $xy]
     }
     place_at $inst $xy
@@ -130,15 +184,50 @@ proc move_loads {group net} {
     }
 }
 
+# A group's buffer is the smallest of a list whose estimated load, pins and
+# wire along the half-perimeter, stays within the cell's limit.
+proc sized_master {group masters limits} {
+    set xs {}
+    set ys {}
+    set load 0.0
+    foreach item $group {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+        set iterm [lindex $item 0]
+        set port [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+        if {$port ne ""} {
+            set load [expr {$load + [get_property [lindex $port 0] capacitance]}]
+        }
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set load [expr {$load + $span * $::env(CLOCK_WIRE_CAP)}]
+    foreach master $masters limit $limits {
+        if {$limit eq "" || $load <= $limit} {
+            return $master
+        }
+    }
+    return [lindex $masters end]
+}
+
+proc masters {names} {
+    set masters {}
+    foreach name $names {
+        lappend masters [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+    }
+    return $masters
+}
+
 # Each group of sinks gets a leaf buffer at its centre on the given net.
-proc add_leaves {net items master size span name} {
+proc add_leaves {net items size span name masters limits} {
     set inputs {}
     set nets {}
-    set number 0
-    foreach group [split_groups $items $size $span] {
-        incr number
-        set leaf_net [new_net ${name}_$number]
-        set buffer   [new_cell $master ${name}_$number $net $leaf_net [centre $group]]
+    foreach group [cluster_groups $items $size $span] {
+        incr ::leaf_number
+        set leaf_net [new_net ${name}_$::leaf_number]
+        set buffer   [new_cell [sized_master $group $masters $limits] ${name}_$::leaf_number \
+                          $net $leaf_net [centre $group]]
         move_loads $group $leaf_net
         lappend inputs [concat [list [$buffer findITerm A]] [centre $group]]
         lappend nets $leaf_net
@@ -171,18 +260,22 @@ foreach iterm [$port_net getITerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Gate copies and leaf buffers
+# Gated branches
 # ------------------------------------------------------------------------------
-# A gate gets a copy for each small group of its flops, placed among them,
-# so that it drives them without a leaf buffer and holds the clock pin slew.
-# Every copy takes the gate's enables. Free flops and SRAM clock pins hang
-# on leaf buffers. Gate copies and leaf buffers make up the level below the
-# taps.
+# A gate's flops are spread over the band, so each gets gated leaf buffers
+# for small groups of flops, and a copy of the gate for each area of those
+# leaves. The copies stand at the tap level and switch at the full clock
+# rate, while the leaves behind them switch only when the enable is set.
+# Every copy takes the gate's enables.
 set gate_size    $::env(CLOCK_GATE_SIZE)
 set gate_span    [expr {int($::env(CLOCK_GATE_SPAN) * $dbu)}]
-set branch_items {}
+set tap_items    {}
+set trunk_nets   [list $port_net]
+set ::leaf_number 0
+set leaf_items   {}
 set leaf_nets    {}
 set copies       0
+set gated_leaves 0
 foreach gate $gates {
     set gclk  [[$gate findITerm GCLK] getNet]
     set loads {}
@@ -194,8 +287,14 @@ foreach gate $gates {
     $gate swapMaster $gate_master
     $gclk setSigType CLOCK
 
+    lassign [add_leaves $gclk $loads $leaf_size $leaf_span clk_core_gleaf \
+                 [masters $::env(CLOCK_GATED_LEAF_CELL)] {}] leaves nets
+    set leaf_items [concat $leaf_items $leaves]
+    set leaf_nets  [concat $leaf_nets $nets]
+    incr gated_leaves [llength $leaves]
+
     set copy 0
-    foreach group [split_groups $loads $gate_size $gate_span] {
+    foreach group [cluster_groups $leaves $gate_size $gate_span] {
         if {$copy == 0} {
             set cell $gate
             set net  $gclk
@@ -214,32 +313,36 @@ foreach gate $gates {
             incr copies
         }
         incr copy
-        lappend leaf_nets $net
-        place_at $cell [centre $group]
-        lappend branch_items [concat [list [$cell findITerm CLK]] [centre $group]]
+        lappend trunk_nets $net
+        place_at $cell [clear_of_macros [centre $group]]
+        lappend tap_items [concat [list [$cell findITerm CLK]] [centre $group]]
     }
 }
 
-lassign [add_leaves $port_net $free $leaf_master $leaf_size $leaf_span clk_core_leaf] inputs nets
-set leaf_nets    [concat $leaf_nets $nets]
-set branch_items [concat $branch_items $inputs]
-puts "Clock tree: [llength $gates] gates with $copies copies, [llength $inputs] leaf buffers"
+# ------------------------------------------------------------------------------
+# Free branches
+# ------------------------------------------------------------------------------
+# Free flops and SRAM clock pins hang on leaf buffers, and these on taps,
+# which also stand at the tap level.
+lassign [add_leaves $port_net $free $leaf_size $leaf_span clk_core_leaf \
+             [masters $::env(CLOCK_LEAF_CELLS)] $::env(CLOCK_LEAF_LOADS)] free_leaves nets
+set leaf_items [concat $leaf_items $free_leaves]
+set leaf_nets  [concat $leaf_nets $nets]
 
-# ------------------------------------------------------------------------------
-# Taps
-# ------------------------------------------------------------------------------
-set taps {}
-set trunk_nets [list $port_net]
-set number 0
-foreach group [split_groups $branch_items $tap_size [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]] {
+set taps       {}
+set number     0
+foreach group [cluster_groups $free_leaves $tap_size [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]] {
     incr number
     set net [new_net clk_core_tap$number]
-    set tap [new_cell $tap_master clk_core_tap$number $port_net $net [centre $group]]
+    set master [sized_master $group [masters $::env(CLOCK_TAP_CELLS)] $::env(CLOCK_TAP_LOADS)]
+    set tap [new_cell $master clk_core_tap$number $port_net $net [centre $group]]
     move_loads $group $net
     lappend taps [concat [list [$tap findITerm A]] [centre $group]]
     lappend trunk_nets $net
 }
-puts "Clock tree: $number taps"
+set tap_items [concat $tap_items $taps]
+puts "Clock tree: [llength $gates] gates with $copies copies and $gated_leaves gated leaves,\
+      [llength $free_leaves] free leaves on $number taps"
 
 # ------------------------------------------------------------------------------
 # Distribution from the pin to the taps
@@ -279,7 +382,7 @@ set head_gap   [expr {int($::env(CLOCK_HEAD_GAP) * $dbu)}]
 set core_top   [[$block getCoreArea] yMax]
 
 set pin_net [new_net clk_core_pin]
-new_cell $tap_master clk_core_pin $port_net $pin_net [list $port_x [expr {$core_top - $head_gap}]]
+new_cell $pin_master clk_core_pin $port_net $pin_net [list $port_x [expr {$core_top - $head_gap}]]
 lappend trunk_nets $pin_net
 
 # Each band has its own central driver, both at the top of the channel.
@@ -303,7 +406,7 @@ foreach band {north south} {
         set quarter ${band}_$side
         set parent  $centre_net($band)
         set quarter_taps {}
-        foreach item $taps {
+        foreach item $tap_items {
             set north [expr {[lindex $item 2] >= $strip_mid}]
             set west  [expr {[lindex $item 1] < $channel_x}]
             if {$north == ($band eq "north") && $west == ($side eq "west")} {
@@ -368,7 +471,7 @@ foreach iterm [$pin_net getITerms] {
         error "Clock tree: [[$iterm getInst] getName] left on the pin buffer's net"
     }
 }
-set inverters [expr {4 * [is_inverter $trunk_master] + 2 * [is_inverter $tap_master]}]
+set inverters [expr {4 * [is_inverter $trunk_master] + [is_inverter $pin_master]}]
 if {$inverters % 2 != 0} {
     error "Clock tree: $inverters inverters from the pin to a tap"
 }
@@ -426,7 +529,7 @@ set removed  0
 set inserted {}
 set levels [list heads $head_items $trunk_delays drivers $driver_items $trunk_delays \
                  sectors $sector_items $trunk_delays taps $taps $leaf_delays \
-                 "gates and leaves" $branch_items $leaf_delays]
+                 leaves $leaf_items $leaf_delays]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     foreach {level items delay_cells} $levels {
         estimate_parasitics -placement

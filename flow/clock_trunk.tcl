@@ -32,6 +32,8 @@ proc pin_kind {iterm} {
             set kind sink
         } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
             set kind repeater
+        } elseif {[string match *lclkp* [$master getName]]} {
+            set kind repeater
         }
     }
     set pin_kinds($key) $kind

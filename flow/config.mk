@@ -75,29 +75,36 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 # The clk_core tree is built by flow/clock_tree.tcl ahead of the tree
 # builder, which then builds clk_reg and clk_link only. Every driver is also
 # a branch point: a buffer at the pin, a central inverter, a head for each
-# half band, band drivers and sector drivers, then the taps. A gate gets a
-# copy for each group of up to 6 flops within 50 um, which holds the clock
-# pin slew without a leaf buffer, and free sinks hang on leaf buffers of up
-# to 12 within 120 um. The stage budget is derived in the specification,
-# section 13.2. The delay cells are listed with a first guess of their delay
-# at the slow corner, which each balance round corrects.
+# half band, band drivers and sector drivers. At the tap level stand the
+# copies of the clock gates, one for up to 6 gated leaf buffers within
+# 300 um, and taps for up to 14 free leaf buffers within 280 um. A leaf
+# buffer drives up to 12 sinks within 120 um, and is a clkbuf_4 where its
+# estimated load is 0.030 pF or less. The stage budget and the power of
+# each level are derived in the specification, section 13.2. The delay
+# cells are listed with a first guess of their delay at the slow corner,
+# which each balance round corrects.
 export CLOCK_TREE_TCL       = $(PROJECT_DIR)/flow/clock_tree.tcl
-export CLOCK_GATE_SIZE      = 6
-export CLOCK_GATE_SPAN      = 100
+export CLOCK_GATE_SIZE      = 4
+export CLOCK_GATE_SPAN      = 200
 export CLOCK_LEAF_SIZE      = 12
 export CLOCK_LEAF_SPAN      = 120
 export CLOCK_TAP_SIZE       = 14
 export CLOCK_TAP_SPAN       = 280
-export CLOCK_SECTOR_SIZE    = 16
+export CLOCK_SECTOR_SIZE    = 24
 export CLOCK_SECTOR_SPAN    = 800
 export CLOCK_DRIVER_SIZE    = 4
 export CLOCK_DRIVER_SPAN    = 1500
 export CLOCK_HEAD_SIZE      = 2
 export CLOCK_HEAD_GAP       = 20
 export CLOCK_MACRO_CLEARANCE = 20
+export CLOCK_PIN_CELL       = clkbuf_16
 export CLOCK_TRUNK_CELL     = clkinv_16
-export CLOCK_TAP_CELL       = clkbuf_16
-export CLOCK_LEAF_CELL      = clkbuf_8
+export CLOCK_TAP_CELLS      = clkbuf_8 clkbuf_16
+export CLOCK_TAP_LOADS      = 0.080
+export CLOCK_LEAF_CELLS     = clkbuf_4 clkbuf_8
+export CLOCK_LEAF_LOADS     = 0.030
+export CLOCK_GATED_LEAF_CELL = clkbuf_8
+export CLOCK_WIRE_CAP       = 0.0002
 export CLOCK_GATE_CELL      = sdlclkp_4
 export CLOCK_DELAY_CELLS    = clkdlybuf4s50_1:1.1 clkdlybuf4s25_1:0.7 clkdlybuf4s15_1:0.5 clkbuf_2:0.3 clkbuf_1:0.2
 export CLOCK_TRUNK_DELAY_CELLS = clkbuf_16:0.3

@@ -161,10 +161,7 @@ proc trunk_nets {block} {
                     continue
                 }
                 set inst [$iterm getInst]
-                if {[string match *lclkp* [[$inst getMaster] getName]]} {
-                    continue
-                }
-                if {![is_repeater $inst]} {
+                if {![is_repeater $inst] && ![string match *lclkp* [[$inst getMaster] getName]]} {
                     set trunk 0
                     continue
                 }

@@ -30,9 +30,10 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # ------------------------------------------------------------------------------
 # Clock trunks
 # ------------------------------------------------------------------------------
-# The leaf level holds the leaf buffers and the clock gates. A trunk net is
-# a clock net reached from the port through buffers and inverters alone,
-# which drives no flop and no SRAM. Nets behind a gate are leaf nets.
+# A trunk net is a clock net reached from the port through buffers,
+# inverters and clock gates, which drives no flop and no SRAM. Gate copies
+# stand at the tap level, so the nets from them to their leaf buffers are
+# trunk nets too.
 # The rule doubles the width and keeps the default spacing. With doubled
 # spacing the wire no longer fits between the via stacks that join the met1
 # rails to each met4 strap every row, and the router narrowed it there.
@@ -58,13 +59,14 @@ while {[llength $pending] > 0} {
         set cell   [lindex [get_lib_cells -quiet */[$master getName]] 0]
         if {[$master isBlock] || $cell eq ""} {
             set trunk 0
-        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter] \
+                  || [string match *lclkp* [$master getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
                     lappend pending [$out getNet]
                 }
             }
-        } elseif {![string match *lclkp* [$master getName]]} {
+        } else {
             set trunk 0
         }
     }
