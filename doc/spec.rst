@@ -1023,7 +1023,7 @@ The ``clk_core`` pin stands at the middle of the north edge, above the
 central channel of the SRAM strip. Every driver of the tree is also a branch
 point, and none carries more than about 1.5 mm of double-width wire or
 0.45 pF, because a single inverter driving 0.5 to 0.7 pF of branch wire costs
-far more delay than the wire itself. The trunk levels are:
+far more delay than the wire itself. The levels are:
 
 - a ``clkbuf_16`` at the pin, driving the trunk to the top of the channel;
 - two ``clkinv_16`` central drivers there, one for each band;
@@ -1031,32 +1031,33 @@ far more delay than the wire itself. The trunk levels are:
   channel for the north band and at its bottom for the south band;
 - ``clkinv_16`` band drivers, each driving up to four sector drivers along
   its half band;
-- ``clkinv_16`` sector drivers among their loads, up to 24 within 800 um.
+- ``clkinv_16`` sector drivers among their taps, up to 16 within 800 um;
+- ``clkbuf_8`` taps, each driving up to 14 gate copies or leaf buffers within
+  280 um, and a ``clkbuf_16`` where the estimated load exceeds 0.13 pF;
+- at the last level either a copy of a clock gate (``sdlclkp_4``), driving at
+  most eight of its flops within 100 um, or a leaf buffer driving at most
+  twelve free sinks within 120 um, a ``clkbuf_4`` up to an estimated
+  0.030 pF and a ``clkbuf_8`` above it.
 
-The sector drivers feed the tap level, which holds two kinds of branch:
+Groups at each level are grown from the westmost free item by the item
+nearest to the group's centre, as long as the group keeps to its count and
+span. The flops of one gate are spread over 300 to 1,500 um, interleaved
+with other gates' flops, so this fills the copies about twice as well as
+cutting a gate's flops in halves. Every copy takes the gate's enables, and
+the enable nets are buffered to hold the 1.0 ns data transition limit.
 
-- Gated branches. The flops of one clock gate are spread over up to
-  1.5 mm, because each sits beside the logic of its bit. They are grouped
-  into gated leaf buffers (``clkbuf_8``) of up to twelve flops within
-  120 um, and the gate gets a copy (``sdlclkp_4``) for up to four of its
-  leaf buffers within 200 um. Every copy takes the gate's enables.
-- Free branches. Free flops and the SRAM clock pins hang on leaf buffers of
-  up to twelve sinks within 120 um, a ``clkbuf_4`` where the estimated load
-  is 0.030 pF or less and a ``clkbuf_8`` above it. Up to fourteen leaf
-  buffers within 280 um hang on a tap, a ``clkbuf_8`` up to an estimated
-  0.080 pF and a ``clkbuf_16`` above it.
-
-A gate copy and the leaf buffers behind it switch only while the enable is
-set, which on the workload is 2.2% of the cycles, weighted by flops. The
-gated leaves therefore cost little power, and the copies only spend the
-energy of their latch on each clock edge. Placing the copies at the tap
-level rather than beside the flops trades that saving for one more cell
-delay behind the sector driver, which the insertion limit can carry.
+Most of the tree's power is spent at the full clock rate in the three lowest
+levels. A copy's latch takes about 2.3 uW at each clock edge even while it
+is closed, and its output switches only with its enable (2.2% of the cycles
+on the workload, weighted by flops). Copies are therefore as few as the
+150 ps clock-pin slew at the typical corner allows, which a ``sdlclkp_4``
+holds up to about 0.045 pF. Smaller gate cells spend about the same energy in
+the latch, so they save nothing. Taps and leaves are the smallest cells that
+hold the slew limits, because the internal energy of a ``clkbuf_16`` is
+about five times that of a ``clkbuf_4``.
 
 A branch that the clock reaches early gets a delay cell at its input, from
-the heads down, so that one cell serves a whole early branch. Free branches
-take them at the tap or the leaf, and gated branches at the gated leaf,
-behind the copy, where they switch only with the gated clock. A branch is
+the heads down, so that one cell serves a whole early branch. A branch is
 padded to within 0.15 ns of the latest sink, which leaves 0.45 ns of the
 skew limit to routing and the corners.
 
@@ -1064,28 +1065,28 @@ The table below gives the stage budget at ss_100C_1v60 with the late
 derates (1.134 on cells, 1.05 on wires), from the kit's Liberty tables at
 0.15 fF/um and 0.09 ohm/um of double-width wire, and an estimate of each
 level's power at tt_025C_1v80 from the Liberty energy tables at 80 MHz.
-Counts are those of the built tree, and the port driver is the ``buf_4``
-that the constraints assume. The two branches below the sector drivers are
-given separately.
+Loads are those of the largest group at each level, and counts those of the
+built tree, so the power figures are upper bounds. The port driver is the
+``buf_4`` that the constraints assume.
 
-=================  =============  =====  ======  =======  =======  ==========  ========  ======  ========
-Level              Cell           Count  Fanout  Wire um  Load pF  Slew in ns  Stage ns  Sum ns  Power mW
-=================  =============  =====  ======  =======  =======  ==========  ========  ======  ========
-Port driver        ``buf_4``          1       1       40    0.013       0.010     0.211   0.211
-Pin buffer         ``clkbuf_16``      1       2      380    0.134       0.085     0.412   0.623      0.05
-Central driver     ``clkinv_16``      2       8      200    0.337       0.228     0.446   1.068      0.19
-Half-band head     ``clkinv_16``     12       2     1500    0.302       0.359     0.484   1.552      1.01
-Band driver        ``clkinv_16``     23       4     1000    0.303       0.322     0.481   2.033      1.94
-Sector driver      ``clkinv_16``     88      14      700    0.161       0.339     0.336   2.369      4.17
-Gate copy          ``sdlclkp_4``   1120       4      300    0.061       0.196     0.609   2.978      3.98
-Gated leaf buffer  ``clkbuf_8``    2279      12      200    0.050       0.305     0.456   3.434      1.02
-Tap                ``clkbuf_16``     60      14      400    0.115       0.196     0.446   2.815      2.66
-Leaf buffer        ``clkbuf_8``     404      12      200    0.050       0.202     0.406   3.221      8.10
-=================  =============  =====  ======  =======  =======  ==========  ========  ======  ========
+==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
+Level           Cell           Count  Fanout  Wire um  Load pF  Slew in ns  Stage ns  Sum ns  Power mW
+==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
+Port driver     ``buf_4``          1       1       40    0.013       0.010     0.211   0.211
+Pin buffer      ``clkbuf_16``      1       2      380    0.134       0.085     0.412   0.623      0.05
+Central driver  ``clkinv_16``      2       4      200    0.183       0.228     0.311   0.934      0.11
+Half-band head  ``clkinv_16``      6       2     1500    0.302       0.208     0.402   1.336      0.51
+Band driver     ``clkinv_16``     10       4     1000    0.303       0.305     0.472   1.808      0.84
+Sector driver   ``clkinv_16``     33      10      700    0.144       0.337     0.319   2.127      1.42
+Tap             ``clkbuf_8``     239      14      400    0.116       0.183     0.537   2.664      8.93
+Gate copy       ``sdlclkp_4``   2520       8      100    0.028       0.319     0.536   3.200      8.51
+Leaf buffer     ``clkbuf_8``     404      12      200    0.050       0.319     0.462   3.127      8.07
+==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 
-The latest sink is budgeted at 3.43 ns on a gated branch, against the
-3.5 ns limit, and the tree at 23.1 mW. The power estimate leaves out the delay cells and the
-clock pins' wire beyond the fixed wire lengths of the table. The table is
+The latest sink is budgeted at 3.20 ns, against the 3.5 ns limit. The
+power estimate leaves out the delay cells, the ``clk_reg`` and ``clk_link``
+trees and the wire beyond the table's lengths; the tree stage's own power
+run gives the whole clock network (``make clock_power``). The table is
 printed by ``flow/clock_budget.py`` from the Liberty files
 (``make clock_budget``).
 

@@ -128,23 +128,22 @@ def pin_capacitance(text, cell, pin):
 # The wire lengths are those of the tree's structure on the fixed outline,
 # and the counts those of the built tree.
 TRUNK = [
-    ("port driver",    "buf_4",     1,     1,  ("clkbuf_16", "A"),   40),
-    ("pin buffer",     "clkbuf_16", 1,     2,  ("clkinv_16", "A"),   380),
-    ("central driver", "clkinv_16", 2,     8,  ("clkinv_16", "A"),   200),
-    ("half-band head", "clkinv_16", 12,    2,  ("clkinv_16", "A"),   1500),
-    ("band driver",    "clkinv_16", 23,    4,  ("clkinv_16", "A"),   1000),
-    ("sector driver",  "clkinv_16", 88,    14, ("sdlclkp_4", "CLK"), 700),
+    ("port driver",    "buf_4",     1,    1,  ("clkbuf_16", "A"),   40),
+    ("pin buffer",     "clkbuf_16", 1,    2,  ("clkinv_16", "A"),   380),
+    ("central driver", "clkinv_16", 2,    4,  ("clkinv_16", "A"),   200),
+    ("half-band head", "clkinv_16", 6,    2,  ("clkinv_16", "A"),   1500),
+    ("band driver",    "clkinv_16", 10,   4,  ("clkinv_16", "A"),   1000),
+    ("sector driver",  "clkinv_16", 33,   10, ("clkbuf_8", "A"),    700),
+    ("tap",            "clkbuf_8",  239,  14, ("sdlclkp_4", "CLK"), 400),
 ]
-# The two branches below a sector driver. Gated cells switch only while
-# their gate is open.
+# The two kinds of branch below a tap, each at its largest group. A gate
+# copy's output switches only while its gate is open.
 BRANCHES = {
     "gated": [
-        ("gate copy",         "sdlclkp_4", 1120, 4,  ("clkbuf_8", "A"),  300, True),
-        ("gated leaf buffer", "clkbuf_8",  2279, 12, ("sdfxtp_1", "CLK"), 200, True),
+        ("gate copy",   "sdlclkp_4", 2520, 8,  ("sdfxtp_1", "CLK"), 100, True),
     ],
     "free": [
-        ("tap",               "clkbuf_16", 60,   14, ("clkbuf_8", "A"),  400, False),
-        ("leaf buffer",       "clkbuf_8",  404,  12, ("sdfxtp_1", "CLK"), 200, False),
+        ("leaf buffer", "clkbuf_8",  404,  12, ("sdfxtp_1", "CLK"), 200, False),
     ],
 }
 

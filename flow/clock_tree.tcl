@@ -11,7 +11,6 @@ set leaf_size    $::env(CLOCK_LEAF_SIZE)
 set leaf_span    [expr {int($::env(CLOCK_LEAF_SPAN) * $dbu)}]
 set tap_size     $::env(CLOCK_TAP_SIZE)
 set pin_master   [$db findMaster ${prefix}$::env(CLOCK_PIN_CELL)]
-set gate_master  [$db findMaster ${prefix}$::env(CLOCK_GATE_CELL)]
 set trunk_master [$db findMaster ${prefix}$::env(CLOCK_TRUNK_CELL)]
 
 # ------------------------------------------------------------------------------
@@ -260,22 +259,21 @@ foreach iterm [$port_net getITerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Gated branches
+# Gate copies and leaf buffers
 # ------------------------------------------------------------------------------
-# A gate's flops are spread over the band, so each gets gated leaf buffers
-# for small groups of flops, and a copy of the gate for each area of those
-# leaves. The copies stand at the tap level and switch at the full clock
-# rate, while the leaves behind them switch only when the enable is set.
-# Every copy takes the gate's enables.
+# A gate gets a copy for each small group of its flops, placed among them,
+# so that it drives them without a leaf buffer. Every copy takes the gate's
+# enables, and is the smaller gate where its load allows. Free flops and
+# SRAM clock pins hang on leaf buffers. Gate copies and leaf buffers make up
+# the level below the taps.
 set gate_size    $::env(CLOCK_GATE_SIZE)
 set gate_span    [expr {int($::env(CLOCK_GATE_SPAN) * $dbu)}]
-set tap_items    {}
+set gate_masters [masters $::env(CLOCK_GATE_CELLS)]
 set trunk_nets   [list $port_net]
-set ::leaf_number 0
-set leaf_items   {}
+set branch_items {}
 set leaf_nets    {}
 set copies       0
-set gated_leaves 0
+set ::leaf_number 0
 foreach gate $gates {
     set gclk  [[$gate findITerm GCLK] getNet]
     set loads {}
@@ -284,22 +282,17 @@ foreach gate $gates {
             lappend loads [concat [list $iterm] [pin_xy $iterm]]
         }
     }
-    $gate swapMaster $gate_master
     $gclk setSigType CLOCK
 
-    lassign [add_leaves $gclk $loads $leaf_size $leaf_span clk_core_gleaf \
-                 [masters $::env(CLOCK_GATED_LEAF_CELL)] {}] leaves nets
-    set leaf_items [concat $leaf_items $leaves]
-    set leaf_nets  [concat $leaf_nets $nets]
-    incr gated_leaves [llength $leaves]
-
     set copy 0
-    foreach group [cluster_groups $leaves $gate_size $gate_span] {
+    foreach group [cluster_groups $loads $gate_size $gate_span] {
+        set master [sized_master $group $gate_masters $::env(CLOCK_GATE_LOADS)]
         if {$copy == 0} {
             set cell $gate
             set net  $gclk
+            $gate swapMaster $master
         } else {
-            set cell [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy"]
+            set cell [odb::dbInst_create $block $master "[$gate getName]_copy$copy"]
             set net  [new_net "[$gclk getName]_copy$copy"]
             foreach iterm [$gate getITerms] {
                 set pin [[$iterm getMTerm] getName]
@@ -313,36 +306,33 @@ foreach gate $gates {
             incr copies
         }
         incr copy
-        lappend trunk_nets $net
-        place_at $cell [clear_of_macros [centre $group]]
-        lappend tap_items [concat [list [$cell findITerm CLK]] [centre $group]]
+        lappend leaf_nets $net
+        place_at $cell [centre $group]
+        lappend branch_items [concat [list [$cell findITerm CLK]] [centre $group]]
     }
 }
 
-# ------------------------------------------------------------------------------
-# Free branches
-# ------------------------------------------------------------------------------
-# Free flops and SRAM clock pins hang on leaf buffers, and these on taps,
-# which also stand at the tap level.
 lassign [add_leaves $port_net $free $leaf_size $leaf_span clk_core_leaf \
-             [masters $::env(CLOCK_LEAF_CELLS)] $::env(CLOCK_LEAF_LOADS)] free_leaves nets
-set leaf_items [concat $leaf_items $free_leaves]
-set leaf_nets  [concat $leaf_nets $nets]
+             [masters $::env(CLOCK_LEAF_CELLS)] $::env(CLOCK_LEAF_LOADS)] inputs nets
+set leaf_nets    [concat $leaf_nets $nets]
+set branch_items [concat $branch_items $inputs]
+puts "Clock tree: [llength $gates] gates with $copies copies, [llength $inputs] leaf buffers"
 
-set taps       {}
-set number     0
-foreach group [cluster_groups $free_leaves $tap_size [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]] {
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set taps   {}
+set number 0
+foreach group [cluster_groups $branch_items $tap_size [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]] {
     incr number
-    set net [new_net clk_core_tap$number]
+    set net    [new_net clk_core_tap$number]
     set master [sized_master $group [masters $::env(CLOCK_TAP_CELLS)] $::env(CLOCK_TAP_LOADS)]
-    set tap [new_cell $master clk_core_tap$number $port_net $net [centre $group]]
+    set tap    [new_cell $master clk_core_tap$number $port_net $net [centre $group]]
     move_loads $group $net
     lappend taps [concat [list [$tap findITerm A]] [centre $group]]
     lappend trunk_nets $net
 }
-set tap_items [concat $tap_items $taps]
-puts "Clock tree: [llength $gates] gates with $copies copies and $gated_leaves gated leaves,\
-      [llength $free_leaves] free leaves on $number taps"
+puts "Clock tree: $number taps"
 
 # ------------------------------------------------------------------------------
 # Distribution from the pin to the taps
@@ -406,7 +396,7 @@ foreach band {north south} {
         set quarter ${band}_$side
         set parent  $centre_net($band)
         set quarter_taps {}
-        foreach item $tap_items {
+        foreach item $taps {
             set north [expr {[lindex $item 2] >= $strip_mid}]
             set west  [expr {[lindex $item 1] < $channel_x}]
             if {$north == ($band eq "north") && $west == ($side eq "west")} {
@@ -529,7 +519,7 @@ set removed  0
 set inserted {}
 set levels [list heads $head_items $trunk_delays drivers $driver_items $trunk_delays \
                  sectors $sector_items $trunk_delays taps $taps $leaf_delays \
-                 leaves $leaf_items $leaf_delays]
+                 "gates and leaves" $branch_items $leaf_delays]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     foreach {level items delay_cells} $levels {
         estimate_parasitics -placement
