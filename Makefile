@@ -54,7 +54,7 @@ endef
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
-PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/draw_flops.tcl flow/clock_groups.tcl
 
 $(eval $(call stamp,$(FLOW_OUT)/synth.stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS)))
 $(eval $(call stamp,$(FLOW_OUT)/floorplan.stamp,$(FLOORPLAN_INPUTS) $(SRAM_LEFS) $(CELL_LEF)))
@@ -273,7 +273,7 @@ reset_sim_bad:
 # ------------------------------------------------------------------------------
 .PHONY: cts grt route final gds
 
-CTS_INPUTS := flow/config.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl tools/tools.mk
+CTS_INPUTS := flow/config.mk flow/cts.tcl flow/clock_tree.tcl flow/clock_groups.tcl flow/post_cts.tcl tools/tools.mk
 GRT_INPUTS := flow/config.mk flow/route.tcl flow/antenna.tcl tools/trunk_layers.tcl
 
 $(eval $(call stamp,$(FLOW_OUT)/cts.stamp,$(CTS_INPUTS)))

@@ -1033,18 +1033,22 @@ far more delay than the wire itself. The levels are:
   its half band;
 - ``clkinv_16`` sector drivers among their taps, up to 16 within 800 um;
 - ``clkbuf_8`` taps, each driving up to 14 gate copies or leaf buffers within
-  280 um, and a ``clkbuf_16`` where the estimated load exceeds 0.13 pF;
+  280 um, and a ``clkbuf_16`` where the estimated load exceeds 0.10 pF;
 - at the last level either a copy of a clock gate (``sdlclkp_4``), driving at
-  most eight of its flops within 100 um, or a leaf buffer driving at most
+  most six of its flops within 100 um, or a leaf buffer driving at most
   twelve free sinks within 120 um, a ``clkbuf_4`` up to an estimated
   0.030 pF and a ``clkbuf_8`` above it.
 
 Groups at each level are grown from the westmost free item by the item
 nearest to the group's centre, as long as the group keeps to its count and
 span. The flops of one gate are spread over 300 to 1,500 um, interleaved
-with other gates' flops, so this fills the copies about twice as well as
-cutting a gate's flops in halves. Every copy takes the gate's enables, and
-the enable nets are buffered to hold the 1.0 ns data transition limit.
+with other gates' flops, because each sits beside the logic of its bit. So
+ahead of detailed placement the flops of each gate are grouped in the same
+way over 200 um, and each flop is moved half way to its group's centre,
+21 um on average, which the detailed placer then legalizes. The tree then
+needs 2,320 gates and copies, against 4,305 in release 1.0. Every copy takes
+the gate's enables, and the enable nets are buffered to hold the 1.0 ns data
+transition limit.
 
 Most of the tree's power is spent at the full clock rate in the three lowest
 levels. A copy's latch takes about 2.3 uW at each clock edge even while it
@@ -1076,14 +1080,14 @@ Port driver     ``buf_4``          1       1       40    0.013       0.010     0
 Pin buffer      ``clkbuf_16``      1       2      380    0.134       0.085     0.412   0.623      0.05
 Central driver  ``clkinv_16``      2       4      200    0.183       0.228     0.311   0.934      0.11
 Half-band head  ``clkinv_16``      6       2     1500    0.302       0.208     0.402   1.336      0.51
-Band driver     ``clkinv_16``     10       4     1000    0.303       0.305     0.472   1.808      0.84
-Sector driver   ``clkinv_16``     33      10      700    0.144       0.337     0.319   2.127      1.42
-Tap             ``clkbuf_8``     239      14      400    0.116       0.183     0.537   2.664      8.93
-Gate copy       ``sdlclkp_4``   2520       8      100    0.028       0.319     0.536   3.200      8.51
-Leaf buffer     ``clkbuf_8``     404      12      200    0.050       0.319     0.462   3.127      8.07
+Band driver     ``clkinv_16``      8       4     1000    0.303       0.305     0.472   1.808      0.68
+Sector driver   ``clkinv_16``     25      16      700    0.168       0.337     0.342   2.150      1.23
+Tap             ``clkbuf_8``     211      14      400    0.116       0.201     0.547   2.697      7.88
+Gate copy       ``sdlclkp_4``   2320       6      100    0.025       0.319     0.523   3.221      7.79
+Leaf buffer     ``clkbuf_8``     405      12      200    0.050       0.319     0.462   3.160      8.09
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 
-The latest sink is budgeted at 3.20 ns, against the 3.5 ns limit. The
+The latest sink is budgeted at 3.22 ns, against the 3.5 ns limit. The
 power estimate leaves out the delay cells, the ``clk_reg`` and ``clk_link``
 trees and the wire beyond the table's lengths; the tree stage's own power
 run gives the whole clock network (``make clock_power``). The table is

@@ -49,71 +49,7 @@ proc split_groups {items size span} {
                    [split_groups [lrange $sorted $half end] $size $span]]
 }
 
-# Groups are grown from the westmost free item, each time by the item
-# nearest to the group's centre, while the group holds at most the given
-# count and spans at most the given half-perimeter.
-proc cluster_groups {items size span} {
-    set left   [lsort -integer -index 1 $items]
-    set groups {}
-    while {[llength $left] > 0} {
-        set seed [lindex $left 0]
-        set left [lrange $left 1 end]
-        lassign [lrange $seed 1 2] x0 y0
-        set x1 $x0
-        set y1 $y0
-        set group [list $seed]
-        set sx $x0
-        set sy $y0
-        while {[llength $group] < $size} {
-            set cx [expr {$sx / [llength $group]}]
-            set cy [expr {$sy / [llength $group]}]
-            set best ""
-            set best_distance 0
-            set index 0
-            foreach item $left {
-                lassign [lrange $item 1 2] x y
-                if {$x - [lindex $seed 1] > $span} {
-                    break
-                }
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
-            }
-            if {$best eq ""} {
-                break
-            }
-            lassign [lrange [lindex $left $best] 1 2] x y
-            set nx0 [expr {min($x0, $x)}]
-            set ny0 [expr {min($y0, $y)}]
-            set nx1 [expr {max($x1, $x)}]
-            set ny1 [expr {max($y1, $y)}]
-            if {$nx1 - $nx0 + $ny1 - $ny0 > $span} {
-                break
-            }
-            lassign [list $nx0 $ny0 $nx1 $ny1] x0 y0 x1 y1
-            lappend group [lindex $left $best]
-            set left [lreplace $left $best $best]
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        lappend groups $group
-    }
-    return $groups
-}
-
-proc centre {items} {
-    set sx 0
-    set sy 0
-    foreach item $items {
-        set sx [expr {$sx + [lindex $item 1]}]
-        set sy [expr {$sy + [lindex $item 2]}]
-    }
-    set count [llength $items]
-    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
+source $::env(CLOCK_GROUPS_TCL)
 
 # A net never takes the name of a cell, which Verilog forbids.
 proc new_net {name} {
@@ -263,12 +199,11 @@ foreach iterm [$port_net getITerms] {
 # ------------------------------------------------------------------------------
 # A gate gets a copy for each small group of its flops, placed among them,
 # so that it drives them without a leaf buffer. Every copy takes the gate's
-# enables, and is the smaller gate where its load allows. Free flops and
-# SRAM clock pins hang on leaf buffers. Gate copies and leaf buffers make up
-# the level below the taps.
+# enables. Free flops and SRAM clock pins hang on leaf buffers. Gate copies
+# and leaf buffers make up the level below the taps.
 set gate_size    $::env(CLOCK_GATE_SIZE)
 set gate_span    [expr {int($::env(CLOCK_GATE_SPAN) * $dbu)}]
-set gate_masters [masters $::env(CLOCK_GATE_CELLS)]
+set gate_master  [[ord::get_db] findMaster sky130_fd_sc_hd__$::env(CLOCK_GATE_CELL)]
 set trunk_nets   [list $port_net]
 set branch_items {}
 set leaf_nets    {}
@@ -286,13 +221,12 @@ foreach gate $gates {
 
     set copy 0
     foreach group [cluster_groups $loads $gate_size $gate_span] {
-        set master [sized_master $group $gate_masters $::env(CLOCK_GATE_LOADS)]
         if {$copy == 0} {
             set cell $gate
             set net  $gclk
-            $gate swapMaster $master
+            $gate swapMaster $gate_master
         } else {
-            set cell [odb::dbInst_create $block $master "[$gate getName]_copy$copy"]
+            set cell [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy"]
             set net  [new_net "[$gclk getName]_copy$copy"]
             foreach iterm [$gate getITerms] {
                 set pin [[$iterm getMTerm] getName]

@@ -60,10 +60,16 @@ export IO_PLACER_V           = met2
 # Placement
 # ------------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/draw_flops.tcl
+export CLOCK_GROUPS_TCL              = $(PROJECT_DIR)/flow/clock_groups.tcl
 export SCAN_CHAINS            = 8
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
+# The flops of each clock gate are grouped over twice the span of a gate
+# copy, and drawn half way to their group's centre.
+export DRAW_SPAN              = 200
+export DRAW_PULL              = 0.5
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -75,16 +81,15 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 # The clk_core tree is built by flow/clock_tree.tcl ahead of the tree
 # builder, which then builds clk_reg and clk_link only. Every driver is also
 # a branch point: a buffer at the pin, a central inverter, a head for each
-# half band, band drivers and sector drivers. At the tap level stand the
-# copies of the clock gates, one for up to 6 gated leaf buffers within
-# 300 um, and taps for up to 14 free leaf buffers within 280 um. A leaf
-# buffer drives up to 12 sinks within 120 um, and is a clkbuf_4 where its
-# estimated load is 0.030 pF or less. The stage budget and the power of
-# each level are derived in the specification, section 13.2. The delay
-# cells are listed with a first guess of their delay at the slow corner,
-# which each balance round corrects.
+# half band, band drivers, sector drivers and taps. A gate gets a copy for
+# each group of up to 6 of its flops within 100 um, and free sinks hang on
+# leaf buffers of up to 12 within 120 um. Taps and leaf buffers are sized to
+# their estimated load, pins and 0.2 fF per um of half-perimeter.
+# The stage budget and the power of each level are derived in the
+# specification, section 13.2. The delay cells are listed with a first guess
+# of their delay at the slow corner, which each balance round corrects.
 export CLOCK_TREE_TCL       = $(PROJECT_DIR)/flow/clock_tree.tcl
-export CLOCK_GATE_SIZE      = 8
+export CLOCK_GATE_SIZE      = 6
 export CLOCK_GATE_SPAN      = 100
 export CLOCK_LEAF_SIZE      = 12
 export CLOCK_LEAF_SPAN      = 120
@@ -100,12 +105,11 @@ export CLOCK_MACRO_CLEARANCE = 20
 export CLOCK_PIN_CELL       = clkbuf_16
 export CLOCK_TRUNK_CELL     = clkinv_16
 export CLOCK_TAP_CELLS      = clkbuf_8 clkbuf_16
-export CLOCK_TAP_LOADS      = 0.130
+export CLOCK_TAP_LOADS      = 0.100
 export CLOCK_LEAF_CELLS     = clkbuf_4 clkbuf_8
 export CLOCK_LEAF_LOADS     = 0.030
 export CLOCK_WIRE_CAP       = 0.0002
-export CLOCK_GATE_CELLS     = sdlclkp_4
-export CLOCK_GATE_LOADS     =
+export CLOCK_GATE_CELL      = sdlclkp_4
 export CLOCK_DELAY_CELLS    = clkdlybuf4s50_1:1.1 clkdlybuf4s25_1:0.7 clkdlybuf4s15_1:0.5 clkbuf_2:0.3 clkbuf_1:0.2
 export CLOCK_TRUNK_DELAY_CELLS = clkbuf_16:0.3
 export CLOCK_BALANCE_MARGIN = 0.15
