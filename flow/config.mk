@@ -144,7 +144,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The ECO repairs against extracted parasitics, so its margins are small.
 # Sign-off read hold at the fast corner within 0.01 ns of zero on a port
 # path that the flow's repair had left at its margin on estimated wires.
-export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN  = 0.05
-export ECO_ROUNDS       = 3
-export ECO_TRUNK_PASSES = 8
+# Sign-off's antenna check failed a net that the ECO's repair had left at
+# exactly its ratio, so that repair keeps a margin.
+export ECO_SETUP_MARGIN   = 0.1
+export ECO_HOLD_MARGIN    = 0.05
+export ECO_ROUNDS         = 3
+export ECO_TRUNK_PASSES   = 8
+export ECO_ANTENNA_MARGIN = 5

@@ -38,6 +38,15 @@ proc extract {} {
     }
 }
 
+# A bridge put in by the repair can leave a net at exactly its ratio, which
+# sign-off fails and the flow's checker passes, so the repair keeps a margin.
+proc repair_antenna_rounds {} {
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+        detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
+    }
+}
+
 proc summary {label} {
     set setup [worst_slack -max]
     set hold  [worst_slack -min]
@@ -114,10 +123,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     global_route -end_incremental
     if {[llength $touched] > 0} {
         detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
-        for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-            repair_antennas
-            detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
-        }
+        repair_antenna_rounds
     }
 
     extract
@@ -356,10 +362,7 @@ for {set pass 1} {$pass <= $::env(ECO_TRUNK_PASSES)} {incr pass} {
         odb::dbWire_destroy [$net getWire]
     }
     detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas
-        detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
-    }
+    repair_antenna_rounds
 }
 
 extract
