@@ -1045,7 +1045,7 @@ span. The flops of one gate are spread over 300 to 1,500 um, interleaved
 with other gates' flops, because each sits beside the logic of its bit. So
 ahead of detailed placement the flops of each gate are grouped in the same
 way over 200 um, and each flop is moved half way to its group's centre,
-21 um on average, which the detailed placer then legalizes. The tree then
+19 um on average, which the detailed placer then legalizes. The tree then
 needs 2,320 gates and copies, against 4,305 in release 1.0. Every copy takes
 the gate's enables, and the enable nets are buffered to hold the 1.0 ns data
 transition limit.
