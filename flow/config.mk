@@ -144,8 +144,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The ECO repairs against extracted parasitics, so its margins are small.
 # Sign-off read hold at the fast corner within 0.01 ns of zero on a port
 # path that the flow's repair had left at its margin on estimated wires.
-# Sign-off's antenna check failed a net that the ECO's repair had left at
-# exactly its ratio, so that repair keeps a margin.
+# Sign-off's antenna check failed a net at exactly its ratio, which the
+# flow's checker passes, so the ECO's antenna repair keeps a margin.
 export ECO_SETUP_MARGIN   = 0.1
 export ECO_HOLD_MARGIN    = 0.05
 export ECO_ROUNDS         = 3

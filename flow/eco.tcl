@@ -38,12 +38,16 @@ proc extract {} {
     }
 }
 
-# A bridge put in by the repair can leave a net at exactly its ratio, which
-# sign-off fails and the flow's checker passes, so the repair keeps a margin.
+# Sign-off's antenna check failed a net at exactly its ratio that the
+# flow's checker passes, so every repair also takes the nets within a margin
+# of their ratios below it, whether or not the checker finds a violation.
 proc repair_antenna_rounds {} {
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    for {set round 1} {$round <= 3} {incr round} {
         repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
         detailed_route -output_drc [file join $::env(ECO_DIR) eco_drc.rpt] -verbose 0
+        if {[check_antennas] == 0} {
+            break
+        }
     }
 }
 
@@ -222,6 +226,10 @@ proc narrow_segments {net allowance wide} {
     }
     return $found
 }
+
+# A round that changed nothing repaired no antenna, so the nets near their
+# ratios get a repair here, and the passes below find any trunk it narrowed.
+repair_antenna_rounds
 
 set allowance [[[lindex [$block getRows] 0] getSite] getHeight]
 set wide      [expr {2 * [[[ord::get_db_tech] findLayer met3] getWidth]}]
