@@ -388,12 +388,16 @@ checks:
 	done; \
 	exit $$status
 
-# Each corner runs in a session of its own, and both are reported before
-# the target fails on either.
+# Each corner runs in a session of its own with its own extraction, the
+# kit's maximum RC at the slow corner and its minimum at the fast one, and
+# both are reported before the target fails on either. The flow's single
+# extraction read the slow corner's latest sink 0.37 ns early.
+CLOCK_SPEF_DIR ?= $(BUILD)/views
+
 clock_report: $(SRAM_LIBS)
 	@status=0; \
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    CORNER=$$corner ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
+	    CORNER=$$corner ODB=$(CHECK_ODB) SPEF=$(CLOCK_SPEF_DIR)/mle_$$corner.spef SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
 	    SKEW_LIMIT=$(SKEW_LIMIT) INSERTION_LIMIT=$(INSERTION_LIMIT) \
 	    $(PNR_SCRIPT) flow/check_clocks.tcl || status=1; \
 	done; \

@@ -1029,11 +1029,12 @@ far more delay than the wire itself. The levels are:
 - two ``clkinv_16`` central drivers there, one for each band;
 - ``clkinv_16`` heads, each driving up to two band drivers, at the top of the
   channel for the north band and at its bottom for the south band;
-- ``clkinv_16`` band drivers, each driving up to four sector drivers along
-  its half band;
+- ``clkinv_16`` band drivers, each driving up to four sector drivers within
+  1,000 um along its half band;
 - ``clkinv_16`` sector drivers among their taps, up to 16 within 800 um;
-- ``clkbuf_8`` taps, each driving up to 14 gate copies or leaf buffers within
-  280 um, and a ``clkbuf_16`` where the estimated load exceeds 0.10 pF;
+- taps, each driving up to 14 gate copies or leaf buffers within 280 um, a
+  ``clkbuf_16`` where the estimated load exceeds 0.06 pF and a ``clkbuf_8``
+  below it;
 - at the last level either a copy of a clock gate (``sdlclkp_4``), driving at
   most six of its flops within 100 um, or a leaf buffer driving at most
   twelve free sinks within 120 um, a ``clkbuf_4`` up to an estimated
@@ -1080,14 +1081,14 @@ Port driver     ``buf_4``          1       1       40    0.013       0.010     0
 Pin buffer      ``clkbuf_16``      1       2      380    0.134       0.085     0.412   0.623      0.05
 Central driver  ``clkinv_16``      2       4      200    0.183       0.228     0.311   0.934      0.11
 Half-band head  ``clkinv_16``      6       2     1500    0.302       0.208     0.402   1.336      0.51
-Band driver     ``clkinv_16``      8       4     1000    0.303       0.305     0.472   1.808      0.68
+Band driver     ``clkinv_16``     10       4     1000    0.303       0.305     0.472   1.808      0.84
 Sector driver   ``clkinv_16``     25      16      700    0.168       0.337     0.342   2.150      1.23
-Tap             ``clkbuf_8``     211      14      400    0.116       0.201     0.547   2.697      7.88
-Gate copy       ``sdlclkp_4``   2320       6      100    0.025       0.319     0.523   3.221      7.79
-Leaf buffer     ``clkbuf_8``     405      12      200    0.050       0.319     0.462   3.160      8.09
+Tap             ``clkbuf_16``    211      14      400    0.116       0.201     0.450   2.600      9.39
+Gate copy       ``sdlclkp_4``   2320       6      100    0.025       0.203     0.477   3.077      7.75
+Leaf buffer     ``clkbuf_8``     405      12      200    0.050       0.203     0.406   3.006      8.12
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 
-The latest sink is budgeted at 3.22 ns, against the 3.5 ns limit. The
+The latest sink is budgeted at 3.077 ns, against the 3.5 ns limit. The
 power estimate leaves out the delay cells, the ``clk_reg`` and ``clk_link``
 trees and the wire beyond the table's lengths; the tree stage's own power
 run gives the whole clock network (``make clock_power``). The table is
@@ -1096,7 +1097,8 @@ printed by ``flow/clock_budget.py`` from the Liberty files
 
 Skew is the spread of arrival times over the core sinks (flops and SRAM
 clock pins) at each corner, measured on the routed database with the
-derates set to one, and must be 0.6 ns or less. Insertion delay is the
+corner's own extraction (the kit's maximum RC at ss_100C_1v60, its minimum
+at ff_n40C_1v95) and the derates set to one, and must be 0.6 ns or less. Insertion delay is the
 latest arrival at the slow corner with the late derate, and must be 3.5 ns
 or less. The derates alone add about 0.5 ns between sinks whose clocks share
 only the root, and that part is paid in the timing checks.

@@ -132,9 +132,9 @@ TRUNK = [
     ("pin buffer",     "clkbuf_16", 1,    2,  ("clkinv_16", "A"),   380),
     ("central driver", "clkinv_16", 2,    4,  ("clkinv_16", "A"),   200),
     ("half-band head", "clkinv_16", 6,    2,  ("clkinv_16", "A"),   1500),
-    ("band driver",    "clkinv_16", 8,    4,  ("clkinv_16", "A"),   1000),
+    ("band driver",    "clkinv_16", 10,   4,  ("clkinv_16", "A"),   1000),
     ("sector driver",  "clkinv_16", 25,   16, ("clkbuf_8", "A"),    700),
-    ("tap",            "clkbuf_8",  211,  14, ("sdlclkp_4", "CLK"), 400),
+    ("tap",            "clkbuf_16", 211,  14, ("sdlclkp_4", "CLK"), 400),
 ]
 # The two kinds of branch below a tap, each at its largest group. A gate
 # copy's output switches only while its gate is open.
