@@ -53,7 +53,6 @@ proc level_of {name cell} {
         clk_core_*_sector*    { return "sector driver" }
         clk_core_tap*         { return "tap" }
         clk_core_pad*         { return "delay cell" }
-        clk_core_gleaf*       { return "gated leaf buffer" }
         clk_core_leaf*        { return "leaf buffer" }
     }
     if {[string match *lclkp* $cell]} {
@@ -184,26 +183,54 @@ foreach inst $network {
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
+# The trees of clk_reg and clk_link are summed by level alone.
+foreach key [array names sums] {
+    lassign $key clock level cell
+    if {$clock eq "clk_core"} {
+        set rows($key) $sums($key)
+        continue
+    }
+    set merged [list $clock $level various]
+    if {![info exists rows($merged)]} {
+        set rows($merged) {0 0.0 0.0 0.0 0.0 0.0}
+        set cells($merged) {}
+    }
+    set total_row {}
+    foreach old $rows($merged) new $sums($key) {
+        lappend total_row [expr {$old + $new}]
+    }
+    set rows($merged) $total_row
+    lappend cells($merged) $cell
+}
+foreach key [array names cells] {
+    if {[llength $cells($key)] == 1} {
+        set rows([lreplace $key 2 2 [lindex $cells($key) 0]]) $rows($key)
+        unset rows($key)
+    }
+}
+
 set order {"pin buffer" "central driver" "head" "band driver" "sector driver" "tap" \
-           "delay cell" "gate" "gate copy" "gated leaf buffer" "leaf buffer" "builder tree"}
+           "delay cell" "gate" "gate copy" "leaf buffer" "builder tree"}
 set out [open $::env(OUT) w]
 puts $out "Clock network power of [file tail $::env(ODB)] at tt_025C_1v80 ($source, wires from $wires)"
 puts $out ""
-set rule "========  ====================  ================  =====  ========  ========  ========  =========  ========"
+set rule "========  ==============  ===================  =====  ========  =======  ===========  ============  ========"
 puts $out $rule
-puts $out [format "%-8s  %-20s  %-16s  %5s  %8s  %8s  %8s  %9s  %8s" Clock Level Cell Count "Input pF" "Load pF" \
-               "Int. mW" "Switch mW" "Total mW"]
+puts $out [format "%-8s  %-14s  %-19s  %5s  %8s  %7s  %11s  %12s  %8s" Clock Level Cell Count "Input pF" "Load pF" \
+               "Internal mW" "Switching mW" "Total mW"]
 puts $out $rule
 foreach clock {clk_core clk_reg clk_link} {
     foreach level $order {
-        foreach key [lsort [array names sums]] {
+        foreach key [lsort [array names rows]] {
             lassign $key key_clock key_level cell
             if {$key_clock ne $clock || $key_level ne $level} {
                 continue
             }
-            lassign $sums($key) count inputs loads internal switching total
-            puts $out [format "%-8s  %-20s  %-16s  %5d  %8.3f  %8.3f  %8.3f  %9.3f  %8.3f" \
-                           $clock $level $cell $count $inputs $loads $internal $switching $total]
+            lassign $rows($key) count inputs loads internal switching total
+            set name [string toupper [string index $level 0]][string range $level 1 end]
+            set shown [expr {$cell eq "various" ? $cell : "``$cell``"}]
+            puts $out [format "%-8s  %-14s  %-19s  %5d  %8.3f  %7.3f  %11.2f  %12.2f  %8.2f" \
+                           $clock $name $shown $count $inputs $loads $internal $switching $total]
         }
     }
 }
