@@ -145,48 +145,47 @@ is described in the specification, section 13.2.
 ======  ========  ==============================================  ==============================================  ==============================
 ID      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ==============================
-R4-1    high      The budget held 66 ps below the 3.5 ns          Copies back at the leaf level below clkbuf_8    own clock report, release 1.1:
-                  insertion limit, and the plan's own rules       taps; budget at the largest group of each       RELEASE_INSERTION ns (clock
-                  allowed sector loads that use it up. The        level (3.22 ns), judged at the tree stage with  tree record, section 5)
-                  routed trial read 3.610 ns.                     placement parasitics.
+R4-1    high      The budget held 66 ps below the 3.5 ns          Copies back at the leaf level below the taps,   own clock report, release 1.1:
+                  insertion limit, and the plan's own rules       budget at the largest group of each level       3.288 ns at ss with the
+                  allowed sector loads that use it up. The        (3.08 ns), judged at the tree stage and routed  maximum RC (clock tree record,
+                  routed trial read 3.610 ns.                     with each corner's own extraction.              section 5)
 R4-2    medium    Gated and free branches parted at the sector    Taps again drive copies and leaf buffers        own hold share check, release
-                  driver, so neighbouring flops shared less of    together, as in release 1.0.                    1.1: RELEASE_HOLD %; sign-off
-                  the clock path and shift hops needed more hold                                                  slack in both modes
+                  driver, so neighbouring flops shared less of    together, as in release 1.0.                    1.1: 1.56%; sign-off hold in
+                  the clock path and shift hops needed more hold                                                  both modes, +0.119 ns
                   repair.
-R4-3    medium    Copies clocked at the sector driver lost about  Copies at the leaf level, where their clock     sign-off slack check, gating
-                  1.1 ns on the clock-gating setup checks of      comes one cell before their flops'.             checks included (release 1.1)
-                  their enables.
-R4-4    medium    The estimate covered the clk_core cells only,   The tree stage's power run covers the whole     sign-off power check, release
-                  without the delay cells and the other clocks,   network as the sign-off counts it, and on the   1.1: RELEASE_CLOCK mW of
-                  and gave no total.                              release 1.0 layout with the sign-off's          RELEASE_TOTAL mW
+R4-3    medium    Copies clocked at the sector driver lost about  Copies at the leaf level, where their clock     sign-off slack check with the
+                  1.1 ns on the clock-gating setup checks of      comes one cell before their flops'.             gating checks, release 1.1:
+                  their enables.                                                                                  setup +0.819 ns
+R4-4    medium    The estimate covered the clk_core cells only,   The tree stage's power run covers the whole     sign-off power check and
+                  without the delay cells and the other clocks,   network as the sign-off counts it, and on the   goals, release 1.1: 26.52 mW
+                  and gave no total.                              release 1.0 layout with the sign-off's          of 124.32 mW
                                                                   parasitics reads 45.28 mW, as the sign-off
                                                                   does. Goals of 128 and 30 mW stand in the
                                                                   sign-off configuration.
 R4-5    medium    Every copy output became a trunk net, with      Copies drive their flops again, so their nets   own trunk-layer check, release
-                  about four times the double-width wire, and a   are leaf nets. Trunk nets are found by a walk   1.1: RELEASE_TRUNK
+                  about four times the double-width wire, and a   are leaf nets. Trunk nets are found by a walk   1.1: all 105.3 mm on the rule
                   trunk net that also drives a flop would drop    from the port through buffers, inverters and
                   out of the check.                               gates, and a net that drives a sink is a leaf
                                                                   net, as the requirements define the trunk.
-R4-6    medium    Flop clock-pin slew at the typical corner was   Copies of at most 6 flops within 100 um hold    sign-off clocks check (clock-
-                  not budgeted, and clkbuf_4 leaves rested on an  about 0.025 pF. A leaf is a clkbuf_4 only up    pin slew at tt), release 1.1:
-                  estimated load.                                 to an estimated 0.030 pF, and delay cells       RELEASE_SLEW ps
+R4-6    medium    Flop clock-pin slew at the typical corner was   Copies of at most 6 flops within 100 um hold    sign-off clocks check, release
+                  not budgeted, and clkbuf_4 leaves rested on an  about 0.025 pF. A leaf is a clkbuf_4 only up    1.1: 120 ps at tt
+                  estimated load.                                 to an estimated 0.030 pF, and delay cells
                                                                   never drive sinks.
 R4-7    medium    The plan set no clk_reg target against          Unchanged from release 1.0. The tree builder    sign-off slack checks of the
                   clk_core.                                       builds clk_reg, and the paths between the two   paths between clk_core and
                                                                   clocks are timed together.                      clk_reg
 R4-8    medium    Padding every branch to a heavy outlier gave    The gate's flops are drawn together before the  clock tree record, sections 1
-                  many full-rate delay cells.                     tree, which evens the copies' loads.            and 3
-                                                                  RELEASE_PADS delay cells against 1,210 in
-                                                                  release 1.0.
-R4-9    medium    Whether the skew limit takes the derates was    The specification, section 13.2, measures skew  own clock report, both ways
-                  unsettled.                                      with the derates at one. Both figures are
-                                                                  reported.
+                  many full-rate delay cells.                     tree, which evens the copies' loads. 283 delay  and 3
+                                                                  cells against 1,210 in release 1.0.
+R4-9    medium    Whether the skew limit takes the derates was    The specification, section 13.2, measures skew  own clock report, both ways:
+                  unsettled.                                      with each corner's own extraction and the       0.511 and 0.578 ns at ss
+                                                                  derates at one. Both figures are reported.
 R4-10   low       Shift-mode clock power and the test_mode net    Not a target. The test_mode tree is repaired    sign-off electrical check;
                   were not planned.                               for slew in the flow. Shift-mode power was not  shift-mode power not run
                                                                   estimated.
 R4-11   low       Port registers' insertion and port budgets      Port budgets count from the mean register       sign-off clocks and slack
-                  were not stated.                                arrival, and the sign-off checks port-register  checks
-                                                                  skew.
+                  were not stated.                                arrival, and the sign-off checks port-register  checks, release 1.1: port skew
+                                                                  skew.                                           0.228 ns
 R4-12   low       Table and text disagreed on fanouts and cells.  One budget table at the largest group of each   specification, section 13.2
                                                                   level, printed by make clock_budget.
 ======  ========  ==============================================  ==============================================  ==============================

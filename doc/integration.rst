@@ -9,10 +9,12 @@ The mirror link engine ``mle`` is delivered as one hardened sky130hd block
 with eight kit SRAMs inside. It faces the PCS on its south edge and the cache
 fabric on its north edge, runs at 80 MHz on ``clk_core``, and was closed at
 the end-of-life derates of the Maitland-MLE Specification, section 10.4.
-Every figure below comes from the routed database of commit 725b123 and the
-views built from it, unless the text names another run. The full sign-off
-run of that commit, rebuilt from a clean checkout by ``make signoff``, gave
-SIGNOFF PASS.
+Every figure below comes from the routed database of commit cdbf9f1,
+release 1.1, and the views built from it, unless the text names another
+run. The full sign-off run of that commit, rebuilt from a clean checkout by
+``make signoff``, gave SIGNOFF PASS. Release 1.1 has the pins, constraints
+and RTL of release 1.0 (commit 725b123) and a new lowest level of the core
+clock tree, so its port timing and clock figures differ slightly.
 
 1.1 Outline and placement
 -------------------------
@@ -92,12 +94,12 @@ share that remains for the chip's grid up to the strap ends.
 ================================  ====================  =========================
 Figure                            Value                 Source
 ================================  ====================  =========================
-Block power, workload, typical    143.1 mW              full sign-off run of
-                                                        725b123
-Block static drop, worst rail     1.24% (22.4 mV)       full sign-off run of
-                                                        725b123
-Chip share at the strap ends      at most 1.75%         3% less the block's drop,
-                                  (31.5 mV)             rounded down
+Block power, workload, typical    124.3 mW              full sign-off run of
+                                                        cdbf9f1
+Block static drop, worst rail     1.20% (21.6 mV)       full sign-off run of
+                                                        cdbf9f1
+Chip share at the strap ends      at most 1.80%         3% less the block's drop
+                                  (32.4 mV)
 ================================  ====================  =========================
 
 4. Clocks
@@ -131,7 +133,7 @@ passes a synchronizer or an asynchronous FIFO and needs no relation.
 The chip balances its own registers on each interface to the block's mean
 register arrival, from which the port budgets count (section 6). The figures
 of each tree at each corner are given in the table below. They were measured
-on the routed database of commit 725b123 with the parasitics of the views
+on the routed database of commit cdbf9f1 with the parasitics of the views
 (section 8) by ``make clock_figures``, which prints the rows of this table.
 Sinks are the clock pins of the flops and SRAMs at their rising edge.
 Earliest, latest and skew are without derates. The derated columns carry the
@@ -143,20 +145,30 @@ reference of the port budgets.
 Clock         Corner          Sinks   Earliest  Latest    Skew      Latest,   Mean,
                                       (ns)      (ns)      (ns)      derated   derated
 ============  ==============  ======  ========  ========  ========  ========  ========
-``clk_core``  ss_100C_1v60     14722     2.489     2.963     0.474     3.342     2.816
-``clk_reg``   ss_100C_1v60       505     2.259     2.410     0.151     2.709     2.425
-``clk_link``  ss_100C_1v60       807     1.885     1.984     0.099     2.241     1.977
-``clk_core``  ff_n40C_1v95     14722     0.951     1.122     0.171     1.260     1.071
-``clk_reg``   ff_n40C_1v95       505     0.821     0.862     0.041     0.964     0.868
-``clk_link``  ff_n40C_1v95       807     0.701     0.757     0.056     0.853     0.747
-``clk_core``  tt_025C_1v80     14722     1.394     1.648     0.254     1.856     1.574
-``clk_reg``   tt_025C_1v80       505     1.238     1.308     0.069     1.468     1.316
-``clk_link``  tt_025C_1v80       807     1.041     1.110     0.069     1.252     1.099
+``clk_core``  ss_100C_1v60     14722     2.404     2.914     0.511     3.288     2.793
+``clk_reg``   ss_100C_1v60       505     2.337     2.491     0.154     2.817     2.489
+``clk_link``  ss_100C_1v60       807     2.480     2.770     0.290     3.134     2.704
+``clk_core``  ff_n40C_1v95     14722     0.906     1.100     0.194     1.237     1.052
+``clk_reg``   ff_n40C_1v95       505     0.838     0.884     0.046     0.999     0.891
+``clk_link``  ff_n40C_1v95       807     0.909     0.991     0.082     1.119     0.976
+``clk_core``  tt_025C_1v80     14722     1.339     1.623     0.284     1.828     1.556
+``clk_reg``   tt_025C_1v80       505     1.281     1.350     0.069     1.526     1.357
+``clk_link``  tt_025C_1v80       807     1.371     1.500     0.130     1.696     1.478
 ============  ==============  ======  ========  ========  ========  ========  ========
 
-The latest derated arrival of ``clk_core`` at ss_100C_1v60, 3.342 ns, is
+The latest derated arrival of ``clk_core`` at ss_100C_1v60, 3.288 ns, is
 within the specification's insertion limit of 3.5 ns, and its skew without
-derates, 0.474 ns, is within the limit of 0.6 ns.
+derates, 0.511 ns, is within the limit of 0.6 ns. The tree's heads drive
+about 0.47 pF of spine wire each, and with these parasitics the slowest
+head's output slew reads 0.502 ns at ss, at the 0.5 ns clock limit. The
+sign-off's own extraction passes it. Against release 1.0 the ``clk_core``
+arrivals at ss are up to 0.09 ns earlier and the skew 0.04 ns wider. The
+``clk_link`` tree, which the flow's tree builder builds, has 0.79 ns more
+insertion at ss than in release 1.0 (latest 2.770 against 1.984 ns). On the
+new placement its latest path has five buffer levels ahead of a receive
+FIFO gate and two behind it; the tree of release 1.0 was not compared level
+by level. Its port budgets count from its own mean arrival, so they moved
+with it, and the sign-off's port checks passed.
 
 5. Resets
 =========
@@ -220,7 +232,7 @@ uncertainty is 0.4 ns. The block's transition limit is 1.0 ns on data and
 
 The block has eight scan chains, stitched by location, one group of chains
 for each clock so that no chain mixes clocks. The chains are listed below,
-with lengths traced from the final netlist of commit 725b123.
+with lengths traced from the final netlist of commit cdbf9f1.
 
 =====  ============  =======  ===================================
 Chain  Clock         Flops    Ports
@@ -290,10 +302,11 @@ database, with the kit's calibre-derived RC rules and the kit's typical via
 resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohm). The
 slow corner takes the maximum rules, the fast corner the minimum and the
 typical corner the nominal, so the corners differ in wire resistance and
-capacitance as well as in cells. The routed database of commit 725b123 was
-timed flat with the functional constraints, once with these files and once
-with the extraction of its full sign-off run, in the same session. The worst
-slacks are given below.
+capacitance as well as in cells. The routed database of commit 725b123,
+release 1.0, was timed flat with the functional constraints, once with
+these files and once with the extraction of its full sign-off run, in the
+same session. The worst slacks are given below. The comparison was not
+repeated for release 1.1.
 
 ==============================  ================  ================
 Parasitics                      Setup, ss_100C    Hold, ff_n40C
@@ -317,14 +330,14 @@ was examined.
 
 Two checks of the project judge the views, and both run in ``make signoff``.
 Each was seen to fail on a spoiled copy (``liberty_check_bad`` and
-``lef_check_bad``). Their results in the full sign-off run of commit 725b123
+``lef_check_bad``). Their results in the full sign-off run of commit cdbf9f1
 are given below.
 
 ===============  ==============================================  ================================
 Check            Comparison                                      Result
 ===============  ==============================================  ================================
 liberty_check    setup and hold of each input, late and early    1,250 arcs at each corner, within
-                 clock-to-output of each output, model against   41 ps at ss, 19 ps at ff and 24
+                 clock-to-output of each output, model against   39 ps at ss, 18 ps at ff and 27
                  flat timing with the same budgets and SPEF,     ps at tt (tolerance 80 ps)
                  one corner a session
 lef_check        outline, and each pin's direction, layer,       690 pins equal

@@ -18,7 +18,8 @@ resistances, and then:
 2. repairs setup below 0.1 ns and hold below 0.05 ns;
 3. legalizes the new and changed cells, with every other cell locked;
 4. removes the wires of every net of those cells, routes them again
-   globally and in detail, and repairs antennas if any are found;
+   globally and in detail, and repairs antennas with a margin of 5% below
+   each ratio (``ECO_ANTENNA_MARGIN``);
 5. extracts again and reports.
 
 A round that ends with setup or hold below zero is followed by another, up
@@ -34,7 +35,16 @@ routes them again. A pass that finds the same segments as the one before
 moves the cell of the nearest pin 5 um away, since such a segment is a pin
 approach beside a strap's via stack that routing alone does not change. The
 passes stop when no segment is left, after at most ``ECO_TRUNK_PASSES``
-(8).
+(8). Each pass repairs antennas in the same way as a round.
+
+The antenna margin was added for release 1.1. The sign-off of run d3 (clock
+tree record, section 3.1) failed one net, ``net11654`` on met3, at a side
+area ratio of 400.00 against its limit of 400, which the flow's own checker
+passes, so no repair had touched it. The first fix kept the margin only in
+repairs that the checker called for, and the release candidate's run failed
+the same net. Every antenna repair of the ECO now runs with the margin
+whether or not the checker finds a violation, and takes such nets to 380 or
+below.
 
 2. Rounds
 =========

@@ -8,9 +8,9 @@ Checks of the routed design
 Four targets of the specification are not measured by the sign-off
 command, so the project checks them on the routed database with scripts
 of its own. They run in the place-and-route tool and read
-``build/flow/final.odb`` and the parasitics that the flow extracted from
-it (``build/flow/final.spef``), or the files named by ``CHECK_ODB`` and
-``CHECK_SPEF``. Each exits with an error on a miss, and also when an
+``build/flow/final.odb``, or the database named by ``CHECK_ODB``, and the
+clock check reads each corner's own extraction of it from the views
+(``build/views``, or ``CLOCK_SPEF_DIR``). Each exits with an error on a miss, and also when an
 input, a sink or a trunk net cannot be read. ``make checks`` runs all of
 them and fails after the last if any failed. The four-state reset
 simulation and the scan shift simulation of sections 6 and 7 are the
@@ -41,9 +41,14 @@ The sinks are the clock pins of the flops and the 16 SRAM clock pins on
 ``clk_core``, 14,601 on the first routed pass. Each sink is taken at its
 rising edge, at which the SRAMs capture too. Each corner is loaded in a
 session of its own, because arrivals read back from a session with two
-corners are the worst of both. The parasitics are the SPEF that the flow
-extracts at its report stage with the platform's extraction rules. It
-holds one RC set, which both corners read.
+corners are the worst of both. The parasitics are each corner's own
+extraction, which the views' SPEF hold: the kit's maximum RC at
+ss_100C_1v60 and its minimum at ff_n40C_1v95. Up to release 1.0 the check
+read the SPEF that the flow extracts at its report stage, with one RC set
+for both corners. On the first candidate of release 1.1 that read the
+latest sink 0.37 ns earlier and the skew 0.10 ns smaller than the maximum
+RC, and passed a tree that missed both limits (core clock tree record,
+section 3.1).
 
 The late arrival of each sink is read twice, with the derates of the
 functional constraints and with every derate set to one. Skew is the
@@ -55,14 +60,13 @@ for reference.
 ----------------
 
 A trunk net is reached from the ``clk_core``, ``clk_reg`` or ``clk_link``
-port through buffers and inverters alone, and drives no flop and no SRAM.
-Clock gates are at the leaf level, as in section 13.2 of the
-specification, so a net may drive gates and still be a trunk net, but the
-tree behind a gate is not followed. With the own ``clk_core`` tree the
-taps, which drive gates and leaf buffers, and the delay cells ahead of
-them are trunk nets. This is the rule by which the flow gives these nets
-the trunk wire rule and their layers before global routing. Up to commit
-19ba2d3 a net that drove a gate was taken as a leaf net.
+port through buffers, inverters and clock gates, and drives no flop and no
+SRAM. With the own ``clk_core`` tree the taps, which drive gate copies and
+leaf buffers, and the delay cells ahead of them are trunk nets, and the nets
+behind the copies, which drive flops, are not. This is the rule by which
+the flow gives these nets the trunk wire rule and their layers before
+global routing. Up to commit 19ba2d3 a net that drove a gate was taken as a
+leaf net, and up to release 1.0 the tree behind a gate was not followed.
 
 Every wire segment of a trunk net is measured by layer and width, with its
 length taken as the long side less the width. Vias and the router's
@@ -113,43 +117,45 @@ SRAM but no filler or decap cell.
 3. Results
 ==========
 
-The checks were run on five routed databases: the first routed pass, from
+The checks were run on six routed databases: the first routed pass, from
 the RTL of commit 61af3e9, a full flow run at commit 19ba2d3 with the stock
-clock tree, and full flow runs at commits fcc76d1 and 5e73bd7 with the own
+clock tree, full flow runs at commits fcc76d1 and 5e73bd7 with the own
 ``clk_core`` tree of the first kind (the core clock tree record, section
-6), and the release run of commit 725b123. The table below gives their
-figures.
+7), and the release runs of commits 725b123 and cdbf9f1. The table below
+gives their figures.
 
-==============================  ===========  ===========  ===========  ===========  ===========  ==========
-Figure                          61af3e9      19ba2d3      fcc76d1      5e73bd7      725b123      Limit
-==============================  ===========  ===========  ===========  ===========  ===========  ==========
-``clk_core`` sinks              14,601       14,602       14,602       14,722       14,722
-Skew, ss, derates at one        0.659 ns     0.438 ns     0.532 ns     0.523 ns     0.459 ns     0.6 ns
-Skew, ff, derates at one        0.275 ns     0.221 ns     0.209 ns     0.207 ns     0.179 ns     0.6 ns
-Insertion, ss, with derates     4.270 ns     4.464 ns     4.025 ns     4.139 ns     3.135 ns     3.5 ns
-Skew, ss, with derates          0.745 ns     0.495 ns     0.604 ns     0.589 ns     0.521 ns
-Skew, ff, with derates          0.309 ns     0.240 ns     0.236 ns     0.233 ns     0.202 ns
-Latest arrival, ss, at one      3.776 ns     3.948 ns     3.587 ns     3.689 ns     2.773 ns
-Trunk nets                      377          319          2,590        2,863        1,886
-Trunk wire                      57.9 mm      59.3 mm      105.8 mm     105.1 mm     148.0 mm
-Trunk wire off the rule         3.88 mm      6.03 mm      0.26 mm      0.35 mm      0            0
-Trunk nets off the rule         77           81           51           52           0            0
-Hold buffers                    7,778        9,907        4,315        8,157        3,958
-Hold buffer share               6.02 %       7.01 %       2.71 %       5.43 %       2.34 %       8 %
-Starting utilization            not run      not run      45.0 %       45.0 %       45.0 %       45 +- 2 %
-Routed utilization              not run      not run      52.1 %       52.2 %       52.0 %
-==============================  ===========  ===========  ===========  ===========  ===========  ==========
+============================  =========  =========  =========  =========  =========  =========  =========
+Figure                        61af3e9    19ba2d3    fcc76d1    5e73bd7    725b123    cdbf9f1    Limit
+============================  =========  =========  =========  =========  =========  =========  =========
+clk_core sinks                14,601     14,602     14,602     14,722     14,722     14,722
+Skew, ss, derates at one      0.659 ns   0.438 ns   0.532 ns   0.523 ns   0.459 ns   0.511 ns   0.6 ns
+Skew, ff, derates at one      0.275 ns   0.221 ns   0.209 ns   0.207 ns   0.179 ns   0.194 ns   0.6 ns
+Insertion, ss, with derates   4.270 ns   4.464 ns   4.025 ns   4.139 ns   3.135 ns   3.288 ns   3.5 ns
+Skew, ss, with derates        0.745 ns   0.495 ns   0.604 ns   0.589 ns   0.521 ns   0.578 ns
+Skew, ff, with derates        0.309 ns   0.240 ns   0.236 ns   0.233 ns   0.202 ns   0.219 ns
+Latest arrival, ss, at one    3.776 ns   3.948 ns   3.587 ns   3.689 ns   2.773 ns   2.914 ns
+Trunk nets                    377        319        2,590      2,863      1,886      620
+Trunk wire                    57.9 mm    59.3 mm    105.8 mm   105.1 mm   148.0 mm   105.3 mm
+Trunk wire off the rule       3.88 mm    6.03 mm    0.26 mm    0.35 mm    0          0          0
+Trunk nets off the rule       77         81         51         52         0          0          0
+Hold buffers                  7,778      9,907      4,315      8,157      3,958      2,444
+Hold buffer share             6.02 %     7.01 %     2.71 %     5.43 %     2.34 %     1.56 %     8 %
+Starting utilization          not run    not run    45.0 %     45.0 %     45.0 %     45.0 %     45 +- 2 %
+Routed utilization            not run    not run    52.1 %     52.2 %     52.0 %     50.7 %
+============================  =========  =========  =========  =========  =========  =========  =========
 
-The last column is the release run, ``make signoff`` from a clean checkout
-of commit 725b123, with the rebuilt ``clk_core`` tree (core clock tree
-record, sections 1 to 5), the ECO stage with its trunk repair (ECO record)
-and the second RTL change after the freeze (testbench record, section 4.4).
-Every own check passed there::
+The column of commit 725b123 is the release run of release 1.0, and that
+of commit cdbf9f1 the release run of release 1.1, ``make signoff`` from a
+clean checkout each. The clock figures up to commit 725b123 were read with
+the flow's single extraction, and those of commit cdbf9f1 with each
+corner's own (section 2.1). Release 1.0 read 3.342 ns and 0.474 ns with the
+maximum RC. Trunk nets of commit cdbf9f1 count all three clocks (539, 21 and
+60). Every own check passed in the release run of release 1.1::
 
    check_clocks ss_100C_1v60: pass
    check_clocks ff_n40C_1v95: pass
-   check_trunks: pass, 147997.2 um of trunk wire on the rule
-   check_hold_share: pass, 2.34 % within 8 %
+   check_trunks: pass, 105252.9 um of trunk wire on the rule
+   check_hold_share: pass, 1.56 % within 8 %
    check_utilization: pass, starting utilization 0.450 against 0.45
    scan shift PASS: 8 chains, 4918 cycles
    reset_sim: PASS
@@ -158,56 +164,7 @@ Every own check passed there::
    check_liberty tt_025C_1v80: pass
    check_lef: pass
 
-and each bad-input run failed as it must.
-
-The trunk nets of the own tree are counted by the rule of section 2.2,
-which takes in the taps and the delay cells ahead of the gates; the earlier
-columns count by the older rule. The clock report of commit fcc76d1 read::
-
-   clk_core at ss_100C_1v60, 14602 sinks, parasitics from final.spef
-   derates   earliest    latest      skew   latest sink
-   on           3.421     4.025     0.604   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
-   off          3.055     3.587     0.532   u_pay1.p1_capture[0]$_DFF_PP0_/CLK
-   check_clocks ss_100C_1v60: FAIL insertion 4.025 ns over 3.500
-
-and that of commit 5e73bd7::
-
-   on           3.550     4.139     0.589   u_axi_rd.beat_bank[56].beat[21]$_DFF_P_/CLK
-   off          3.167     3.689     0.523   u_axi_rd.beat_bank[56].beat[21]$_DFF_P_/CLK
-   check_clocks ss_100C_1v60: FAIL insertion 4.139 ns over 3.500
-   check_trunks: FAIL 346.2 um off the rule on 52 of 2863 nets
-   check_hold_share: pass, 5.43 % within 8 %
-
-The off-rule trunk wire of commit fcc76d1 is single-width met3 (208 um) and met4 (48 um),
-with no length on met1 or met2 outside the pin windows. The worst nets
-were::
-
-   clknet_core_east_sector4             clk_core      1395.5         36.5  met4,met3
-   clknet_core_tap71                    clk_core       350.3         32.3  met3
-   clknet_core_east                     clk_core      2239.2         24.9  met4,met3
-   check_trunks: FAIL 256.4 um off the rule on 51 of 2590 nets
-
-The utilization check of commit 5e73bd7 read::
-
-   die                                   4074.22 x 1373.60 um, 5.596 mm2
-   core                                  4053.98 x 1351.84 um, 5.480 mm2
-   starting utilization                       45.0 %
-   routed utilization                         52.2 %
-   check_utilization: pass, starting utilization 0.450 against 0.45
-
-The outline from commit ba04363 on is 5 um wider and 3 um taller than before,
-because the RTL change added cells and the core is sized from the
-synthesized area.
-
-On the run of commit 19ba2d3 the off-rule trunk wire lay on met1 (2.90 mm)
-and met2 (3.07 mm), with 0.05 mm of single-width met3 and met4, and its
-clock report read::
-
-   clk_core at ss_100C_1v60, 14602 sinks, parasitics from 6_final.spef
-   derates   earliest    latest      skew   latest sink
-   on           3.970     4.464     0.495   u_txfifo.g_entry[4].word[21]$_DFF_P_/CLK
-   off          3.509     3.948     0.438   u_txfifo.g_entry[4].word[21]$_DFF_P_/CLK
-   check_clocks ss_100C_1v60: FAIL insertion 4.464 ns over 3.500
+and each bad-input run failed as it must (section 4).
 
 4. Failures on bad inputs
 =========================

@@ -51,6 +51,13 @@ repair                                                                          
 RTL change, trunk       725b123  ECO, extracted        +0.280   0        +0.126 ff   --        0      ECO record
 repair
 Release                 725b123  sign-off, extracted   +0.409   0        +0.116 ff   --        0      sign-off record
+Copies at the tap       070025d  ECO, extracted        +0.884   0        +0.114 ff   --        --     core clock tree
+level (t3)                                                                                            record
+Copies at the leaf      af04e20  sign-off, extracted   +0.700   0        +0.127 ff   --        0      core clock tree
+level (t6)                                                                                            record
+Gate flops drawn (d3)   9e44c43  sign-off, extracted   +0.743   0        +0.119 ff   --        0      core clock tree
+                                                                                                      record
+Release 1.1             cdbf9f1  sign-off, extracted   +0.819   0        +0.119 ff   --        0      sign-off record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -67,8 +74,11 @@ Own tree, fcc76d1      888,090         68,966         52.1%
 Own tree, ba04363      886,640         69,917         51.9%
 Own tree, 5e73bd7      903,903         73,024         52.2%
 Release, 725b123       888,588         67,084         52.0%
+Leaf copies, af04e20   833,450         not counted    51.0%
+Drawn flops, 9e44c43   819,830         not counted    not counted
+Release 1.1, cdbf9f1   820,107         62,069         50.7%
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at
-the floorplan, as planned. The placed cells of the release row are
-counted from its DEF, without taps, fill and antenna diodes.
+the floorplan, as planned. The placed cells of the release rows are
+counted from their DEF, without taps, fill and antenna diodes.

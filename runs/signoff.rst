@@ -271,3 +271,69 @@ of the same run all passed (own checks record, section 3), so the block is
 signed off at this commit. SRAM paths, power and IR drop are estimates,
 because the SRAMs have typical timing views only, their power comes from
 those views, and the IR drop takes 5 mW for each.
+
+7. Release 1.1 run
+==================
+
+``make signoff`` ran whole from a clean checkout of commit cdbf9f1: every
+stage from RTL to GDS, the ECO stage, the hand-off views, the sign-off
+command with ``--record`` and every own check with its bad-input run. It
+took 2,746 s on 4 flow threads and exited 0. The sign-off command's last
+lines read::
+
+   PASS  lvs          11 of 11 items passed, 1428 s
+   PASS  drc          3 of 3 items passed, 2441 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_tx_frame_cycles=787.4 bench_rx_frame_cycles=787.4 synth_cells=44918
+     die_area_um2=5.5963e+06 core_area_um2=5.4803e+06 cell_area_um2=8.2011e+05
+     wire_length_um=4.4437e+06 power_mw=124.32 period_ns=12.5 setup_slack_ns=0.81856
+     hold_slack_ns=0.11897 timed_endpoints=78453 exceptions=13 excepted_endpoints=2388
+     max_delays_ns=12.5
+   SIGNOFF PASS mle: 30 passed; not applicable: frozen, levels, faults, record
+
+The goals check now also holds the power goals of release 1.1, total power
+at most 128 mW and the clock network at most 30 mW, and both passed. The
+record of the run renews ``runs/signoff.csv``. Two earlier full runs of
+release 1.1 candidates failed and led to changes: the run of commit af04e20
+failed two pins of slew, 1.55 ns at an SRAM data input behind a hold
+buffer, and the run of commit 9e44c43 one antenna net at exactly its ratio
+(core clock tree record, section 3.1). A third candidate, commit 07525a8,
+was stopped during its run, after the own clock check with the kit's
+maximum RC had shown it over the insertion and skew limits.
+
+The table below gives the main figures against the specification's limits.
+
+=============================  ====================  =====================
+Figure                         Value                 Limit
+=============================  ====================  =====================
+Setup slack, func, ss          +0.819 ns             0
+Hold slack, func, ff           +0.119 ns             0
+Setup slack, shift, ss         +21.331 ns            0
+Clock pin slew, typical        120 ps                150 ps
+Port skew, clk_core            0.228 ns              0.5 ns
+Synthesized cells              44,918                1.5 x the planned
+                                                     size
+Placed cells                   62,069, without       about 37,000
+                               taps, fill and        (estimate)
+                               diodes
+Cell area                      0.820 mm2
+Wire length                    4.44 m
+Power, workload                124.32 mW (SRAM       128 mW, clock 30 mW
+                               70.07, clock 26.52)
+Static IR drop                 1.20% (21.6 mV) VDD,  3% per rail
+                               1.17% (21.0 mV) VSS
+Coverage                       99.6% lines, 98.0%    90%
+                               branches
+Mutants                        30 of 30, 18 of 20    85% all, 70% control
+Exceptions                     13, 2,388 endpoints
+Router violations, DRC, LVS    0, 0, clean           0
+=============================  ====================  =====================
+
+The worst setup path at ss runs inside the descriptor queue, from
+``u_desc_q.port_offset[0]`` to ``u_desc_q.check_error`` (+0.819 ns), and
+the worst hold path is the ``axi_rdata`` input into its capture register
+at ff in shift mode (+0.119 ns). The own checks of the same run all passed
+(own checks record, section 3), so the block is signed off at this commit. SRAM paths, power
+and IR drop are estimates, because the SRAMs have typical timing views
+only, their power comes from those views, and the IR drop takes 5 mW for
+each.

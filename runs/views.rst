@@ -62,42 +62,45 @@ so the two differ by about that delay (2.5 ns on ``rst_link_n`` at ss).
 4. Check results
 ================
 
-The views were built again from the final layout of commit 725b123 and
-committed with it. The full sign-off run of that commit, ``make signoff``
-in a clean checkout, ran the checks after the sign-off command, which gave
-SIGNOFF PASS. Its log reads::
+The views were built again from the final layout of commit cdbf9f1,
+release 1.1, and committed before its release run; those of release 1.0
+from commit 725b123. The full sign-off run of each, ``make signoff`` in a
+clean checkout, ran the checks after the sign-off command, which gave
+SIGNOFF PASS. The log of release 1.1 reads::
 
-   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0406 ns (scan_out[0] late_output: flat -0.432, model -0.473)
-   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0186 ns (scan_out[0] late_output: flat 4.067, model 4.049)
-   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0244 ns (scan_out[0] late_output: flat 2.768, model 2.743)
+   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0392 ns (scan_out[0] late_output: flat -0.710, model -0.749)
+   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0179 ns (scan_out[0] late_output: flat 3.965, model 3.947)
+   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0271 ns (scan_out[0] late_output: flat 2.606, model 2.579)
    check_lef: outline 4074.22 x 1373.6 um, 690 pins compared, obstructions on li1, met1, met2, met3, met4, met5, nwell, pwell
    check_lef: pass
 
-The table below gives the results on both layouts. The largest Liberty
-difference is on ``scan_out[0]`` at every corner, with the model the later.
+The table below gives the results on the three layouts. The largest
+Liberty difference is on ``scan_out[0]`` at every corner, with the model
+the later.
 
-======================  ==========================  ==========================  ========
-Run                     Commit 5e73bd7              Commit 725b123, full        Verdict
-                                                    sign-off run
-======================  ==========================  ==========================  ========
-liberty_check, ss       1,250 arcs, largest 62 ps   1,250 arcs, largest 41 ps   pass
-liberty_check, ff       1,250 arcs, largest 33 ps   1,250 arcs, largest 19 ps   pass
-liberty_check, tt       1,250 arcs, largest 44 ps   1,250 arcs, largest 24 ps   pass
-liberty_check_bad       failed on the raised        failed on the raised        failed
-                        ``desc_valid`` setup arc    ``desc_valid`` setup arc    as it
-                        alone                       alone                       must
-lef_check               outline and 690 pins        outline and 690 pins        pass
-                        equal to the DEF            equal to the DEF
-lef_check_bad           failed on the moved         failed on the moved         failed
-                        ``desc_valid`` pin alone    ``desc_valid`` pin alone    as it
-                                                                                must
-rebuilt (sign-off)      6 of 6 views equal          6 of 6 views equal          pass
-======================  ==========================  ==========================  ========
+======================  ==========================  ==========================  ==========================  ========
+Run                     Commit 5e73bd7              Commit 725b123, full        Commit cdbf9f1, full        Verdict
+                                                    sign-off run                sign-off run
+======================  ==========================  ==========================  ==========================  ========
+liberty_check, ss       1,250 arcs, largest 62 ps   1,250 arcs, largest 41 ps   1,250 arcs, largest 39 ps   pass
+liberty_check, ff       1,250 arcs, largest 33 ps   1,250 arcs, largest 19 ps   1,250 arcs, largest 18 ps   pass
+liberty_check, tt       1,250 arcs, largest 44 ps   1,250 arcs, largest 24 ps   1,250 arcs, largest 27 ps   pass
+liberty_check_bad       failed on the raised        failed on the raised        failed on the raised        failed
+                        ``desc_valid`` setup arc    ``desc_valid`` setup arc    ``desc_valid`` setup arc    as it
+                        alone                       alone                       alone                       must
+lef_check               outline and 690 pins        outline and 690 pins        outline and 690 pins        pass
+                        equal to the DEF            equal to the DEF            equal to the DEF
+lef_check_bad           failed on the moved         failed on the moved         failed on the moved         failed
+                        ``desc_valid`` pin alone    ``desc_valid`` pin alone    ``desc_valid`` pin alone    as it
+                                                                                                            must
+rebuilt (sign-off)      6 of 6 views equal          6 of 6 views equal          6 of 6 views equal          pass
+======================  ==========================  ==========================  ==========================  ========
 
 The bad runs raise the ``desc_valid`` setup arc of a copy of the slow model
 by 0.2 ns and move the pin in a copy of the LEF by 0.46 um. The parasitics
 comparison of section 2 was repeated on commit 725b123, and its figures
-are in the Integration Notes, section 8.3.
+are in the Integration Notes, section 8.3. It was not repeated on commit
+cdbf9f1.
 
 5. Not checked
 ==============
