@@ -139,8 +139,8 @@ power breakdown of release 1.0 (clock tree record, section 2.1) at hand.
 The findings are listed below with the disposition. The plan's first routed
 trial confirmed R4-1 and R4-5 (insertion 3.610 ns, 85 trunk nets off the
 rule after eight trunk repair passes), so the copies went back to the leaf
-level, where R4-2, R4-3, R4-5 and R4-8 no longer arise. The released tree
-is described in the specification, section 13.2.
+level, where R4-2, R4-3 and R4-5 no longer arise. The released tree is
+described in the specification, section 13.2.
 
 ======  ========  ==============================================  ==============================================  ==============================
 ID      Severity  Failing case                                    Fix                                             Covered by

@@ -1057,9 +1057,11 @@ is closed, and its output switches only with its enable (2.2% of the cycles
 on the workload, weighted by flops). Copies are therefore as few as the
 150 ps clock-pin slew at the typical corner allows, which a ``sdlclkp_4``
 holds up to about 0.045 pF. Smaller gate cells spend about the same energy in
-the latch, so they save nothing. Taps and leaves are the smallest cells that
-hold the slew limits, because the internal energy of a ``clkbuf_16`` is
-about five times that of a ``clkbuf_4``.
+the latch, so they save nothing. Leaf buffers are the smallest cells that
+hold the clock-pin slew, because the internal energy of a ``clkbuf_16`` is
+about five times that of a ``clkbuf_4``. Taps are ``clkbuf_16`` above
+0.06 pF all the same, because ``clkbuf_8`` taps into the longer tap nets of
+this tree took the latest sink over 3.5 ns with the kit's maximum RC.
 
 A branch that the clock reaches early gets a delay cell at its input, from
 the heads down, so that one cell serves a whole early branch. A branch is
@@ -1088,9 +1090,10 @@ Gate copy       ``sdlclkp_4``   2320       6      100    0.025       0.203     0
 Leaf buffer     ``clkbuf_8``     405      12      200    0.050       0.203     0.406   3.006      8.12
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 
-The latest sink is budgeted at 3.077 ns, against the 3.5 ns limit. The
+The latest sink is budgeted at 3.077 ns, against the 3.5 ns limit, and the
+routed tree of release 1.1 reads 3.288 ns with the kit's maximum RC. The
 power estimate leaves out the delay cells, the ``clk_reg`` and ``clk_link``
-trees and the wire beyond the table's lengths; the tree stage's own power
+trees and the wire beyond the table's lengths. The tree stage's own power
 run gives the whole clock network (``make clock_power``). The table is
 printed by ``flow/clock_budget.py`` from the Liberty files
 (``make clock_budget``).
@@ -1098,9 +1101,9 @@ printed by ``flow/clock_budget.py`` from the Liberty files
 Skew is the spread of arrival times over the core sinks (flops and SRAM
 clock pins) at each corner, measured on the routed database with the
 corner's own extraction (the kit's maximum RC at ss_100C_1v60, its minimum
-at ff_n40C_1v95) and the derates set to one, and must be 0.6 ns or less. Insertion delay is the
-latest arrival at the slow corner with the late derate, and must be 3.5 ns
-or less. The derates alone add about 0.5 ns between sinks whose clocks share
+at ff_n40C_1v95) and the derates set to one, and must be 0.6 ns or less.
+Insertion delay is the latest arrival at the slow corner, with its
+extraction and the late derate, and must be 3.5 ns or less. The derates alone add about 0.5 ns between sinks whose clocks share
 only the root, and that part is paid in the timing checks.
 
 The ``clk_reg`` tree serves the register file in the north-west, and the
