@@ -342,10 +342,13 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
 
+# The ECO of release 1.2 on this database
+include eco/eco.mk
+
 # The committed pictures of the routed layout, drawn from the final DEF
 .PHONY: picture picture_units picture_clock
 
-PICTURE_DEF ?= $(FLOW_OUT)/final.def
+PICTURE_DEF ?= $(BUILD)/eco/flow/final.def
 PICTURE_OUT := $(BUILD)/pictures
 PYTHON_EXE  ?= python3
 
@@ -563,17 +566,32 @@ scan_sim_bad:
 # the target fails.
 .PHONY: signoff
 
-SIGNOFF_OUT  := $(BUILD)/signoff/full
-SIGNOFF_ARGS ?= --record
-OWN_CHECKS  := checks scan_sim scan_sim_bad reset_sim reset_sim_bad \
-               liberty_check liberty_check_bad lef_check lef_check_bad
+# Both configurations run whole: the frozen release 1.1 and its ECO. The own
+# checks of the layout run on each database, and those of the views on the
+# hand-off views, which come from the ECO.
+SIGNOFF_OUT     := $(BUILD)/signoff/full
+SIGNOFF_ECO_OUT := $(BUILD)/signoff/eco
+SIGNOFF_ARGS    ?= --record
+FROZEN_SPEF_DIR := $(BUILD)/views_frozen
+LAYOUT_CHECKS   := checks scan_sim scan_sim_bad reset_sim reset_sim_bad
+VIEW_CHECKS     := liberty_check liberty_check_bad lef_check lef_check_bad
+FROZEN_SPEFS    := $(FROZEN_SPEF_DIR)/mle_ss_100C_1v60.spef $(FROZEN_SPEF_DIR)/mle_ff_n40C_1v95.spef
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) FINAL_ODB=$(FLOW_OUT)/final.odb
 	@status=0; \
 	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$(FROZEN_SPEF_DIR) \
+	        || { echo "$$check (release 1.1): FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check CHECK_ODB=$(ECO_FLOW)/final.odb NETLIST=$(ECO_FLOW)/final.v \
+	        || { echo "$$check (ECO): FAILED"; status=1; }; \
+	done; \
+	for check in $(VIEW_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -589,7 +607,8 @@ signoff:
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-FINAL_ODB    := $(FLOW_OUT)/final.odb
+VIEW_FLOW    := $(BUILD)/eco/flow
+FINAL_ODB    := $(VIEW_FLOW)/final.odb
 
 # The slow corner takes the kit's maximum RC, the fast one its minimum and
 # the typical one its nominal.
@@ -605,9 +624,9 @@ VIEW_FILES := $(VIEWS_OUT)/mle.gds $(VIEWS_OUT)/mle.v $(VIEWS_OUT)/mle.pg.v $(VI
 views: $(VIEW_FILES)
 
 # The GDS of the flow is already merged with the SRAM and cell layouts.
-$(VIEWS_OUT)/mle.gds: $(FLOW_OUT)/final.gds
+$(VIEWS_OUT)/mle.gds: $(VIEW_FLOW)/final.gds
 	@mkdir -p $(@D)
-	ln -sfn ../flow/final.gds $@
+	ln -sfn $(abspath $<) $@
 
 $(VIEWS_OUT)/mle.v $(VIEWS_OUT)/mle.pg.v &: $(FINAL_ODB) flow/views/netlists.tcl
 	@mkdir -p $(VIEWS_WORK)
@@ -645,7 +664,7 @@ $(VIEWS_OUT)/mle.sdc: $(FINAL_ODB) $(FUNC_SDC) flow/views/integration_sdc.tcl $(
 	    $(PNR_SCRIPT) flow/views/integration_sdc.tcl > $(VIEWS_WORK)/integration_sdc.log 2>&1 \
 	    || { tail -5 $(VIEWS_WORK)/integration_sdc.log; exit 1; }
 
-$(VIEWS_OUT)/mle_pins.txt: $(FLOW_OUT)/final.def flow/views/pins.py
+$(VIEWS_OUT)/mle_pins.txt: $(VIEW_FLOW)/final.def flow/views/pins.py
 	@mkdir -p $(@D)
 	python3 flow/views/pins.py order $< $@
 
@@ -724,13 +743,13 @@ liberty_check_bad: $(VIEWS_OUT)/mle_ss_100C_1v60.lib $(VIEWS_OUT)/mle_ss_100C_1v
 
 # The LEF check compares the outline and every pin with the final DEF. The
 # bad run moves one pin of a copy of the LEF by one track.
-lef_check: $(VIEWS_OUT)/mle.lef $(FLOW_OUT)/final.def
-	python3 flow/views/pins.py check $< $(FLOW_OUT)/final.def mle $(LEF_TOLERANCE)
+lef_check: $(VIEWS_OUT)/mle.lef $(VIEW_FLOW)/final.def
+	python3 flow/views/pins.py check $< $(VIEW_FLOW)/final.def mle $(LEF_TOLERANCE)
 
-lef_check_bad: $(VIEWS_OUT)/mle.lef $(FLOW_OUT)/final.def
+lef_check_bad: $(VIEWS_OUT)/mle.lef $(VIEW_FLOW)/final.def
 	@mkdir -p $(VIEWS_WORK)
 	python3 flow/views/bad_copy.py pin $< $(LEF_BAD_PIN) 0.46 $(VIEWS_WORK)/mle_bad.lef
-	@if python3 flow/views/pins.py check $(VIEWS_WORK)/mle_bad.lef $(FLOW_OUT)/final.def mle $(LEF_TOLERANCE) \
+	@if python3 flow/views/pins.py check $(VIEWS_WORK)/mle_bad.lef $(VIEW_FLOW)/final.def mle $(LEF_TOLERANCE) \
 	    > $(VIEWS_WORK)/lef_bad.log; then \
 	    echo "lef_check_bad: FAIL, the moved pin passed"; exit 1; fi
 	@cat $(VIEWS_WORK)/lef_bad.log
