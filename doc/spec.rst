@@ -627,15 +627,82 @@ first frame, so that a partner in IDLE_WAIT sees an idle before any SOF.
 An engine sends LR, or answers with LRR, only after all its own receive
 payload buffers have been written out or dropped, and it sends no R_RDY for
 buffers that were occupied when the link reset began. On entering UP both the
-credit and the BB_SC counts are reset. The core is told that the link is up
-through a synchronizer, and it then resends every open outgoing exchange whose
-frames have all been sent (``o_waiting``) from its first unacknowledged frame.
-An exchange that is still being sent goes on. Its frames lost in the link
-reset show as a gap at the partner, which answers with an early ACK, and an
-exchange that had sent nothing yet needs no resend, so the first link-up after
-a reset causes no resend. An exchange whose last frame is cut by the link
-reset before the segmenter reports it sent leaves no gap at the partner, and
-is recovered only by its timeout.
+credit and the BB_SC counts are reset.
+
+The core is told that the link is up through a synchronizer, and it then runs
+the link-up pass over every open outgoing exchange. A frame that the link
+reset cut was being sent by the segmenter's current job or had just been
+written by it, because the transmit FIFO holds only 8 words. The segmenter
+reports a job sent once it has written the job's last frame into the FIFO,
+and the transmitter drops the rest of a cut frame at one word per link cycle
+while the link is down. The pass therefore treats each open exchange by the
+state of its line and of its job, as the table below gives.
+
+=========================  ===================================================
+Exchange                   Action of the link-up pass
+=========================  ===================================================
+Waiting                    Resent from ``o_acked`` in the next round, so the
+                           frames lost in the link reset, a cut last frame
+                           among them, are sent again. Its frames may still
+                           stand in the transmit FIFO.
+Job in the segmenter       ``o_gap`` is set. Once the job is reported sent,
+                           the exchange is resent from ``o_acked`` in the
+                           next round, as after an early ACK during sending
+                           (section 6.3).
+Job in the job register    Nothing. All of its frames leave after link-up.
+Job queued in ``mle_rtx``  ``o_gap`` is set, and the job clears it when it is
+                           issued, because a job takes ``o_acked`` and
+                           ``o_round`` at issue and all of its frames leave
+                           after link-up.
+RESTART pending            Nothing is marked at this engine, because no data
+                           frame has left since its core reset.
+=========================  ===================================================
+
+The mark and the resend it causes count one retry, as the resend of a waiting
+exchange does. With ``RETRY_LIMIT`` at 1 the exchange then ends with status
+RETRY_LIMIT as soon as its job is reported sent, where it ended so at its
+timeout before. An early ACK that sets ``o_gap`` as well still gives one
+resend, and an early ACK of the current round only advances ``o_acked``. A
+final ACK that crosses the link reset ends the exchange, and a queued resend
+job is then lost. A second link reset before the resend marks the exchange
+again, or finds it waiting. This rule came with release 1.2. Before it, an
+exchange whose last frame was cut before the segmenter reported it sent left
+no gap at the partner and was recovered only by its timeout
+(``XCHG_TIMEOUT``, 65,536 core cycles at the reset value).
+
+The mark is conservative. A job that the segmenter took while the link was
+down is marked, although its frames wait whole in the FIFO, and such an
+exchange is resent once more than needed. The partner answers the repeated
+frames as duplicates or as frames of a completed generation. This follows the
+resend of waiting exchanges, whose frames may likewise have arrived. An exact
+mark would need the transmitter to record the OX_ID of the frame that it cut
+and carry it to the core, which the ECO of release 1.2 does not take on.
+
+The bound from the link being up at the core to the SOF of the resend's first
+frame is derived below, for a cut last frame whose resend has no other job
+ahead of it in ``mle_rtx`` or the segmenter, no ACK frame queued, ``MIN_GAP``
+at 2 and read latency up to 180 cycles. At most 32 outgoing exchanges are
+open.
+
+=======================================  ===========
+Term                                     Core cycles
+=======================================  ===========
+Edge after the synchronizer              1
+Pass reaches the line                    259 + 12 *N*
+Rest of the cut frame dropped            783
+Report and job actions of the engine     2 x 20
+Job to the start of the first frame      190
+Transmit FIFO and gap                    10
+=======================================  ===========
+
+The pass reads 256 lines through a 3-stage pipeline and spends about 12
+cycles on each of the *N* open exchanges. The rest of a cut frame is at most
+520 words, which the transmitter drops at one word per link cycle. The job's
+first frame starts after the read unit's start wait of 174 cycles and the
+first beat (section 10.2). The pass and the drop overlap, so only the larger
+of the two counts, which is the drop for any *N* up to 32. The bound is
+1 + 783 + 40 + 190 + 10 = 1,024 cycles. Each job ahead of the resend adds up
+to 788 cycles a frame.
 
 The credit timeout starts when the credit is zero and a frame is waiting, and
 runs ``CREDIT_TIMEOUT`` times 64 link cycles. A value of 0 disables it.
@@ -1108,3 +1175,68 @@ only the root, and that part is paid in the timing checks.
 
 The ``clk_reg`` tree serves the register file in the north-west, and the
 ``clk_link`` tree serves the south band.
+
+14. Engineering change of release 1.2
+=====================================
+
+14.1 Form
+---------
+
+Release 1.1 (commit cdbf9f1) is frozen. Its RTL, constraints, testbench,
+reference model, design file and scripts stay as they are, so that make
+rebuilds its final database. The link-up rule of section 6.5 enters as an
+all-layer ECO on that database, because the layout holds no spare cells. The
+RTL change is a patch in ``eco/`` that make applies to a copy of the RTL,
+testbench and design file under ``build/eco/``, and the copy is synthesized
+as the reference of the ECO's equivalence check. The ECO has its own sign-off
+configuration (``signoff/mle_eco.toml``) with the same limits, a frozen table
+that holds ports, pins, pin order, outline, placement and the clock tree of
+release 1.1, and its own targets.
+
+14.2 Logic of the change
+------------------------
+
+The RTL change touches ``mle_rtx`` alone. The sweep offers every open
+exchange to the action engine during the link-up pass, and the engine's
+decisions for a link-up action and a job action gain the writes of ``o_gap``
+of section 6.5. The gate patch computes only the difference from release
+1.1. Its inputs are register outputs of the routed netlist (the sweep
+pipeline, the engine's state, action kind, line entry, action index and job
+register, the restart flag, the hot lines' first three acknowledgement bits
+and the ack store's port-1 capture), together with the nets that now drive
+the D pins of the registers whose next state changes. Its outputs drive those
+D pins in their place. Where the new rule changes nothing, each output equals
+the old next state. The registers whose next state changes are listed below.
+
+==============  =====  ==========================================================
+Group           Bits   Registers and change
+==============  =====  ==========================================================
+Candidate          13  ``cand_valid``, ``cand_index`` and ``cand_kind``: an open
+                       exchange that is not waiting becomes a link-up candidate.
+Sweep pipeline     51  ``sweep_pointer``, ``swp_en``, ``swp_addr``, the
+                       ``a_``, ``b_`` and ``c_`` stages, ``pass_count``, ``mode``
+                       and ``restart_pass_done``: the sweep rewinds when such a
+                       candidate finds the candidate slot full.
+Action engine       2  ``act_write`` and ``line_new_ack_word[2]``: the link-up
+                       action sets ``o_gap`` and the job action clears it.
+==============  =====  ==========================================================
+
+The change takes no flop, so no scan chain changes length. Before the first
+ECO run the patch was estimated at 160 gates, and the repairs at about 100
+buffers and resized patch gates on the long nets between the context unit's
+hot lines and the engine registers. The ECO's target for added cells is
+twice that estimate of 260, and no start cell may be removed or moved.
+
+14.3 Layout
+-----------
+
+The patch gates start at the centre of the registers that they read and
+drive, and a gate that drives a D pin starts beside its register. The
+detailed placer then moves them into free sites with every start cell
+locked, after the fill cells have been taken out. Repairs size the patch
+gates and buffer the patch nets and the start nets that the patch reads, and
+every other cell and net is held untouched. Only the nets of new and changed
+cells are routed again, with the antenna margin of release 1.1, and repair
+rounds on the extracted wires follow until setup holds its 0.1 ns margin.
+Fill is then put back, and the flow's final report and GDS merge run on the
+ECO's database.
