@@ -84,11 +84,43 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Patch cells and nets
 # ------------------------------------------------------------------------------
-# The generated edit list calls these four procedures.
+# The generated edit list calls these five procedures.
 array set port_net {}
 array set patch_net {}
 set patch_cells {}
 set driven_pins {}
+
+# A new register is a scan flop beside its reference register, on the same
+# clock, reset and scan enable nets, and joins the scan chain right behind it.
+set new_flops {}
+
+proc eco_flop {name master reference} {
+    set ref_inst [$::block findInst $reference]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    foreach pin {CLK RESET_B SCE} {
+        [$inst findITerm $pin] connect [[$ref_inst findITerm $pin] getNet]
+    }
+    set chain_net [[$ref_inst findITerm Q] getNet]
+    set next {}
+    foreach iterm [$chain_net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+            lappend next $iterm
+        }
+    }
+    if {[llength $next] != 1} {
+        error "eco: $reference feeds [llength $next] scan inputs, not one"
+    }
+    set next [lindex $next 0]
+    set q_net [odb::dbNet_create $::block eco_[string map {[ _ ] "" $ _ . _} [lindex [split $name \$] 0]]]
+    [$inst findITerm Q] connect $q_net
+    [$inst findITerm SCD] connect $chain_net
+    $next disconnect
+    $next connect $q_net
+    $inst setLocation {*}[$ref_inst getLocation]
+    $inst setPlacementStatus PLACED
+    lappend ::new_flops $inst
+    puts "eco flop: $name beside $reference, before [[$next getInst] getName] in its scan chain"
+}
 
 proc eco_port {bit inst pin} {
     set iterm [[$::block findInst $inst] findITerm $pin]
@@ -136,6 +168,11 @@ proc eco_drive {bit inst} {
 }
 
 source $::env(EDIT_TCL)
+
+# The start database keeps no supply rules, so they are given again for the
+# new cells here and for the fill cells at the end.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB)$} -ground
 global_connect
 puts "eco patch: [llength $patch_cells] cells, [array size patch_net] new nets,\
       [llength $driven_pins] register inputs driven"

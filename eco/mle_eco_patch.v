@@ -38,6 +38,11 @@ module mle_eco_patch (
     input  wire [7:0]  job_index,
     input  wire        restart_pending,
 
+    // link state at the core
+    input  wire        link_stable,
+    input  wire        link_up_seen,
+    input  wire        link_cut,
+
     // next state before the change
     input  wire        d_cand_valid,
     input  wire [7:0]  d_cand_index,
@@ -58,6 +63,9 @@ module mle_eco_patch (
     input  wire        d_restart_pass_done,
     input  wire        d_act_write,
     input  wire        d_gap,
+
+    // next state of the ECO's own register
+    output wire        n_link_cut,
 
     // next state after the change
     output wire        n_cand_valid,
@@ -157,12 +165,17 @@ module mle_eco_patch (
     end
 
     // The link-up pass marks an exchange still being sent, unless its job
-    // waits for the segmenter, and the next job issued clears the mark.
+    // waits for the segmenter or no data frame can have been cut, and the
+    // next job issued clears the mark.
     wire deciding = (eng_state == E_READ) && line_open;
     wire job_waits = job_valid && (job_index == act_index);
-    wire mark  = deciding && (act_kind == A_LINKUP) && !line_waiting && !job_waits && !restart_pending;
+    wire mark  = deciding && (act_kind == A_LINKUP) && !line_waiting && !job_waits && link_cut;
     wire clear = deciding && (act_kind == A_JOB) && line_gap;
 
+    // A link reset can cut a data frame only once the RESTART is answered.
+    wire link_fall = link_up_seen && !link_stable;
+
+    assign n_link_cut  = link_fall ? !restart_pending : link_cut;
     assign n_act_write = (mark || clear) ? 1'b1 : d_act_write;
     assign n_gap       = mark ? 1'b1 : (clear ? 1'b0 : d_gap);
 

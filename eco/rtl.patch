@@ -1,6 +1,33 @@
 --- a/rtl/mle_rtx.v
 +++ b/rtl/mle_rtx.v
-@@ -400,7 +400,7 @@
+@@ -180,6 +180,7 @@
+     wire [1:0] link_sync;
+     reg        link_up_seen;
+     reg        lost_seen;
++    reg        link_cut;
+ 
+     mle_sync #(
+         .WIDTH (2)
+@@ -196,13 +197,18 @@
+     wire link_fall   = !link_sync[0] && link_up_seen;
+     wire lost_change = link_sync[1] != lost_seen;
+ 
++    // A link reset can cut a data frame only if it began after this engine's
++    // RESTART was answered, because no data frame leaves before that.
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             link_up_seen <= 1'b0;
+             lost_seen    <= 1'b0;
++            link_cut     <= 1'b0;
+         end else begin
+             link_up_seen <= link_sync[0];
+             lost_seen    <= link_sync[1];
++            if (link_fall)
++                link_cut <= !restart_pending;
+         end
+     end
+ 
+@@ -400,7 +406,7 @@
                  s_kind         = A_TIMEOUT;
              end
              MODE_LINKUP: begin
@@ -9,7 +36,7 @@
                  s_kind         = A_LINKUP;
              end
              MODE_RESTART: begin
-@@ -749,6 +749,7 @@
+@@ -749,6 +755,7 @@
      wire [5:0] ack_max   = (act_pointer > l_acked) ? act_pointer : l_acked;
  
      wire job_leaving = job_valid && job_ready;
@@ -17,7 +44,7 @@
      wire job_queued  = job_valid && !job_ready && (job_entry == l_entry);
      wire held        = seg_holds[l_entry] || (job_leaving && (job_entry == l_entry));
  
-@@ -827,8 +828,17 @@
+@@ -827,8 +834,17 @@
                      d_resend  = 1'b1;
                  end
              end
@@ -25,17 +52,17 @@
 +            // the link reset, which leaves the partner no gap to report. It
 +            // is resent once its job is reported sent, as after an early ACK.
 +            // One whose job still waits for the segmenter is sent whole after
-+            // link-up. No data frame leaves while a RESTART is pending.
++            // link-up.
              A_LINKUP: begin
                  d_resend = l_open && l_waiting;
-+                if (l_open && !l_waiting && !job_waits && !restart_pending) begin
++                if (l_open && !l_waiting && !job_waits && link_cut) begin
 +                    d_write = 1'b1;
 +                    d_gap   = 1'b1;
 +                end
              end
              A_RESTART: begin
                  if (l_open) begin
-@@ -838,8 +848,14 @@
+@@ -838,8 +854,14 @@
                      d_gap    = !l_waiting && !pending;
                  end
              end
