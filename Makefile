@@ -581,7 +581,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) FINAL_ODB=$(FLOW_OUT)/final.odb
+	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
 	@status=0; \
 	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -602,7 +602,7 @@ signoff:
 # Every view is written from the final database of this checkout. The small
 # text views are committed under views/ and held equal to these by the
 # sign-off's rebuilt check. Netlists, GDS and SPEF stay in the build.
-.PHONY: views views_update clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
+.PHONY: spef_compare views views_update clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
 
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
@@ -639,10 +639,17 @@ $(VIEWS_OUT)/mle.lef: $(FINAL_ODB) flow/views/abstract_lef.tcl
 	ODB=$< LEF=$@ $(PNR_SCRIPT) flow/views/abstract_lef.tcl > $(VIEWS_WORK)/abstract_lef.log 2>&1 \
 	    || { tail -5 $(VIEWS_WORK)/abstract_lef.log; exit 1; }
 
-$(VIEWS_OUT)/mle_%.spef: $(FINAL_ODB) flow/views/extract.tcl
+# The SPEF comes from the sign-off's extractor reading the final DEF. The
+# router's own extractor gave small nets' vias more capacitance and read the
+# double-width trunks at their drawn width, so its SPEF timed setup 0.18 ns
+# worse and hold 3 ps better than the sign-off (integration notes, section
+# 8.3).
+VIEW_EXTRACT = openroad -exit -no_init -threads $(THREADS)
+
+$(VIEWS_OUT)/mle_%.spef: $(VIEW_FLOW)/final.def flow/views/extract.tcl $(SRAM_LEFS)
 	@mkdir -p $(VIEWS_WORK)
-	ODB=$< SPEF=$@ RC_RULES=$(RC_RULES_$*) \
-	    $(PNR_SCRIPT) flow/views/extract.tcl > $(VIEWS_WORK)/extract_$*.log 2>&1 \
+	DEF=$< LEFS="$(SYNTH_LEFS)" SPEF=$@ RC_RULES=$(RC_RULES_$*) \
+	    $(VIEW_EXTRACT) flow/views/extract.tcl > $(VIEWS_WORK)/extract_$*.log 2>&1 \
 	    || { tail -5 $(VIEWS_WORK)/extract_$*.log; exit 1; }
 
 # The timing models are written without the ports' driving cell, which would
@@ -685,6 +692,18 @@ clock_figures: $(VIEW_SPEFS)
 	        || { tail -5 $(VIEWS_WORK)/clock_figures_$$corner.log; exit 1; }; \
 	    grep '^``' $(VIEWS_WORK)/clock_figures_$$corner.log; \
 	done
+
+# The views' SPEF of the slow and fast corners timed flat against the ECO
+# sign-off run's own extraction, in one session a corner
+SPEF_COMPARE_OUT := $(VIEWS_WORK)/spef_compare
+SIGNOFF_ECO_PARASITICS ?= $(BUILD)/signoff/eco/parasitics
+
+spef_compare: $(VIEWS_OUT)/mle.v $(VIEW_SPEFS) $(SRAM_LIBS)
+	TIMER_EXE=$(PNR_EXE) KIT_DIR=$(KIT_OUT) SIGNOFF_REPORT=$(BUILD)/signoff/eco/report.json \
+	    sh flow/views/spef_compare.sh $(SPEF_COMPARE_OUT) \
+	    $(VIEW_FLOW)/final.v $(FUNC_SDC) \
+	    ss_100C_1v60:$(VIEWS_OUT)/mle_ss_100C_1v60.spef:$(SIGNOFF_ECO_PARASITICS)/ss_100C_1v60.spef \
+	    ff_n40C_1v95:$(VIEWS_OUT)/mle_ff_n40C_1v95.spef:$(SIGNOFF_ECO_PARASITICS)/ff_n40C_1v95.spef
 
 # ------------------------------------------------------------------------------
 # Checks of the views

@@ -2,7 +2,12 @@
 # extract.tcl : parasitics of the routed block at one corner
 # ==============================================================================
 
-read_db $::env(ODB)
+# The final DEF is read with the LEF views, because the sign-off's extractor
+# cannot read the router's database.
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
 
 # ------------------------------------------------------------------------------
 # Cut resistance
@@ -10,8 +15,6 @@ read_db $::env(ODB)
 # The technology LEF gives the cut layers no resistance, and the extraction
 # rules hold wires only, so each via gets the typical contact resistance of
 # the kit's Magic technology file (its first extraction style), in ohms.
-# The platform's RC table gives via3 and via4 a tenth or less of these, which
-# left hold at the fast corner 75 ps better than the sign-off read it.
 set cut_ohms {
     mcon  9.3
     via   4.5
