@@ -549,7 +549,10 @@ generation.
 - An early ACK of the current round sets ``o_acked`` to its commit pointer if
   that is larger. If frames are still being sent, ``o_gap`` is set and the
   resend follows when the last frame has been sent. Otherwise a resend from
-  ``o_acked`` in the next round is requested.
+  ``o_acked`` in the next round is requested. Since release 1.2 an exchange
+  in its last allowed round gets no ``o_gap``, and its timeout ends it. In
+  release 1.1 the resend at the report ended the exchange while its job
+  still counted as held, so its completion was never issued.
 - An exchange whose frames have all been sent (``o_waiting``) and whose
   ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
   in the next round. If every frame has been acknowledged (``o_acked`` equals
@@ -654,14 +657,16 @@ Job queued in ``mle_rtx``  ``o_gap`` is set, and the job clears it when it is
                            issued, because a job takes ``o_acked`` and
                            ``o_round`` at issue and all of its frames leave
                            after link-up.
-RESTART pending            Nothing is marked at this engine, because no data
-                           frame has left since its core reset.
+Any, after a core reset    Nothing, if the link reset began before this
+                           engine's RESTART was answered, because no data
+                           frame had left since the core reset.
 =========================  ===================================================
 
 The mark and the resend it causes count one retry, as the resend of a waiting
-exchange does. With ``RETRY_LIMIT`` at 1 the exchange then ends with status
-RETRY_LIMIT as soon as its job is reported sent, where it ended so at its
-timeout before. An early ACK that sets ``o_gap`` as well still gives one
+exchange does. An exchange in its last allowed round is not marked, and ends
+with status RETRY_LIMIT at its timeout as before. A resend due at the report
+would end such an exchange while its reported job still counted as held by
+the segmenter, and the completion would then never be issued. An early ACK that sets ``o_gap`` as well still gives one
 resend, and an early ACK of the current round only advances ``o_acked``. A
 final ACK that crosses the link reset ends the exchange, and a queued resend
 job is then lost. A second link reset before the resend marks the exchange
@@ -737,7 +742,9 @@ payload buffer is free, drops the final ACKs and ACK frame requests that it
 has queued (they name exchanges of the reset engine from before its reset),
 clears the incoming fields and the bitmap of all 256 lines, sets ``o_acked``
 to 0 and requests a resend in a new round for each of its open outgoing
-exchanges, and then answers with RESTART_ACK.
+exchanges, and then answers with RESTART_ACK. An exchange that is still being
+sent gets ``o_gap`` in place of the resend, and since release 1.2 only if it
+has a retry left.
 
 A RESTART that arrives when the partner has received no data frame and seen
 no link reset since it last sent RESTART_ACK is a repeat of that one. The
@@ -1199,7 +1206,9 @@ release 1.1, and its own targets.
 The RTL change touches ``mle_rtx`` alone. The sweep offers every open
 exchange to the action engine during the link-up pass, and the engine's
 decisions for a link-up action and a job action gain the writes of ``o_gap``
-of section 6.5. The gate patch computes only the difference from release
+of section 6.5. One new register, ``link_cut``, is loaded when the link goes
+down at the core, and is set only if this engine's RESTART is not pending.
+The pass marks exchanges only while it is set. The gate patch computes only the difference from release
 1.1. Its inputs are register outputs of the routed netlist (the sweep
 pipeline, the engine's state, action kind, line entry, action index and job
 register, the restart flag, the hot lines' first three acknowledgement bits
@@ -1219,13 +1228,19 @@ Sweep pipeline     51  ``sweep_pointer``, ``swp_en``, ``swp_addr``, the
                        candidate finds the candidate slot full.
 Action engine       2  ``act_write`` and ``line_new_ack_word[2]``: the link-up
                        action sets ``o_gap`` and the job action clears it.
+Link state          1  ``link_cut``, new.
 ==============  =====  ==========================================================
 
-The change takes no flop, so no scan chain changes length. Before the first
-ECO run the patch was estimated at 160 gates, and the repairs at about 100
-buffers and resized patch gates on the long nets between the context unit's
-hot lines and the engine registers. The ECO's target for added cells is
-twice that estimate of 260, and no start cell may be removed or moved.
+Before the first ECO run the patch was estimated at 160 gates and no flop,
+and the repairs at about 100 buffers and resized patch gates on the long
+nets between the context unit's hot lines and the engine registers. The
+ECO's target for added cells is twice that estimate of 260, and no start cell
+may be removed or moved. The design review of the change (design review,
+section 5) then showed that a first link-up after a core reset must mark
+nothing, which takes the one flop ``link_cut``. It is a scan flop
+(``sdfrtp_1``) beside ``link_up_seen``, on the same clock leaf, reset and scan
+enable, and it joins the scan chain right behind ``link_up_seen``, so that
+chain grows by one flop.
 
 14.3 Layout
 -----------
@@ -1237,6 +1252,6 @@ locked, after the fill cells have been taken out. Repairs size the patch
 gates and buffer the patch nets and the start nets that the patch reads, and
 every other cell and net is held untouched. Only the nets of new and changed
 cells are routed again, with the antenna margin of release 1.1, and repair
-rounds on the extracted wires follow until setup holds its 0.1 ns margin.
+rounds on the extracted wires follow until setup holds a 0.3 ns margin.
 Fill is then put back, and the flow's final report and GDS merge run on the
 ECO's database.

@@ -371,6 +371,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # ------------------------------------------------------------------------------
 # Fill and checks
 # ------------------------------------------------------------------------------
+# The hold on start cells and nets ends here, since a held supply net takes
+# no new connection.
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

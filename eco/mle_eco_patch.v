@@ -27,6 +27,7 @@ module mle_eco_patch (
     input  wire [7:0]  hot_open,
     input  wire [7:0]  hot_waiting,
     input  wire [7:0]  hot_gap,
+    input  wire [31:0] hot_round,
     input  wire [1:0]  store_ack,
 
     // action engine
@@ -37,6 +38,7 @@ module mle_eco_patch (
     input  wire        job_valid,
     input  wire [7:0]  job_index,
     input  wire        restart_pending,
+    input  wire [3:0]  retry_limit,
 
     // link state at the core
     input  wire        link_stable,
@@ -90,7 +92,9 @@ module mle_eco_patch (
 );
 
     localparam [1:0] MODE_LINKUP = 2'd1;
+    localparam [3:0] A_ACK       = 4'd0;
     localparam [3:0] A_LINKUP    = 4'd5;
+    localparam [3:0] A_RESTART   = 4'd6;
     localparam [3:0] A_JOB       = 4'd7;
     localparam [1:0] E_READ      = 2'd2;
 
@@ -147,36 +151,46 @@ module mle_eco_patch (
     // Line under decision in the action engine
     // ------------------------------------------------------------------------
 
-    reg line_open;
-    reg line_waiting;
-    reg line_gap;
+    reg       line_open;
+    reg       line_waiting;
+    reg       line_gap;
+    reg [3:0] line_round;
 
     always @(*) begin
         line_open    = 1'b0;
         line_waiting = 1'b0;
         line_gap     = 1'b0;
+        line_round   = 4'd0;
         for (e = 0; e < 8; e = e + 1) begin
             if (line_entry == e[4:0]) begin
                 line_open    = line_open | hot_open[e];
                 line_waiting = line_waiting | hot_waiting[e];
                 line_gap     = line_gap | hot_gap[e];
+                line_round   = line_round | hot_round[e*4 +: 4];
             end
         end
     end
+
+    wire can_retry = ({1'b0, line_round} + 5'd2) <= {1'b0, retry_limit};
 
     // The link-up pass marks an exchange still being sent, unless its job
     // waits for the segmenter or no data frame can have been cut, and the
     // next job issued clears the mark.
     wire deciding = (eng_state == E_READ) && line_open;
     wire job_waits = job_valid && (job_index == act_index);
-    wire mark  = deciding && (act_kind == A_LINKUP) && !line_waiting && !job_waits && link_cut;
+    wire mark  = deciding && (act_kind == A_LINKUP) && !line_waiting && !job_waits && link_cut && can_retry;
     wire clear = deciding && (act_kind == A_JOB) && line_gap;
+
+    // With no retry left, an early ACK leaves the gap as it was and a
+    // RESTART clears it, where they set it before.
+    wire keep_ack     = (eng_state == E_READ) && (act_kind == A_ACK) && !can_retry && !line_gap;
+    wire keep_restart = deciding && (act_kind == A_RESTART) && !can_retry;
 
     // A link reset can cut a data frame only once the RESTART is answered.
     wire link_fall = link_up_seen && !link_stable;
 
     assign n_link_cut  = link_fall ? !restart_pending : link_cut;
     assign n_act_write = (mark || clear) ? 1'b1 : d_act_write;
-    assign n_gap       = mark ? 1'b1 : (clear ? 1'b0 : d_gap);
+    assign n_gap       = mark ? 1'b1 : ((clear || keep_ack || keep_restart) ? 1'b0 : d_gap);
 
 endmodule

@@ -36,6 +36,7 @@ BUSES = [
     ("hot_open",        8,  "u_ctx.g_line[{i}].ack_q[0]", "Q"),
     ("hot_waiting",     8,  "u_ctx.g_line[{i}].ack_q[1]", "Q"),
     ("hot_gap",         8,  "u_ctx.g_line[{i}].ack_q[2]", "Q"),
+    ("retry_limit",     4,  "u_regs.retry_limit[{i}]",    "Q"),
     ("store_ack",       2,  "u_ack.p1_capture[{i}]",      "Q"),
     ("eng_state",       2,  "u_rtx.eng_state[{i}]",       "Q"),
     ("act_kind",        4,  "u_rtx.act_kind[{i}]",        "Q"),
@@ -98,6 +99,11 @@ def port_bits():
                 yield bit, register.format(i=i), "D", "old"
         for bit, i in bits("n_" + port, width):
             yield bit, register.format(i=i), "D", "new"
+
+    # hot_round[4e + k] is bit 15 + k of hot line e's acknowledgement word
+    for e in range(8):
+        for k in range(4):
+            yield f"hot_round[{4 * e + k}]", f"u_ctx.g_line[{e}].ack_q[{15 + k}]", "Q", "tap"
 
 
 # ------------------------------------------------------------------------------

@@ -44,7 +44,23 @@
      wire job_queued  = job_valid && !job_ready && (job_entry == l_entry);
      wire held        = seg_holds[l_entry] || (job_leaving && (job_entry == l_entry));
  
-@@ -827,8 +834,17 @@
+@@ -799,11 +806,14 @@
+                     d_acked = ack_max;
+                     if (act_pointer > l_acked)
+                         d_stamp = tick;
++                    // With no retry left the gap is not marked, because the
++                    // resend at the report would end the exchange while the
++                    // segmenter still held its job. The timeout ends it.
+                     if (pending)
+                         d_gap = 1'b0;
+                     else if (l_waiting)
+                         d_resend = 1'b1;
+-                    else
++                    else if (can_retry)
+                         d_gap = 1'b1;
+                 end
+             end
+@@ -827,19 +837,34 @@
                      d_resend  = 1'b1;
                  end
              end
@@ -55,15 +71,18 @@
 +            // link-up.
              A_LINKUP: begin
                  d_resend = l_open && l_waiting;
-+                if (l_open && !l_waiting && !job_waits && link_cut) begin
++                if (l_open && !l_waiting && !job_waits && link_cut && can_retry) begin
 +                    d_write = 1'b1;
 +                    d_gap   = 1'b1;
 +                end
              end
              A_RESTART: begin
                  if (l_open) begin
-@@ -838,8 +854,14 @@
-                     d_gap    = !l_waiting && !pending;
+                     d_write  = 1'b1;
+                     d_acked  = 6'd0;
+                     d_resend = l_waiting;
+-                    d_gap    = !l_waiting && !pending;
++                    d_gap    = !l_waiting && !pending && can_retry;
                  end
              end
 +            // A job takes o_acked when it is issued, so a gap marked before
