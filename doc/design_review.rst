@@ -189,3 +189,61 @@ R4-11   low       Port registers' insertion and port budgets      Port budgets c
 R4-12   low       Table and text disagreed on fanouts and cells.  One budget table at the largest group of each   specification, section 13.2
                                                                   level, printed by make clock_budget.
 ======  ========  ==============================================  ==============================================  ==============================
+
+5. Review of the link-up resend change
+======================================
+
+Release 1.2 changes one rule of the link protocol (specification, section
+6.5): an exchange whose last frame a link reset cut before the segmenter
+reported it sent is resent after link-up, where release 1.1 waited for its
+timeout. The change's plan was reviewed against the requirements with only
+the specification's sections 6.3 to 6.7 and the plan at hand, working the
+cases of a RESTART in progress, a core reset, a second link reset, BB_SC
+recovery, ACKs that cross the link reset and ``RETRY_LIMIT`` at 1 and 15
+step by step. The review ran no simulation. Its findings are listed below
+as R5-1 to R5-6 with the disposition. R5-7 and R5-8 were found by the
+change's new testbench runs on the first RTL of the change, and are listed
+here because they changed the rule.
+
+======  ========  ==============================================  ==============================================  ==============================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==============================
+R5-1    medium    A job that the segmenter took while the link    None for the first path. The mark stays         bench: workload and latency
+                  was down is marked although none of its frames  conservative, as the link-up resend of waiting  (no resend after the first
+                  was on the link, and is resent once more than   exchanges is. An exact mark needs the           link-up), cut_last_frame
+                  needed. A second path marks exchanges taken     transmitter to record the cut frame's OX_ID     (second link reset after the
+                  after a RESTART_ACK that arrives during the     and carry it to the core, about 20 flops and a  resend is issued: one resend
+                  first link-up pass after a core reset.          crossing. The second path is fixed: the new     more than needed, as the
+                                                                  register ``link_cut`` allows marks only after   specification allows)
+                                                                  a link reset that began once the RESTART was
+                                                                  answered.
+R5-2    medium    R_RDYs owed by BB_SC recovery could be sent     None needed. The credit unit clears the owed    RTL read (``mle_credit``); no
+                  after a link reset and raise the partner's      count while the link is not up and caps the     run drives a link reset
+                  credit above 4.                                 credit at 4, as release 1.1 already does. The   between BB_SC_s and the next
+                                                                  specification now says so.                      gap
+R5-3    medium    A link reset that cuts RESTART or RESTART_ACK   None in this change. Release 1.1 behaviour,     not run; listed as open
+                  leaves the restart to its timeout               outside the rule that the change alters.
+                  (``XCHG_TIMEOUT``), and a repeated clear costs
+                  the partner's exchanges a second retry.
+R5-4    low       The bound held only up to 43 open exchanges     Outgoing open exchanges are at most 32 (the     bench: cut_last_frame, 941
+                  and its conditions excluded normal traffic.     exchange table), so the drop term rules. The    cycles against 1,024
+                                                                  specification states the conditions (no job
+                                                                  or ACK frame ahead, ``MIN_GAP`` at 2) and the
+                                                                  cost of each job ahead.
+R5-5    low       A resend "from ``o_acked``" when every frame    None needed. Every job starts at the last       bench: timeouts (final ACK
+                  is acknowledged would send nothing.             frame when ``o_acked`` equals ``o_frames``, as  lost)
+                                                                  the timeout rule says.
+R5-6    low       The mark depended on when ``seg_holds`` clears  None needed. The engine handles one action at   bench: cut_last_frame
+                  and on the line's table entry.                  a time, so a pending report still counts as     (second link reset during
+                                                                  held, and the mark of the released rule reads   the drain)
+                                                                  neither ``seg_holds`` nor the entry.
+R5-7    high      At RETRY_LIMIT 1, a cut exchange with the mark  No ``o_gap`` is set on an exchange in its last  bench: cut_last_frame and
+                  set, or an early ACK during sending (release    allowed round, by the pass, an early ACK or a   cut_middle_frame, RETRY_LIMIT
+                  1.1 too), ended at the report while its job     RESTART answer. Its timeout ends it with        1 cases
+                  still counted as held, so its completion was    RETRY_LIMIT, with the job no longer held.
+                  never issued and its index stayed in use.
+R5-8    medium    RESTART_ACK came back within the first link-up  The register ``link_cut`` (R5-1). Marks need a  bench: workload, latency,
+                  pass, so exchanges started after it were        link reset that began after the RESTART was     timeouts and link_errors
+                  marked and resent, which broke four release     answered.
+                  1.1 runs.
+======  ========  ==============================================  ==============================================  ==============================

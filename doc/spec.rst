@@ -722,7 +722,9 @@ receiver compares its count of frames received since the last BB_SC_s with
 frame for each unfinished incoming exchange (``i_valid`` set and ``i_done``
 clear) with its commit pointer and ``i_round``. The sender resends as on an
 early ACK. On BB_SC_r the sender compares its count of R_RDYs received with
-2^N and adds the missing ones to its credit.
+2^N and adds the missing ones to its credit. R_RDYs owed by this recovery are
+dropped when the link leaves UP, and the credit never exceeds the BB_Credit
+of 4.
 
 6.7 Restart
 -----------
@@ -1235,9 +1237,12 @@ Before the first ECO run the patch was estimated at 160 gates and no flop,
 and the repairs at about 100 buffers and resized patch gates on the long
 nets between the context unit's hot lines and the engine registers. The
 ECO's target for added cells is twice that estimate of 260, and no start cell
-may be removed or moved. The design review of the change (design review,
-section 5) then showed that a first link-up after a core reset must mark
-nothing, which takes the one flop ``link_cut``. It is a scan flop
+may be removed or moved. The change's new testbench runs and its design
+review (design review, section 5, R5-1, R5-7 and R5-8) then showed that a
+first link-up after a core reset must mark nothing and that an exchange in
+its last allowed round must get no gap. The first takes the one flop
+``link_cut``, and the second reads each hot line's round and the retry
+limit, which brought the patch to 193 gates. It is a scan flop
 (``sdfrtp_1``) beside ``link_up_seen``, on the same clock leaf, reset and scan
 enable, and it joins the scan chain right behind ``link_up_seen``, so that
 chain grows by one flop.
