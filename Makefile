@@ -413,8 +413,15 @@ trunk_check:
 trunk_jogs:
 	TRUNK_JOGS=1 ODB=$(CHECK_ODB) $(PNR_SCRIPT) flow/check_trunks.tcl || true
 
+# Slew at the core clock tree's heads at ss, from a SPEF of the slow corner
+HEAD_SPEF ?= $(CLOCK_SPEF_DIR)/mle_ss_100C_1v60.spef
+
+head_slew: $(SRAM_LIBS)
+	ODB=$(CHECK_ODB) SPEF=$(HEAD_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
+	    $(PNR_SCRIPT) flow/report_head_slew.tcl | grep -E '^(head|clk_core)'
+
 # Stage table of the latest clk_core sink, and the budget it is held to
-.PHONY: clock_path clock_budget trunk_jogs
+.PHONY: clock_path clock_budget trunk_jogs head_slew
 
 clock_path: $(SRAM_LIBS)
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \

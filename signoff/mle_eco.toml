@@ -22,11 +22,14 @@ gds   = "build/eco/flow/final.gds"
 
 # The ECO starts from release 1.1's final database as make rebuilds it. Its
 # patch gates, their repair buffers and the antenna diodes of their nets are
-# new cells in free sites, and no start cell moves.
+# new cells in free sites, and no start cell moves. The one new flop,
+# link_cut, is a new sink of the core clock tree, on the leaf net of
+# link_up_seen beside it.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is frozen, and the link-up resend rule of release 1.2 is joined to its routed database as an all-layer ECO"
+except = ["u_rtx.link_cut$_DFFE_PP0P_"]
+reason = "release 1.1 is frozen, and the link-up resend rule of release 1.2 joins its routed database as an all-layer ECO; link_cut is the ECO's own register, which the rule needs, and the clock tree gains it as a sink"
 
 # ----------------------------------------------------------------------------
 # Modes
