@@ -59,7 +59,7 @@ eco_synth: $(ECO_FLOW)/synth.v $(ECO_BUILD)/patch/edit.tcl
 # are routed, and repair rounds follow on the extracted wires. The first
 # round's wider setup margin allows for routing.
 ECO_LAYOUT_SETTINGS := ECO_PLACE_SETUP_MARGIN=0.5 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 \
-                       ECO_ROUNDS=4 ECO_ANTENNA_MARGIN=5 SLEW_MARGIN=35 CAP_MARGIN=20 \
+                       ECO_ROUNDS=4 ECO_TRUNK_PASSES=8 ECO_ANTENNA_MARGIN=5 SLEW_MARGIN=35 CAP_MARGIN=20 \
                        FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8"
 
 $(ECO_BUILD)/eco.odb: $(FLOW_OUT)/final.odb $(ECO_BUILD)/patch/edit.tcl eco/eco_layout.tcl eco/eco.mk $(FUNC_SDC) $(SRAM_LIBS)

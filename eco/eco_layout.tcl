@@ -369,6 +369,184 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
+# Trunk repair
+# ------------------------------------------------------------------------------
+# Where the router took the tracks beside a clock trunk for the patch's nets,
+# it narrowed the trunk to single width. Each pass routes again the trunk nets
+# with such a segment away from their pins and the signal nets with met3 or
+# met4 wire within 1.5 um of one, so that the trunks find the tracks free. No
+# cell moves, so a pass that leaves the same segments ends the repair.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell eq ""} {
+        return 0
+    }
+    return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
+
+proc trunk_nets {block} {
+    set nets {}
+    foreach clock {clk_core clk_reg clk_link} {
+        set pending [list [[$block findBTerm $clock] getNet]]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set trunk 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![is_repeater $inst] && ![string match *lclkp* [[$inst getMaster] getName]]} {
+                    set trunk 0
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+            if {$trunk} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Narrow met3 and met4 segments of a net, less the row height around its
+# pins, where the router reaches a pin at the default width.
+proc narrow_segments {net allowance wide} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    set found {}
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [$iterator isPatch]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer in {met3 met4} && min([$shape getDX], [$shape getDY]) >= $wide} {
+            continue
+        }
+        set box [$shape getBox]
+        set near 0
+        foreach pin $boxes {
+            if {[$box xMin] >= [$pin xMin] - $allowance && [$box xMax] <= [$pin xMax] + $allowance &&
+                [$box yMin] >= [$pin yMin] - $allowance && [$box yMax] <= [$pin yMax] + $allowance} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend found [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $found
+}
+
+set allowance [[[lindex [$block getRows] 0] getSite] getHeight]
+set wide      [expr {2 * [[[ord::get_db_tech] findLayer met3] getWidth]}]
+set reach     [expr {int(1.5 * [$block getDefUnits])}]
+set trunks    [trunk_nets $block]
+set previous  {}
+for {set pass 1} {$pass <= $::env(ECO_TRUNK_PASSES)} {incr pass} {
+    set narrow {}
+    set jog_nets {}
+    foreach net $trunks {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set segments [narrow_segments $net $allowance $wide]
+        if {[llength $segments] > 0} {
+            lappend jog_nets $net
+            set narrow [concat $narrow $segments]
+        }
+    }
+    if {[llength $jog_nets] == 0} {
+        puts "eco trunk pass $pass: no narrow trunk segment"
+        break
+    }
+    if {$narrow eq $previous} {
+        puts "eco trunk pass $pass: [llength $narrow] narrow segments left as they were"
+        break
+    }
+    set previous $narrow
+
+    # Signal nets whose wire box meets a segment are read shape by shape.
+    set neighbours {}
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $jog_nets || $net in $trunks} {
+            continue
+        }
+        set bbox [[$net getWire] getBBox]
+        if {$bbox eq "NULL" || $bbox eq ""} {
+            continue
+        }
+        set candidate 0
+        foreach segment $narrow {
+            lassign $segment layer x0 y0 x1 y1
+            if {[$bbox xMax] >= $x0 - $reach && [$bbox xMin] <= $x1 + $reach &&
+                [$bbox yMax] >= $y0 - $reach && [$bbox yMin] <= $y1 + $reach} {
+                set candidate 1
+                break
+            }
+        }
+        if {!$candidate} {
+            continue
+        }
+        set hit 0
+        $iterator begin [$net getWire]
+        while {!$hit && [$iterator next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            foreach segment $narrow {
+                lassign $segment segment_layer x0 y0 x1 y1
+                if {$layer eq $segment_layer &&
+                    [$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach &&
+                    [$shape yMax] >= $y0 - $reach && [$shape yMin] <= $y1 + $reach} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        if {$hit} {
+            lappend neighbours $net
+        }
+    }
+
+    puts "eco trunk pass $pass: [llength $narrow] narrow segments on [llength $jog_nets] trunk nets,\
+          [llength $neighbours] signal nets beside them routed again"
+    foreach net [concat $jog_nets $neighbours] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc [file join $eco_dir eco_drc.rpt] -verbose 0
+    for {set round 1} {$round <= 3} {incr round} {
+        repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+        detailed_route -output_drc [file join $eco_dir eco_drc.rpt] -verbose 0
+        if {[check_antennas] == 0} {
+            break
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Fill and checks
 # ------------------------------------------------------------------------------
 # The hold on start cells and nets ends here, since a held supply net takes
