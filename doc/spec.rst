@@ -1245,7 +1245,18 @@ its last allowed round must get no gap. The first takes the one flop
 limit, which brought the patch to 193 gates. It is a scan flop
 (``sdfrtp_1``) beside ``link_up_seen``, on the same clock leaf, reset and scan
 enable, and it joins the scan chain right behind ``link_up_seen``, so that
-chain grows by one flop.
+chain grows by one flop. The chain lengths after the ECO are given below.
+
+=====  ============  =================  ==============
+Chain  Clock         Release 1.1        Release 1.2
+=====  ============  =================  ==============
+0, 1   ``clk_core``  2,451 each         2,451 each
+2      ``clk_core``  2,451              2,452
+3 - 5  ``clk_core``  2,451 each         2,451 each
+6      ``clk_link``  807                807
+7      ``clk_reg``   505                505
+Total                16,018             16,019
+=====  ============  =================  ==============
 
 14.3 Layout
 -----------
