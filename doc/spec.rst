@@ -519,7 +519,9 @@ order:
 
 Then, if the frame is beyond the commit pointer and no early ACK has been sent
 in the frame's round (``i_esent`` clear or ``i_round`` older), an early ACK
-frame is queued with the commit pointer and the frame's round. A frame of a
+frame is queued with the commit pointer and the frame's round. The ACK keeps
+that round even if a frame of a newer round arrives before the ACK frame is
+sent. A frame of a
 newer round sets ``i_round`` and clears ``i_esent``. A frame of a round older
 than ``i_round`` sends no early ACK. A frame whose ``SEQ_CNT`` is not below a
 known ``i_frames`` is dropped as stale, so a final ACK can never fall due in
@@ -552,7 +554,9 @@ generation.
   ``o_acked`` in the next round is requested. Since release 1.2 an exchange
   in its last allowed round gets no ``o_gap``, and its timeout ends it. In
   release 1.1 the resend at the report ended the exchange while its job
-  still counted as held, so its completion was never issued.
+  still counted as held, so its completion was never issued. The protocol
+  model found that case on release 1.1 after two link resets, and in the
+  RESTART answer (section 6.7) after a core reset.
 - An exchange whose frames have all been sent (``o_waiting``) and whose
   ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
   in the next round. If every frame has been acknowledged (``o_acked`` equals
@@ -674,6 +678,28 @@ again, or finds it waiting. This rule came with release 1.2. Before it, an
 exchange whose last frame was cut before the segmenter reported it sent left
 no gap at the partner and was recovered only by its timeout
 (``XCHG_TIMEOUT``, 65,536 core cycles at the reset value).
+
+The protocol model found that case. With the rule of release 1.1 and no
+resend by the timeout, an exchange whose last frame a link reset cut before
+the report stays open for good, which the model reports as a deadlock. With
+the rule of release 1.2 the model passes with one and with two link resets,
+with a core reset, and with one, two and three allowed rounds. In the model
+the mark also recovers an exchange whose early ACK the link reset dropped
+while its job was still being sent, because the partner sends no second
+early ACK in the same round. The model was written with these decisions.
+The exchange timeout is left out as a means of recovery and kept only where
+it ends an exchange in its last allowed round, so an exchange that only its
+timeout could resend shows as a deadlock. The segmenter's report is a step
+of its own, which may come before or after the cut and before or after
+link-up. The cut drops the last frame that an engine sent before its own
+credit timeout, and the partner drops every frame that reaches it once it
+has left UP. The job queue and the job register are not modelled, so the
+model marks a job that has written no frame yet and resends it once more
+than the RTL does. The commit-pipeline model is unchanged, because the
+change writes only ``o_gap``, which it does not hold, through the action
+engine that already applies ACKs and reports one at a time. A core reset
+together with a credit timeout did not finish within five minutes, so the
+``link_cut`` condition is checked by the testbench alone.
 
 The mark is conservative. A job that the segmenter took while the link was
 down is marked, although its frames wait whole in the FIFO, and such an

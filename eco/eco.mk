@@ -15,7 +15,7 @@ ECO_RTL   := $(RTL:%=$(ECO_BUILD)/%)
 # RTL, testbench, reference model and design file are copied and patched. The
 # design file's paths then name the copy, so the sign-off reads it from the
 # project's root.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/design.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
 ECO_SOURCES := $(RTL) $(wildcard tb/*.sv tb/*.svh tb/models/*.v model/*.sv) design.json
 
 $(eval $(call stamp,$(ECO_BUILD)/copy.stamp,$(ECO_SOURCES) $(ECO_PATCHES)))
@@ -28,6 +28,11 @@ $(ECO_BUILD)/design.json $(ECO_RTL) &: $(ECO_BUILD)/copy.stamp
 	touch $(ECO_RTL) $(ECO_BUILD)/design.json
 
 eco_copy: $(ECO_BUILD)/design.json
+
+# Protocol and commit-pipeline models of the patched copy (outside CI). The
+# runs named r11 keep the rule of release 1.1 and must stop on their fault.
+eco_model: $(ECO_BUILD)/design.json
+	$(MAKE) -f $(ECO_BUILD)/model/Makefile.model MODEL_DIR=$(ECO_BUILD)/model MODEL_OUT=$(ECO_BUILD)/model_runs
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL and of the gate patch
@@ -88,4 +93,4 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
 
 eco_final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 
-.PHONY: eco_copy eco_synth eco_final
+.PHONY: eco_copy eco_model eco_synth eco_final

@@ -352,3 +352,103 @@ values (section 9).
 A run of two exchanges from A with a lost frame was stopped at 200 s without
 a result, so the wire fault runs use one exchange from A. The README of the
 models (Protocol and Commit Pipeline Models, section 4) lists the limits.
+
+
+13. Link-up resend of release 1.2
+=================================
+
+Release 1.2 resends an exchange whose last frame a link reset cut before the
+segmenter reported its job (Specification, sections 6.3, 6.5 and 6.7). The
+protocol model now has a switch between the rules of release 1.1 and 1.2
+(``RELEASE_1_2``), the report of a job as a rule of its own
+(``REPORT_STEP``), a rule that cuts the last frame an engine sent before its
+own credit timeout (``CUT_BUDGET``), and a setting that keeps the exchange
+timeout only where it ends an exchange in its last allowed round
+(``TIMEOUT_RESENDS``). An exchange that needs its timeout to be resent is then
+a stuck state. A new error stops a run when a resend at the report of a job
+passes the retry limit, because the exchange would then end while its job
+still counted as held and its completion would never be issued.
+
+On the rule of release 1.1 the runs stop as follows::
+
+    linkup_r11           88814 states    PASS (stops on: deadlock)
+    linkup_r11_report    374185 states   PASS (stops on: exchange ended at its own report)
+    linkup_r11_restart   8972 states     PASS (stops on: exchange ended at its own report)
+
+In ``linkup_r11`` A sends its last frame while B, after its own credit
+timeout, has left UP, and A's segmenter reports the job only after link-up.
+The link-up pass of release 1.1 leaves the exchange, B holds frames 0 and 1
+with no gap to report, and only ``XCHG_TIMEOUT`` could resend it. In the other
+two, an early ACK of round 1 (after a second link reset) and a RESTART answer
+(after a core reset) mark ``o_gap`` on an exchange in its last allowed round
+while its job is still held. These are the faults that release 1.2 fixes.
+
+The model had one fault of its own. An early ACK took the round of the
+context when the ACK frame left, so an ACK caused in round 0 could go out as
+one of round 1 and reach the error above with a single link reset. It now
+keeps the round of its frame, as the specification (section 6.2) and
+``mle_commit`` do. The RESTART answer now resends only waiting exchanges and
+marks the gap on those still being sent, as section 6.7 states.
+
+The runs of the change are given in the table below. The link-up set is A 1,
+B 1, one credit timeout, one cut, the report as a rule and no resend by the
+exchange timeout. The model's ``RETRY_LIMIT`` counts resends, so its value
+*n* stands for the register value *n* + 1.
+
+==================  ========================================  =========  =====  =========
+Run                 Settings beyond the link-up set           States     Time   Result
+==================  ========================================  =========  =====  =========
+linkup_r11          release 1.1                               88,814     2 s    stops
+linkup_r11_report   release 1.1 with timeout resends, two     374,185    7 s    stops
+                    link resets
+linkup_r11_restart  release 1.1, one core reset, no credit    8,972      0 s    stops
+                    timeout
+linkup              none                                      970,724    24 s   pass
+linkup_twice        two link resets                           8,985,299  154 s  pass
+linkup_single       two link resets, ``RETRY_LIMIT`` = 0      360,388    6 s    pass
+linkup_retry2       A 2, B 0, two link resets,                4,931,235  90 s   pass
+                    ``RETRY_LIMIT`` = 2
+linkup_restart      one core reset, one early RESTART timer,  4,661,230  125 s  pass
+                    no credit timeout
+==================  ========================================  =========  =====  =========
+
+The earlier runs were repeated on the changed model. Their counts before and
+after are given in the table below, and every one passes or stops where
+intended.
+
+============  ==========  ==========  =====
+Run           States      States      Time
+              before      now         now
+============  ==========  ==========  =====
+normal        4,451,878   4,451,878   124 s
+wire_loss     458,961     415,033     10 s
+wire_crc      142,341     142,341     4 s
+rrdy_loss     212,476     212,476     6 s
+link_reset    5,553,917   6,829,238   143 s
+core_reset    2,921,070   2,804,331   68 s
+gen_wrap      5,252,691   7,672,988   178 s
+commit_main   41,620,679  42,047,480  245 s
+commit_hot3   1,347,978   1,858,067   10 s
+commit_dr04   106,088     19,182      0 s
+============  ==========  ==========  =====
+
+``link_reset`` and ``gen_wrap`` grew because an exchange still being sent at
+link-up is now marked and resent, and one with no retry left waits for its
+timeout. The models of the patched copy are run by ``make eco_model``. All
+runs in one make took 31 min 28 s and ended with no error, and
+``linkup_single`` was added after it and run on its own. A run that stops
+reaches its fault after a number of states that varies with the order of
+the four threads: ``linkup_r11`` stopped after 5,585 states in a later
+``make eco_model``.
+
+The commit model is not changed. The change writes only ``o_gap``, which it
+does not hold, through the same action engine that applies ACKs and reports,
+one action at a time, so no new same-cycle update arises.
+
+A core reset together with a credit timeout did not finish within five
+minutes (13,180,000 states with the cut, 11,110,000 without, no error), so the
+link-up pass after a link reset that began while a RESTART was pending is not
+checked. Two link resets at ``RETRY_LIMIT`` = 2 with exchanges from both
+engines passed in 291 s (15,411,949 states) and stay out of ``make eco_model``.
+The job queue and job register are not modelled, so the model marks a job
+that has written no frame yet and resends it once more than the RTL does.
