@@ -573,12 +573,15 @@ scan_sim_bad:
 # the target fails.
 .PHONY: signoff
 
-# Both configurations run whole: the frozen release 1.1 and its ECO. The own
-# checks of the layout run on each database, and those of the views on the
-# hand-off views, which come from the ECO.
+# Both configurations run whole and side by side, each with its own log: the
+# frozen release 1.1 and its ECO. The frozen release keeps the record row of
+# its own release run and is held to it, so only the ECO's run records. The
+# own checks of the layout run on each database, and those of the views on
+# the hand-off views, which come from the ECO.
 SIGNOFF_OUT     := $(BUILD)/signoff/full
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/eco
 SIGNOFF_ARGS    ?= --record
+SIGNOFF_FROZEN_ARGS ?=
 FROZEN_SPEF_DIR := $(BUILD)/views_frozen
 LAYOUT_CHECKS   := checks scan_sim scan_sim_bad reset_sim reset_sim_bad
 VIEW_CHECKS     := liberty_check liberty_check_bad lef_check lef_check_bad
@@ -589,9 +592,11 @@ signoff:
 	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
-	@status=0; \
-	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FROZEN_ARGS) > $(BUILD)/signoff/full.log 2>&1 & frozen=$$!; \
+	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff/eco.log 2>&1 || status=1; \
+	wait $$frozen || status=1; \
+	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log; \
 	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$(FROZEN_SPEF_DIR) \
 	        || { echo "$$check (release 1.1): FAILED"; status=1; }; \
@@ -703,14 +708,14 @@ clock_figures: $(VIEW_SPEFS)
 # The views' SPEF of the slow and fast corners timed flat against the ECO
 # sign-off run's own extraction, in one session a corner
 SPEF_COMPARE_OUT := $(VIEWS_WORK)/spef_compare
-SIGNOFF_ECO_PARASITICS ?= $(BUILD)/signoff/eco/parasitics
+SPEF_COMPARE_RUN ?= $(BUILD)/signoff/eco
 
 spef_compare: $(VIEWS_OUT)/mle.v $(VIEW_SPEFS) $(SRAM_LIBS)
-	TIMER_EXE=$(PNR_EXE) KIT_DIR=$(KIT_OUT) SIGNOFF_REPORT=$(BUILD)/signoff/eco/report.json \
+	TIMER_EXE=$(PNR_EXE) KIT_DIR=$(KIT_OUT) SIGNOFF_REPORT=$(SPEF_COMPARE_RUN)/report.json \
 	    sh flow/views/spef_compare.sh $(SPEF_COMPARE_OUT) \
 	    $(VIEW_FLOW)/final.v $(FUNC_SDC) \
-	    ss_100C_1v60:$(VIEWS_OUT)/mle_ss_100C_1v60.spef:$(SIGNOFF_ECO_PARASITICS)/ss_100C_1v60.spef \
-	    ff_n40C_1v95:$(VIEWS_OUT)/mle_ff_n40C_1v95.spef:$(SIGNOFF_ECO_PARASITICS)/ff_n40C_1v95.spef
+	    ss_100C_1v60:$(VIEWS_OUT)/mle_ss_100C_1v60.spef:$(SPEF_COMPARE_RUN)/parasitics/ss_100C_1v60.spef \
+	    ff_n40C_1v95:$(VIEWS_OUT)/mle_ff_n40C_1v95.spef:$(SPEF_COMPARE_RUN)/parasitics/ff_n40C_1v95.spef
 
 # ------------------------------------------------------------------------------
 # Checks of the views
