@@ -346,7 +346,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 include eco/eco.mk
 
 # The committed pictures of the routed layout, drawn from the final DEF
-.PHONY: picture picture_units picture_clock
+.PHONY: picture picture_units picture_clock picture_eco
 
 PICTURE_DEF ?= $(BUILD)/eco/flow/final.def
 PICTURE_OUT := $(BUILD)/pictures
@@ -355,6 +355,10 @@ PYTHON_EXE  ?= python3
 picture: $(PICTURE_DEF) $(SRAM_LEFS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_routed.png \
 	    openroad -no_splash -exit flow/picture.tcl
+
+picture_eco: $(ECO_FLOW)/final.def $(FLOW_OUT)/final.def $(SRAM_LEFS)
+	KIT_DIR=$(KIT_OUT) DEF=$(ECO_FLOW)/final.def FROZEN_DEF=$(FLOW_OUT)/final.def PNG=runs/mle_eco_cells.png \
+	    COMMIT=$$(git describe --always --dirty) $(PYTHON_EXE) flow/picture_eco.py
 
 picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
 	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png COMMIT=$$(git describe --always --dirty) \
