@@ -593,6 +593,7 @@ FROZEN_SPEFS    := $(FROZEN_SPEF_DIR)/mle_ss_100C_1v60.spef $(FROZEN_SPEF_DIR)/m
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco_synth
 	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
