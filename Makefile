@@ -577,11 +577,12 @@ scan_sim_bad:
 # the target fails.
 .PHONY: signoff
 
-# Both configurations run whole and side by side, each with its own log: the
-# frozen release 1.1 and its ECO. The frozen release keeps the record row of
-# its own release run and is held to it, so only the ECO's run records. The
-# own checks of the layout run on each database, and those of the views on
-# the hand-off views, which come from the ECO.
+# Both configurations run whole, one after the other, because two runs side
+# by side outgrew the machine's 47 GB: the frozen release 1.1 and its ECO.
+# The frozen release keeps the record row of its own release run and is held
+# to it, so only the ECO's run records. The own checks of the layout run on
+# each database, and those of the views on the hand-off views, which come
+# from the ECO.
 SIGNOFF_OUT     := $(BUILD)/signoff/full
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/eco
 SIGNOFF_ARGS    ?= --record
@@ -597,11 +598,9 @@ signoff:
 	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
-	@mkdir -p $(BUILD)/signoff; status=0; \
-	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FROZEN_ARGS) > $(BUILD)/signoff/full.log 2>&1 & frozen=$$!; \
-	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff/eco.log 2>&1 || status=1; \
-	wait $$frozen || status=1; \
-	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log; \
+	@status=0; \
+	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FROZEN_ARGS) || status=1; \
+	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$(FROZEN_SPEF_DIR) \
 	        || { echo "$$check (release 1.1): FAILED"; status=1; }; \
