@@ -217,10 +217,13 @@ R5-1    medium    A job that the segmenter took while the link    None for the f
                                                                   register ``link_cut`` allows marks only after   specification allows)
                                                                   a link reset that began once the RESTART was
                                                                   answered.
-R5-2    medium    R_RDYs owed by BB_SC recovery could be sent     None needed. The credit unit clears the owed    RTL read (``mle_credit``); no
-                  after a link reset and raise the partner's      count while the link is not up and caps the     run drives a link reset
-                  credit above 4.                                 credit at 4, as release 1.1 already does. The   between BB_SC_s and the next
-                                                                  specification now says so.                      gap
+R5-2    medium    R_RDYs owed by BB_SC recovery could be sent     None needed. The credit unit clears the owed    RTL read (``mle_credit``);
+                  after a link reset and raise the partner's      count while the link is not up and caps the     bench: cut_middle_frame,
+                  credit above 4.                                 credit at 4, as release 1.1 already does. The   BB_SC case (lost frames and
+                                                                  specification now says so.                      an R_RDY around the cut, no
+                                                                                                                  credit error); no run drives
+                                                                                                                  a link reset between BB_SC_s
+                                                                                                                  and the next gap
 R5-3    medium    A link reset that cuts RESTART or RESTART_ACK   None in this change. Release 1.1 behaviour,     not run; listed as open
                   leaves the restart to its timeout               outside the rule that the change alters.
                   (``XCHG_TIMEOUT``), and a repeated clear costs
@@ -239,9 +242,10 @@ R5-6    low       The mark depended on when ``seg_holds`` clears  None needed. T
                                                                   neither ``seg_holds`` nor the entry.
 R5-7    high      At RETRY_LIMIT 1, a cut exchange with the mark  No ``o_gap`` is set on an exchange in its last  bench: cut_last_frame and
                   set, or an early ACK during sending (release    allowed round, by the pass, an early ACK or a   cut_middle_frame, RETRY_LIMIT
-                  1.1 too), ended at the report while its job     RESTART answer. Its timeout ends it with        1 cases
-                  still counted as held, so its completion was    RETRY_LIMIT, with the job no longer held.
-                  never issued and its index stayed in use.
+                  1.1 too), ended at the report while its job     RESTART answer. Its timeout ends it with        1 cases (both fail on release
+                  still counted as held, so its completion was    RETRY_LIMIT, with the job no longer held.       1.1); protocol model runs
+                  never issued and its index stayed in use.                                                       linkup_r11_report and
+                                                                                                                  linkup_r11_restart
 R5-8    medium    RESTART_ACK came back within the first link-up  The register ``link_cut`` (R5-1). Marks need a  bench: workload, latency,
                   pass, so exchanges started after it were        link reset that began after the RESTART was     timeouts and link_errors
                   marked and resent, which broke four release     answered.

@@ -9,12 +9,15 @@ The mirror link engine ``mle`` is delivered as one hardened sky130hd block
 with eight kit SRAMs inside. It faces the PCS on its south edge and the cache
 fabric on its north edge, runs at 80 MHz on ``clk_core``, and was closed at
 the end-of-life derates of the Maitland-MLE Specification, section 10.4.
-Every figure below comes from the routed database of commit cdbf9f1,
-release 1.1, and the views built from it, unless the text names another
-run. The full sign-off run of that commit, rebuilt from a clean checkout by
-``make signoff``, gave SIGNOFF PASS. Release 1.1 has the pins, constraints
-and RTL of release 1.0 (commit 725b123) and a new lowest level of the core
-clock tree, so its port timing and clock figures differ slightly.
+Every figure below comes from the routed database of release 1.2 and the
+views built from it, unless the text names another run. Release 1.2 is
+release 1.1's layout with an ECO of one protocol rule (specification,
+section 14): 335 cells added in free sites, among them one flop, and no
+cell of release 1.1 moved, resized or removed. Its pins, outline, power
+grid, clock trees and constraints are those of release 1.1, whose pins and
+constraints are those of release 1.0. The full sign-off runs of both
+releases' layouts, rebuilt from a clean checkout of release 1.2 by ``make
+signoff``, gave SIGNOFF PASS.
 
 1.1 Outline and placement
 -------------------------
@@ -94,10 +97,10 @@ share that remains for the chip's grid up to the strap ends.
 ================================  ====================  =========================
 Figure                            Value                 Source
 ================================  ====================  =========================
-Block power, workload, typical    124.3 mW              full sign-off run of
-                                                        cdbf9f1
-Block static drop, worst rail     1.20% (21.6 mV)       full sign-off run of
-                                                        cdbf9f1
+Block power, workload, typical    124.4 mW              full sign-off run of
+                                                        release 1.2
+Block static drop, worst rail     1.20% (21.7 mV)       full sign-off run of
+                                                        release 1.2
 Chip share at the strap ends      at most 1.80%         3% less the block's drop
                                   (32.4 mV)
 ================================  ====================  =========================
@@ -133,42 +136,50 @@ passes a synchronizer or an asynchronous FIFO and needs no relation.
 The chip balances its own registers on each interface to the block's mean
 register arrival, from which the port budgets count (section 6). The figures
 of each tree at each corner are given in the table below. They were measured
-on the routed database of commit cdbf9f1 with the parasitics of the views
-(section 8) by ``make clock_figures``, which prints the rows of this table.
-Sinks are the clock pins of the flops and SRAMs at their rising edge.
-Earliest, latest and skew are without derates. The derated columns carry the
-end-of-life derates. They give the latest late arrival, and the mean over the
-flops (SRAMs aside) of each one's early and late arrival, which is the
-reference of the port budgets.
+on the routed database of release 1.2 after its ECO, with the parasitics of
+the views (section 8), by ``make clock_figures``, which prints the rows of
+this table. Sinks are the clock pins of the flops and SRAMs at their rising
+edge. Earliest, latest and skew are without derates. The derated columns
+carry the end-of-life derates. They give the latest late arrival, and the
+mean over the flops (SRAMs aside) of each one's early and late arrival,
+which is the reference of the port budgets.
 
 ============  ==============  ======  ========  ========  ========  ========  ========
 Clock         Corner          Sinks   Earliest  Latest    Skew      Latest,   Mean,
                                       (ns)      (ns)      (ns)      derated   derated
 ============  ==============  ======  ========  ========  ========  ========  ========
-``clk_core``  ss_100C_1v60     14722     2.404     2.914     0.511     3.288     2.793
-``clk_reg``   ss_100C_1v60       505     2.337     2.491     0.154     2.817     2.489
-``clk_link``  ss_100C_1v60       807     2.480     2.770     0.290     3.134     2.704
-``clk_core``  ff_n40C_1v95     14722     0.906     1.100     0.194     1.237     1.052
-``clk_reg``   ff_n40C_1v95       505     0.838     0.884     0.046     0.999     0.891
-``clk_link``  ff_n40C_1v95       807     0.909     0.991     0.082     1.119     0.976
-``clk_core``  tt_025C_1v80     14722     1.339     1.623     0.284     1.828     1.556
-``clk_reg``   tt_025C_1v80       505     1.281     1.350     0.069     1.526     1.357
-``clk_link``  tt_025C_1v80       807     1.371     1.500     0.130     1.696     1.478
+``clk_core``  ss_100C_1v60     14723     2.395     2.848     0.453     3.209     2.724
+``clk_reg``   ss_100C_1v60       505     2.267     2.404     0.137     2.718     2.428
+``clk_link``  ss_100C_1v60       807     2.419     2.658     0.239     3.003     2.625
+``clk_core``  ff_n40C_1v95     14723     0.913     1.103     0.191     1.239     1.047
+``clk_reg``   ff_n40C_1v95       505     0.837     0.886     0.049     0.999     0.891
+``clk_link``  ff_n40C_1v95       807     0.904     0.986     0.082     1.112     0.965
+``clk_core``  tt_025C_1v80     14723     1.356     1.619     0.264     1.820     1.542
+``clk_reg``   tt_025C_1v80       505     1.273     1.335     0.061     1.507     1.352
+``clk_link``  tt_025C_1v80       807     1.359     1.478     0.120     1.669     1.456
 ============  ==============  ======  ========  ========  ========  ========  ========
 
-The latest derated arrival of ``clk_core`` at ss_100C_1v60, 3.288 ns, is
+The trees are those of release 1.1. The ECO added one sink to ``clk_core``
+(the register ``link_cut``) on an existing leaf net and moved no tree cell.
+The figures differ from those published with release 1.1 mainly because the
+views' SPEF now comes from the sign-off's extractor (section 8.3): with the
+earlier extraction the same trees read 0.06 ns more latest arrival and
+0.511 ns of skew for ``clk_core`` at ss.
+
+The latest derated arrival of ``clk_core`` at ss_100C_1v60, 3.209 ns, is
 within the specification's insertion limit of 3.5 ns, and its skew without
-derates, 0.511 ns, is within the limit of 0.6 ns. The tree's heads drive
-about 0.47 pF of spine wire each, and with these parasitics the slowest
-head's output slew reads 0.502 ns at ss, at the 0.5 ns clock limit. The
-sign-off's own extraction passes it. Against release 1.0 the ``clk_core``
-arrivals at ss are up to 0.09 ns earlier and the skew 0.04 ns wider. The
-``clk_link`` tree, which the flow's tree builder builds, has 0.79 ns more
-insertion at ss than in release 1.0 (latest 2.770 against 1.984 ns). On the
-new placement its latest path has five buffer levels ahead of a receive
-FIFO gate and two behind it; the tree of release 1.0 was not compared level
-by level. Its port budgets count from its own mean arrival, so they moved
-with it, and the sign-off's port checks passed.
+derates, 0.453 ns, is within the limit of 0.6 ns. The tree's heads drive
+up to 0.44 pF of spine wire each. With these parasitics the slowest head's
+output slew reads 0.458 ns at ss, and 0.537 ns at its farthest load, above
+the 0.5 ns clock limit there. The sign-off's own timing of the same
+extraction passes every clock transition. The ``clk_link`` tree, which the
+flow's tree builder builds, has more insertion at ss than in release 1.0
+(latest 2.658 against 1.984 ns without derates, the latter read with the
+earlier extraction). On the placement of
+release 1.1 its latest path has five buffer levels ahead of a receive FIFO
+gate and two behind it; the tree of release 1.0 was not compared level by
+level. Its port budgets count from its own mean arrival, so they moved with
+it, and the sign-off's port checks passed.
 
 5. Resets
 =========
@@ -232,12 +243,15 @@ uncertainty is 0.4 ns. The block's transition limit is 1.0 ns on data and
 
 The block has eight scan chains, stitched by location, one group of chains
 for each clock so that no chain mixes clocks. The chains are listed below,
-with lengths traced from the final netlist of commit cdbf9f1.
+with lengths traced from the final netlist of release 1.2. The ECO's one
+new flop, ``link_cut``, follows ``link_up_seen`` in chain 2.
 
 =====  ============  =======  ===================================
 Chain  Clock         Flops    Ports
 =====  ============  =======  ===================================
-0 - 5  ``clk_core``  2,451    ``scan_in[0..5]``, ``scan_out[0..5]``
+0, 1   ``clk_core``  2,451    ``scan_in[0..1]``, ``scan_out[0..1]``
+2      ``clk_core``  2,452    ``scan_in[2]``, ``scan_out[2]``
+3 - 5  ``clk_core``  2,451    ``scan_in[3..5]``, ``scan_out[3..5]``
 6      ``clk_link``  807      ``scan_in[6]``, ``scan_out[6]``
 7      ``clk_reg``   505      ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =======  ===================================
@@ -297,47 +311,56 @@ delay.
 8.3 Parasitics
 --------------
 
-The SPEF of each corner comes from the project's own extraction of the final
-database, with the kit's calibre-derived RC rules and the kit's typical via
-resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohm). The
-slow corner takes the maximum rules, the fast corner the minimum and the
-typical corner the nominal, so the corners differ in wire resistance and
-capacitance as well as in cells. The routed database of commit 725b123,
-release 1.0, was timed flat with the functional constraints, once with
-these files and once with the extraction of its full sign-off run, in the
-same session. The worst slacks are given below. The comparison was not
-repeated for release 1.1.
+The SPEF of each corner is extracted from the final DEF by OpenROAD's
+extractor, the one that the sign-off uses, with the kit's calibre-derived RC
+rules and the kit's typical via resistances (mcon 9.3, via 4.5, via2 3.41,
+via3 3.41 and via4 0.38 ohm). The slow corner takes the maximum rules, the
+fast corner the minimum and the typical corner the nominal, so the corners
+differ in wire resistance and capacitance as well as in cells. On the
+database of release 1.2 the files equal the extraction of the ECO's
+sign-off run line for line, apart from the date. ``make spef_compare``
+times the final netlist flat with the functional constraints, once with
+each, in one session a corner. Its worst slacks are given below.
 
 ==============================  ================  ================
 Parasitics                      Setup, ss_100C    Hold, ff_n40C
 ==============================  ================  ================
-Views' SPEF                     +0.192 ns         +0.110 ns
-Sign-off run's extraction       +0.417 ns         +0.107 ns
-Sign-off run's own timer        +0.409 ns         +0.116 ns
+Views' SPEF                     +0.583 ns         +0.121 ns
+Sign-off run's extraction       +0.583 ns         +0.121 ns
+Sign-off run's own timer        +0.584 ns         +0.117 ns
 ==============================  ================  ================
 
-With the views' SPEF the worst setup path at ss runs from the input
-``axi_wready`` to ``u_axi_wr.axi_wdata[11]``. The same path has +0.426 ns
-with the sign-off run's extraction, because the views' SPEF gives its larger
-nets 5 to 10% more capacitance and its launch clock 0.106 ns more latency.
-The slow model is written with the views' SPEF, so its setup arcs on this
-input are expected to be later than the sign-off's timing by about as much.
-Neither that nor the cause of the difference between the two extractions
-was examined.
+Up to release 1.1 the views' SPEF came from the router's own extraction. At
+release 1.0 it read the worst setup at ss 0.225 ns worse than the sign-off's
+extraction, because it gave the nets of the worst path 5 to 10% more
+capacitance and its launch clock 0.106 ns more latency. Repeated on release
+1.1's database, the comparison read setup at ss 0.178 ns worse (+0.641
+against +0.819 ns) and hold at ff 3 ps better (+0.122 against +0.118 ns).
+The cause lies in the extraction alone. The router's extractor gives each
+via of a small net about 0.125 fF more than the sign-off's, and reads the
+double-width clock trunks at their drawn width, which raises both the data
+nets and the clock spine. Since release 1.2 the views' SPEF is written by
+the sign-off's extractor.
+
+The chip team should time the block with the views' SPEF, or with its own
+extraction of the GDS by the kit's rules, and not with parasitics estimated
+by a router. The views' SPEF and the sign-off's timing then agree, and the
+slow Liberty model, which is written with the same SPEF, follows the
+sign-off's setup figures.
 
 8.4 Checks of the views
 -----------------------
 
 Two checks of the project judge the views, and both run in ``make signoff``.
 Each was seen to fail on a spoiled copy (``liberty_check_bad`` and
-``lef_check_bad``). Their results in the full sign-off run of commit cdbf9f1
+``lef_check_bad``). Their results in the full sign-off run of release 1.2
 are given below.
 
 ===============  ==============================================  ================================
 Check            Comparison                                      Result
 ===============  ==============================================  ================================
 liberty_check    setup and hold of each input, late and early    1,250 arcs at each corner, within
-                 clock-to-output of each output, model against   39 ps at ss, 18 ps at ff and 27
+                 clock-to-output of each output, model against   40 ps at ss, 21 ps at ff and 31
                  flat timing with the same budgets and SPEF,     ps at tt (tolerance 80 ps)
                  one corner a session
 lef_check        outline, and each pin's direction, layer,       690 pins equal

@@ -1295,5 +1295,7 @@ gates and buffer the patch nets and the start nets that the patch reads, and
 every other cell and net is held untouched. Only the nets of new and changed
 cells are routed again, with the antenna margin of release 1.1, and repair
 rounds on the extracted wires follow until setup holds a 0.3 ns margin.
+Trunk repair passes then route again any clock trunk net that the new wires
+left at single width, with the signal nets beside it, and move no cell.
 Fill is then put back, and the flow's final report and GDS merge run on the
 ECO's database.

@@ -111,5 +111,6 @@ ff_n40C_1v95 on the input path from ``axi_rlast`` (run ``so_v8``).
 - The ECO's own extraction reads 11 pins over the slew limit before and
   after its round, which its repair does not remove. Which nets they are
   was not read. The sign-off's electrical check passes on the same layout.
-- No functional ECO (a patch of the RTL) has been needed, so no patch in
-  ``eco/`` exists.
+- This record covers the timing ECO stage of the flow. The functional ECO
+  of release 1.2, a patch of the RTL placed and routed on release 1.1's
+  database, has a record of its own (link-up ECO record).

@@ -166,6 +166,31 @@ maximum RC. Trunk nets of commit cdbf9f1 count all three clocks (539, 21 and
 
 and each bad-input run failed as it must (section 4).
 
+The release run of release 1.2, commit 4f7ba15, ran every own check on
+release 1.1's rebuilt database and on the ECO's, with each corner's SPEF
+now written by the sign-off's extractor. Their figures are given below.
+
+============================  ===============  ===============  =========
+Figure                        Release 1.1,     Release 1.2,     Limit
+                              rebuilt          ECO
+============================  ===============  ===============  =========
+clk_core sinks                14,722           14,723
+Skew, ss, derates at one      0.453 ns         0.453 ns         0.6 ns
+Skew, ff, derates at one      0.191 ns         0.191 ns         0.6 ns
+Insertion, ss, with derates   3.209 ns         3.209 ns         3.5 ns
+Trunk wire on the rule        105,252.9 um     105,257.6 um
+Trunk wire off the rule       0                0                0
+Hold buffer share             1.56 %           1.55 %           8 %
+Starting utilization          45.0 %           45.0 %           45 +- 2 %
+Scan shift                    8 chains, 4,918  8 chains, 4,920
+                              cycles           cycles
+Four-state reset              pass             pass
+============================  ===============  ===============  =========
+
+The same tree reads 0.058 ns less skew and 0.079 ns less insertion than in
+release 1.1's own run, because release 1.1 read the router's extraction
+(integration notes, section 8.3).
+
 4. Failures on bad inputs
 =========================
 

@@ -58,6 +58,13 @@ level (t6)                                                                      
 Gate flops drawn (d3)   9e44c43  sign-off, extracted   +0.743   0        +0.119 ff   --        0      core clock tree
                                                                                                       record
 Release 1.1             cdbf9f1  sign-off, extracted   +0.819   0        +0.119 ff   --        0      sign-off record
+Link-up ECO, rule of    d28a884  sign-off, extracted   +0.545   0        +0.117 ff   --        0      link-up ECO record
+d28a884 (run 3)
+Link-up ECO with trunk  dd59ce7  ECO, extracted        +0.469   0        +0.134      --        0      link-up ECO record
+repair (run 5)
+Release 1.2, ECO        4f7ba15  sign-off, extracted   +0.584   0        +0.117 ff   --        0      sign-off record
+Release 1.2, frozen     4f7ba15  sign-off, extracted   +0.819   0        +0.119 ff   --        0      sign-off record
+release 1.1
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -77,6 +84,7 @@ Release, 725b123       888,588         67,084         52.0%
 Leaf copies, af04e20   833,450         not counted    51.0%
 Drawn flops, 9e44c43   819,830         not counted    not counted
 Release 1.1, cdbf9f1   820,107         62,069         50.7%
+Release 1.2, 4f7ba15   822,342         62,406         50.8%
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at

@@ -337,3 +337,87 @@ at ff in shift mode (+0.119 ns). The own checks of the same run all passed
 and IR drop are estimates, because the SRAMs have typical timing views
 only, their power comes from those views, and the IR drop takes 5 mW for
 each.
+
+8. Release 1.2 run
+==================
+
+``make signoff`` ran whole from a clean checkout of commit 4f7ba15: release
+1.1's flow from RTL to GDS, the ECO of release 1.2 on its final database,
+the hand-off views from the ECO's database, the sign-off command on both
+configurations side by side, and every own check on both databases with
+its bad-input run. It took 8,482 s and exited 0. The frozen release's run
+was held to its record row of release 1.1 and passed it, and the ECO's run
+was recorded as the row ``mle_eco``. The last lines of the two runs read::
+
+   PASS  drc          3 of 3 items passed, 3321 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=124.32 period_ns=12.5 setup_slack_ns=0.81856 hold_slack_ns=0.11897 ...
+   SIGNOFF PASS mle: 31 passed; not applicable: frozen, levels, faults
+
+   PASS  frozen       7 of 7 items passed, 984 s
+   PASS  lvs          11 of 11 items passed, 2512 s
+   PASS  drc          3 of 3 items passed, 4104 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: bench_tx_frame_cycles=787.4 bench_rx_frame_cycles=787.4 bench_linkup_resend_cycles=931
+     synth_cells=44877 ... cell_area_um2=8.2234e+05 wire_length_um=4.4861e+06 power_mw=124.41
+     setup_slack_ns=0.58373 hold_slack_ns=0.11731 timed_endpoints=78458 ...
+   SIGNOFF PASS mle_eco: 31 passed; not applicable: levels, faults, record
+
+The ECO's frozen check held ports, pins, pin order, outline, placement and
+the clock tree of release 1.1, with ``link_cut`` as the one exception. Its
+goals held ``cells_moved`` and ``cells_removed`` at 0, ``cells_added`` at
+most 520, and the power goals of release 1.1.
+
+The table below gives the main figures of the two configurations against
+the specification's limits.
+
+=============================  ====================  ====================  =====================
+Figure                         Frozen (``mle``)      ECO (``mle_eco``)     Limit
+=============================  ====================  ====================  =====================
+Setup slack, func, ss          +0.819 ns             +0.584 ns             0
+Hold slack, func, ff           +0.119 ns             +0.117 ns             0
+Setup slack, shift, ss         +21.331 ns            +21.330 ns            0
+Synthesized cells              44,918                44,877
+Placed cells                   62,069                62,406                about 37,000
+                                                                           (estimate)
+Cell area                      0.820 mm2             0.822 mm2
+Wire length                    4.44 m                4.49 m
+Power, workload                124.32 mW             124.41 mW             128 mW
+Clock network power            26.52 mW              26.53 mW              30 mW
+Static IR drop                 1.20% VDD, 1.17% VSS  1.20% VDD, 1.17% VSS  3% per rail
+Link-up resend                 not run               931 cycles            1,024 cycles
+Cells added, removed, moved    --                    335, 0, 0             520, 0, 0
+Router violations, DRC, LVS    0, 0, clean           0, 0, clean           0
+=============================  ====================  ====================  =====================
+
+Two earlier release runs of release 1.2 failed and led to changes. The run
+of commit abff18f ran the two configurations side by side, and the ECO's
+run failed every check but the lock and rebuilt checks, because ``make
+signoff`` did not build the patched copy and its synthesis (``there is no
+file build/eco/design.json``); the target now runs ``eco_synth`` first.
+In the run of commit 38e3672 the machine's memory (47 GB) ran out while
+both sign-offs ran, and the ECO's sign-off was killed after 21 checks had
+passed. The run was stopped during the frozen sign-off's DRC, with 28 of
+its checks passed. The two sign-offs now run one after the other.
+
+Every own check passed on both databases, and each bad-input run failed as
+it must. The lines of the ECO's database read::
+
+   check_clocks ss_100C_1v60: pass       (skew 0.453 ns, insertion 3.209 ns derated)
+   check_clocks ff_n40C_1v95: pass       (skew 0.191 ns)
+   check_trunks: pass, 105257.6 um of trunk wire on the rule
+   check_hold_share: pass, 1.55 % within 8 %
+   check_utilization: pass, starting utilization 0.450 against 0.45
+   scan shift PASS: 8 chains, 4920 cycles
+   reset_sim: PASS
+   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0403 ns
+   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0210 ns
+   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0310 ns
+   check_lef: pass
+
+Release 1.1's database gave the same clock figures with its own views'
+SPEF, 105252.9 um of trunk wire on the rule, a hold buffer share of 1.56%
+and 4,918 cycles of scan shift (own checks record, section 3). The
+four-state reset simulation of the RTL runs on release 1.1's RTL, so the
+patched RTL was simulated in four states only through the ECO's netlist.
