@@ -19,6 +19,16 @@ const
   EXCHANGES_B        : 1;
   MAX_SERIAL         : 3;
 
+  -- false gives the rules of release 1.1
+  RELEASE_1_2        : true;
+
+  -- false keeps the exchange timeout only where it ends an exchange in its
+  -- last allowed round
+  TIMEOUT_RESENDS    : true;
+
+  -- true makes the segmenter's report of a job a rule of its own
+  REPORT_STEP        : false;
+
   -- fault budgets, set per run
   LOSS_BUDGET        : 0;
   CRC_BUDGET         : 0;
@@ -27,6 +37,7 @@ const
   CORE_RESET_BUDGET  : 0;
   RESTART_BUDGET     : 0;
   EARLY_TIMER_BUDGET : 1;
+  CUT_BUDGET         : 0;
 
 --------------------------------------------------------------------------------
 -- Types
@@ -86,6 +97,7 @@ type
     o_acked : count_t;
     o_round : round_t;
     o_gap   : boolean;
+    o_held  : boolean;
     serial  : serial_t;
   end;
 
@@ -100,6 +112,7 @@ type
     i_round  : round_t;
     i_esent  : boolean;
     ack      : ack_t;
+    ack_round: round_t;
     serial   : serial_t;
   end;
 
@@ -127,6 +140,7 @@ type
     restart_held    : boolean;
     restart_new     : boolean;
     restart_data    : boolean;
+    link_cut        : boolean;
     started         : serial_t;
     next_index      : index_t;
     next_gen        : array [index_t] of generation_t;
@@ -156,6 +170,7 @@ var
   core_reset_left : 0..CORE_RESET_BUDGET;
   restart_left    : 0..RESTART_BUDGET;
   early_timer_left: 0..EARLY_TIMER_BUDGET;
+  cut_left        : 0..CUT_BUDGET;
 
 --------------------------------------------------------------------------------
 -- Helpers
@@ -191,6 +206,21 @@ begin
          exists i : index_t do
            engine[e].outgoing[i].o_open & engine[e].outgoing[i].o_next < FRAMES
          endexists;
+end;
+
+-- every frame handed to the link and the job reported sent
+function waiting(e : engine_t; i : index_t) : boolean;
+begin
+  return engine[e].outgoing[i].o_open &
+         engine[e].outgoing[i].o_next = FRAMES &
+         !engine[e].outgoing[i].o_held;
+end;
+
+-- Since release 1.2 no gap is marked in the last allowed round, because the
+-- resend at the report would end the exchange while its job is still held.
+function may_mark(e : engine_t; i : index_t) : boolean;
+begin
+  return !RELEASE_1_2 | engine[e].outgoing[i].o_round < RETRY_LIMIT;
 end;
 
 function primitive_in_flight() : boolean;
@@ -409,9 +439,24 @@ begin
     if pointer > o.o_acked then
       o.o_acked := pointer;
     end;
-    if o.o_next < FRAMES then
+    if waiting(e, i) then
+      resend(e, i);
+    elsif may_mark(e, i) then
       o.o_gap := true;
-    else
+    end;
+  end;
+end;
+
+-- The segmenter holds the job until this report. An exchange that ended at
+-- the report would keep its entry, and its completion would never issue.
+procedure report(e : engine_t; i : index_t);
+begin
+  alias o : engine[e].outgoing[i] do
+    o.o_held := false;
+    if o.o_gap then
+      if o.o_round = RETRY_LIMIT then
+        error "exchange ended at its own report";
+      end;
       resend(e, i);
     end;
   end;
@@ -422,7 +467,11 @@ begin
   for i : index_t do
     if engine[e].outgoing[i].o_open then
       engine[e].outgoing[i].o_acked := 0;
-      resend(e, i);
+      if waiting(e, i) then
+        resend(e, i);
+      elsif may_mark(e, i) then
+        engine[e].outgoing[i].o_gap := true;
+      end;
     end;
   end;
 end;
@@ -439,6 +488,7 @@ begin
     if c.i_valid & !c.i_done & c.i_frames = FRAMES & c.i_commit = FRAMES & c.i_wout = 0 then
       c.i_done := true;
       c.ack := FINAL_ACK;
+      undefine c.ack_round;
       for f : frame_t do
         if memory[p][i][f] != c.serial then
           error "incoming completion before the memory holds the data";
@@ -515,6 +565,7 @@ begin
 
     if c.i_done then
       c.ack := FINAL_ACK;
+      undefine c.ack_round;
       send_rrdy(e);
       return;
     end;
@@ -538,11 +589,15 @@ begin
       engine[e].buffer[b].serial     := it.serial;
     end;
 
-    -- early ACK, one per gap and round
+    -- Early ACK, one per gap and round. It keeps the round of its frame,
+    -- and one of a newer round replaces it in the queue.
     if it.number > c.i_commit & !c.i_esent then
       c.i_esent := true;
       if c.ack = NO_ACK then
         c.ack := EARLY_ACK;
+      end;
+      if c.ack = EARLY_ACK then
+        c.ack_round := c.i_round;
       end;
     end;
   end;
@@ -562,6 +617,9 @@ end;
 
 procedure begin_reset(e : engine_t; next : link_t);
 begin
+  if engine[e].link = UP then
+    engine[e].link_cut := engine[e].restart = RUNNING;
+  end;
   engine[e].link := next;
   engine[e].restart_repeat := false;
   for b : buffer_t do
@@ -581,10 +639,13 @@ begin
   engine[e].rrdy_sent       := 0;
   lost[e] := 0;
 
-  -- an exchange still being sent goes on, and its gap brings an early ACK
+  -- link-up pass
   for i : index_t do
-    if engine[e].outgoing[i].o_open & engine[e].outgoing[i].o_next = FRAMES then
+    if waiting(e, i) then
       resend(e, i);
+    elsif engine[e].outgoing[i].o_open & RELEASE_1_2 &
+          engine[e].link_cut & engine[e].outgoing[i].o_round < RETRY_LIMIT then
+      engine[e].outgoing[i].o_gap := true;
     end;
   end;
 end;
@@ -688,6 +749,7 @@ begin
         alias c : engine[e].incoming[i] do
           if c.i_valid & !c.i_done & c.ack = NO_ACK then
             c.ack := EARLY_ACK;
+            c.ack_round := c.i_round;
           end;
         end;
       end;
@@ -772,6 +834,7 @@ begin
     engine[e].restart_held    := false;
     engine[e].restart_new     := false;
     engine[e].restart_data    := false;
+    engine[e].link_cut        := false;
     engine[e].started         := 0;
     engine[e].next_index      := 0;
     for i : index_t do
@@ -806,6 +869,7 @@ begin
   core_reset_left := CORE_RESET_BUDGET;
   restart_left    := RESTART_BUDGET;
   early_timer_left:= EARLY_TIMER_BUDGET;
+  cut_left        := CUT_BUDGET;
 end;
 
 --------------------------------------------------------------------------------
@@ -833,14 +897,15 @@ ruleset e : engine_t; i : index_t do
       o.o_acked := 0;
       o.o_round := 0;
       o.o_gap   := false;
+      o.o_held  := false;
       o.serial  := engine[e].started;
     end;
     engine[e].next_gen[i] := (engine[e].next_gen[i] + 1) % GENERATIONS;
   end;
 
   rule "exchange timeout"
-    engine[e].outgoing[i].o_open &
-    engine[e].outgoing[i].o_next = FRAMES &
+    waiting(e, i) &
+    (TIMEOUT_RESENDS | engine[e].outgoing[i].o_round = RETRY_LIMIT) &
     exchange_quiet(e, i)
   ==>
   begin
@@ -849,8 +914,7 @@ ruleset e : engine_t; i : index_t do
 
   -- a timer that expires while the exchange is still moving
   rule "early exchange timeout"
-    engine[e].outgoing[i].o_open &
-    engine[e].outgoing[i].o_next = FRAMES &
+    waiting(e, i) &
     !exchange_quiet(e, i) &
     early_timer_left > 0
   ==>
@@ -892,8 +956,12 @@ ruleset e : engine_t; i : index_t; a : choice_t do
       end;
       o.o_next := o.o_next + 1;
       send_frame(e, it);
-      if o.o_next = FRAMES & o.o_gap then
-        resend(e, i);
+      if o.o_next = FRAMES then
+        if REPORT_STEP then
+          o.o_held := true;
+        else
+          report(e, i);
+        end;
       end;
     end;
   end;
@@ -901,6 +969,14 @@ ruleset e : engine_t; i : index_t; a : choice_t do
 end;
 
 ruleset e : engine_t; i : index_t do
+
+  rule "job reported"
+    engine[e].outgoing[i].o_open &
+    engine[e].outgoing[i].o_held
+  ==>
+  begin
+    report(e, i);
+  end;
 
   rule "send ACK frame"
     engine[e].link = UP &
@@ -917,9 +993,14 @@ ruleset e : engine_t; i : index_t do
       it.generation := c.i_gen;
       it.index      := i;
       it.number     := c.i_commit;
-      it.round      := c.i_round;
       it.final      := c.ack = FINAL_ACK;
+      if it.final then
+        it.round := c.i_round;
+      else
+        it.round := c.ack_round;
+      end;
       c.ack := NO_ACK;
+      undefine c.ack_round;
     end;
     send_frame(e, it);
   end;
@@ -1033,6 +1114,21 @@ ruleset e : engine_t do
   begin
     engine[e].link := IDLE_WAIT;
     push_kind(e, PRIM_IDLE);
+  end;
+
+  -- The last frame sent before the link left UP ends with EOFa, whether or
+  -- not its job was reported. Only the engine that began the reset needs
+  -- this rule, since a partner that sent LR drops every frame anyway.
+  rule "frame cut by the link reset"
+    engine[e].link = DRAIN_LR &
+    wire[e].count > 0 &
+    is_frame(wire[e].item[wire[e].count - 1].kind) &
+    cut_left > 0
+  ==>
+  begin
+    cut_left := cut_left - 1;
+    wire[e].count := wire[e].count - 1;
+    undefine wire[e].item[wire[e].count];
   end;
 
 end;
@@ -1168,6 +1264,7 @@ ruleset e : engine_t do
     engine[e].restart_held := false;
     engine[e].restart_new := false;
     engine[e].restart_data := false;
+    engine[e].link_cut := false;
     engine[e].link := LR_SENT;
     push_kind(e, PRIM_LR);
   end;
