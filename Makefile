@@ -342,23 +342,16 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
 
-# The ECO of release 1.2 on this database
-include eco/eco.mk
-
 # The committed pictures of the routed layout, drawn from the final DEF
-.PHONY: picture picture_units picture_clock picture_eco
+.PHONY: picture picture_units picture_clock
 
-PICTURE_DEF ?= $(BUILD)/eco/flow/final.def
+PICTURE_DEF ?= $(FLOW_OUT)/final.def
 PICTURE_OUT := $(BUILD)/pictures
 PYTHON_EXE  ?= python3
 
 picture: $(PICTURE_DEF) $(SRAM_LEFS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_routed.png \
 	    openroad -no_splash -exit flow/picture.tcl
-
-picture_eco: $(ECO_FLOW)/final.def $(FLOW_OUT)/final.def $(SRAM_LEFS)
-	KIT_DIR=$(KIT_OUT) DEF=$(ECO_FLOW)/final.def FROZEN_DEF=$(FLOW_OUT)/final.def PNG=runs/mle_eco_cells.png \
-	    COMMIT=$$(git describe --always --dirty) $(PYTHON_EXE) flow/picture_eco.py
 
 picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
 	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png COMMIT=$$(git describe --always --dirty) \
@@ -577,37 +570,17 @@ scan_sim_bad:
 # the target fails.
 .PHONY: signoff
 
-# Both configurations run whole, one after the other, because two runs side
-# by side outgrew the machine's 47 GB: the frozen release 1.1 and its ECO.
-# The frozen release keeps the record row of its own release run and is held
-# to it, so only the ECO's run records. The own checks of the layout run on
-# each database, and those of the views on the hand-off views, which come
-# from the ECO.
-SIGNOFF_OUT     := $(BUILD)/signoff/full
-SIGNOFF_ECO_OUT := $(BUILD)/signoff/eco
-SIGNOFF_ARGS    ?= --record
-SIGNOFF_FROZEN_ARGS ?=
-FROZEN_SPEF_DIR := $(BUILD)/views_frozen
-LAYOUT_CHECKS   := checks scan_sim scan_sim_bad reset_sim reset_sim_bad
-VIEW_CHECKS     := liberty_check liberty_check_bad lef_check lef_check_bad
-FROZEN_SPEFS    := $(FROZEN_SPEF_DIR)/mle_ss_100C_1v60.spef $(FROZEN_SPEF_DIR)/mle_ff_n40C_1v95.spef
+SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_ARGS  ?= --record
+LAYOUT_CHECKS := checks scan_sim scan_sim_bad reset_sim reset_sim_bad
+VIEW_CHECKS   := liberty_check liberty_check_bad lef_check lef_check_bad
 
 signoff:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco_synth
-	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
 	@status=0; \
-	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FROZEN_ARGS) || status=1; \
-	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$(FROZEN_SPEF_DIR) \
-	        || { echo "$$check (release 1.1): FAILED"; status=1; }; \
-	    $(MAKE) --no-print-directory $$check CHECK_ODB=$(ECO_FLOW)/final.odb NETLIST=$(ECO_FLOW)/final.v \
-	        || { echo "$$check (ECO): FAILED"; status=1; }; \
-	done; \
-	for check in $(VIEW_CHECKS); do \
+	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(LAYOUT_CHECKS) $(VIEW_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -623,7 +596,7 @@ signoff:
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-VIEW_FLOW    := $(BUILD)/eco/flow
+VIEW_FLOW    := $(FLOW_OUT)
 FINAL_ODB    := $(VIEW_FLOW)/final.odb
 
 # The slow corner takes the kit's maximum RC, the fast one its minimum and
@@ -709,10 +682,10 @@ clock_figures: $(VIEW_SPEFS)
 	    grep '^``' $(VIEWS_WORK)/clock_figures_$$corner.log; \
 	done
 
-# The views' SPEF of the slow and fast corners timed flat against the ECO
+# The views' SPEF of the slow and fast corners timed flat against the
 # sign-off run's own extraction, in one session a corner
 SPEF_COMPARE_OUT := $(VIEWS_WORK)/spef_compare
-SPEF_COMPARE_RUN ?= $(BUILD)/signoff/eco
+SPEF_COMPARE_RUN ?= $(BUILD)/signoff/full
 
 spef_compare: $(VIEWS_OUT)/mle.v $(VIEW_SPEFS) $(SRAM_LIBS)
 	TIMER_EXE=$(PNR_EXE) KIT_DIR=$(KIT_OUT) SIGNOFF_REPORT=$(SPEF_COMPARE_RUN)/report.json \
