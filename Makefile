@@ -410,15 +410,29 @@ trunk_check:
 trunk_jogs:
 	TRUNK_JOGS=1 ODB=$(CHECK_ODB) $(PNR_SCRIPT) flow/check_trunks.tcl || true
 
-# Slew at the core clock tree's heads at ss, from a SPEF of the slow corner
-HEAD_SPEF ?= $(CLOCK_SPEF_DIR)/mle_ss_100C_1v60.spef
+# Slew of every core clock stage above the taps at ss, from a SPEF of the
+# slow corner, against the specification's stage limit. The bad run weakens
+# one head and must fail on it.
+HEAD_SPEF        ?= $(CLOCK_SPEF_DIR)/mle_ss_100C_1v60.spef
+STAGE_SLEW_LIMIT := 0.45
+WEAK_STAGE       := clk_core_north_east_head1
 
 head_slew: $(SRAM_LIBS)
-	ODB=$(CHECK_ODB) SPEF=$(HEAD_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \
-	    $(PNR_SCRIPT) flow/report_head_slew.tcl | grep -E '^(head|clk_core)'
+	ODB=$(CHECK_ODB) SPEF=$(HEAD_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) STAGE_SLEW_LIMIT=$(STAGE_SLEW_LIMIT) \
+	    $(PNR_SCRIPT) flow/report_head_slew.tcl | grep -E '^(stage|clk_core|weakened)'
+
+head_slew_bad: $(SRAM_LIBS)
+	@mkdir -p $(BUILD)/checks
+	@if ODB=$(CHECK_ODB) SPEF=$(HEAD_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) STAGE_SLEW_LIMIT=$(STAGE_SLEW_LIMIT) \
+	    WEAK_STAGE=$(WEAK_STAGE) $(PNR_SCRIPT) flow/report_head_slew.tcl > $(BUILD)/checks/head_slew_bad.log 2>&1; then \
+	    echo "head_slew_bad: FAIL, the weakened stage passed"; exit 1; fi
+	@grep -E '^$(WEAK_STAGE) .* over$$' $(BUILD)/checks/head_slew_bad.log \
+	    && grep -q '^clk_core stage slew at ss: FAIL' $(BUILD)/checks/head_slew_bad.log \
+	    || { echo "head_slew_bad: FAIL, the run did not fail on $(WEAK_STAGE)"; exit 1; }
+	@echo "head_slew_bad: PASS, the weakened $(WEAK_STAGE) failed as it must"
 
 # Stage table of the latest clk_core sink, and the budget it is held to
-.PHONY: clock_path clock_budget trunk_jogs head_slew
+.PHONY: clock_path clock_budget trunk_jogs head_slew head_slew_bad
 
 clock_path: $(SRAM_LIBS)
 	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) KIT_DIR=$(KIT_OUT) \

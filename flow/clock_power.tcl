@@ -46,7 +46,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 
 proc level_of {name cell} {
     switch -glob -- $name {
-        clk_core_pin          { return "pin buffer" }
+        clk_core_pin_*        { return "pin buffer" }
         clk_core_centre_*     { return "central driver" }
         clk_core_*_head*      { return "head" }
         clk_core_*_driver*    { return "band driver" }

@@ -272,12 +272,14 @@ puts "Clock tree: $number taps"
 # Distribution from the pin to the taps
 # ------------------------------------------------------------------------------
 # The pin is in the middle of the north edge, above the central channel of
-# the SRAM strip. A buffer at the pin drives one trunk to the two central
-# drivers at the top of the channel, one for each band, which drive the
-# heads of the half bands: the north heads beside them, the south heads at
-# the bottom of the channel.
+# the SRAM strip. Two buffers at the pin, one for each band, drive trunks to
+# the four central drivers at the top of the channel, one for each quarter,
+# which drive the heads of the half bands: the north heads beside them, the
+# south heads at the bottom of the channel.
 # Each head drives the band drivers along its half band, and each of those
-# its sector drivers, which stand among their taps.
+# its sector drivers, which stand among their taps. A head whose farthest
+# band driver lies beyond its reach moves out along the band, so that the
+# run from the quarter's central driver is shared between the two nets.
 set port_box [[$block findBTerm clk_core] getBBox]
 set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -305,16 +307,12 @@ set strip_mid  [expr {($strip_bottom + $strip_top) / 2}]
 set head_gap   [expr {int($::env(CLOCK_HEAD_GAP) * $dbu)}]
 set core_top   [[$block getCoreArea] yMax]
 
-set pin_net [new_net clk_core_pin]
-new_cell $pin_master clk_core_pin $port_net $pin_net [list $port_x [expr {$core_top - $head_gap}]]
-lappend trunk_nets $pin_net
-
-# Each band has its own central driver, both at the top of the channel.
+# Two pin buffers, one for each band, so that each drives only the two
+# central drivers of its band.
 foreach band {north south} {
-    set centre_net($band) [new_net clk_core_centre_$band]
-    new_cell $trunk_master clk_core_centre_$band $pin_net $centre_net($band) \
-        [list $channel_x [expr {$strip_top + $head_gap}]]
-    lappend trunk_nets $centre_net($band)
+    set pin_net($band) [new_net clk_core_pin_$band]
+    new_cell $pin_master clk_core_pin_$band $port_net $pin_net($band) [list $port_x [expr {$core_top - $head_gap}]]
+    lappend trunk_nets $pin_net($band)
 }
 
 set sector_size  $::env(CLOCK_SECTOR_SIZE)
@@ -322,13 +320,13 @@ set sector_span  [expr {int($::env(CLOCK_SECTOR_SPAN) * $dbu)}]
 set driver_size  $::env(CLOCK_DRIVER_SIZE)
 set driver_span  [expr {int($::env(CLOCK_DRIVER_SPAN) * $dbu)}]
 set head_size    $::env(CLOCK_HEAD_SIZE)
+set head_reach   [expr {int($::env(CLOCK_HEAD_REACH) * $dbu)}]
 set head_items   {}
 set driver_items {}
 set sector_items {}
 foreach band {north south} {
     foreach side {west east} {
         set quarter ${band}_$side
-        set parent  $centre_net($band)
         set quarter_taps {}
         foreach item $taps {
             set north [expr {[lindex $item 2] >= $strip_mid}]
@@ -340,6 +338,12 @@ foreach band {north south} {
         if {[llength $quarter_taps] == 0} {
             continue
         }
+
+        # Each quarter has its own central driver at the top of the channel.
+        set centre_x [expr {$side eq "west" ? $channel_x - $head_gap : $channel_x + $head_gap}]
+        set parent [new_net clk_core_centre_$quarter]
+        new_cell $trunk_master clk_core_centre_$quarter $pin_net($band) $parent [list $centre_x [expr {$strip_top + $head_gap}]]
+        lappend trunk_nets $parent
 
         set sectors {}
         set number 0
@@ -369,11 +373,20 @@ foreach band {north south} {
         set head_y [expr {$band eq "north" ? $strip_top + $head_gap : $strip_bottom - $head_gap}]
         set head_x [expr {$side eq "west" ? $channel_x - $head_gap : $channel_x + $head_gap}]
         set heads 0
+        set centre_run [expr {$band eq "north" ? 0 : $strip_top - $strip_bottom + 2 * $head_gap}]
         foreach group [split_groups $drivers $head_size [expr {1 << 40}]] {
             incr heads
+            set far 0
+            foreach item $group {
+                set far [expr {max($far, abs([lindex $item 1] - $head_x) + abs([lindex $item 2] - $head_y))}]
+            }
+            set shift [expr {$far > $head_reach ? max(0, ($far - $centre_run) / 2) : 0}]
+            set x [expr {$side eq "west" ? $head_x - $shift : $head_x + $shift}]
             set net [new_net clk_core_${quarter}_head$heads]
-            set cell [new_cell $trunk_master clk_core_${quarter}_head$heads $parent $net [list $head_x $head_y]]
-            lappend head_items [list [$cell findITerm A] $head_x $head_y]
+            set cell [new_cell $trunk_master clk_core_${quarter}_head$heads $parent $net [list $x $head_y]]
+            lappend head_items [list [$cell findITerm A] $x $head_y]
+            puts [format "Clock tree: %s head%d, farthest band driver %.0f um, moved %.0f um along the band" \
+                      $quarter $heads [expr {double($far) / $dbu}] [expr {double($shift) / $dbu}]]
             move_loads $group $net
             lappend trunk_nets $net
         }
@@ -382,17 +395,19 @@ foreach band {north south} {
     }
 }
 
-# Every cell below the pin buffer was created on the port net and moved, so
-# only the pin buffer is left there. The gates need the true clock, so the
+# Every cell below the pin buffers was created on the port net and moved, so
+# only the pin buffers are left there. The gates need the true clock, so the
 # inverters from the pin to a tap must pair up.
 foreach iterm [$port_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clk_core_pin"} {
+    if {[$iterm getIoType] eq "INPUT" && ![string match clk_core_pin_* [[$iterm getInst] getName]]} {
         error "Clock tree: [[$iterm getInst] getName] left on the port net"
     }
 }
-foreach iterm [$pin_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![string match clk_core_centre_* [[$iterm getInst] getName]]} {
-        error "Clock tree: [[$iterm getInst] getName] left on the pin buffer's net"
+foreach band {north south} {
+    foreach iterm [$pin_net($band) getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match clk_core_centre_${band}_* [[$iterm getInst] getName]]} {
+            error "Clock tree: [[$iterm getInst] getName] left on the pin buffer's net"
+        }
     }
 }
 set inverters [expr {4 * [is_inverter $trunk_master] + [is_inverter $pin_master]}]

@@ -80,8 +80,8 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 
 # The clk_core tree is built by flow/clock_tree.tcl ahead of the tree
 # builder, which then builds clk_reg and clk_link only. Every driver is also
-# a branch point: a buffer at the pin, a central inverter, a head for each
-# half band, band drivers, sector drivers and taps. A gate gets a copy for
+# a branch point: a buffer at the pin, a central inverter for each quarter,
+# heads along each half band, band drivers, sector drivers and taps. A gate gets a copy for
 # each group of up to 6 of its flops within 100 um, and free sinks hang on
 # leaf buffers of up to 12 within 120 um. Taps and leaf buffers are sized to
 # their estimated load, pins and 0.2 fF per um of half-perimeter.
@@ -100,6 +100,9 @@ export CLOCK_SECTOR_SPAN    = 800
 export CLOCK_DRIVER_SIZE    = 4
 export CLOCK_DRIVER_SPAN    = 1000
 export CLOCK_HEAD_SIZE      = 2
+# A head whose farthest band driver is beyond this many um moves out along
+# the band, half way past the run of its central driver (section 13.2).
+export CLOCK_HEAD_REACH     = 1000
 export CLOCK_HEAD_GAP       = 20
 export CLOCK_MACRO_CLEARANCE = 20
 export CLOCK_PIN_CELL       = clkbuf_16
