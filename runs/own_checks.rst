@@ -449,6 +449,11 @@ depth of a clock tree cannot make a flop take its neighbour's new value on
 the same edge. A run with zero delay in the flops gave the same result on
 both netlists.
 
+With ``+dump=FILE`` the testbench also writes a VCD of the netlist's own
+nets over the second half of the run, once every chain holds known bits,
+for the scan shift power estimate (scan shift power record). A run without
+it is unchanged.
+
 7.2 Results
 -----------
 

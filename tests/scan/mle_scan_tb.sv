@@ -125,8 +125,17 @@ module mle_scan_tb;
     int known_from [CHAIN_COUNT];
     logic [7:0] applied [$];
 
+    // +dump=FILE writes a VCD of the netlist's own nets while every chain
+    // unloads known bits and loads new ones, which is the activity of a
+    // steady shift. The dump starts after the first load, because the flops
+    // start unknown and a reader would count that time too.
+    string dump_file;
+    bit    dumping;
+
     initial begin
         int failures;
+
+        dumping = $value$plusargs("dump=%s", dump_file);
 
         if (CHAIN_COUNT != 8)
             $fatal(1, "scan shift: %0d chains in the include, 8 expected", CHAIN_COUNT);
@@ -147,6 +156,11 @@ module mle_scan_tb;
         $display("scan shift: %0d cycles of %0.0f ns, chains of %0d flops at most", cycles, PERIOD / 1ns, longest);
 
         for (int cycle = 0; cycle < cycles; cycle++) begin
+            if (dumping && cycle == longest) begin
+                $dumpfile(dump_file);
+                $dumpvars(1, dut);
+                $display("scan shift: dump from cycle %0d over %0d cycles", cycle, cycles - longest);
+            end
             scan_in = next_bits();
             applied.push_back(scan_in);
             @(posedge clk);
