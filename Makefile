@@ -472,6 +472,62 @@ clock_power_signoff: $(SRAM_LIBS)
 gate_activity:
 	python3 flow/gate_activity.py $(BUILD)/signoff/full/activity/activity.tcl flow/clock_gate_activity.tcl
 
+# ------------------------------------------------------------------------------
+# Scan shift power and IR drop
+# ------------------------------------------------------------------------------
+# The activity is the scan shift simulation of NETLIST, dumped while the
+# chains shift known bits, and power and IR drop are taken on CHECK_ODB of the
+# same layout with SHIFT_SPEF at the sign-off's power corner. The sign-off's
+# bench never shifts the chains, so these figures are estimates.
+# shift_power_bad passes only when the script fails on every bad dump.
+.PHONY: shift_power shift_power_bad
+
+SHIFT_OUT    := $(BUILD)/shift_power/$(basename $(notdir $(NETLIST)))
+SHIFT_SPEF   ?= $(SIGNOFF_PARASITICS)/tt_025C_1v80.spef
+SHIFT_SDC    := constraints/mle_shift.sdc
+
+# The sign-off's power check runs at the typical corner, which the sign-off
+# configuration leaves unchanged.
+SHIFT_CORNER := tt_025C_1v80
+
+SHIFT_ENV = ODB=$(CHECK_ODB) SPEF=$(SHIFT_SPEF) SDC=$(SHIFT_SDC) KIT_DIR=$(KIT_OUT) CORNER=$(SHIFT_CORNER) \
+            SOURCES=signoff/mle_power.toml LIMITS=signoff/mle.limits.toml
+
+# The dump is made afresh on every call, so that it is always of NETLIST.
+shift_power: $(SRAM_LIBS)
+	@$(call scan_trace,$(SHIFT_OUT)/sim)
+	@rm -f $(SHIFT_OUT)/shift.vcd
+	@$(call scan_sim_run,$(SHIFT_OUT)/sim,$(SHIFT_OUT)/sim/intact.v,+dump=$(SHIFT_OUT)/shift.vcd) \
+	    && grep -q '^scan shift PASS' $(SHIFT_OUT)/sim/sim.log \
+	    || { tail -5 $(SHIFT_OUT)/sim/sim.log; echo "shift_power: FAIL, see $(SHIFT_OUT)/sim/sim.log"; exit 1; }
+	$(SHIFT_ENV) VCD=$(SHIFT_OUT)/shift.vcd OUT=$(SHIFT_OUT) $(PNR_SCRIPT) flow/shift_power.tcl
+	@cat $(SHIFT_OUT)/shift_power.txt
+
+# Two dumps that the script must refuse: one that names none of the
+# netlist's nets, and one that runs the clock at the functional period.
+SHIFT_BAD_OUT    := $(SHIFT_OUT)_bad
+SHIFT_BAD_HEADER := '$$timescale 1ps $$end' '$$scope module mle_scan_tb $$end' '$$scope module dut $$end' \
+                    '$$var wire 1 ! clk_core $$end' '$$var wire 1 " other_net $$end' '$$upscope $$end' \
+                    '$$upscope $$end' '$$enddefinitions $$end'
+
+shift_power_bad: $(SRAM_LIBS)
+	@rm -rf $(SHIFT_BAD_OUT)
+	@mkdir -p $(SHIFT_BAD_OUT)
+	@printf '%s\n' $(SHIFT_BAD_HEADER) '#0' '0!' '0"' '#25000' '1!' '1"' '#50000' '0!' '#75000' '1!' '#100000' '0!' \
+	    > $(SHIFT_BAD_OUT)/other.vcd
+	@printf '%s\n' $(SHIFT_BAD_HEADER) '#0' '0!' '#6250' '1!' '#12500' '0!' '#18750' '1!' '#25000' '0!' \
+	    > $(SHIFT_BAD_OUT)/functional.vcd
+	@status=0; \
+	for case in missing other functional; do \
+	    if $(SHIFT_ENV) VCD=$(SHIFT_BAD_OUT)/$$case.vcd OUT=$(SHIFT_BAD_OUT)/$$case \
+	        $(PNR_SCRIPT) flow/shift_power.tcl > $(SHIFT_BAD_OUT)/$$case.log 2>&1; then \
+	        echo "shift_power_bad: FAIL, the $$case dump passed"; status=1; \
+	    elif ! grep '^FAIL' $(SHIFT_BAD_OUT)/$$case.log; then \
+	        echo "shift_power_bad: FAIL, the $$case dump stopped the script without a FAIL line"; status=1; \
+	    fi; \
+	done; \
+	test $$status -eq 0 && echo "shift_power_bad: PASS, every bad dump failed as it must"
+
 hold_share:
 	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl
 
@@ -542,10 +598,11 @@ SCAN_MODELS    := $(sort $(wildcard tb/models/*.v))
 SCAN_SIM_LIMIT := 900
 BROKEN_CHAIN   := 3
 
-# Arguments: the run folder, which holds the chain include, and the netlist
+# Arguments: the run folder, which holds the chain include, the netlist and
+# any plusargs
 define scan_sim_run
 ( start=$$(date +%s); status=0; \
-  timeout $(SCAN_SIM_LIMIT) $(SCAN_SIM_CMD) +incdir+$(1) $(SCAN_TB) $(SCAN_MODELS) $(2) \
+  timeout $(SCAN_SIM_LIMIT) $(SCAN_SIM_CMD) +incdir+$(1) $(SCAN_TB) $(SCAN_MODELS) $(2) $(3) \
       > $(1)/sim.log 2>&1 || status=$$?; \
   grep -E 'scan shift|^chain [0-9]' $(1)/sim.log; \
   echo "scan_sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
