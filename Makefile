@@ -53,7 +53,7 @@ $(1): FORCE $(2)
 endef
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
+                    flow/tapcell.tcl flow/spare_cells.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
 PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/draw_flops.tcl flow/clock_groups.tcl
 
 $(eval $(call stamp,$(FLOW_OUT)/synth.stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS)))

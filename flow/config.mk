@@ -46,6 +46,29 @@ export START_UTILIZATION   = 0.45
 export MACRO_KEEPOUT       = 4
 export CHANNEL_MOUTH_DEPTH = 40
 
+# Spare cells for metal-only changes stand in fixed clusters, placed after
+# the well taps. A nand2_1 holds the slew margin over 150 um of wire at the
+# slow corner, so every point of the rows has a cluster within 150 um
+# (Manhattan). The regions where release 1.2 placed retransmit and timers,
+# commit and credit (llx lly urx ury in um) have one within 100 um, with a
+# mix of their own. Spare flops, each a clock pin at the full rate, stand
+# within 300 um of every point and 150 um in those regions. A mix lists
+# cell:count.
+export SPARE_CELLS_TCL          = $(PROJECT_DIR)/flow/spare_cells.tcl
+export SPARE_PITCH              = 150
+export SPARE_CONTROL_PITCH      = 100
+export SPARE_FLOP_PITCH         = 300
+export SPARE_CONTROL_FLOP_PITCH = 150
+export SPARE_ROWS               = 2
+export SPARE_TIE_CELL           = conb_1
+export SPARE_MIX                = nand2_1:2 nor2_1:2 inv_2:2 a21oi_1:1 o21ai_1:1 a22o_1:1 mux2_1:1 \
+                                  xor2_1:1 buf_4:2
+export SPARE_CONTROL_MIX        = nand2_1:2 nor2_1:2 inv_2:1 a21oi_1:1 o21ai_1:1 a22o_1:2 mux2_1:1 \
+                                  xor2_1:1
+export SPARE_FLOP_MIX           = sdfrtp_1:1
+export SPARE_CONTROL_REGIONS    = 1100 200 1900 800  900 900 1800 1300  900 600 1100 900 \
+                                  1900 500 2100 1100  1900 1000 2400 1200
+
 # Pairs of met5 supply straps, which also set the height of the SRAM strip
 export MET5_PITCH  = 27.2
 export MET5_OFFSET = 13.6

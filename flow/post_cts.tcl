@@ -14,6 +14,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
 
 # ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+# The tree and the scan stitch have connected them, so they are held from
+# here on like the other spare cells.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Port budgets follow the mean register arrival once the trees exist, so the
