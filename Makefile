@@ -343,7 +343,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	cp $(ORFS_OUT)/6_final.gds $@
 
 # The committed pictures of the routed layout, drawn from the final DEF
-.PHONY: picture picture_units picture_clock
+.PHONY: picture picture_units picture_clock picture_spares
 
 PICTURE_DEF ?= $(FLOW_OUT)/final.def
 PICTURE_OUT := $(BUILD)/pictures
@@ -356,6 +356,12 @@ picture: $(PICTURE_DEF) $(SRAM_LEFS)
 picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
 	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png COMMIT=$$(git describe --always --dirty) \
 	    $(PYTHON_EXE) flow/picture_units.py
+
+# The spare cells are highlighted over the placed cells. The flow's GUI
+# applies display settings only when it is started, hence -gui offscreen.
+picture_spares: $(PICTURE_DEF) $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_spare_cells.png \
+	    openroad -gui -no_splash flow/picture_spares.tcl
 
 # The trunk is found by a walk through the database from the port, and its
 # wires are then drawn from the DEF.
@@ -371,7 +377,7 @@ picture_clock: $(PICTURE_DEF) $(SRAM_LEFS)
 # ------------------------------------------------------------------------------
 # The checks judge whichever routed database is there and never start the
 # flow. CHECK_ODB and CHECK_SPEF can name another run's files.
-.PHONY: checks clock_report trunk_check hold_share utilization
+.PHONY: checks clock_report trunk_check hold_share utilization spare_check spare_check_bad
 
 CHECK_ODB  ?= $(FLOW_OUT)/final.odb
 CHECK_SPEF ?= $(FLOW_OUT)/final.spef
@@ -383,7 +389,7 @@ HOLD_SHARE_LIMIT := 8
 # Every check runs and reports before the target fails on any of them.
 checks:
 	@status=0; \
-	for check in clock_report trunk_check hold_share utilization; do \
+	for check in clock_report trunk_check hold_share utilization spare_check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -531,6 +537,35 @@ shift_power_bad: $(SRAM_LIBS)
 hold_share:
 	ODB=$(CHECK_ODB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(PNR_SCRIPT) flow/check_hold_share.tcl
 
+# The plan is the listing of the spare cells as the floorplan placed them.
+# The check holds a later database to it: the same cells at the same places,
+# fixed and held from repairs, gates and buffers tied with open outputs,
+# flops on a clk_core leaf buffer and a scan chain. The bad run moves one
+# spare cell of a copy by one site and must fail on that cell alone.
+SPARE_PLAN     := $(FLOW_OUT)/spare_plan.txt
+SPARE_BAD_CELL := spare_c0_nand2_0
+SPARE_BAD_ODB  := $(BUILD)/spare_check/moved.odb
+
+$(SPARE_PLAN): $(FLOW_OUT)/2_3_floorplan_tapcell.def flow/views/spare_cells.py
+	python3 flow/views/spare_cells.py $< $@
+
+spare_check: $(SPARE_PLAN)
+	ODB=$(CHECK_ODB) PLAN=$(SPARE_PLAN) $(PNR_SCRIPT) flow/check_spares.tcl
+
+spare_check_bad: $(SPARE_PLAN)
+	@mkdir -p $(dir $(SPARE_BAD_ODB))
+	ODB=$(CHECK_ODB) ODB_OUT=$(SPARE_BAD_ODB) SPARE=$(SPARE_BAD_CELL) \
+	    $(PNR_SCRIPT) flow/spare_bad_copy.tcl > $(dir $(SPARE_BAD_ODB))copy.log 2>&1 \
+	    || { tail -5 $(dir $(SPARE_BAD_ODB))copy.log; exit 1; }
+	@if ODB=$(SPARE_BAD_ODB) PLAN=$(SPARE_PLAN) $(PNR_SCRIPT) flow/check_spares.tcl \
+	    > $(dir $(SPARE_BAD_ODB))check.log 2>&1; then \
+	    echo "spare_check_bad: FAIL, the moved cell passed"; exit 1; fi
+	@grep '^FAIL\|^check_spares' $(dir $(SPARE_BAD_ODB))check.log
+	@test "$$(grep -c '^FAIL' $(dir $(SPARE_BAD_ODB))check.log)" = 1 \
+	    && grep -q '^FAIL $(SPARE_BAD_CELL) at ' $(dir $(SPARE_BAD_ODB))check.log \
+	    || { echo "spare_check_bad: FAIL, the run did not fail on $(SPARE_BAD_CELL) alone"; exit 1; }
+	@echo "spare_check_bad: PASS, the moved $(SPARE_BAD_CELL) failed as it must"
+
 # The synthesized database gives the areas that sized the core, and the
 # routed outline is held to the starting utilization with them.
 UTILIZATION_TOLERANCE := 0.02
@@ -643,7 +678,7 @@ scan_sim_bad:
 
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_ARGS  ?= --record
-LAYOUT_CHECKS := checks scan_sim scan_sim_bad reset_sim reset_sim_bad
+LAYOUT_CHECKS := checks spare_check_bad scan_sim scan_sim_bad reset_sim reset_sim_bad
 VIEW_CHECKS   := liberty_check liberty_check_bad lef_check lef_check_bad
 
 signoff:
@@ -662,7 +697,7 @@ signoff:
 # Every view is written from the final database of this checkout. The small
 # text views are committed under views/ and held equal to these by the
 # sign-off's rebuilt check. Netlists, GDS and SPEF stay in the build.
-.PHONY: spef_compare views views_update clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
+.PHONY: spef_compare views views_update spare_view clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
 
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
@@ -679,7 +714,8 @@ RC_RULES_tt_025C_1v80 := $(RC_DIR)/rules.openrcx.sky130A.nom.calibre
 VIEW_LIBS  := $(VIEW_CORNERS:%=$(VIEWS_OUT)/mle_%.lib)
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_OUT)/mle_%.spef)
 VIEW_FILES := $(VIEWS_OUT)/mle.gds $(VIEWS_OUT)/mle.v $(VIEWS_OUT)/mle.pg.v $(VIEWS_OUT)/mle.lef \
-              $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_OUT)/mle.sdc $(VIEWS_OUT)/mle_pins.txt
+              $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_OUT)/mle.sdc $(VIEWS_OUT)/mle_pins.txt \
+              $(VIEWS_OUT)/mle_spare_cells.txt
 
 views: $(VIEW_FILES)
 
@@ -735,9 +771,21 @@ $(VIEWS_OUT)/mle_pins.txt: $(VIEW_FLOW)/final.def flow/views/pins.py
 	@mkdir -p $(@D)
 	python3 flow/views/pins.py order $< $@
 
+# Every spare cell with its master, place and orientation, for the chip
+# team's metal-only changes. SPARE_VIEW_DEF can name an earlier stage's DEF,
+# since the cells are fixed from the floorplan on.
+SPARE_VIEW_DEF ?= $(VIEW_FLOW)/final.def
+
+spare_view: $(VIEWS_OUT)/mle_spare_cells.txt
+
+$(VIEWS_OUT)/mle_spare_cells.txt: $(SPARE_VIEW_DEF) flow/views/spare_cells.py
+	@mkdir -p $(@D)
+	python3 flow/views/spare_cells.py $< $@
+
 # The committed copies of the text views, renewed after a change of layout
 # or constraints
-COMMITTED_VIEWS := $(VIEWS_OUT)/mle.lef $(VIEW_LIBS) $(VIEWS_OUT)/mle.sdc $(VIEWS_OUT)/mle_pins.txt
+COMMITTED_VIEWS := $(VIEWS_OUT)/mle.lef $(VIEW_LIBS) $(VIEWS_OUT)/mle.sdc $(VIEWS_OUT)/mle_pins.txt \
+                   $(VIEWS_OUT)/mle_spare_cells.txt
 
 views_update: $(COMMITTED_VIEWS)
 	@mkdir -p views
