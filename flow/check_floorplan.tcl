@@ -42,19 +42,27 @@ if {abs($aspect - 3.0) > 0.02} {
     pass [format "core %.1f x %.1f um" $width $height]
 }
 
-# Cells that the flow adds later (taps, buffers, scan enable tree) are left
-# out, so the figure is the one that sized the core.
+# Cells that the flow adds later (taps, spare cells, buffers, scan enable
+# tree) are left out, so the figure is the one that sized the core. The
+# spare cells are reported beside it.
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+        continue
+    }
     if {[string match *tapvpwrvgnd* [$master getName]] || [string match scan_en_l* [$inst getName]]} continue
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
 }
 set utilization [expr {$area / ($width * $height)}]
+set with_spares [expr {($area + $spare_area) / ($width * $height)}]
 if {abs($utilization - $::env(START_UTILIZATION)) > 0.03} {
-    fail [format "utilization %.3f, target %.2f" $utilization $::env(START_UTILIZATION)]
+    fail [format "utilization %.3f, target %.2f (%.3f with spare cells)" $utilization $::env(START_UTILIZATION) $with_spares]
 } else {
-    pass [format "utilization %.3f" $utilization]
+    pass [format "utilization %.3f (%.3f with %.0f um2 of spare cells)" $utilization $with_spares $spare_area]
 }
 
 # ------------------------------------------------------------------------------

@@ -12,10 +12,13 @@ proc cell_area {block} {
     set cells 0.0
     set macros 0.0
     set other 0.0
+    set spares 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-        if {[$master isBlock]} {
+        if {[string match spare_* [$inst getName]]} {
+            set spares [expr {$spares + $area}]
+        } elseif {[$master isBlock]} {
             set macros [expr {$macros + $area}]
         } elseif {[$master isFiller] || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
             set other [expr {$other + $area}]
@@ -23,7 +26,7 @@ proc cell_area {block} {
             set cells [expr {$cells + $area}]
         }
     }
-    return [list $cells $macros $other]
+    return [list $cells $macros $other $spares]
 }
 
 # ------------------------------------------------------------------------------
@@ -60,28 +63,36 @@ set core  [$block getCoreArea]
 set die   [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set die_area  [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
-lassign [cell_area $block] cells macros other
+lassign [cell_area $block] cells macros other spares
 if {abs($macros - $synth_macros) > 1} {
     puts [format "FAIL SRAM area %.0f um2 in the routed design, %.0f um2 synthesized" $macros $synth_macros]
     exit 1
 }
 
-set start [expr {($synth_cells + $synth_macros) / $core_area}]
-set final [expr {($cells + $macros) / $core_area}]
+# The spare cells are not in the synthesized netlist but share the fixed
+# outline, so the starting utilization is held with and without them.
+set start       [expr {($synth_cells + $synth_macros) / $core_area}]
+set start_spare [expr {($synth_cells + $spares + $synth_macros) / $core_area}]
+set final       [expr {($cells + $spares + $macros) / $core_area}]
 
 puts [format "%-34s %10.2f x %.2f um, %.3f mm2" "die" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [expr {$die_area / 1e6}]]
 puts [format "%-34s %10.2f x %.2f um, %.3f mm2" "core" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] [expr {$core_area / 1e6}]]
 puts [format "%-34s %12.0f um2" "synthesized cells" $synth_cells]
 puts [format "%-34s %12.0f um2" "routed cells and taps" $cells]
+puts [format "%-34s %12.0f um2" "spare cells" $spares]
 puts [format "%-34s %12.0f um2" "SRAMs" $macros]
 puts [format "%-34s %12.0f um2" "fill and decap" $other]
 puts [format "%-34s %12.1f %%" "starting utilization" [expr {100 * $start}]]
+puts [format "%-34s %12.1f %%" "starting, with spare cells" [expr {100 * $start_spare}]]
 puts [format "%-34s %12.1f %%" "routed utilization" [expr {100 * $final}]]
 
 set target $::env(START_UTILIZATION)
 set tolerance $::env(UTILIZATION_TOLERANCE)
-if {abs($start - $target) > $tolerance} {
-    puts [format "check_utilization: FAIL starting utilization %.3f, target %.2f within %.2f" $start $target $tolerance]
-    exit 1
+foreach {figure label} [list $start "starting utilization" $start_spare "starting utilization with spare cells"] {
+    if {abs($figure - $target) > $tolerance} {
+        puts [format "check_utilization: FAIL %s %.3f, target %.2f within %.2f" $label $figure $target $tolerance]
+        exit 1
+    }
 }
-puts [format "check_utilization: pass, starting utilization %.3f against %.2f" $start $target]
+puts [format "check_utilization: pass, starting utilization %.3f (%.3f with spare cells) against %.2f" \
+          $start $start_spare $target]
