@@ -242,7 +242,8 @@ proc occupy {slots} {
 # for the stitch.
 set clock_net  [[$block findBTerm clk_core] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
-set clusters   {}
+set clusters    {}
+set flop_points {}
 
 proc tie_net {cluster level} {
     set name spare_c${cluster}_$level
@@ -269,6 +270,9 @@ proc build {cluster slots} {
         $inst setLocation $left $row
         $inst setPlacementStatus FIRM
         if {$kind eq "tie"} continue
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend ::flop_points [list [expr {$left + [$master getWidth] / 2}] [expr {$row + $::row_height / 2}]]
+        }
 
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -287,18 +291,8 @@ proc build {cluster slots} {
     }
 }
 
-proc flop_count {slots} {
-    set count 0
-    foreach slot $slots {
-        if {[[lindex $slot 1] findMTerm SCD] ne "NULL"} {
-            incr count
-        }
-    }
-    return $count
-}
-
 # The tie cell is built first, so that the other cells find it. A cluster
-# is kept as the centre of its cells and its count of flops.
+# is kept as the centre of its cells, and a flop as its own centre.
 proc add_cluster {x y mix} {
     set slots [pack $x $y [concat [list [list tie $::tie_master]] [mix_cells $mix]]]
     if {[llength $slots] == 0} {
@@ -315,20 +309,18 @@ proc add_cluster {x y mix} {
         incr sum_x [expr {$left + [$master getWidth] / 2}]
         incr sum_y [expr {$row + $::row_height / 2}]
     }
-    lappend ::clusters [list [expr {$sum_x / [llength $slots]}] [expr {$sum_y / [llength $slots]}] \
-                            [flop_count $slots]]
+    lappend ::clusters [list [expr {$sum_x / [llength $slots]}] [expr {$sum_y / [llength $slots]}]]
     return 1
 }
 
 proc add_flop {cluster mix} {
-    lassign [lindex $::clusters $cluster] x y flops
+    lassign [lindex $::clusters $cluster] x y
     set slots [pack $x $y [mix_cells $mix]]
     if {[llength $slots] == 0} {
         return 0
     }
     occupy $slots
     build $cluster $slots
-    lset ::clusters $cluster 2 [expr {$flops + [flop_count $slots]}]
     return 1
 }
 
@@ -382,23 +374,23 @@ set grid_clusters [llength $clusters]
 # north, so the new cluster is tried ahead of the point first, where it
 # covers the most of what the sweep has not yet seen. The offset leaves a
 # fifth of the reach for the packing, which moves the centre a little.
-proc covered {x y limit flops} {
-    foreach cluster $::clusters {
-        lassign $cluster cx cy held
-        if {$held >= $flops && abs($cx - $x) + abs($cy - $y) <= $limit && [reaches $cx $cy $x $y $limit]} {
+proc covered {x y limit points} {
+    foreach point $points {
+        lassign $point cx cy
+        if {abs($cx - $x) + abs($cy - $y) <= $limit && [reaches $cx $cy $x $y $limit]} {
             return 1
         }
     }
     return 0
 }
 
-proc cover {x0 y0 x1 y1 limit mix {flops 0}} {
+proc cover {x0 y0 x1 y1 limit mix} {
     set half [expr {$limit * 2 / 5}]
     set offsets [list [list $half $half] [list 0 $half] [list $half 0] [list $half -$half] {0 0}]
     set added 0
     for {set x $x0} {$x < $x1} {incr x $::sample} {
         for {set y $y0} {$y < $y1} {incr y $::sample} {
-            if {![on_rows $x $y] || [covered $x $y $limit $flops]} {
+            if {![on_rows $x $y] || [covered $x $y $limit $::clusters]} {
                 continue
             }
             set placed 0
@@ -443,12 +435,12 @@ foreach {x0 y0 x1 y1} $::env(SPARE_CONTROL_REGIONS) {
 # of its own where no core flop stands near, so flops are planned at a
 # longer reach than gates, and at a shorter one in the control regions. A
 # sample with no flop within reach gives one to the cluster within reach
-# that lies farthest ahead in the sweep.
+# that lies farthest ahead in the sweep, and the flop stands beside it.
 proc cover_flops {x0 y0 x1 y1 limit mix} {
     set added 0
     for {set x $x0} {$x < $x1} {incr x $::sample} {
         for {set y $y0} {$y < $y1} {incr y $::sample} {
-            if {![on_rows $x $y] || [covered $x $y $limit 1]} {
+            if {![on_rows $x $y] || [covered $x $y $limit $::flop_points]} {
                 continue
             }
             set choices {}
