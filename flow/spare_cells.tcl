@@ -244,6 +244,7 @@ set clock_net  [[$block findBTerm clk_core] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 set clusters    {}
 set flop_points {}
+array set cluster_flops {}
 
 proc tie_net {cluster level} {
     set name spare_c${cluster}_$level
@@ -272,6 +273,7 @@ proc build {cluster slots} {
         if {$kind eq "tie"} continue
         if {[$inst findITerm SCD] ne "NULL"} {
             lappend ::flop_points [list [expr {$left + [$master getWidth] / 2}] [expr {$row + $::row_height / 2}]]
+            incr ::cluster_flops($cluster)
         }
 
         foreach iterm [$inst getITerms] {
@@ -310,6 +312,7 @@ proc add_cluster {x y mix} {
         incr sum_y [expr {$row + $::row_height / 2}]
     }
     lappend ::clusters [list [expr {$sum_x / [llength $slots]}] [expr {$sum_y / [llength $slots]}]]
+    set ::cluster_flops($cluster) 0
     return 1
 }
 
@@ -434,9 +437,11 @@ foreach {x0 y0 x1 y1} $::env(SPARE_CONTROL_REGIONS) {
 # A spare flop costs a clock pin at the full clock rate, and a leaf buffer
 # of its own where no core flop stands near, so flops are planned at a
 # longer reach than gates, and at a shorter one in the control regions. A
-# sample with no flop within reach gives one to the cluster within reach
-# that lies farthest ahead in the sweep, and the flop stands beside it.
+# sample with no flop within reach gives one to a cluster without a flop,
+# the one farthest ahead in the sweep within four fifths of the reach, so
+# that the flop, which stands beside the cluster, is still within reach.
 proc cover_flops {x0 y0 x1 y1 limit mix} {
+    set near [expr {$limit * 4 / 5}]
     set added 0
     for {set x $x0} {$x < $x1} {incr x $::sample} {
         for {set y $y0} {$y < $y1} {incr y $::sample} {
@@ -447,7 +452,7 @@ proc cover_flops {x0 y0 x1 y1 limit mix} {
             set index 0
             foreach cluster $::clusters {
                 lassign $cluster cx cy
-                if {[reaches $cx $cy $x $y $limit]} {
+                if {$::cluster_flops($index) == 0 && [reaches $cx $cy $x $y $near]} {
                     lappend choices [list $index [expr {$cx - $x + $cy - $y}]]
                 }
                 incr index
