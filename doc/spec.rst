@@ -1099,6 +1099,19 @@ and AXI4, over the units that use them. The link pins sit on the south edge
 under the payload buffers. Signals use li1 to met4, and power runs on met4 and
 met5.
 
+12.4 Spare cells
+----------------
+
+From release 1.3 the layout holds spare cells for metal-only changes, on the
+outline and pins of release 1.2. They stand in fixed clusters of two rows on
+a grid over the standard-cell area, in both bands and in the nine channels,
+and never in an SRAM keep-out or a channel mouth. A point of the rows has a
+cluster within 150 um (Manhattan), and the regions of the retransmit,
+commit and credit units have one within 100 um. The clusters are placed
+right after the well taps, before global placement, so the placer works
+around them. They take 22,364 um2, which raises the starting utilization
+from 45.0% to 45.4%. Their plan is given in section 15.
+
 13. Power and clock structure
 =============================
 
@@ -1299,3 +1312,289 @@ Trunk repair passes then route again any clock trunk net that the new wires
 left at single width, with the signal nets beside it, and move no cell.
 Fill is then put back, and the flow's final report and GDS merge run on the
 ECO's database.
+
+15. Spare cells
+===============
+
+15.1 Plan
+---------
+
+From release 1.3 the layout holds spare cells, so that a later change of a
+few tens of gates can be made in metal alone. Each cluster has its own tie
+cell ``spare_cN_tie``, which drives the nets ``spare_cN_lo`` and
+``spare_cN_hi``, and its cells are named ``spare_cN_FUNCTION_I`` (for
+example ``spare_c12_nand2_0``), where ``N`` numbers the cluster and ``I``
+the cells of one function in it. ``flow/spare_cells.tcl`` places them at the
+end of the tap-cell step. It finds the rows, the SRAMs and the channel-mouth
+blockages in the database, and takes every mix, reach and region from the
+floorplan settings. The clusters are of three kinds:
+
+- grid clusters with the general mix, on a grid fitted to the core, each
+  moved north or south out of an SRAM keep-out or a channel mouth to the
+  nearest row with room;
+- gap clusters with the general mix, wherever the grid leaves a point of the
+  rows beyond reach, at the band edges and in the channels;
+- control clusters with the control mix, wherever a point of a control
+  region is beyond its shorter reach.
+
+Spare flops are then added, one at most to a cluster, until every point of
+the rows has a flop within 300 um, and every point of a control region one
+within 150 um.
+
+15.2 Mix
+--------
+
+The mix is taken from the cells that release 1.2's change and the flow's
+repairs used. The change added 335 cells to release 1.1's layout, counted
+from the two releases' final netlists (62,004 and 62,339 cells, none
+removed or changed). The routed DEF of release 1.1 kept beside its netlist
+is of another run (it holds 55,815 cells, 2,527 of them absent from the
+final netlist), so it was not used. The added cells are grouped by function below.
+
+=========================  =====  ==========================================================
+Cells of the change        Count  Masters
+=========================  =====  ==========================================================
+AND-OR and OR-AND gates      101  ``a22o_1`` 68, ``a221oi_1`` 14, ``a21oi_1`` 8, ``a22oi_1`` 3,
+                                  eight others
+Two-input gates               47  ``nand2``, ``nor2``, ``and2``, ``or2`` and inverted-input forms
+Three- and four-input         24  ``nor3``, ``or3``, ``nand3``, ``nand4``, ``or4``, ``nor4`` and
+gates                             inverted-input forms
+XOR and XNOR gates            16  ``xor2_1`` 13, ``xnor2_1`` 3
+Inverters                      6  ``inv_1`` 5, ``inv_2`` 1
+Scan flop                      1  ``sdfrtp_1`` (``link_cut``)
+Repair buffers               129  ``buf_2`` 69, ``buf_1`` 35, ``buf_4`` 11, ``buf_6`` 9,
+                                  ``buf_12`` 2, ``clkbuf`` 3
+Repair inverters              11  ``inv_2`` 9, ``inv_4`` 1, ``inv_6`` 1
+=========================  =====  ==========================================================
+
+Three of the logic cells (``xnor2_1``, ``or3_1``, ``inv_1``) come from two
+cones that the repair rebuilt. Section 14.2 counts the inverter among the
+repair cells, hence its 193 gates and 141 repair cells.
+
+Release 1.2's routed database holds 9,954 buffers and inverters of the
+flow's design and timing repairs (8,203 ``rebuffer``, 1,635 ``load_slew``,
+34 ``max_cap`` and 82 antenna buffers), besides 2,444 hold cells and 552
+port buffers. Of these 9,954, 60% are of drive strength 1 or 2 and 24% of
+strength 4 (``buf_4`` 1,339, ``inv_4`` 791, ``clkbuf_4`` 192, ``clkinv_4``
+82). Of the change's 140 repair cells, 91% are of strength 4 or less.
+
+The two mixes are given below. Every gate is of the smallest drive, because
+a metal-only change cannot resize it and the reach of section 15.3 is
+derived for that drive. The control mix takes a second ``a22o_1``, the
+change's most used cell, and no buffers, since a general cluster is never
+more than 150 um away.
+
+============  ========  ========  =========  ==============================================
+Cell          General   Control   Area um2   Reason
+============  ========  ========  =========  ==============================================
+``nand2_1``   2         2         3.754      two-input gates (24% of the change's gates),
+                                             which with inverters also make the three- and
+                                             four-input functions (12%)
+``nor2_1``    2         2         3.754      the same
+``inv_2``     2         1         3.754      inverters, and a small buffer stage
+``a21oi_1``   1         1         5.005      AND-OR gates, the change's largest family (52%)
+``o21ai_1``   1         1         5.005      OR-AND gates
+``a22o_1``    1         2         8.758      68 of the change's 193 gates
+``mux2_1``    1         1         11.261     a two-way select, which ``a22o_1`` served in
+                                             the change
+``xor2_1``    1         1         8.758      XOR and XNOR gates (8%)
+``buf_4``     2         0         7.507      repair buffers, 84% of the flow's and 91% of
+                                             the change's being of strength 4 or less
+``conb_1``    1         1         3.754      tie cell
+============  ========  ========  =========  ==============================================
+
+A general cluster thus holds 14 cells in 80.08 um2 and a control cluster 12
+cells in 70.07 um2, tie cells included. Spare flops are ``sdfrtp_1`` (31.28 um2), the scan flop with reset that the
+scan swap gives a ``dfrtp_1`` and that release 1.2's change used.
+
+15.3 Reach and grid
+-------------------
+
+The reach is the length of wire that the weakest spare gate, a ``nand2_1``,
+drives at the slow corner within the data transition limit of 1.0 ns less
+the flow's slew margin of 35%, that is within 0.65 ns. This is the margin
+that the repairs hold on every other net for the kit's maximum RC, which
+sign-off extracts. The falling output transition is the slower one. At an
+input transition of 0.63 ns the kit's table at ss_100C_1v60 gives 0.607 ns
+at 0.0371 pF and 1.708 ns at 0.1089 pF, so 0.65 ns is reached at 0.040 pF
+(0.0404 pF at an input transition of 0.22 ns). Two typical input pins of
+about 0.0024 pF take 0.005 pF, which leaves 0.035 pF for the wire.
+
+Wire capacitance is taken from the kit's maximum extraction rules
+(``rules.openrcx.sky130A.max.calibre``) at minimum spacing with neighbours
+on both sides: 0.232 fF/um for met2 between met1 and met3, and 0.227 fF/um
+for met3 over met2. The 0.2 fF/um that the clock script assumes is a mean
+for estimating a whole tree's loads, while a spare's one wire may run
+between neighbours all the way in the bands, so 0.23 fF/um is used. The
+reach is thus 0.035 pF / 0.23 fF/um = 152 um, taken as 150 um. The wire's
+resistance (0.89 ohm/um on met2) adds less than 3 ps. At the full 1.0 ns
+the same gate drives 0.063 pF, or 250 um of wire, so a route up to two
+thirds longer than the Manhattan distance still meets the limit.
+
+A point is counted as reached from a cluster's centre if the Manhattan
+distance is within the reach and one of the two L-shaped routes between
+them passes no SRAM. Clusters stand on a diamond grid, rows 135.2 um apart
+and points 279.6 um apart along a row, every second row shifted by
+139.8 um. No point of such a grid lies farther from a grid point than the
+mean of the two spacings, 137.5 um. The script fits the grid to the core
+with that mean within 140 um, and checks the rows on a 10 um sample grid
+against the same 140 um, so that a point between samples is within
+150 um. On an unbounded plane this grid needs one cluster for each
+39,200 um2 (2 x 140 x 140), about 90 for the 3.52 mm2 of rows. The band
+edges beside the SRAMs and the nine channels take the rest. The control
+regions are covered in the same way at 100 um, more than twice the density
+of gates, and flops at 300 um over the core and at 150 um in the control
+regions, since a flop is needed far less often than a gate (one in the 335
+cells of release 1.2's change) and costs a clock pin at the full rate.
+
+The control regions are taken from release 1.2's placement. The cells of
+each unit whose instance names carry its prefix (mostly registers) were
+counted in 100 um squares of the final DEF, and the squares with five or
+more were joined into the boxes below, which the unit picture of
+``runs/mle_units.png`` also shows.
+
+=====================================  ====================  ==========================
+Region                                 Box (um)              Named cells in it
+=====================================  ====================  ==========================
+``u_rtx``, south band and the channel  1100 200 1900 800     805 of 1,438
+between ``u_bmp`` and ``u_ack``
+``u_rtx``, north band                  900 900 1800 1300     570 of 1,438, and 47 of
+                                                             ``u_commit``'s 254
+``u_commit``, channel between          900 600 1100 900      60 of 254
+``u_ctx1`` and ``u_bmp``
+``u_commit``, north band over          1900 1000 2400 1200   94 of 254
+``u_pay0``
+``u_credit``, channel between          1900 500 2100 1100    118 of 119
+``u_ack`` and ``u_pay0``
+=====================================  ====================  ==========================
+
+15.4 Count, area and utilization
+--------------------------------
+
+The clusters that the script placed in the floorplan of release 1.3 are
+counted below. No spare cell stands in an SRAM keep-out or a channel mouth.
+Measured from the placed cells on every row at 5 um steps, the farthest
+point of the rows lies 143.6 um from a cluster's centre and 291.0 um from a
+flop, and the farthest point of a control region 94.1 um from a cluster's
+centre and 146.6 um from a flop.
+
+====================  ========  =====  =====  =========
+Kind                  Clusters  Cells  Flops  Area um2
+====================  ========  =====  =====  =========
+Grid, general mix          142  1,988             11,371
+Gap, general mix            28    392              2,242
+Control mix                 74    888              5,185
+Flops                             114    114      3,566
+Total                      244  3,382    114     22,364
+====================  ========  =====  =====  =========
+
+The 22,364 um2 are 2.72% of release 1.2's 822,342 um2 of standard cells.
+That figure counts every placed standard cell of the routed database, the
+repair, hold and port buffers, the clock tree and 75 antenna diodes
+included, and leaves out the 58,332 um2 of well taps, the fill and the
+SRAMs. They are 4.0% of the 563,114 um2 synthesized.
+
+The function's cells and the spare cells are counted apart below, at each
+stage of the first run with spare cells. Taps are left out.
+
+=========================  ==============  =========  ===========  =========
+Stage                      Function cells  Area um2   Spare cells  Area um2
+=========================  ==============  =========  ===========  =========
+Synthesis                          44,877    563,114            0          0
+Detailed placement                 55,988    733,519        3,382     22,364
+Clock trees and repair             61,110    808,592        3,382     22,364
+=========================  ==============  =========  ===========  =========
+
+The outline stays that of release 1.2. The starting utilization, the
+synthesized cells and SRAMs over the core, is 45.0% (44.96%) without the
+spare cells and 45.4% (45.37%) with them, both within the target of 45%
+and the check's two points. The floorplan check's own figure, the placed
+cells without taps over the core, is 47.9% without and 48.3% with them,
+within its three points.
+
+15.5 Connections and repairs
+----------------------------
+
+The connections of the spare cells are listed below. Every cell of a
+cluster is tied by the cluster's own tie cell. The cluster spans half a
+pitch at most, so its tie nets stay short.
+
+=============  ==============================  ================================================
+Pin            Spare gate or buffer            Spare flop (``sdfrtp_1``)
+=============  ==============================  ================================================
+Data inputs    ``spare_cN_lo``                 ``D`` on ``spare_cN_lo``
+``RESET_B``                                    ``spare_cN_hi``
+``CLK``                                        a ``clk_core`` leaf buffer
+``SCE``                                        the ``scan_en`` tree
+``SCD``                                        the previous flop of its chain
+Output         open                            ``Q`` to the next flop's ``SCD``, through hold
+                                               or repair buffers where the flow put them
+=============  ==============================  ================================================
+
+Gates, buffers, tie cells and tie nets are marked ``dont_touch`` as they
+are created, so that no repair, buffer removal or resizing of the flow
+changes them. The spare flops are marked at the start of the post-tree hook,
+after the clock tree script and the scan stitch have connected them and
+before the timing repair, because a ``dont_touch`` cell refuses any change
+of its connections (ODB-0370). Each tie cell keeps a free site on each side
+inside its cluster, and the tap-cell step sets the ``conb_1`` padding for
+rule npc.2 as the later hooks do.
+
+15.6 Spare flops, clock and scan
+--------------------------------
+
+Spare flops are clocked from the ``clk_core`` tree and stitched into the
+scan chains. Their ``CLK`` pins are put on the ``clk_core`` port net at
+creation, so the clock tree script hangs them on leaf buffers like every
+ungated flop, and the scan stitch orders them by location like every other
+flop. A metal-only use of a spare flop then needs no change to the clock
+tree, which is the part of the layout hardest to rebalance in metal, and
+the flop and its chain stay tested. Note that a change to a unit on
+``clk_link`` or ``clk_reg`` that needs a flop is beyond the spares, while
+their gates serve every unit.
+
+The cost is a clock pin at the full rate for each spare flop. From the
+tt_025C_1v80 Liberty of ``sdfrtp_1``, the ``CLK`` pin takes 0.0181 pJ at a
+rising and 0.0292 pJ at a falling edge (at an input transition of 0.12 ns)
+and has 2.44 fF, so it spends 3.8 uW internally and 0.6 uW in switching at
+80 MHz, 4.4 uW a flop and 0.50 mW for the 114 flops. A spare flop with no
+core flop within the leaf span of 120 um also takes a leaf buffer of its
+own. On the first run with spare cells the tree had 455 leaf buffers, 41 of
+which drive spare flops alone, against 407 and 402 in two runs without
+them, and the clock network power of the tree stage read 26.75 mW against
+26.15 and 25.71 mW.
+
+The stitch treats a spare flop, whose ``D`` is tied, as the first stage of
+a synchronizer, so no chain ends on one. The chain lengths with the spare
+flops are given below.
+
+=====  ============  =================  =================
+Chain  Clock         Release 1.2        With spare cells
+=====  ============  =================  =================
+0, 1   ``clk_core``  2,451 each         2,470 each
+2      ``clk_core``  2,452              2,470
+3, 4   ``clk_core``  2,451 each         2,470 each
+5      ``clk_core``  2,451              2,471
+6      ``clk_link``  807                807
+7      ``clk_reg``   505                505
+Total                16,019             16,133
+=====  ============  =================  =================
+
+The longest chain, and so a scan load, grows by 19 shift cycles.
+
+15.7 Listing and check
+----------------------
+
+``make spare_view`` writes ``views/mle_spare_cells.txt`` from the final DEF,
+with each spare cell's name, master, lower-left corner in um and
+orientation. ``make spare_check`` holds a later database to the same listing
+written from the floorplan. Every planned cell must stand at its place, with
+its orientation and master, fixed and ``dont_touch``. The inputs of every
+gate and buffer must be on their cluster's tie cell, and their outputs
+open. The tie nets must be ``dont_touch`` and tie their own cluster alone.
+Every flop must have ``CLK`` on a ``clk_core`` leaf buffer, ``SCE`` driven
+from ``scan_en``, ``SCD`` on a chain and ``Q`` feeding the next scan input
+alone. No spare cell may be missing from the listing or added to it. The
+check runs among the checks of the routed design, and ``make
+spare_check_bad`` must see it fail on one cell moved by one site in a copy
+of the database.
