@@ -285,6 +285,8 @@ File                      Committed   Content
 ``mle_CORNER.spef``       no          parasitics at the same corners
 ``mle.sdc``               yes         functional constraints for integration
 ``mle_pins.txt``          yes         pin order with side, layer and position
+``mle_spare_cells.txt``   yes         spare cells with master, place and orientation
+                                      (from release 1.3)
 ========================  ==========  ==================================================
 
 8.2 Timing models and derates
@@ -383,3 +385,94 @@ the Liberty models ends on an SRAM pin, and the clock trees contain no SRAM
 timing, so the port arcs and the clock figures rest on the kit's
 characterized cells. The power of section 3.2 counts each SRAM at its own
 model's figure, and the IR drop at 5 mW, and both are estimates too.
+
+10. Spare cells
+===============
+
+From release 1.3 the block holds spare cells for metal-only changes, on the
+outline, pins and pin order of release 1.2. The figures below come from the
+placement and clock tree stages of the first run with spare cells, and the
+routed figures will follow with the release. Their plan is derived in the
+Maitland-MLE Specification, section 15.
+
+10.1 Clusters and names
+-----------------------
+
+The 3,382 spare cells (22,364 um2) stand in 244 fixed clusters of two rows.
+Every point of the standard-cell rows lies within 150 um (Manhattan) of a
+cluster's centre, and within 100 um in the regions of the retransmit,
+commit and credit units. No cluster stands in an SRAM keep-out or a channel
+mouth. Each cluster is named by its number ``N``, and its cells are named
+``spare_cN_FUNCTION_I``, for example ``spare_c12_nand2_0``. The committed
+view ``views/mle_spare_cells.txt`` lists every spare cell with its master,
+lower-left corner in um and orientation, and ``runs/mle_spare_cells.png``
+shows the clusters. The clusters hold the cells below.
+
+=======================  ========  ==============================================
+Cluster                  Count     Cells
+=======================  ========  ==============================================
+General                  170       ``nand2_1`` 2, ``nor2_1`` 2, ``inv_2`` 2,
+                                   ``a21oi_1``, ``o21ai_1``, ``a22o_1``,
+                                   ``mux2_1``, ``xor2_1``, ``buf_4`` 2,
+                                   ``conb_1``
+Control regions          74        ``nand2_1`` 2, ``nor2_1`` 2, ``inv_2``,
+                                   ``a21oi_1``, ``o21ai_1``, ``a22o_1`` 2,
+                                   ``mux2_1``, ``xor2_1``, ``conb_1``
+Spare flops              114       one ``sdfrtp_1`` beside a cluster, within
+                                   300 um of every point and 150 um in the
+                                   control regions
+=======================  ========  ==============================================
+
+10.2 Tie-off and holds
+----------------------
+
+Each cluster has one tie cell, ``spare_cN_tie`` (``conb_1``), whose ``LO``
+output drives ``spare_cN_lo`` and whose ``HI`` output drives
+``spare_cN_hi``. Every input of a spare gate or buffer is on
+``spare_cN_lo``, and every output is open. A spare flop has ``D`` on
+``spare_cN_lo``, ``RESET_B`` on ``spare_cN_hi``, ``SCE`` on the ``scan_en``
+tree, ``CLK`` on a leaf buffer of the ``clk_core`` tree, and ``SCD`` and
+``Q`` in its scan chain. Every spare cell is placed fixed and marked
+``dont_touch``, and so are the tie nets, so no repair of the flow resizes
+or moves a spare cell or buffers a tie net. Hold and repair buffers stand
+on the scan path after 54 of the 114 spare flops, as on other scan paths.
+
+The spare flops are sinks of the ``clk_core`` tree and members of the scan
+chains. With them the chains hold the flops below, which replace the
+figures of section 7 from release 1.3.
+
+=====  ============  =======  ===================================
+Chain  Clock         Flops    Ports
+=====  ============  =======  ===================================
+0 - 4  ``clk_core``  2,470    ``scan_in[0..4]``, ``scan_out[0..4]``
+5      ``clk_core``  2,471    ``scan_in[5]``, ``scan_out[5]``
+6      ``clk_link``  807      ``scan_in[6]``, ``scan_out[6]``
+7      ``clk_reg``   505      ``scan_in[7]``, ``scan_out[7]``
+=====  ============  =======  ===================================
+
+10.3 Use in a metal-only change
+-------------------------------
+
+A change is made in the routing layers and vias alone, with every base
+layer, cell and place left as it is. It is planned as follows:
+
+1. Find the cells that the change needs in ``views/mle_spare_cells.txt``,
+   from the clusters nearest to the logic that it touches. A spare gate
+   drives up to 150 um of wire at ss_100C_1v60 within the margin of the
+   transition limit, so its loads should lie within that distance.
+2. Lift the ``dont_touch`` mark of the cells used, and of any tie net that
+   is cut, in the change's own database.
+3. Cut each used input from ``spare_cN_lo`` (or ``spare_cN_hi``) and route
+   it to its new net. The cluster's other cells stay tied.
+4. Route each used output to its loads. A spare flop's ``Q`` keeps its
+   scan connection to the next flop, so the chain order does not change,
+   and its ``CLK`` stays on its leaf buffer. Its ``RESET_B`` is routed to
+   the reset of the logic that it joins, or stays tied high.
+5. Extract the changed nets and time the block at every corner, with the
+   slew and load limits, before the change is released. The scan chain
+   lengths and order stay those of section 10.2.
+
+The spare flops are on ``clk_core``, so a change that needs a flop of
+``clk_link`` or ``clk_reg`` cannot be made with them. It needs an all-layer
+change, as release 1.2's did.
+
