@@ -63,11 +63,17 @@ a spare flop, and in the control regions 94.1 um and 146.6 um. Of the 114
 spare flops, 54 reach the next scan input through hold or repair buffers.
 No repair reported a refused change of a held cell (ODB-0370).
 
-The scan shift simulation of the placed netlist passed on all eight
-chains, and ``make equiv`` proved the placed netlist, spare cells
-included, equal to the RTL::
+The other steps of CI were run on the placed database and netlist, spare
+cells included. The scan shift simulation passed on all eight chains and
+its bad run failed on chain 3 as it must, the four-state reset simulation
+found no unknown output, ``make equiv`` proved the netlist equal to the
+RTL, and the early sign-off run passed its five checks (lock, exceptions,
+constrained, sdc and the tap rule) in 4.6 minutes::
 
    scan shift PASS: 8 chains, 4958 cycles
+   reset_sim: 0 unknown output samples, 0 link words not idle
+   PASS  constrained  19 of 19 items passed, 124 s
+   PASS  placement    2 of 2 items passed, 274 s
 
 3. Effect on placement and the clock tree
 =========================================
