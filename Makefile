@@ -357,8 +357,8 @@ picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
 	KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_units.png COMMIT=$$(git describe --always --dirty) \
 	    $(PYTHON_EXE) flow/picture_units.py
 
-# The spare cells are highlighted over the placed cells. The flow's GUI
-# applies display settings only when it is started, hence -gui offscreen.
+# The spare cells are highlighted over the placed cells. Display settings
+# take effect only in a started GUI, so it is started offscreen.
 picture_spares: $(PICTURE_DEF) $(SRAM_LEFS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_spare_cells.png \
 	    openroad -gui -no_splash flow/picture_spares.tcl

@@ -58,7 +58,7 @@ proc loads {net} {
 }
 
 proc is_buffer {inst} {
-    regexp {__(clk)?(buf|inv|dly|bufbuf|dlygate|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+    regexp {__(clk)?(buf|inv|dly)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
 }
 
 # Hold and repair buffers may stand on a scan path, so a flop's output is
