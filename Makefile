@@ -678,8 +678,9 @@ scan_sim_bad:
 
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_ARGS  ?= --record
-LAYOUT_CHECKS := checks spare_check_bad scan_sim scan_sim_bad reset_sim reset_sim_bad
-VIEW_CHECKS   := liberty_check liberty_check_bad lef_check lef_check_bad
+LAYOUT_CHECKS := checks spare_check_bad head_slew head_slew_bad scan_sim scan_sim_bad reset_sim reset_sim_bad \
+                 shift_power shift_power_bad
+VIEW_CHECKS   := liberty_check liberty_check_bad lef_check lef_check_bad lef_release lef_release_bad
 
 signoff:
 	$(MAKE) --no-print-directory final
@@ -697,7 +698,8 @@ signoff:
 # Every view is written from the final database of this checkout. The small
 # text views are committed under views/ and held equal to these by the
 # sign-off's rebuilt check. Netlists, GDS and SPEF stay in the build.
-.PHONY: spef_compare views views_update spare_view clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad
+.PHONY: spef_compare views views_update spare_view clock_figures liberty_check liberty_corner liberty_check_bad lef_check lef_check_bad \
+        lef_release lef_release_bad
 
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
@@ -883,3 +885,24 @@ lef_check_bad: $(VIEWS_OUT)/mle.lef $(VIEW_FLOW)/final.def
 	@grep -q '^  $(LEF_BAD_PIN) at ' $(VIEWS_WORK)/lef_bad.log && grep -q 'FAIL 1 differences' $(VIEWS_WORK)/lef_bad.log \
 	    || { echo "lef_check_bad: FAIL, the run did not fail on $(LEF_BAD_PIN) alone"; exit 1; }
 	@echo "lef_check_bad: PASS, the moved $(LEF_BAD_PIN) failed as it must"
+
+# The abstract and the pin order of this release against those of release
+# 1.2, which tests/cases/release_1_2 holds as make views_update wrote them at
+# tag v1.2. The bad run moves one pin of a copy of the new abstract.
+RELEASE_VIEWS := tests/cases/release_1_2
+
+lef_release: $(VIEWS_OUT)/mle.lef $(VIEWS_OUT)/mle_pins.txt
+	python3 flow/views/pins.py same $(RELEASE_VIEWS)/mle.lef $(VIEWS_OUT)/mle.lef mle \
+	    $(RELEASE_VIEWS)/mle_pins.txt $(VIEWS_OUT)/mle_pins.txt
+
+lef_release_bad: $(VIEWS_OUT)/mle.lef $(VIEWS_OUT)/mle_pins.txt
+	@mkdir -p $(VIEWS_WORK)
+	python3 flow/views/bad_copy.py pin $(VIEWS_OUT)/mle.lef $(LEF_BAD_PIN) 0.46 $(VIEWS_WORK)/mle_release_bad.lef
+	@if python3 flow/views/pins.py same $(RELEASE_VIEWS)/mle.lef $(VIEWS_WORK)/mle_release_bad.lef mle \
+	    $(RELEASE_VIEWS)/mle_pins.txt $(VIEWS_OUT)/mle_pins.txt > $(VIEWS_WORK)/lef_release_bad.log; then \
+	    echo "lef_release_bad: FAIL, the moved pin passed"; exit 1; fi
+	@cat $(VIEWS_WORK)/lef_release_bad.log
+	@grep -q '^  $(LEF_BAD_PIN) differs' $(VIEWS_WORK)/lef_release_bad.log \
+	    && grep -q 'FAIL 1 differences' $(VIEWS_WORK)/lef_release_bad.log \
+	    || { echo "lef_release_bad: FAIL, the run did not fail on $(LEF_BAD_PIN) alone"; exit 1; }
+	@echo "lef_release_bad: PASS, the moved $(LEF_BAD_PIN) failed as it must"

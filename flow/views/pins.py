@@ -215,10 +215,52 @@ def check_abstract(lef_path, def_path, macro, position_tolerance):
     return 0
 
 
+# ------------------------------------------------------------------------------
+# Release comparison
+# ------------------------------------------------------------------------------
+# Outline and every pin's direction, use and shapes of two abstracts, and the
+# rows of two pin-order views, must be exactly equal.
+def compare_releases(old_lef, new_lef, macro, old_order, new_order):
+    old_outline, old_pins, _ = read_lef(old_lef, macro)
+    new_outline, new_pins, _ = read_lef(new_lef, macro)
+    misses = []
+    if old_outline != new_outline:
+        misses.append(f"outline {new_outline[2]} x {new_outline[3]} against {old_outline[2]} x {old_outline[3]}")
+    for name in sorted(set(old_pins) ^ set(new_pins)):
+        misses.append(f"{name} is in one abstract only")
+    for name in sorted(set(old_pins) & set(new_pins)):
+        if old_pins[name] != new_pins[name]:
+            misses.append(f"{name} differs in direction, use or shapes")
+
+    def rows(path):
+        return [line.split() for line in open(path) if line.strip() and not line.startswith("#")]
+    old_rows, new_rows = rows(old_order), rows(new_order)
+    if len(old_rows) < 2:
+        misses.append(f"{old_order} holds no pin rows")
+    for index, (old_row, new_row) in enumerate(zip(old_rows, new_rows)):
+        if old_row != new_row:
+            misses.append(f"pin order row {index}: {' '.join(new_row)} against {' '.join(old_row)}")
+    if len(old_rows) != len(new_rows):
+        misses.append(f"pin order has {len(new_rows)} rows against {len(old_rows)}")
+
+    print(f"compare_releases: {len(old_pins)} pins in the earlier abstract, {len(new_pins)} in the new one, "
+          f"{len(old_rows) - 1} pin order rows")
+    if misses:
+        for miss in misses[:20]:
+            print(f"  {miss}")
+        print(f"compare_releases: FAIL {len(misses)} differences")
+        return 1
+    print("compare_releases: pass, outline, pins and pin order equal")
+    return 0
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "order":
         pin_order(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 6 and sys.argv[1] == "check":
         sys.exit(check_abstract(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5])))
+    elif len(sys.argv) == 7 and sys.argv[1] == "same":
+        sys.exit(compare_releases(*sys.argv[2:]))
     else:
-        raise SystemExit("usage: pins.py order DEF VIEW | pins.py check LEF DEF MACRO TOLERANCE")
+        raise SystemExit("usage: pins.py order DEF VIEW | pins.py check LEF DEF MACRO TOLERANCE"
+                         " | pins.py same OLD_LEF NEW_LEF MACRO OLD_ORDER NEW_ORDER")
