@@ -1136,14 +1136,24 @@ and clock gates that drives no flop and no SRAM clock pin.
 
 The ``clk_core`` pin stands at the middle of the north edge, above the
 central channel of the SRAM strip. Every driver of the tree is also a branch
-point, and none carries more than about 1.5 mm of double-width wire or
-0.45 pF, because a single inverter driving 0.5 to 0.7 pF of branch wire costs
-far more delay than the wire itself. The levels are:
+point. No stage above the taps may show more than 0.45 ns of slew at any of
+its loads at ss_100C_1v60 with the kit's maximum RC, which keeps 0.05 ns
+below the 0.5 ns clock limit at the sinks for the wire beyond the last
+stage. The timer holds only register clock pins to the constraints' clock
+limit, so the stages above the taps are judged by ``make head_slew``. The
+levels are:
 
-- a ``clkbuf_16`` at the pin, driving the trunk to the top of the channel;
-- two ``clkinv_16`` central drivers there, one for each band;
-- ``clkinv_16`` heads, each driving up to two band drivers, at the top of the
-  channel for the north band and at its bottom for the south band;
+- two ``clkbuf_16`` pin buffers, one for each band, each driving the trunk
+  to the top of the channel;
+- four ``clkinv_16`` central drivers there, one for each quarter of the
+  core;
+- ``clkinv_16`` heads, each driving up to two band drivers, at the top of
+  the channel for the north band and at its bottom for the south band. A
+  head whose farthest band driver is more than 1,000 um away moves out along
+  its band, by half of that distance less the run of its central driver (no
+  run in the north band, the channel's length in the south band), so that
+  the wire from the central driver to the farthest band driver is shared
+  between the two nets;
 - ``clkinv_16`` band drivers, each driving up to four sector drivers within
   1,000 um along its half band;
 - ``clkinv_16`` sector drivers among their taps, up to 16 within 800 um;
@@ -1154,6 +1164,24 @@ far more delay than the wire itself. The levels are:
   most six of its flops within 100 um, or a leaf buffer driving at most
   twelve free sinks within 120 um, a ``clkbuf_4`` up to an estimated
   0.030 pF and a ``clkbuf_8`` above it.
+
+The reach of a head follows from the slew limit. With the sign-off's
+extraction and the kit's maximum RC, the double-width trunk nets carry
+about 0.21 fF per um, and a ``clkinv_16`` input takes 0.038 pF. The heads
+of release 1.2 read 0.30 ns at the farthest load at 0.28 pF, 0.43 ns at
+0.37 pF and 0.54 ns at 0.44 pF, the last on 1,770 um of spine to two band
+drivers. To stay within 0.40 ns at the far load, which leaves 0.05 ns of the
+stage limit to placement, a net may carry about 0.35 pF, or 1,300 um of
+wire with two inverter inputs. A head within 1,000 um of its band drivers
+needs no move. A farther one shares the run with its central driver, so in
+the north band neither net exceeds half of the 2,000 um from the channel to
+the core's end, and in the south band, where the central driver also
+carries the 760 um channel run, each net gets about 1,400 um at the
+farthest band drivers that the core allows and 1,100 um at those of the
+current placement. The second pin buffer keeps the central drivers' input
+slew at that of release 1.2, because four ``clkinv_16`` inputs on one pin
+net took its load from 0.148 to 0.233 pF and the latest sink 0.11 ns later
+in the first trial.
 
 Groups at each level are grown from the westmost free item by the item
 nearest to the group's centre, as long as the group keeps to its count and

@@ -129,9 +129,9 @@ def pin_capacitance(text, cell, pin):
 # and the counts those of the built tree.
 TRUNK = [
     ("port driver",    "buf_4",     1,    1,  ("clkbuf_16", "A"),   40),
-    ("pin buffer",     "clkbuf_16", 1,    2,  ("clkinv_16", "A"),   380),
-    ("central driver", "clkinv_16", 2,    4,  ("clkinv_16", "A"),   200),
-    ("half-band head", "clkinv_16", 6,    2,  ("clkinv_16", "A"),   1500),
+    ("pin buffer",     "clkbuf_16", 2,    2,  ("clkinv_16", "A"),   380),
+    ("central driver", "clkinv_16", 4,    2,  ("clkinv_16", "A"),   1100),
+    ("half-band head", "clkinv_16", 6,    2,  ("clkinv_16", "A"),   1100),
     ("band driver",    "clkinv_16", 10,   4,  ("clkinv_16", "A"),   1000),
     ("sector driver",  "clkinv_16", 25,   16, ("clkbuf_8", "A"),    700),
     ("tap",            "clkbuf_16", 211,  14, ("sdlclkp_4", "CLK"), 400),
@@ -152,7 +152,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty")
     parser.add_argument("--power-liberty", help="typical-corner Liberty for the power estimate")
-    parser.add_argument("--wire-cap", type=float, default=0.15, help="fF per um")
+    parser.add_argument("--wire-cap", type=float, default=0.15, help="fF per um below the taps")
+    parser.add_argument("--trunk-wire-cap", type=float, default=0.21,
+                        help="fF per um of double-width trunk, as extracted with the maximum RC")
     parser.add_argument("--wire-res", type=float, default=0.09, help="ohm per um, double-width met4")
     parser.add_argument("--cell-derate", type=float, default=1.134)
     parser.add_argument("--net-derate", type=float, default=1.05)
@@ -182,9 +184,9 @@ def main():
     text, cell = loader(args.liberty)
     power_text, power_cell = loader(args.power_liberty) if args.power_liberty else (None, None)
 
-    def stage(rising, slew, name, fanout, load_cell, wire):
+    def stage(rising, slew, name, fanout, load_cell, wire, cap_per_um):
         load_pin = pin_capacitance(text, PREFIX + load_cell[0], load_cell[1])
-        wire_cap = wire * args.wire_cap * 1e-3
+        wire_cap = wire * cap_per_um * 1e-3
         load = fanout * load_pin + wire_cap
         rising, delay, out_slew = cell(name).stage(rising, slew, load)
         # Elmore delay of a line with its loads lumped at the far end
@@ -208,7 +210,8 @@ def main():
     rising, slew, total = True, args.input_slew, 0.0
     for name, cell_name, count, fanout, load_cell, wire in TRUNK:
         slew_in = slew
-        rising, load, delay, slew = stage(rising, slew, cell_name, fanout, load_cell, wire)
+        rising, load, delay, slew = stage(rising, slew, cell_name, fanout, load_cell, wire,
+                                          args.trunk_wire_cap)
         total += delay
         mw = power(cell_name, count, load, slew_in, False) if name != "port driver" else None
         rows.append((name, cell_name, count, fanout, wire, load, slew_in, delay, total, mw))
@@ -219,7 +222,7 @@ def main():
         for name, cell_name, count, fanout, load_cell, wire, gated in branch:
             slew_in = branch_slew
             branch_rising, load, delay, branch_slew = stage(branch_rising, branch_slew, cell_name,
-                                                            fanout, load_cell, wire)
+                                                            fanout, load_cell, wire, args.wire_cap)
             branch_total += delay
             rows.append((name, cell_name, count, fanout, wire, load, slew_in, delay, branch_total,
                          power(cell_name, count, load, slew_in, gated)))

@@ -6,7 +6,8 @@ The ``clk_core`` tree is built by ``flow/clock_tree.tcl`` in the hook ahead
 of the flow's tree builder, which then builds ``clk_reg`` and ``clk_link``
 alone and leaves every net of the core tree as it is. Sections 1 to 5 cover
 the tree of release 1.1, with its power against release 1.0 and the runs of
-both, section 6 the trunk rule and section 7 the first trees.
+both, section 6 the trunk rule and section 7 the first trees. Section 8
+covers the upper levels that release 1.3 rebuilt for the stage slew limit.
 
 1. Tree
 =======
@@ -682,3 +683,67 @@ sign-off.
 - 0.35 mm of trunk wire is at single width at commit 5e73bd7.
 - The balance reads placement parasitics, so the routed spread of 0.60 ns
   with the derates is wider than the 0.42 ns at placement.
+
+8. Release 1.3: stages above the taps
+=====================================
+
+8.1 Head slew of release 1.2
+----------------------------
+
+Release 1.2 reported the north-east head ``clk_core_north_east_head2`` at
+0.458 ns of slew at its output and 0.537 ns at its farthest band driver,
+with the sign-off's extraction of the kit's maximum RC at ss, while the
+sign-off's timing of the same extraction passed the 0.5 ns clock limit.
+Both readings are right. The constraints set the clock limit with
+``set_max_transition 0.5 -clock_path``, and the timer under the sign-off
+applies a clock-path limit only to pins that it marks as clock pins, which
+are the register clock pins. Read back from the sign-off run's own database
+and extraction, the head's output and the band driver inputs carry the
+``is_clock`` property 0 and a flop's ``CLK`` pin 1, and the max slew report
+lists no pin of the tree. The tree's internal pins are therefore held only
+to the design's 1.0 ns data limit, which they meet, and the 0.5 ns limit
+binds at the sinks, where the worst slew in that run was 0.231 ns (at an
+SRAM clock pin). The band driver behind the head restores the edge, so no
+sink saw the slow edge. The lines below are from that read::
+
+   clk_core_north_east_head2 out 0.424216 0.456691
+     clk_core_north_east_driver2/A 0.497227 0.520714
+     clk_core_north_east_driver3/A 0.514650 0.536365
+   clk_core_north_east_head2/Y is_clock 0 slew 0.456691
+   clk_core_north_east_driver3/A is_clock 0 slew 0.536365
+   u_axi_rd.beat_bank[0].beat[42]$_DFF_P_/CLK is_clock 1
+
+The specification (section 13.2) now sets a limit of its own, 0.45 ns at
+every load of every stage above the taps, which ``make head_slew`` judges
+on each routed database and ``make head_slew_bad`` sees fail on a head
+swapped for a ``clkinv_2``.
+
+8.2 Change
+----------
+
+The head's net carried 1,770 um of spine to two band drivers, 0.438 pF. A
+net with two ``clkinv_16`` inputs stays within 0.40 ns at the far load up to
+about 0.35 pF. A head whose farthest band driver is more than 1,000 um away
+now moves out along its band, so that its central driver's net and its own
+share the run. The two bands' heads then needed their own central drivers,
+one for each quarter. With four central drivers on the one pin buffer, the
+pin net rose from 0.148 to 0.233 pF and the latest sink at placement moved
+from 2.951 to 3.059 ns, so each band now has a pin buffer of its own.
+
+The table below gives the trials on the folded RTL without spare cells,
+each routed and read with the sign-off's extraction at ss.
+
+==========================  ===========  =========  ==========  ==========
+Trial                       Worst stage  Pin net    Insertion,  Skew at
+                            slew ns      pF         derated ns  ss ns
+==========================  ===========  =========  ==========  ==========
+Release 1.2 (4f7ba15)       0.537        0.148      3.209       0.453
+Quarter centres, one pin    0.368        0.233      3.389       0.505
+buffer
+Quarter centres, two pin    0.339        0.155      3.282       0.510
+buffers (839a58d)
+==========================  ===========  =========  ==========  ==========
+
+The sign-off's slack and electrical groups on the second trial passed, with
+setup at +0.715 ns and hold at +0.133 ns.
+
