@@ -273,9 +273,9 @@ puts "Clock tree: $number taps"
 # ------------------------------------------------------------------------------
 # The pin is in the middle of the north edge, above the central channel of
 # the SRAM strip. Two buffers at the pin, one for each band, drive trunks to
-# the four central drivers at the top of the channel, one for each quarter,
-# which drive the heads of the half bands: the north heads beside them, the
-# south heads at the bottom of the channel.
+# the four central drivers, one for each quarter, which stand in the channel
+# and drive the heads of the half bands: the north heads at the top of the
+# channel, the south heads at its bottom.
 # Each head drives the band drivers along its half band, and each of those
 # its sector drivers, which stand among their taps. A head whose farthest
 # band driver lies beyond its reach moves out along the band, so that the
@@ -339,10 +339,15 @@ foreach band {north south} {
             continue
         }
 
-        # Each quarter has its own central driver at the top of the channel.
-        set centre_x [expr {$side eq "west" ? $channel_x - $head_gap : $channel_x + $head_gap}]
+        # Each quarter has its own central driver, half way down the run from
+        # the pin buffers to its end of the channel, so that the pin net and
+        # its own net share that run.
+        set head_y [expr {$band eq "north" ? $strip_top + $head_gap : $strip_bottom - $head_gap}]
+        set head_x [expr {$side eq "west" ? $channel_x - $head_gap : $channel_x + $head_gap}]
+        set centre_y [expr {($core_top - $head_gap + $head_y) / 2}]
+        set centre_run [expr {$core_top - $head_gap - $centre_y}]
         set parent [new_net clk_core_centre_$quarter]
-        new_cell $trunk_master clk_core_centre_$quarter $pin_net($band) $parent [list $centre_x [expr {$strip_top + $head_gap}]]
+        new_cell $trunk_master clk_core_centre_$quarter $pin_net($band) $parent [list $head_x $centre_y]
         lappend trunk_nets $parent
 
         set sectors {}
@@ -370,10 +375,7 @@ foreach band {north south} {
 
         # Heads stand at the end of the central channel and drive their band
         # drivers along the half band.
-        set head_y [expr {$band eq "north" ? $strip_top + $head_gap : $strip_bottom - $head_gap}]
-        set head_x [expr {$side eq "west" ? $channel_x - $head_gap : $channel_x + $head_gap}]
         set heads 0
-        set centre_run [expr {$band eq "north" ? 0 : $strip_top - $strip_bottom + 2 * $head_gap}]
         foreach group [split_groups $drivers $head_size [expr {1 << 40}]] {
             incr heads
             set far 0

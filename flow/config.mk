@@ -47,9 +47,9 @@ export MACRO_KEEPOUT       = 4
 export CHANNEL_MOUTH_DEPTH = 40
 
 # Spare cells for metal-only changes stand in fixed clusters, placed after
-# the well taps. A nand2_1 holds the slew margin over 150 um of wire at the
-# slow corner, so every point of the rows has a cluster within 150 um
-# (Manhattan). The regions where release 1.2 placed retransmit and timers,
+# the well taps. The weakest spare gate, an a21oi_2, drives 200 um of wire
+# within 1.0 ns at the slow corner, so every point of the rows has a cluster
+# within 150 um (Manhattan), which leaves a third for the route's detours. The regions where release 1.2 placed retransmit and timers,
 # commit and credit (llx lly urx ury in um) have one within 100 um, with a
 # mix of their own. Spare flops, each a clock pin at the full rate, stand
 # within 300 um of every point and 150 um in those regions. A mix lists
@@ -61,10 +61,10 @@ export SPARE_FLOP_PITCH         = 300
 export SPARE_CONTROL_FLOP_PITCH = 150
 export SPARE_ROWS               = 2
 export SPARE_TIE_CELL           = conb_1
-export SPARE_MIX                = nand2_1:2 nor2_1:2 inv_2:2 a21oi_1:1 o21ai_1:1 a22o_1:1 mux2_1:1 \
-                                  xor2_1:1 buf_4:2
-export SPARE_CONTROL_MIX        = nand2_1:2 nor2_1:2 inv_2:1 a21oi_1:1 o21ai_1:1 a22o_1:2 mux2_1:1 \
-                                  xor2_1:1
+export SPARE_MIX                = nand2_1:2 nor2_2:2 inv_2:2 a21oi_2:1 o21ai_2:1 a22o_1:1 mux2_1:1 \
+                                  xor2_2:1 buf_4:1 dlygate4sd3_1:1
+export SPARE_CONTROL_MIX        = nand2_1:2 nor2_2:2 inv_2:1 a21oi_2:1 o21ai_2:1 a22o_1:2 mux2_1:1 \
+                                  xor2_2:1
 export SPARE_FLOP_MIX           = sdfrtp_1:1
 export SPARE_CONTROL_REGIONS    = 1100 200 1900 800  900 900 1800 1300  900 600 1100 900 \
                                   1900 500 2100 1100  1900 1000 2400 1200
@@ -124,7 +124,8 @@ export CLOCK_DRIVER_SIZE    = 4
 export CLOCK_DRIVER_SPAN    = 1000
 export CLOCK_HEAD_SIZE      = 2
 # A head whose farthest band driver is beyond this many um moves out along
-# the band, half way past the run of its central driver (section 13.2).
+# the band, so that its central driver's net and its own share the run to
+# its farthest band driver (section 13.2).
 export CLOCK_HEAD_REACH     = 1000
 export CLOCK_HEAD_GAP       = 20
 export CLOCK_MACRO_CLEARANCE = 20
