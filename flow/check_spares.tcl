@@ -47,10 +47,21 @@ proc driver {net} {
     return NULL
 }
 
+# Antenna diodes and the antenna repair's load buffers, whose outputs are
+# left open, are no loads.
+proc dead_end {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![dead_end [$iterm getInst]]} {
             lappend found $iterm
         }
     }
