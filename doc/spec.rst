@@ -1073,9 +1073,9 @@ at the top and bottom, for the pins and the ends of the supply straps.
 
 The eight SRAMs stand in one east-west strip across the middle of the core,
 turned by 90 degrees. Unturned they would need 4,651 um of width, more than
-the core has. Turned they take 4 x 416.54 + 4 x 397.5 = 3,256 um, which leaves
-nine channels of about 79 um, one at each end included, because every side of
-a macro carries pins. The payload buffers (683 um tall when turned) stand in
+the core has. Turned they take 4 x 416.54 + 4 x 397.5 = 3,256 um, which
+leaves nine channels of about 88.6 um on the final core, one at each end
+included, because every side of a macro carries pins. The payload buffers (683 um tall when turned) stand in
 the east half under the AXI4 write logic, turned so that port 0 faces the
 south band and port 1 the north band. The context SRAMs (480 um tall) stand in
 the west half under ``mle_ctx``, turned so that their read-write port faces
@@ -1137,10 +1137,11 @@ and clock gates that drives no flop and no SRAM clock pin.
 The ``clk_core`` pin stands at the middle of the north edge, above the
 central channel of the SRAM strip. Every driver of the tree is also a branch
 point. No stage above the taps may show more than 0.45 ns of slew at any of
-its loads at ss_100C_1v60 with the kit's maximum RC, which keeps 0.05 ns
-below the 0.5 ns clock limit at the sinks for the wire beyond the last
-stage. The timer holds only register clock pins to the constraints' clock
-limit, so the stages above the taps are judged by ``make head_slew``. The
+its loads at ss_100C_1v60 with the kit's maximum RC. Every load of such a
+stage is the input of a clock cell, which is held to the 0.5 ns clock limit
+like any clock pin, and the 0.05 ns below it is the margin for placement.
+The timer holds only register clock pins to the constraints' clock limit,
+so the stages above the taps are judged by ``make head_slew``. The
 levels are:
 
 - two ``clkbuf_16`` pin buffers, one for each band, each driving the trunk
@@ -1348,7 +1349,13 @@ ECO's database.
 ---------
 
 From release 1.3 the layout holds spare cells, so that a later change of a
-few tens of gates can be made in metal alone. Each cluster has its own tie
+few tens of gates can be made in metal alone. Within the reach of any one
+point of the retransmit unit there are about five clusters, some 55 logic
+cells, so a change of that size can be made in metal where it is needed. A
+change of release 1.2's size (193 gates, about 290 spare cells once mapped
+to the mix, and 140 repair cells) is beyond the spares near any one point:
+it would draw cells from 350 to 600 um away, and repair buffers from over a
+millimetre, so it stays an all-layer change. Each cluster has its own tie
 cell ``spare_cN_tie``, which drives the nets ``spare_cN_lo`` and
 ``spare_cN_hi``, and its cells are named ``spare_cN_FUNCTION_I`` (for
 example ``spare_c12_nand2_0``), where ``N`` numbers the cluster and ``I``
@@ -1406,58 +1413,85 @@ port buffers. Of these 9,954, 60% are of drive strength 1 or 2 and 24% of
 strength 4 (``buf_4`` 1,339, ``inv_4`` 791, ``clkbuf_4`` 192, ``clkinv_4``
 82). Of the change's 140 repair cells, 91% are of strength 4 or less.
 
-The two mixes are given below. Every gate is of the smallest drive, because
-a metal-only change cannot resize it and the reach of section 15.3 is
-derived for that drive. The control mix takes a second ``a22o_1``, the
-change's most used cell, and no buffers, since a general cluster is never
-more than 150 um away.
+The two mixes are given below. A metal-only change cannot resize a cell, so
+each gate is of the smallest drive that reaches 150 um of wire within the
+1.0 ns data limit (section 15.3). That is drive 1 for ``nand2_1``,
+``a22o_1`` and ``mux2_1``, whose outputs are strong, and drive 2 for the
+gates with stacked p-devices (``nor2``, ``a21oi``, ``o21ai``, ``xor2``),
+whose drive 1 reaches only 106 to 126 um. A general cluster also holds a
+delay cell, because the only hold repair that a metal-only change can make
+is a cell added in a path, and a ``buf_4`` adds only 0.07 to 0.09 ns at
+ff_n40C_1v95 against about 0.38 ns for a ``dlygate4sd3_1``. The control mix
+takes a second ``a22o_1``, the change's most used cell, and no buffer or
+delay cell, since a general cluster is never more than 150 um away.
 
-============  ========  ========  =========  ==============================================
-Cell          General   Control   Area um2   Reason
-============  ========  ========  =========  ==============================================
-``nand2_1``   2         2         3.754      two-input gates (24% of the change's gates),
-                                             which with inverters also make the three- and
-                                             four-input functions (12%)
-``nor2_1``    2         2         3.754      the same
-``inv_2``     2         1         3.754      inverters, and a small buffer stage
-``a21oi_1``   1         1         5.005      AND-OR gates, the change's largest family (52%)
-``o21ai_1``   1         1         5.005      OR-AND gates
-``a22o_1``    1         2         8.758      68 of the change's 193 gates
-``mux2_1``    1         1         11.261     a two-way select, which ``a22o_1`` served in
-                                             the change
-``xor2_1``    1         1         8.758      XOR and XNOR gates (8%)
-``buf_4``     2         0         7.507      repair buffers, 84% of the flow's and 91% of
-                                             the change's being of strength 4 or less
-``conb_1``    1         1         3.754      tie cell
-============  ========  ========  =========  ==============================================
+=================  ========  ========  =========  ==============================================
+Cell               General   Control   Area um2   Reason
+=================  ========  ========  =========  ==============================================
+``nand2_1``        2         2         3.754      two-input gates (24% of the change's gates),
+                                                  which with inverters also make the three- and
+                                                  four-input functions (12%)
+``nor2_2``         2         2         6.256      the same
+``inv_2``          2         1         3.754      inverters, and a small buffer stage
+``a21oi_2``        1         1         8.758      AND-OR gates, the change's largest family (52%)
+``o21ai_2``        1         1         8.758      OR-AND gates
+``a22o_1``         1         2         8.758      68 of the change's 193 gates
+``mux2_1``         1         1         11.261     a two-way select, which ``a22o_1`` served in
+                                                  the change
+``xor2_2``         1         1         16.266     XOR and XNOR gates (8%)
+``buf_4``          1         0         7.507      repair buffer, 84% of the flow's and 91% of
+                                                  the change's being of strength 4 or less
+``dlygate4sd3_1``  1         0         10.010     hold repair
+``conb_1``         1         1         3.754      tie cell
+=================  ========  ========  =========  ==============================================
 
-A general cluster thus holds 14 cells in 80.08 um2 and a control cluster 12
-cells in 70.07 um2, tie cells included. Spare flops are ``sdfrtp_1`` (31.28 um2), the scan flop with reset that the
-scan swap gives a ``dfrtp_1`` and that release 1.2's change used.
+A general cluster thus holds 14 cells in 102.59 um2 and a control cluster
+12 cells in 90.09 um2, tie cells included. Spare flops are ``sdfrtp_1``
+(31.28 um2), the scan flop with reset that the scan swap gives a
+``dfrtp_1`` and that release 1.2's change used.
 
 15.3 Reach and grid
 -------------------
 
-The reach is the length of wire that the weakest spare gate, a ``nand2_1``,
-drives at the slow corner within the data transition limit of 1.0 ns less
-the flow's slew margin of 35%, that is within 0.65 ns. This is the margin
-that the repairs hold on every other net for the kit's maximum RC, which
-sign-off extracts. The falling output transition is the slower one. At an
-input transition of 0.63 ns the kit's table at ss_100C_1v60 gives 0.607 ns
-at 0.0371 pF and 1.708 ns at 0.1089 pF, so 0.65 ns is reached at 0.040 pF
-(0.0404 pF at an input transition of 0.22 ns). Two typical input pins of
-about 0.0024 pF take 0.005 pF, which leaves 0.035 pF for the wire.
+The reach is the length of wire that every spare gate drives at the slow
+corner within the data transition limit of 1.0 ns, less a third for the
+route's detours. Wire capacitance is taken from the kit's maximum
+extraction rules (``rules.openrcx.sky130A.max.calibre``) at minimum spacing
+with neighbours on both sides, about 0.23 fF/um on met2 and met3, because a
+spare's one wire may run between neighbours all the way. Two typical input
+pins take 0.005 pF. The table below gives, from the kit's tables at
+ss_100C_1v60 and an input transition of 0.63 ns, the load at which each
+cell's slower output transition reaches 1.0 ns, the wire that this leaves,
+and the transition at 150 um of wire.
 
-Wire capacitance is taken from the kit's maximum extraction rules
-(``rules.openrcx.sky130A.max.calibre``) at minimum spacing with neighbours
-on both sides: 0.232 fF/um for met2 between met1 and met3, and 0.227 fF/um
-for met3 over met2. The 0.2 fF/um that the clock script assumes is a mean
-for estimating a whole tree's loads, while a spare's one wire may run
-between neighbours all the way in the bands, so 0.23 fF/um is used. The
-reach is thus 0.035 pF / 0.23 fF/um = 152 um, taken as 150 um. The wire's
-resistance (0.89 ohm/um on met2) adds less than 3 ps. At the full 1.0 ns
-the same gate drives 0.063 pF, or 250 um of wire, so a route up to two
-thirds longer than the Manhattan distance still meets the limit.
+=================  ============  ===========  ==================
+Cell               Load at       Wire at      Transition at
+                   1.0 ns, fF    1.0 ns, um   150 um, ns
+=================  ============  ===========  ==================
+``a21oi_2``        51.4          202          0.78
+``xor2_2``         52.8          208          0.77
+``o21ai_2``        53.5          211          0.76
+``nor2_2``         56.9          226          0.71
+``nand2_1``        62.7          251          0.64
+``a22o_1``         65.9          265          0.61
+``dlygate4sd3_1``  66.3          267          0.61
+``mux2_1``         71.9          291          0.56
+``sdfrtp_1`` (Q)   76.5          311          0.53
+``inv_2``          139.3         584          0.35
+``buf_4``          233.1         992          0.20
+``a21oi_1``        29.4          106          1.31
+``xor2_1``         29.9          108          1.29
+``nor2_1``         34.0          126          1.15
+=================  ============  ===========  ==================
+
+The weakest gate of the mix, ``a21oi_2``, reaches 202 um, so the reach is
+taken as 150 um, and a route up to a third longer than the Manhattan
+distance still meets the limit. The last three rows are the drive-1 forms,
+which would miss the limit at 150 um. The repairs of the flow keep a 35%
+slew margin for the difference between their estimate and the sign-off's
+extraction. A metal-only change is judged on the extracted wires by the
+sign-off itself, so the reach is held to the limit. The spare flop's ``Q``
+reaches 311 um, which gives the flops' reach of 300 um.
 
 A point is counted as reached from a cluster's centre if the Manhattan
 distance is within the reach and one of the two L-shaped routes between
@@ -1473,7 +1507,9 @@ edges beside the SRAMs and the nine channels take the rest. The control
 regions are covered in the same way at 100 um, more than twice the density
 of gates, and flops at 300 um over the core and at 150 um in the control
 regions, since a flop is needed far less often than a gate (one in the 335
-cells of release 1.2's change) and costs a clock pin at the full rate.
+cells of release 1.2's change) and costs a clock pin at the full rate. The
+data that a used spare flop takes from farther than 150 um needs a spare
+``inv_2`` or ``buf_4`` on the way, because the driving gate may be weak.
 
 The control regions are taken from release 1.2's placement. The cells of
 each unit whose instance names carry its prefix (mostly registers) were
@@ -1544,8 +1580,8 @@ within its three points.
 ----------------------------
 
 The connections of the spare cells are listed below. Every cell of a
-cluster is tied by the cluster's own tie cell. The cluster spans half a
-pitch at most, so its tie nets stay short.
+cluster is tied by the cluster's own tie cell. A cluster spans 13 to 75 um,
+so its tie nets stay short.
 
 =============  ==============================  ================================================
 Pin            Spare gate or buffer            Spare flop (``sdfrtp_1``)
@@ -1567,6 +1603,21 @@ before the timing repair, because a ``dont_touch`` cell refuses any change
 of its connections (ODB-0370). Each tie cell keeps a free site on each side
 inside its cluster, and the tap-cell step sets the ``conb_1`` padding for
 rule npc.2 as the later hooks do.
+
+A metal-only change that uses a spare first clears its ``dont_touch`` mark
+and that of the tie net it leaves, then moves its inputs from the tie nets
+to the new logic and connects its output. A spare flop keeps ``CLK``,
+``SCE``, ``SCD`` and its ``Q`` to the next scan input, so its chain stays
+whole, and takes new loads on ``Q``. A register with a reset moves
+``RESET_B`` from ``spare_cN_hi`` to the core reset net, which adds a
+recovery and removal check, and a reset value of 1 needs an inverter on
+``D`` and on ``Q``. The change lists the spares that it used, and the spare
+check (section 15.7) must then hold every other spare to the listing and
+the used ones only to their place. A used spare flop changes what its chain
+captures, so the scan patterns are generated again. Timing repair in metal
+is limited to the spare ``buf_4``, ``inv_2`` and delay cells near the
+change, because no cell can be resized and a weak gate can only be helped by
+a buffer of its own cluster.
 
 15.6 Spare flops, clock and scan
 --------------------------------
