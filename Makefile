@@ -210,6 +210,40 @@ mutant_equiv: $(SRAM_LIBS) $(SRAM_LEFS)
 	patch -s -d $(MUTANT_OUT) -p0 < $(PATCH)
 	$(MUTANT_EQUIV_CMD) $(MUTANT_OUT)/rtl $(MUTANT_OUT)/work
 
+# A hand mutant against the testbench runs of the design file, or those
+# given as TEST:SEED in MUTANT_RUNS. Every run is made, so that the result
+# names each run that kills it. A run that ends without a BENCH verdict
+# fails the target, and a surviving mutant fails it too.
+.PHONY: mutant_run mutant_table
+
+MUTANT_RUNS ?= $(shell python3 -c "import json; print(' '.join(a.replace('+test=', '').replace(' +seed=', ':') for a in json.load(open('design.json'))['bench']['plusargs']))")
+MUTANT_RUN_OUT = $(BUILD)/mutants/$(basename $(notdir $(PATCH)))
+
+mutant_run:
+	@test -n "$(PATCH)" || { echo "mutant_run: FAIL, no PATCH given"; exit 1; }
+	rm -rf $(MUTANT_RUN_OUT)
+	mkdir -p $(MUTANT_RUN_OUT)
+	cp -r rtl $(MUTANT_RUN_OUT)/rtl
+	patch -s -d $(MUTANT_RUN_OUT) -p0 < $(PATCH)
+	@killers=""; errors=""; \
+	for run in $(MUTANT_RUNS); do \
+	    test=$${run%:*}; seed=$${run#*:}; log=$(MUTANT_RUN_OUT)/$$test.log; \
+	    timeout 900 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(RTL:%=$(MUTANT_RUN_OUT)/%) $(BENCH_SOURCES) \
+	        +test=$$test +seed=$$seed +period_ns=12.5 > $$log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $$log; then verdict=pass; \
+	    elif grep -q 'BENCH FAIL' $$log; then verdict=killed; killers="$$killers $$test"; \
+	    else verdict=error; errors="$$errors $$test"; fi; \
+	    echo "$$run $$verdict $$(grep -m1 -E ' ERROR |BENCH FAIL' $$log | cut -c1-160)"; \
+	done > $(MUTANT_RUN_OUT)/runs.txt; \
+	cat $(MUTANT_RUN_OUT)/runs.txt; \
+	if [ -n "$$errors" ]; then echo "mutant_run $(notdir $(PATCH)): FAIL, no verdict from$$errors"; exit 1; \
+	elif [ -n "$$killers" ]; then echo "mutant_run $(notdir $(PATCH)): killed by$$killers"; \
+	else echo "mutant_run $(notdir $(PATCH)): survived $(words $(MUTANT_RUNS)) runs"; exit 1; fi
+
+# Every hand mutant of the link-up rule, two at a time, into one table
+mutant_table:
+	sh tests/mutants/run_all.sh $(BUILD)/mutants/table.txt
+
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
