@@ -244,6 +244,24 @@ mutant_run:
 mutant_table:
 	sh tests/mutants/run_all.sh $(BUILD)/mutants/table.txt
 
+# Routed wiring of two layouts, net by net, and how far from the new and
+# changed cells the router changed other nets. A database is written out as
+# DEF first.
+.PHONY: eco_route_diff
+
+ROUTE_DIFF_OUT := $(BUILD)/eco_route_diff
+ROUTE_DIFF_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+route_diff_def  = $(if $(filter %.odb,$(1)),$(ROUTE_DIFF_OUT)/$(2).def,$(1))
+
+eco_route_diff:
+	@test -n "$(OLD)" -a -n "$(NEW)" || { echo "eco_route_diff: FAIL, give OLD and NEW"; exit 1; }
+	mkdir -p $(ROUTE_DIFF_OUT)
+	$(if $(filter %.odb,$(OLD)),ODB=$(OLD) DEF=$(ROUTE_DIFF_OUT)/old.def $(PNR_SCRIPT) flow/export.tcl > $(ROUTE_DIFF_OUT)/old.log 2>&1)
+	$(if $(filter %.odb,$(NEW)),ODB=$(NEW) DEF=$(ROUTE_DIFF_OUT)/new.def $(PNR_SCRIPT) flow/export.tcl > $(ROUTE_DIFF_OUT)/new.log 2>&1)
+	python3 flow/route_diff.py $(call route_diff_def,$(OLD),old) $(call route_diff_def,$(NEW),new) \
+	    --lef $(ROUTE_DIFF_LEF) > $(ROUTE_DIFF_OUT)/report.txt; \
+	status=$$?; cat $(ROUTE_DIFF_OUT)/report.txt; exit $$status
+
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
