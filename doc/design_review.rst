@@ -251,3 +251,68 @@ R5-8    medium    RESTART_ACK came back within the first link-up  The register `
                   marked and resent, which broke four release     answered.
                   1.1 runs.
 ======  ========  ==============================================  ==============================================  ==============================
+
+6. Review of the spare cells and the core clock heads
+=====================================================
+
+The spare-cell plan, the floorplan and the rebuilt upper levels of the core
+clock tree of release 1.3 were reviewed before the release run against the
+requirements and the specification's sections 12, 13 and 15 alone, with the
+spare cell listing. The cases worked were a change of release 1.2's size
+drawn from the spares nearest ``mle_rtx``, a spare flop used as a new
+register, and the spares' effect on the trunks, taps, hold and scan. The
+findings are listed in the table below with what was done and what covers
+each. The plan reviewed was that of the first run with spare cells, whose
+gates were all of drive 1.
+
+======  ========  ==============================================  ==============================================  ==============================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==============================
+R6-1    high      The reach was derived for ``nand2_1``. The      The stacked gates are of drive 2 (``nor2_2``,   specification, section 15.3
+                  stacked gates of drive 1 (``nor2_1``,           ``a21oi_2``, ``o21ai_2``, ``xor2_2``), and the  (table of every cell from the
+                  ``a21oi_1``, ``o21ai_1``, ``xor2_1``) gave      reach is derived at the 1.0 ns limit for every  kit's Liberty); make
+                  1.15 to 1.31 ns at 150 um of wire, over the     cell of the mix. The weakest, ``a21oi_2``,      spare_check on the release
+                  1.0 ns limit.                                   reaches 202 um and gives 0.78 ns at 150 um.     database
+R6-2    high      A change of release 1.2's size (193 gates)      None to the plan. Section 15.1 states the       specification, section 15.1;
+                  near ``mle_rtx`` would draw cells from 350 to   capacity (about 55 logic cells within reach of  a trial metal-only change is
+                  600 um away, beyond the reach.                  one point) and that such a change stays an      not run (the next change)
+                                                                  all-layer change.
+R6-3    high      A metal-only change cannot resize, and hold     A delay cell in each general cluster in place   specification, sections 15.2
+                  repair by ``buf_4`` gives 0.07 to 0.09 ns at    of one ``buf_4``. Section 15.5 limits metal     and 15.5; not run
+                  ff.                                             repair to the spare buffers, inverters and
+                                                                  delay cells near the change.
+R6-4    high      A used spare is ``dont_touch``, and the spare   Section 15.5 gives the steps: clear the mark,   specification, section 15.5;
+                  check would fail on it.                         reconnect, and list the used spares, which the  the check's list of used
+                                                                  check then holds to their place alone.          spares is not written yet
+R6-5    medium    Hold of a used spare flop, often on a leaf      None. The released database holds every spare   sign-off hold at ff (release
+                  buffer of its own.                              flop's scan path, and hold is timed on it.      run); a used flop is timed by
+                                                                                                                  its change's sign-off
+R6-6    medium    Reset value and clock domain of a used spare    Section 15.5 gives the reset connection and     specification, sections 15.5
+                  flop.                                           the two inverters of a reset value of 1. Spare  and 15.6; not run
+                                                                  flops serve ``clk_core`` only.
+R6-7    high      The 300 um flop reach was not derived.          Derived from ``sdfrtp_1`` ``Q`` at 1.0 ns       specification, section 15.3
+                                                                  (311 um). Data from farther than 150 um needs
+                                                                  a spare buffer on the way.
+R6-8    medium    Spare flops add leaf buffers, trunk wire and    None. Their cost is measured.                   sign-off clock power, make
+                  clock power, and can set the skew.                                                              checks (trunk rule, skew) on
+                                                                                                                  the release database
+R6-9    low       A chain ending on a spare flop; scan patterns   None. The stitch ends no chain on a flop whose  make scan_sim on the release
+                  change once a spare flop is used.               data input is tied.                             netlist (every chain)
+R6-10   high      The clock budget used 0.15 fF/um of trunk       The budget takes 0.21 fF/um for the trunk       specification, section 13.2;
+                  wire where the extraction gives about 0.21.     levels.                                         make clock_report on the
+                                                                                                                  release database
+R6-11   high      The budget table did not describe the built     The table is printed for the built levels.      specification, section 13.2
+                  tree (pin buffers, central drivers, south
+                  run, sector loads).
+R6-12   high      The head move rule could pass a net over the    The central drivers stand half way down the     make head_slew and
+                  stage limit, chiefly in the south band, where   run from the pin buffers, so the south pin net  head_slew_bad on the release
+                  the central driver carried the channel.         and the central driver share the channel. A     database
+                                                                  trial had the south pin net at 0.482 ns, which
+                                                                  the check failed. The check judges every
+                                                                  stage on every build.
+R6-13   low       The reason given for the 0.45 ns stage limit    Reworded: the margin is at the clock cells'     specification, section 13.2
+                  was wrong.                                      inputs.
+R6-14   low       Skew is measured with the derates at one.       None. Both figures are recorded.                own checks record
+R6-15   low       Figures that disagreed (channel width, repair   Corrected where the text was wrong.             specification, sections 12.2,
+                  cell count, cluster span, grid count).                                                          15.2 to 15.5
+======  ========  ==============================================  ==============================================  ==============================
