@@ -390,15 +390,14 @@ model's figure, and the IR drop at 5 mW, and both are estimates too.
 ===============
 
 From release 1.3 the block holds spare cells for metal-only changes, on the
-outline, pins and pin order of release 1.2. The figures below come from the
-placement and clock tree stages of the first run with spare cells, and the
-routed figures will follow with the release. Their plan is derived in the
-Maitland-MLE Specification, section 15.
+outline, pins and pin order of release 1.2. The figures below are those of
+the release 1.3 layout. Their plan is derived in the Maitland-MLE
+Specification, section 15.
 
 10.1 Clusters and names
 -----------------------
 
-The 3,382 spare cells (22,364 um2) stand in 244 fixed clusters of two rows.
+The 3,431 spare cells (27,916 um2) stand in 248 fixed clusters of two rows.
 Every point of the standard-cell rows lies within 150 um (Manhattan) of a
 cluster's centre, and within 100 um in the regions of the retransmit,
 commit and credit units. No cluster stands in an SRAM keep-out or a channel
@@ -411,14 +410,14 @@ shows the clusters. The clusters hold the cells below.
 =======================  ========  ==============================================
 Cluster                  Count     Cells
 =======================  ========  ==============================================
-General                  170       ``nand2_1`` 2, ``nor2_1`` 2, ``inv_2`` 2,
-                                   ``a21oi_1``, ``o21ai_1``, ``a22o_1``,
-                                   ``mux2_1``, ``xor2_1``, ``buf_4`` 2,
-                                   ``conb_1``
-Control regions          74        ``nand2_1`` 2, ``nor2_1`` 2, ``inv_2``,
-                                   ``a21oi_1``, ``o21ai_1``, ``a22o_1`` 2,
-                                   ``mux2_1``, ``xor2_1``, ``conb_1``
-Spare flops              114       one ``sdfrtp_1`` beside a cluster, within
+General                  173       ``nand2_1`` 2, ``nor2_2`` 2, ``inv_2`` 2,
+                                   ``a21oi_2``, ``o21ai_2``, ``a22o_1``,
+                                   ``mux2_1``, ``xor2_2``, ``buf_4``,
+                                   ``dlygate4sd3_1``, ``conb_1``
+Control regions          75        ``nand2_1`` 2, ``nor2_2`` 2, ``inv_2``,
+                                   ``a21oi_2``, ``o21ai_2``, ``a22o_1`` 2,
+                                   ``mux2_1``, ``xor2_2``, ``conb_1``
+Spare flops              109       one ``sdfrtp_1`` beside a cluster, within
                                    300 um of every point and 150 um in the
                                    control regions
 =======================  ========  ==============================================
@@ -434,8 +433,8 @@ output drives ``spare_cN_lo`` and whose ``HI`` output drives
 tree, ``CLK`` on a leaf buffer of the ``clk_core`` tree, and ``SCD`` and
 ``Q`` in its scan chain. Every spare cell is placed fixed and marked
 ``dont_touch``, and so are the tie nets, so no repair of the flow resizes
-or moves a spare cell or buffers a tie net. Hold and repair buffers stand
-on the scan path after 54 of the 114 spare flops, as on other scan paths.
+or moves a spare cell or buffers a tie net. Hold and repair buffers may
+stand on the scan path after a spare flop, as on other scan paths.
 
 The spare flops are sinks of the ``clk_core`` tree and members of the scan
 chains. With them the chains hold the flops below, which replace the
@@ -444,8 +443,10 @@ figures of section 7 from release 1.3.
 =====  ============  =======  ===================================
 Chain  Clock         Flops    Ports
 =====  ============  =======  ===================================
-0 - 4  ``clk_core``  2,470    ``scan_in[0..4]``, ``scan_out[0..4]``
-5      ``clk_core``  2,471    ``scan_in[5]``, ``scan_out[5]``
+0, 1   ``clk_core``  2,469    ``scan_in[0..1]``, ``scan_out[0..1]``
+2      ``clk_core``  2,470    ``scan_in[2]``, ``scan_out[2]``
+3, 4   ``clk_core``  2,469    ``scan_in[3..4]``, ``scan_out[3..4]``
+5      ``clk_core``  2,470    ``scan_in[5]``, ``scan_out[5]``
 6      ``clk_link``  807      ``scan_in[6]``, ``scan_out[6]``
 7      ``clk_reg``   505      ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =======  ===================================
@@ -457,9 +458,10 @@ A change is made in the routing layers and vias alone, with every base
 layer, cell and place left as it is. It is planned as follows:
 
 1. Find the cells that the change needs in ``views/mle_spare_cells.txt``,
-   from the clusters nearest to the logic that it touches. A spare gate
-   drives up to 150 um of wire at ss_100C_1v60 within the margin of the
-   transition limit, so its loads should lie within that distance.
+   from the clusters nearest to the logic that it touches. Every spare gate
+   drives 150 um of wire at ss_100C_1v60 within 0.8 ns, against the 1.0 ns
+   transition limit, so its loads should lie within that distance. A
+   change within reach of one point finds about 55 logic cells there.
 2. Lift the ``dont_touch`` mark of the cells used, and of any tie net that
    is cut, in the change's own database.
 3. Cut each used input from ``spare_cN_lo`` (or ``spare_cN_hi``) and route

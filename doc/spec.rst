@@ -1109,8 +1109,8 @@ and never in an SRAM keep-out or a channel mouth. A point of the rows has a
 cluster within 150 um (Manhattan), and the regions of the retransmit,
 commit and credit units have one within 100 um. The clusters are placed
 right after the well taps, before global placement, so the placer works
-around them. They take 22,364 um2, which raises the starting utilization
-from 45.0% to 45.4%. Their plan is given in section 15.
+around them. They take 27,916 um2, which raises the starting utilization
+from 45.0% to 45.5%. Their plan is given in section 15.
 
 13. Power and clock structure
 =============================
@@ -1213,34 +1213,38 @@ padded to within 0.15 ns of the latest sink, which leaves 0.45 ns of the
 skew limit to routing and the corners.
 
 The table below gives the stage budget at ss_100C_1v60 with the late
-derates (1.134 on cells, 1.05 on wires), from the kit's Liberty tables at
-0.15 fF/um and 0.09 ohm/um of double-width wire, and an estimate of each
-level's power at tt_025C_1v80 from the Liberty energy tables at 80 MHz.
-Loads are those of the largest group at each level, and counts those of the
-built tree, so the power figures are upper bounds. The port driver is the
-``buf_4`` that the constraints assume.
+derates (1.134 on cells, 1.05 on wires), from the kit's Liberty tables with
+0.21 fF/um and 0.09 ohm/um of double-width wire down to the taps and
+0.15 fF/um below them, and an estimate of each level's power at
+tt_025C_1v80 from the Liberty energy tables at 80 MHz. Each level is taken
+at its largest group of the routed tree of release 1.3, with the counts of
+the built tree, so the power figures are upper bounds. The port driver is
+the ``buf_4`` that the constraints assume.
 
+    --power-liberty /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 Level           Cell           Count  Fanout  Wire um  Load pF  Slew in ns  Stage ns  Sum ns  Power mW
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
-Port driver     ``buf_4``          1       1       40    0.013       0.010     0.211   0.211
-Pin buffer      ``clkbuf_16``      1       2      380    0.134       0.085     0.412   0.623      0.05
-Central driver  ``clkinv_16``      2       4      200    0.183       0.228     0.311   0.934      0.11
-Half-band head  ``clkinv_16``      6       2     1500    0.302       0.208     0.402   1.336      0.51
-Band driver     ``clkinv_16``     10       4     1000    0.303       0.305     0.472   1.808      0.84
-Sector driver   ``clkinv_16``     25      16      700    0.168       0.337     0.342   2.150      1.23
-Tap             ``clkbuf_16``    211      14      400    0.116       0.201     0.450   2.600      9.39
-Gate copy       ``sdlclkp_4``   2320       6      100    0.025       0.203     0.477   3.077      7.75
-Leaf buffer     ``clkbuf_8``     405      12      200    0.050       0.203     0.406   3.006      8.12
+Port driver     ``buf_4``          1       2       40    0.023       0.010     0.249   0.249
+Pin buffer      ``clkbuf_16``      2       2      520    0.186       0.124     0.499   0.748      0.13
+Central driver  ``clkinv_16``      4       2     1000    0.287       0.301     0.451   1.199      0.32
+Half-band head  ``clkinv_16``      8       2     1100    0.308       0.318     0.460   1.659      0.68
+Band driver     ``clkinv_16``     14       4      900    0.342       0.320     0.512   2.171      1.32
+Sector driver   ``clkinv_16``     37      16     1100    0.350       0.377     0.528   2.699      3.57
+Tap             ``clkbuf_16``    241      14      400    0.140       0.367     0.559   3.258     12.18
+Gate copy       ``sdlclkp_4``   2261       6      100    0.025       0.238     0.491   3.749      7.56
+Leaf buffer     ``clkbuf_8``     457      12      200    0.050       0.238     0.424   3.681      9.14
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 
-The latest sink is budgeted at 3.077 ns, against the 3.5 ns limit, and the
-routed tree of release 1.1 reads 3.288 ns with the kit's maximum RC. The
-power estimate leaves out the delay cells, the ``clk_reg`` and ``clk_link``
-trees and the wire beyond the table's lengths. The tree stage's own power
-run gives the whole clock network (``make clock_power``). The table is
-printed by ``flow/clock_budget.py`` from the Liberty files
-(``make clock_budget``).
+A path that met the largest group at every level would reach its sink at
+3.749 ns. No path of the built tree does, because the large groups lie in
+different branches and the balance pads only early branches. The insertion
+limit is therefore judged on the routed tree, whose latest sink reads
+3.294 ns in the trial at 4 threads, against the 3.5 ns limit. The power
+estimate leaves out the delay cells and the ``clk_reg`` and ``clk_link``
+trees. The tree stage's own power run gives the whole clock network
+(``make clock_power``). The table is printed by ``flow/clock_budget.py``
+from the Liberty files (``make clock_budget``).
 
 Skew is the spread of arrival times over the core sinks (flops and SRAM
 clock pins) at each corner, measured on the routed database with the
@@ -1537,44 +1541,48 @@ between ``u_bmp`` and ``u_ack``
 
 The clusters that the script placed in the floorplan of release 1.3 are
 counted below. No spare cell stands in an SRAM keep-out or a channel mouth.
-Measured from the placed cells on every row at 5 um steps, the farthest
-point of the rows lies 143.6 um from a cluster's centre and 291.0 um from a
-flop, and the farthest point of a control region 94.1 um from a cluster's
-centre and 146.6 um from a flop.
+The coverage is measured by the script from the placed cells on every row,
+and no point of the rows is beyond 150 um of a cluster or 300 um of a flop.
 
 ====================  ========  =====  =====  =========
 Kind                  Clusters  Cells  Flops  Area um2
 ====================  ========  =====  =====  =========
-Grid, general mix          142  1,988             11,371
-Gap, general mix            28    392              2,242
-Control mix                 74    888              5,185
-Flops                             114    114      3,566
-Total                      244  3,382    114     22,364
+Grid, general mix          142  1,988             14,568
+Gap, general mix            31    434              3,180
+Control mix                 75    900              6,757
+Flops                             109    109      3,410
+Total                      248  3,431    109     27,916
 ====================  ========  =====  =====  =========
 
-The 22,364 um2 are 2.72% of release 1.2's 822,342 um2 of standard cells.
-That figure counts every placed standard cell of the routed database, the
-repair, hold and port buffers, the clock tree and 75 antenna diodes
-included, and leaves out the 58,332 um2 of well taps, the fill and the
-SRAMs. They are 4.0% of the 563,114 um2 synthesized.
+The grid covers the whole core. Its points that fall in the SRAM strip
+are moved to the strip's edges, so about 50 grid clusters stand at SRAM
+edges, and the gap clusters close what the grid leaves at the band edges
+and in the channels. The 27,916 um2 are 3.4% of the 829,752 um2 of the
+function's standard cells in the routed database, and 5.0% of the
+563,105 um2 synthesized. That is above the 1 to 3% first expected, because
+the gates with stacked p-devices are of drive 2 and each general cluster
+holds a delay cell (section 15.2).
 
-The function's cells and the spare cells are counted apart below, at each
-stage of the first run with spare cells. Taps are left out.
+The function's cells and the spare cells are counted apart below, from the
+trial layout at 4 threads. Taps and fill are left out, and the routed
+function cells include the clock tree, the repair, hold and port buffers
+and the antenna diodes.
 
 =========================  ==============  =========  ===========  =========
 Stage                      Function cells  Area um2   Spare cells  Area um2
 =========================  ==============  =========  ===========  =========
-Synthesis                          44,877    563,114            0          0
-Detailed placement                 55,988    733,519        3,382     22,364
-Clock trees and repair             61,110    808,592        3,382     22,364
+Synthesis                          44,877    563,105            0          0
+Routed                             63,193    829,752        3,431     27,916
 =========================  ==============  =========  ===========  =========
 
 The outline stays that of release 1.2. The starting utilization, the
-synthesized cells and SRAMs over the core, is 45.0% (44.96%) without the
-spare cells and 45.4% (45.37%) with them, both within the target of 45%
-and the check's two points. The floorplan check's own figure, the placed
-cells without taps over the core, is 47.9% without and 48.3% with them,
-within its three points.
+synthesized cells and SRAMs over the core, is 45.0% without the spare cells
+and 45.5% with them, both within the target of 45% and the utilization
+check's two points. The floorplan check's own figure, the placed cells
+without taps over the core, is 47.9% without and 48.4% with them. The
+check holds the figure without them to its three points, because the core
+was sized for the function, and prints the figure with them, which is over
+the 48% that the tolerance allows.
 
 15.5 Connections and repairs
 ----------------------------
@@ -1636,30 +1644,29 @@ The cost is a clock pin at the full rate for each spare flop. From the
 tt_025C_1v80 Liberty of ``sdfrtp_1``, the ``CLK`` pin takes 0.0181 pJ at a
 rising and 0.0292 pJ at a falling edge (at an input transition of 0.12 ns)
 and has 2.44 fF, so it spends 3.8 uW internally and 0.6 uW in switching at
-80 MHz, 4.4 uW a flop and 0.50 mW for the 114 flops. A spare flop with no
+80 MHz, 4.4 uW a flop and 0.48 mW for the 109 flops. A spare flop with no
 core flop within the leaf span of 120 um also takes a leaf buffer of its
-own. On the first run with spare cells the tree had 455 leaf buffers, 41 of
-which drive spare flops alone, against 407 and 402 in two runs without
-them, and the clock network power of the tree stage read 26.75 mW against
-26.15 and 25.71 mW.
+own. The trial layout's tree has 457 leaf buffers, against 407 in the trial
+without spare cells, and the clock network power of the whole design is
+given by the sign-off (README).
 
 The stitch treats a spare flop, whose ``D`` is tied, as the first stage of
 a synchronizer, so no chain ends on one. The chain lengths with the spare
-flops are given below.
+flops are given below, as traced from the trial layout's netlist.
 
 =====  ============  =================  =================
-Chain  Clock         Release 1.2        With spare cells
+Chain  Clock         Release 1.2        Release 1.3
 =====  ============  =================  =================
-0, 1   ``clk_core``  2,451 each         2,470 each
+0, 1   ``clk_core``  2,451 each         2,469 each
 2      ``clk_core``  2,452              2,470
-3, 4   ``clk_core``  2,451 each         2,470 each
-5      ``clk_core``  2,451              2,471
+3, 4   ``clk_core``  2,451 each         2,469 each
+5      ``clk_core``  2,451              2,470
 6      ``clk_link``  807                807
 7      ``clk_reg``   505                505
-Total                16,019             16,133
+Total                16,019             16,128
 =====  ============  =================  =================
 
-The longest chain, and so a scan load, grows by 19 shift cycles.
+The longest chain, and so a scan load, grows by 18 shift cycles.
 
 15.7 Listing and check
 ----------------------

@@ -125,25 +125,25 @@ def pin_capacitance(text, cell, pin):
 # Levels
 # ------------------------------------------------------------------------------
 # Each level: name, cell, count, fanout, load cell and pin, wire length in um.
-# The wire lengths are those of the tree's structure on the fixed outline,
-# and the counts those of the built tree.
+# The wire lengths are those of the largest group at each level of the
+# routed tree, and the counts those of the built tree.
 TRUNK = [
-    ("port driver",    "buf_4",     1,    1,  ("clkbuf_16", "A"),   40),
-    ("pin buffer",     "clkbuf_16", 2,    2,  ("clkinv_16", "A"),   380),
-    ("central driver", "clkinv_16", 4,    2,  ("clkinv_16", "A"),   1100),
-    ("half-band head", "clkinv_16", 6,    2,  ("clkinv_16", "A"),   1100),
-    ("band driver",    "clkinv_16", 10,   4,  ("clkinv_16", "A"),   1000),
-    ("sector driver",  "clkinv_16", 25,   16, ("clkbuf_8", "A"),    700),
-    ("tap",            "clkbuf_16", 211,  14, ("sdlclkp_4", "CLK"), 400),
+    ("port driver",    "buf_4",     1,    2,  ("clkbuf_16", "A"),   40),
+    ("pin buffer",     "clkbuf_16", 2,    2,  ("clkinv_16", "A"),   520),
+    ("central driver", "clkinv_16", 4,    2,  ("clkinv_16", "A"),   1000),
+    ("half-band head", "clkinv_16", 8,    2,  ("clkinv_16", "A"),   1100),
+    ("band driver",    "clkinv_16", 14,   4,  ("clkinv_16", "A"),   900),
+    ("sector driver",  "clkinv_16", 37,   16, ("clkbuf_16", "A"),   1100),
+    ("tap",            "clkbuf_16", 241,  14, ("sdlclkp_4", "CLK"), 400),
 ]
 # The two kinds of branch below a tap, each at its largest group. A gate
 # copy's output switches only while its gate is open.
 BRANCHES = {
     "gated": [
-        ("gate copy",   "sdlclkp_4", 2320, 6,  ("sdfxtp_1", "CLK"), 100, True),
+        ("gate copy",   "sdlclkp_4", 2261, 6,  ("sdfxtp_1", "CLK"), 100, True),
     ],
     "free": [
-        ("leaf buffer", "clkbuf_8",  405,  12, ("sdfxtp_1", "CLK"), 200, False),
+        ("leaf buffer", "clkbuf_8",  457,  12, ("sdfxtp_1", "CLK"), 200, False),
     ],
 }
 
