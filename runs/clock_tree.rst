@@ -742,8 +742,31 @@ Quarter centres, one pin    0.368        0.233      3.389       0.505
 buffer
 Quarter centres, two pin    0.339        0.155      3.282       0.510
 buffers (839a58d)
+With spare cells (080abb2)  0.420        0.149      3.125       0.533
+Centres at the channel      0.482        0.303      3.431       0.506
+ends, drive 2 spares
+Centres half way down the   0.391        0.187      3.294       0.514
+run (c3e7761, 4 threads)
 ==========================  ===========  =========  ==========  ==========
 
 The sign-off's slack and electrical groups on the second trial passed, with
-setup at +0.715 ns and hold at +0.133 ns.
+setup at +0.715 ns and hold at +0.133 ns. The pin net column gives the
+larger of the two pin nets once there are two.
+
+With spare cells the south central drivers first stood at the top of the
+channel and carried its 760 um run as well as their share of the band, and
+the south-east one read 0.420 ns at 0.358 pF. Moved to the channel's
+bottom, they left the whole run to the south pin buffer, whose
+``clkbuf_16`` read 0.482 ns at 0.303 pF, over the limit: at equal load it
+gives a slower edge than a ``clkinv_16``. Each central driver now stands
+half way down the run from the pin buffers to its end of the channel, and
+a head moves out by half of what its farthest band driver lies beyond that
+driver's share of the run. The worst stage is then a north-east head at
+0.391 ns (0.311 pF).
+
+In the trial with the centres at the channel ends, the latest sink sat
+behind a ``clkbuf_1`` delay cell that the balance had put at a tap's input
+at placement. Routed, that branch became the latest by 0.14 ns, which
+shows how far the routed tree can move from the balance's placement
+estimate.
 

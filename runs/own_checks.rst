@@ -5,9 +5,9 @@ Checks of the routed design
 1. Checks
 =========
 
-Four targets of the specification are not measured by the sign-off
-command, so the project checks them on the routed database with scripts
-of its own. They run in the place-and-route tool and read
+The project checks the targets of the specification that the sign-off
+command does not measure on the routed database, with scripts of its own.
+They run in the place-and-route tool and read
 ``build/flow/final.odb``, or the database named by ``CHECK_ODB``, and the
 clock check reads each corner's own extraction of it from the views
 (``build/views``, or ``CLOCK_SPEF_DIR``). Each exits with an error on a miss, and also when an
@@ -29,7 +29,20 @@ Clock trunks                   met3 and met4,  ``trunk_check``     ``flow/check_
 Hold buffers                   8% of area      ``hold_share``      ``flow/check_hold_share.tcl``
 Starting utilization           45%, within 2   ``utilization``     ``flow/check_utilization.tcl``
                                points
+Stage slew above the taps      0.45 ns at ss   ``head_slew``       ``flow/report_head_slew.tcl``
+Spare cells as planned         listing         ``spare_check``     ``flow/check_spares.tcl``
+Scan shift power and IR drop   3% per rail     ``shift_power``     ``flow/shift_power.tcl``
+(estimate)
+Abstract and pin order         release 1.2     ``lef_release``     ``flow/views/pins.py``
 =============================  ==============  ==================  ==============================
+
+From release 1.3 the last four join them. Each has a bad run that must
+fail: ``head_slew_bad`` swaps a head for a ``clkinv_2``, ``spare_check_bad``
+moves one spare cell by a site, ``shift_power_bad`` gives the script a
+missing dump, a dump of other nets and one at the functional period, and
+``lef_release_bad`` moves one pin of a copy of the abstract. Their results
+on the release database are given in the README and in the sign-off
+record.
 
 2. Rules of measurement
 =======================

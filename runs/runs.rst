@@ -67,7 +67,7 @@ Release 1.2, frozen     4f7ba15  sign-off, extracted   +0.819   0        +0.119 
 release 1.1
 Flow of release 1.2     d406cc7  tree and repair       +0.647   0        +0.150      --        --     spare cells record
 Same, density 0.51      d406cc7  tree and repair       +0.067   0        +0.150      --        --     spare cells record
-Spare cells             94222a9  tree and repair       +0.343   0        +0.150      --        --     spare cells record
+Spare cells             258acb6  tree and repair       +0.343   0        +0.150      --        --     spare cells record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -88,7 +88,7 @@ Leaf copies, af04e20   833,450         not counted    51.0%
 Drawn flops, 9e44c43   819,830         not counted    not counted
 Release 1.1, cdbf9f1   820,107         62,069         50.7%
 Release 1.2, 4f7ba15   822,342         62,406         50.8%
-Spare cells, 94222a9   808,592 and     61,110 and     50.9%
+Spare cells, 258acb6   808,592 and     61,110 and     50.9%
 (tree stage)           22,364 spare    3,382 spare
 =====================  ==============  =============  ============
 
