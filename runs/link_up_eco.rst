@@ -91,6 +91,12 @@ clear ``o_gap``, so the word written is the same. A line that closed
 between the sweep and the action gets ``o_gap`` written, which no action
 reads, and the next allocation writes the word whole.
 
+The mutants were made again and kept for release 1.3 (review runs of
+release 1.2, section 2). Of 18, four survive every run: the two above, of
+which the one without ``!l_waiting`` was then proved equivalent, and two
+that were not among these 17 (``link_cut`` loaded at link rise, and the
+job register matched by entry).
+
 3. ECO runs
 ===========
 
@@ -177,7 +183,10 @@ removed, resized or moved, and 1,125 nets whose wires changed. The script
 routed 697 nets again (500 and 180 in its two rounds and 17 in the trunk
 pass), so the other 428 are nets whose wires the detailed router changed
 while it cleared the new wires' violations. They were not examined one by
-one. The 335 cells are the 193 patch gates, the flop ``link_cut`` and 141
+one. That difference does not hold: the 1,125 are 790 changed nets of both
+layouts and the 335 new ones, and at least 557 of the 790 were changed by
+the router alone, up to 62 um from a new cell (review runs of release 1.2,
+section 4). The 335 cells are the 193 patch gates, the flop ``link_cut`` and 141
 buffers and resized copies of the repairs, against the estimate of 260 made
 before the first run (specification, section 14.2).
 
