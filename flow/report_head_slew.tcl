@@ -13,6 +13,7 @@ read_db $::env(ODB)
 
 # Bad-input run: one stage driver is swapped for a weak cell first
 if {[info exists ::env(WEAK_STAGE)] && $::env(WEAK_STAGE) ne ""} {
+    [[ord::get_db_block] findInst $::env(WEAK_STAGE)] setDoNotTouch 0
     replace_cell [get_cells $::env(WEAK_STAGE)] sky130_fd_sc_hd__clkinv_2
     puts "weakened $::env(WEAK_STAGE) to clkinv_2"
 }
