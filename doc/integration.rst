@@ -9,15 +9,13 @@ The mirror link engine ``mle`` is delivered as one hardened sky130hd block
 with eight kit SRAMs inside. It faces the PCS on its south edge and the cache
 fabric on its north edge, runs at 80 MHz on ``clk_core``, and was closed at
 the end-of-life derates of the Maitland-MLE Specification, section 10.4.
-Every figure below comes from the routed database of release 1.2 and the
-views built from it, unless the text names another run. Release 1.2 is
-release 1.1's layout with an ECO of one protocol rule (specification,
-section 14): 335 cells added in free sites, among them one flop, and no
-cell of release 1.1 moved, resized or removed. Its pins, outline, power
-grid, clock trees and constraints are those of release 1.1, whose pins and
-constraints are those of release 1.0. The full sign-off runs of both
-releases' layouts, rebuilt from a clean checkout of release 1.2 by ``make
-signoff``, gave SIGNOFF PASS.
+Every figure below comes from the routed database of release 1.3 and the
+views built from it, unless the text names another run. Release 1.3 is a
+new layout of release 1.2's function, with spare cells for metal-only
+changes (section 10) and rebuilt upper levels of the core clock tree, on
+the outline, pins and pin order of release 1.2, so the abstract's outline
+and pins are those of the earlier releases. Its full sign-off run, from a
+clean checkout by ``make signoff``, gave SIGNOFF PASS.
 
 1.1 Outline and placement
 -------------------------
@@ -97,12 +95,16 @@ share that remains for the chip's grid up to the strap ends.
 ================================  ====================  =========================
 Figure                            Value                 Source
 ================================  ====================  =========================
-Block power, workload, typical    124.4 mW              full sign-off run of
-                                                        release 1.2
-Block static drop, worst rail     1.20% (21.7 mV)       full sign-off run of
-                                                        release 1.2
-Chip share at the strap ends      at most 1.80%         3% less the block's drop
-                                  (32.4 mV)
+Block power, workload, typical    127.5 mW              full sign-off run of
+                                                        release 1.3
+Block static drop, worst rail     1.23% (22.2 mV)       full sign-off run of
+                                                        release 1.3
+Block power, scan shift, 20 MHz   92.9 mW               estimate, shift power
+                                                        record
+Block static drop, scan shift     1.58% (28.4 mV)       estimate, shift power
+                                                        record
+Chip share at the strap ends      at most 1.42%         3% less the block's
+                                  (25.6 mV)             larger drop
 ================================  ====================  =========================
 
 4. Clocks
@@ -136,8 +138,8 @@ passes a synchronizer or an asynchronous FIFO and needs no relation.
 The chip balances its own registers on each interface to the block's mean
 register arrival, from which the port budgets count (section 6). The figures
 of each tree at each corner are given in the table below. They were measured
-on the routed database of release 1.2 after its ECO, with the parasitics of
-the views (section 8), by ``make clock_figures``, which prints the rows of
+on the routed database of release 1.3, with the parasitics of the views
+(section 8), by ``make clock_figures``, which prints the rows of
 this table. Sinks are the clock pins of the flops and SRAMs at their rising
 edge. Earliest, latest and skew are without derates. The derated columns
 carry the end-of-life derates. They give the latest late arrival, and the
@@ -148,38 +150,29 @@ which is the reference of the port budgets.
 Clock         Corner          Sinks   Earliest  Latest    Skew      Latest,   Mean,
                                       (ns)      (ns)      (ns)      derated   derated
 ============  ==============  ======  ========  ========  ========  ========  ========
-``clk_core``  ss_100C_1v60     14723     2.395     2.848     0.453     3.209     2.724
-``clk_reg``   ss_100C_1v60       505     2.267     2.404     0.137     2.718     2.428
-``clk_link``  ss_100C_1v60       807     2.419     2.658     0.239     3.003     2.625
-``clk_core``  ff_n40C_1v95     14723     0.913     1.103     0.191     1.239     1.047
-``clk_reg``   ff_n40C_1v95       505     0.837     0.886     0.049     0.999     0.891
-``clk_link``  ff_n40C_1v95       807     0.904     0.986     0.082     1.112     0.965
-``clk_core``  tt_025C_1v80     14723     1.356     1.619     0.264     1.820     1.542
-``clk_reg``   tt_025C_1v80       505     1.273     1.335     0.061     1.507     1.352
-``clk_link``  tt_025C_1v80       807     1.359     1.478     0.120     1.669     1.456
+``clk_core``  ss_100C_1v60     14832     2.413     2.927     0.514     3.294     2.761
+``clk_reg``   ss_100C_1v60       505     1.908     1.949     0.041     2.194     1.980
+``clk_link``  ss_100C_1v60       807     1.993     2.197     0.204     2.478     2.110
+``clk_core``  ff_n40C_1v95     14832     0.933     1.146     0.213     1.282     1.063
+``clk_reg``   ff_n40C_1v95       505     0.721     0.756     0.035     0.847     0.757
+``clk_link``  ff_n40C_1v95       807     0.738     0.818     0.080     0.920     0.792
+``clk_core``  tt_025C_1v80     14832     1.369     1.675     0.306     1.879     1.564
+``clk_reg``   tt_025C_1v80       505     1.080     1.118     0.038     1.255     1.120
+``clk_link``  tt_025C_1v80       807     1.110     1.216     0.107     1.369     1.178
 ============  ==============  ======  ========  ========  ========  ========  ========
 
-The trees are those of release 1.1. The ECO added one sink to ``clk_core``
-(the register ``link_cut``) on an existing leaf net and moved no tree cell.
-The figures differ from those published with release 1.1 mainly because the
-views' SPEF now comes from the sign-off's extractor (section 8.3): with the
-earlier extraction the same trees read 0.06 ns more latest arrival and
-0.511 ns of skew for ``clk_core`` at ss.
-
-The latest derated arrival of ``clk_core`` at ss_100C_1v60, 3.209 ns, is
-within the specification's insertion limit of 3.5 ns, and its skew without
-derates, 0.453 ns, is within the limit of 0.6 ns. The tree's heads drive
-up to 0.44 pF of spine wire each. With these parasitics the slowest head's
-output slew reads 0.458 ns at ss, and 0.537 ns at its farthest load, above
-the 0.5 ns clock limit there. The sign-off's own timing of the same
-extraction passes every clock transition. The ``clk_link`` tree, which the
-flow's tree builder builds, has more insertion at ss than in release 1.0
-(latest 2.658 against 1.984 ns without derates, the latter read with the
-earlier extraction). On the placement of
-release 1.1 its latest path has five buffer levels ahead of a receive FIFO
-gate and two behind it; the tree of release 1.0 was not compared level by
-level. Its port budgets count from its own mean arrival, so they moved with
-it, and the sign-off's port checks passed.
+The ``clk_core`` tree of release 1.3 has two pin buffers, a central
+driver for each quarter and heads that move out along their bands, so that
+no stage above the taps reads more than 0.45 ns of slew with the kit's
+maximum RC at ss (0.391 ns at most). Its sinks include the 109 spare flops
+(section 10). The latest derated arrival of ``clk_core`` at ss_100C_1v60,
+3.294 ns, is within the specification's insertion limit of 3.5 ns, and its
+skew without derates, 0.514 ns, is within the limit of 0.6 ns. The
+``clk_reg`` and ``clk_link`` trees, which the flow's tree builder builds,
+read less insertion than in release 1.2 on this placement (``clk_link``
+latest 2.197 against 2.658 ns without derates). Their port budgets count
+from their own mean arrivals, so they move with them, and the sign-off's
+port checks passed.
 
 5. Resets
 =========
@@ -243,15 +236,16 @@ uncertainty is 0.4 ns. The block's transition limit is 1.0 ns on data and
 
 The block has eight scan chains, stitched by location, one group of chains
 for each clock so that no chain mixes clocks. The chains are listed below,
-with lengths traced from the final netlist of release 1.2. The ECO's one
-new flop, ``link_cut``, follows ``link_up_seen`` in chain 2.
+with lengths traced from the final netlist of release 1.3, the spare flops
+of section 10 included.
 
 =====  ============  =======  ===================================
 Chain  Clock         Flops    Ports
 =====  ============  =======  ===================================
-0, 1   ``clk_core``  2,451    ``scan_in[0..1]``, ``scan_out[0..1]``
-2      ``clk_core``  2,452    ``scan_in[2]``, ``scan_out[2]``
-3 - 5  ``clk_core``  2,451    ``scan_in[3..5]``, ``scan_out[3..5]``
+0, 1   ``clk_core``  2,469    ``scan_in[0..1]``, ``scan_out[0..1]``
+2      ``clk_core``  2,470    ``scan_in[2]``, ``scan_out[2]``
+3, 4   ``clk_core``  2,469    ``scan_in[3..4]``, ``scan_out[3..4]``
+5      ``clk_core``  2,470    ``scan_in[5]``, ``scan_out[5]``
 6      ``clk_link``  807      ``scan_in[6]``, ``scan_out[6]``
 7      ``clk_reg``   505      ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =======  ===================================
@@ -260,7 +254,8 @@ In functional mode ``test_mode`` and ``scan_en`` must both be held low. In
 shift mode every clock runs at 20 MHz from the tester, ``test_mode`` and
 ``scan_en`` are high, every clock gate is enabled and the reset
 synchronizers are bypassed. The tester drives and samples every port at
-20 ns of the 50 ns period.
+20 ns of the 50 ns period. The block then draws about 92.9 mW, 13.3 mW of
+it in the clock network (estimate, section 3.2).
 
 8. Views
 ========
@@ -318,18 +313,18 @@ extractor, the one that the sign-off uses, with the kit's calibre-derived RC
 rules and the kit's typical via resistances (mcon 9.3, via 4.5, via2 3.41,
 via3 3.41 and via4 0.38 ohm). The slow corner takes the maximum rules, the
 fast corner the minimum and the typical corner the nominal, so the corners
-differ in wire resistance and capacitance as well as in cells. On the
-database of release 1.2 the files equal the extraction of the ECO's
-sign-off run line for line, apart from the date. ``make spef_compare``
-times the final netlist flat with the functional constraints, once with
-each, in one session a corner. Its worst slacks are given below.
+differ in wire resistance and capacitance as well as in cells. ``make
+spef_compare`` times the final netlist flat with the functional
+constraints, once with the views' SPEF and once with the sign-off run's
+own extraction, in one session a corner. Its worst slacks on the release
+1.3 database are given below.
 
 ==============================  ================  ================
 Parasitics                      Setup, ss_100C    Hold, ff_n40C
 ==============================  ================  ================
-Views' SPEF                     +0.583 ns         +0.121 ns
-Sign-off run's extraction       +0.583 ns         +0.121 ns
-Sign-off run's own timer        +0.584 ns         +0.117 ns
+Views' SPEF                     +0.831 ns         +0.125 ns
+Sign-off run's extraction       +0.831 ns         +0.125 ns
+Sign-off run's own timer        +0.827 ns         +0.125 ns
 ==============================  ================  ================
 
 Up to release 1.1 the views' SPEF came from the router's own extraction. At
@@ -355,18 +350,23 @@ sign-off's setup figures.
 
 Two checks of the project judge the views, and both run in ``make signoff``.
 Each was seen to fail on a spoiled copy (``liberty_check_bad`` and
-``lef_check_bad``). Their results in the full sign-off run of release 1.2
-are given below.
+``lef_check_bad``). Their results in the full sign-off run of release 1.3
+are given below, with the comparison of the abstract and the pin order
+with release 1.2's (``lef_release``, and ``lef_release_bad`` on a moved
+pin).
 
 ===============  ==============================================  ================================
 Check            Comparison                                      Result
 ===============  ==============================================  ================================
 liberty_check    setup and hold of each input, late and early    1,250 arcs at each corner, within
-                 clock-to-output of each output, model against   40 ps at ss, 21 ps at ff and 31
+                 clock-to-output of each output, model against   39 ps at ss, 20 ps at ff and 29
                  flat timing with the same budgets and SPEF,     ps at tt (tolerance 80 ps)
                  one corner a session
 lef_check        outline, and each pin's direction, layer,       690 pins equal
                  side and position, against the final DEF
+lef_release      outline, every pin's direction, use and         equal, 690 pins and 888 pin
+                 shapes, and the pin order, against release      order rows
+                 1.2's
 ===============  ==============================================  ================================
 
 The reset inputs and the clock pins are not compared by the Liberty check,

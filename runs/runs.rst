@@ -68,6 +68,13 @@ release 1.1
 Flow of release 1.2     d406cc7  tree and repair       +0.647   0        +0.150      --        --     spare cells record
 Same, density 0.51      d406cc7  tree and repair       +0.067   0        +0.150      --        --     spare cells record
 Spare cells             258acb6  tree and repair       +0.343   0        +0.150      --        --     spare cells record
+Clock heads, no spares  839a58d  sign-off slack and    +0.715   0        +0.133 ff   --        --     clock tree record
+                                 electrical groups
+Spare cells routed      080abb2  ECO stage, extracted  +0.645   0        +0.134      --        --     spare cells record
+Drive 2 spares,         --       ECO stage, extracted  +0.394   0        +0.133      2 tracks  0      spare cells record
+centres at ends
+Centres half way        c3e7761  ECO stage, extracted  +0.759   0        +0.134      1 track   0      spare cells record
+Release 1.3             de5f539  sign-off, extracted   +0.827   0        +0.125 ff   1 track   0      sign-off record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -90,6 +97,8 @@ Release 1.1, cdbf9f1   820,107         62,069         50.7%
 Release 1.2, 4f7ba15   822,342         62,406         50.8%
 Spare cells, 258acb6   808,592 and     61,110 and     50.9%
 (tree stage)           22,364 spare    3,382 spare
+Release 1.3, de5f539   829,752 and     63,193 and     51.4%
+                       27,916 spare    3,431 spare
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at

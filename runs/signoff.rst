@@ -421,3 +421,67 @@ SPEF, 105252.9 um of trunk wire on the rule, a hold buffer share of 1.56%
 and 4,918 cycles of scan shift (own checks record, section 3). The
 four-state reset simulation of the RTL runs on release 1.1's RTL, so the
 patched RTL was simulated in four states only through the ECO's netlist.
+
+9. Release 1.3 run
+==================
+
+``make signoff`` ran whole from a clean checkout of commit de5f539, in an
+empty home folder: the flow from RTL to GDS, the hand-off views, the
+sign-off command with ``--record``, and every own check with its bad-input
+run. It took 4,242 s and exited 0. The last lines of the sign-off read::
+
+   PASS  lvs          11 of 11 items passed, 2063 s
+   PASS  drc          3 of 3 items passed, 3516 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_tx_frame_cycles=787.4 bench_rx_frame_cycles=787.4 bench_linkup_resend_cycles=931
+     synth_cells=44877 ... cell_area_um2=8.5767e+05 wire_length_um=4.6328e+06 power_mw=127.47
+     setup_slack_ns=0.82697 hold_slack_ns=0.12465 timed_endpoints=78922 ...
+   SIGNOFF PASS mle: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The lock check was not applicable, because the checkout stood in a folder
+beside which no lock of the specification lies (``there is no
+../shared/lock, so nothing was compared``). ``signoff lock`` had passed on
+the same commit in the working tree (``LOCK PASS``, 34 files). The record
+check is not applicable in a run that records. The run recorded the
+figures of release 1.3 as the row ``mle`` of ``runs/signoff.csv``, in place
+of release 1.1's. The structure, equivalence and scan-related checks needed
+no entry for the spare cells: the equivalence proved the 16,019 registers
+of the function, and the 109 spare flops, whose outputs reach only the
+next scan input, are no register of the synthesized netlist.
+
+The goals held power at 127.47 mW against 128 and the clock network at
+29.19 mW against 30. The main figures are given in the release record
+(``runs/release_1_3.rst``), section 3. Every own check passed, and each
+bad-input run failed as it must. The lines read::
+
+   check_clocks ss_100C_1v60: pass       (skew 0.514 ns, insertion 3.294 ns derated)
+   check_clocks ff_n40C_1v95: pass       (skew 0.213 ns)
+   check_trunks: pass, 128679.0 um of trunk wire on the rule
+   check_hold_share: pass, 1.85 % within 8 %
+   check_utilization: pass, starting utilization 0.450 (0.455 with spare cells) against 0.45
+   check_spares: pass, 3431 spare cells with 109 flops at their planned places, tied and held
+   clk_core stage slew at ss: PASS, 130 stages, worst 0.391 ns, limit 0.450 ns, from mle_ss_100C_1v60.spef
+   scan shift PASS: 8 chains, 4956 cycles
+   reset_sim: PASS
+   shift_power 92.85 mW, clock network 13.31 mW
+   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0389 ns
+   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0197 ns
+   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0292 ns
+   check_lef: pass
+   compare_releases: pass, outline, pins and pin order equal
+
+The bad-input runs read::
+
+   spare_check_bad: PASS, the moved spare_c0_nand2_0 failed as it must
+   head_slew_bad: PASS, the weakened clk_core_north_east_head1 failed as it must
+   scan_sim_bad: PASS, chain 3 failed as it must
+   reset_sim_bad: passed, the bad copy failed on lite_awready
+   shift_power_bad: PASS, every bad dump failed as it must
+   liberty_check_bad: PASS, the altered desc_valid setup arc failed as it must
+   lef_check_bad: PASS, the moved desc_valid failed as it must
+   lef_release_bad: PASS, the moved desc_valid failed as it must
+
+A sign-off of the same layout at commit da67d3f, started in the working
+tree before the release run, was stopped in its DRC check to free the
+machine's memory for the release run, after 27 checks had passed. Its
+rebuilt check failed because the views were committed after it started.

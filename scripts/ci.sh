@@ -25,7 +25,6 @@ step() {
 # Sources, bench, mutants and coverage, the last since the RTL freeze
 step bench signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j 8
 
-
 # Short core resets as a partner frame arrives
 step short_resets make short_resets
 
