@@ -1221,7 +1221,6 @@ at its largest group of the routed tree of release 1.3, with the counts of
 the built tree, so the power figures are upper bounds. The port driver is
 the ``buf_4`` that the constraints assume.
 
-    --power-liberty /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 Level           Cell           Count  Fanout  Wire um  Load pF  Slew in ns  Stage ns  Sum ns  Power mW
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========

@@ -21,31 +21,31 @@ record). Release 1.3 is commit de5f539.
 The table below lists the runs that decided the layout, in order. The
 figures of each are in the record named.
 
-==================================  ==========  ==============================  ==========================
-Run                                 Commit      Result                          Record
-==================================  ==========  ==============================  ==========================
-Clock heads, one pin buffer         uncommitted stage slew 0.368 ns, insertion  core clock tree record,
-                                                3.389 ns                        section 8.2
-Clock heads, two pin buffers        839a58d     0.339 ns, 3.282 ns, sign-off    core clock tree record,
-                                                slack +0.715 ns                 section 8.2
-Spare cells to the tree stage       258acb6     plan of 3,382 cells, check      spare cells record,
-                                                passed, setup spread noted      sections 2 and 3
-Spare cells routed, drive 1 mix     080abb2     spare check failed on antenna   spare cells record,
-                                                diodes, 0.420 ns, 3.125 ns      section 5
-Design review of the plan           --          15 findings, 7 high             design review, section 6
-Drive 2 mix, centres at the         uncommitted south pin net 0.482 ns, over    spare cells record,
-channel ends                                    the limit                       section 5
-Centres half way down the run       c3e7761     all own checks passed, 0.391    spare cells record,
-                                                ns, 3.294 ns                    section 5
-Sign-off of that layout             da67d3f     stopped in DRC to free the      sign-off record, section 9
-                                                machine; 27 checks passed,
-                                                rebuilt failed on the views
-                                                committed after it started
-Release run                         de5f539     SIGNOFF PASS, lock not          sign-off record, section 9
-                                                applicable; every own check
-                                                passed
-Second release run                  de5f539     see the sign-off record         sign-off record, section 9
-==================================  ==========  ==============================  ==========================
+===============================  ===========  ==============================  ==========================
+Run                              Commit       Result                          Record
+===============================  ===========  ==============================  ==========================
+Clock heads, one pin buffer      uncommitted  stage slew 0.368 ns, insertion  core clock tree record,
+                                              3.389 ns                        section 8.2
+Clock heads, two pin buffers     839a58d      0.339 ns, 3.282 ns, sign-off    core clock tree record,
+                                              slack +0.715 ns                 section 8.2
+Spare cells to the tree stage    258acb6      plan of 3,382 cells, check      spare cells record,
+                                              passed, setup spread noted      sections 2 and 3
+Spare cells routed, drive 1      080abb2      spare check failed on antenna   spare cells record,
+                                              diodes, 0.420 ns, 3.125 ns      section 5
+Design review of the plan        --           15 findings, 7 high             design review, section 6
+Drive 2 spares, centres at ends  uncommitted  south pin net 0.482 ns, over    spare cells record,
+                                              the limit                       section 5
+Centres half way down the run    c3e7761      all own checks passed, 0.391    spare cells record,
+                                              ns, 3.294 ns                    section 5
+Sign-off of that layout          da67d3f      stopped in DRC to free the      sign-off record, section 9
+                                              machine; 27 checks passed,
+                                              rebuilt failed on the views
+                                              committed after it started
+Release run                      de5f539      SIGNOFF PASS, lock not          sign-off record, section 9
+                                              applicable; every own check
+                                              passed
+Second release run               de5f539      see the sign-off record         sign-off record, section 9
+===============================  ===========  ==============================  ==========================
 
 3. Release 1.2 and release 1.3
 ==============================
