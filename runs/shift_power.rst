@@ -7,9 +7,11 @@ at 20 MHz (50 ns) with aligned edges and holds ``test_mode``, ``scan_en``
 and the three resets high. ``test_mode`` opens every clock gate, so every
 flop of the block is clocked on every edge while the eight chains shift.
 This record estimates the clock and total power of that mode and the static
-IR drop of each rail against the limit of 3% (Specification, section 13.1),
-on the routed layout of release 1.2. The figures are estimates, because the
-sign-off command cannot run a shift workload (section 4).
+IR drop of each rail against the limit of 3% (Specification, section 13.1).
+The method was built on the routed layout of release 1.2, and ``make
+signoff`` runs it on every release from 1.3 on (section 7). The figures
+are estimates, because the sign-off command cannot run a shift workload
+(section 4).
 
 1. Result
 =========
@@ -227,3 +229,30 @@ still passed with 8 chains and 4,920 cycles after the testbench change.
 - Current density was not judged.
 - The final layout of the new revision was not run. ``make shift_power``
   runs on it once its database, netlist and sign-off extraction are built.
+
+7. Release 1.3
+==============
+
+The release run of release 1.3 (commit de5f539) ran ``make shift_power``
+and ``make shift_power_bad`` on its own database, netlist and sign-off
+extraction at tt_025C_1v80. Its report reads::
+
+   Activity     shift.vcd from 123500 ns, 98.71 % of 261795 pins (10451 clock pins), clk_core at 50.0 ns
+   Clock gates  2460 of 2460 open, test_mode high at each
+
+   Group            Cells  Internal mW  Switching mW  Leakage mW  Total mW
+   Clock network     3903         6.19          7.11       0.000     13.31
+   Registers        16128        17.97          3.91       0.000     21.88
+   Logic            46593         2.69          7.37       0.000     10.06
+   SRAMs, Liberty       8         7.49          0.01       0.109      7.61
+   SRAMs, fixed         8         0.00          0.00       0.000     40.00
+   Total                                                             92.85
+
+   Net   Sources  Drop mV  Drop %  Limit %  Result  Cells' drop mV  Worst pin (um)
+   VDD        98    28.41   1.578      3.0  within            9.84  u_pay0.u_macro (2249.9900, 690.2000)
+   VSS       100    28.09   1.561      3.0  within            9.82  u_pay0.u_macro (2249.9900, 690.2000)
+
+The spare flops and the larger tree add about 0.9 mW of clock power
+against release 1.2 (13.31 against 12.43 mW), and the drop stays about
+half of the 3% limit. The bad run failed on every bad dump, as it must.
+
