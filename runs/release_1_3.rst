@@ -44,7 +44,9 @@ Sign-off of that layout          da67d3f      stopped in DRC to free the      si
 Release run                      de5f539      SIGNOFF PASS, lock not          sign-off record, section 9
                                               applicable; every own check
                                               passed
-Second release run               de5f539      see the sign-off record         sign-off record, section 9
+Second release run               de5f539      SIGNOFF PASS with the lock, 30  sign-off record, section 9
+                                              checks, same layout and
+                                              figures
 ===============================  ===========  ==============================  ==========================
 
 3. Release 1.2 and release 1.3

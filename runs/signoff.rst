@@ -441,7 +441,18 @@ run. It took 4,242 s and exited 0. The last lines of the sign-off read::
 The lock check was not applicable, because the checkout stood in a folder
 beside which no lock of the specification lies (``there is no
 ../shared/lock, so nothing was compared``). ``signoff lock`` had passed on
-the same commit in the working tree (``LOCK PASS``, 34 files). The record
+the same commit in the working tree (``LOCK PASS``, 34 files). ``make
+signoff`` was therefore run whole a second time, from another clean
+checkout of the same commit with the lock beside it. It took 4,409 s,
+exited 0 and gave::
+
+   PASS  lock         3 of 3 items passed, 4 s
+   PASS  drc          3 of 3 items passed, 3571 s
+   SIGNOFF PASS mle: 30 passed; not applicable: frozen, levels, faults, record
+
+Its final DEF equals the first run's byte for byte, its recorded figures
+equal the first run's, and every own check and bad-input run gave the same
+lines. The record
 check is not applicable in a run that records. The run recorded the
 figures of release 1.3 as the row ``mle`` of ``runs/signoff.csv``, in place
 of release 1.1's. The structure, equivalence and scan-related checks needed
