@@ -394,6 +394,9 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
 
+# The metal-only ECO of release 1.4 on this database
+include eco/eco.mk
+
 # The committed pictures of the routed layout, drawn from the final DEF
 .PHONY: picture picture_units picture_clock picture_spares
 
