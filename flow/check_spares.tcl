@@ -2,8 +2,9 @@
 # check_spares.tcl : planned spare cells in a later database
 # ==============================================================================
 
-# Reads the database named by ODB and the plan listing named by PLAN, and
-# exits 1 on a missing input and at the end on any failed rule.
+# Reads the database named by ODB, the plan listing named by PLAN and, after
+# a metal-only change, the change's list of used spares named by USED. Exits
+# 1 on a missing input and at the end on any failed rule.
 set failures 0
 proc fail {text} {
     global failures
@@ -31,6 +32,41 @@ close $file
 if {[llength $plan] == 0} {
     puts "FAIL no spare cell in $::env(PLAN)"
     exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+# The list has one row for each pin that the change connects (instance, pin,
+# net). Rows of function cells are not checked here.
+set used {}
+set used_file [expr {[info exists ::env(USED)] ? [string trim $::env(USED)] : ""}]
+if {$used_file ne ""} {
+    if {![file readable $used_file]} {
+        puts "FAIL no readable USED $used_file"
+        exit 1
+    }
+    set file [open $used_file]
+    foreach line [split [read $file] "\n"] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name pin net
+        if {[string match spare_* $name]} {
+            dict set used $name $pin $net
+        }
+    }
+    close $file
+    if {[dict size $used] == 0} {
+        puts "FAIL no spare cell in $used_file"
+        exit 1
+    }
+}
+
+# A change clears the mark of the tie net that its spares leave, so the tie
+# nets of those clusters need not be held.
+set changed_clusters {}
+foreach name [dict keys $used] {
+    regexp {^(spare_c[0-9]+)_} $name -> cluster
+    dict set changed_clusters $cluster 1
 }
 
 # ------------------------------------------------------------------------------
@@ -144,8 +180,14 @@ foreach line $plan {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         fail "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {![$inst isDoNotTouch]} {
+    set connections [expr {[dict exists $used $name] ? [dict get $used $name] : {}}]
+    if {![dict exists $used $name] && ![$inst isDoNotTouch]} {
         fail "$name is not held from repairs"
+    }
+    foreach pin [dict keys $connections] {
+        if {[$inst findITerm $pin] eq "NULL"} {
+            fail "$name has no pin $pin"
+        }
     }
 
     regexp {^(spare_c[0-9]+)_} $name -> cluster
@@ -156,9 +198,19 @@ foreach line $plan {
         set pin [$mterm getName]
         set net [$iterm getNet]
 
+        # Pins of a used spare
+        if {[dict exists $connections $pin]} {
+            set wanted [dict get $connections $pin]
+            set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {$actual ne $wanted} {
+                fail "$name/$pin is on $actual, the change names $wanted"
+            }
+            continue
+        }
+
         # Tie cell outputs
         if {$name eq "${cluster}_tie"} {
-            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            if {$net ne "NULL" && ![$net isDoNotTouch] && ![dict exists $changed_clusters $cluster]} {
                 fail "$name/$pin net [$net getName] is not held from repairs"
             }
             if {$net ne "NULL"} {
@@ -228,6 +280,11 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is not in the plan"
     }
 }
+foreach name [dict keys $used] {
+    if {![dict exists $planned $name]} {
+        fail "$name is used by the change but not in the plan"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Verdict
@@ -236,4 +293,9 @@ if {$failures > 0} {
     puts "check_spares: FAIL $failures of the checks on $cells planned spare cells"
     exit 1
 }
-puts "check_spares: pass, $cells spare cells with $flops flops at their planned places, tied and held"
+if {[dict size $used] > 0} {
+    puts "check_spares: pass, $cells spare cells with $flops flops at their planned places,\
+          [dict size $used] used as listed in $used_file and the rest tied and held"
+} else {
+    puts "check_spares: pass, $cells spare cells with $flops flops at their planned places, tied and held"
+}
