@@ -595,31 +595,48 @@ hold_share:
 # The plan is the listing of the spare cells as the floorplan placed them.
 # The check holds a later database to it: the same cells at the same places,
 # fixed and held from repairs, gates and buffers tied with open outputs,
-# flops on a clk_core leaf buffer and a scan chain. The bad run moves one
-# spare cell of a copy by one site and must fail on that cell alone.
+# flops on a clk_core leaf buffer and a scan chain. After a metal-only change
+# SPARE_USED names the change's list of used spares, which are held to their
+# places and to the nets that the list gives them. The bad run changes one
+# spare cell of a copy, first moved by one site and then with an input moved
+# from its tie net to a function net, and each copy must fail on that cell
+# alone.
 SPARE_PLAN     := $(FLOW_OUT)/spare_plan.txt
+SPARE_USED     ?=
 SPARE_BAD_CELL := spare_c0_nand2_0
-SPARE_BAD_ODB  := $(BUILD)/spare_check/moved.odb
+SPARE_BAD_OUT  := $(BUILD)/spare_check
+
+# A register output, whose name every run of the flow keeps
+SPARE_BAD_NET  := u_rtx.restart_pending
 
 $(SPARE_PLAN): $(FLOW_OUT)/2_3_floorplan_tapcell.def flow/views/spare_cells.py
 	python3 flow/views/spare_cells.py $< $@
 
-spare_check: $(SPARE_PLAN)
-	ODB=$(CHECK_ODB) PLAN=$(SPARE_PLAN) $(PNR_SCRIPT) flow/check_spares.tcl
+spare_check: $(SPARE_PLAN) $(SPARE_USED)
+	ODB=$(CHECK_ODB) PLAN=$(SPARE_PLAN) USED=$(SPARE_USED) $(PNR_SCRIPT) flow/check_spares.tcl
 
-spare_check_bad: $(SPARE_PLAN)
-	@mkdir -p $(dir $(SPARE_BAD_ODB))
-	ODB=$(CHECK_ODB) ODB_OUT=$(SPARE_BAD_ODB) SPARE=$(SPARE_BAD_CELL) \
-	    $(PNR_SCRIPT) flow/spare_bad_copy.tcl > $(dir $(SPARE_BAD_ODB))copy.log 2>&1 \
-	    || { tail -5 $(dir $(SPARE_BAD_ODB))copy.log; exit 1; }
-	@if ODB=$(SPARE_BAD_ODB) PLAN=$(SPARE_PLAN) $(PNR_SCRIPT) flow/check_spares.tcl \
-	    > $(dir $(SPARE_BAD_ODB))check.log 2>&1; then \
-	    echo "spare_check_bad: FAIL, the moved cell passed"; exit 1; fi
-	@grep '^FAIL\|^check_spares' $(dir $(SPARE_BAD_ODB))check.log
-	@test "$$(grep -c '^FAIL' $(dir $(SPARE_BAD_ODB))check.log)" = 1 \
-	    && grep -q '^FAIL $(SPARE_BAD_CELL) at ' $(dir $(SPARE_BAD_ODB))check.log \
-	    || { echo "spare_check_bad: FAIL, the run did not fail on $(SPARE_BAD_CELL) alone"; exit 1; }
-	@echo "spare_check_bad: PASS, the moved $(SPARE_BAD_CELL) failed as it must"
+spare_check_bad: $(SPARE_PLAN) $(SPARE_USED)
+	@mkdir -p $(SPARE_BAD_OUT)
+	@status=0; \
+	for change in move reconnect; do \
+	    if ! ODB=$(CHECK_ODB) ODB_OUT=$(SPARE_BAD_OUT)/$$change.odb SPARE=$(SPARE_BAD_CELL) \
+	        CHANGE=$$change NET=$(SPARE_BAD_NET) \
+	        $(PNR_SCRIPT) flow/spare_bad_copy.tcl > $(SPARE_BAD_OUT)/$$change.copy.log 2>&1; then \
+	        tail -5 $(SPARE_BAD_OUT)/$$change.copy.log; status=1; continue; fi; \
+	    if ODB=$(SPARE_BAD_OUT)/$$change.odb PLAN=$(SPARE_PLAN) USED=$(SPARE_USED) \
+	        $(PNR_SCRIPT) flow/check_spares.tcl > $(SPARE_BAD_OUT)/$$change.check.log 2>&1; then \
+	        echo "spare_check_bad: FAIL, the $$change of $(SPARE_BAD_CELL) passed"; status=1; continue; fi; \
+	    grep '^FAIL\|^check_spares' $(SPARE_BAD_OUT)/$$change.check.log; \
+	    pattern='^FAIL $(SPARE_BAD_CELL) at '; \
+	    test $$change = reconnect && pattern='^FAIL $(SPARE_BAD_CELL)/'; \
+	    if test "$$(grep -c '^FAIL' $(SPARE_BAD_OUT)/$$change.check.log)" = 1 \
+	        && grep -q "$$pattern" $(SPARE_BAD_OUT)/$$change.check.log; then \
+	        echo "spare_check_bad: PASS, the $$change of $(SPARE_BAD_CELL) failed as it must"; \
+	    else \
+	        echo "spare_check_bad: FAIL, the $$change did not fail on $(SPARE_BAD_CELL) alone"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # The synthesized database gives the areas that sized the core, and the
 # routed outline is held to the starting utilization with them.
@@ -829,15 +846,16 @@ $(VIEWS_OUT)/mle_pins.txt: $(VIEW_FLOW)/final.def flow/views/pins.py
 	python3 flow/views/pins.py order $< $@
 
 # Every spare cell with its master, place and orientation, for the chip
-# team's metal-only changes. SPARE_VIEW_DEF can name an earlier stage's DEF,
-# since the cells are fixed from the floorplan on.
+# team's metal-only changes, and whether a change has used it (SPARE_USED, as
+# for the spare check). SPARE_VIEW_DEF can name an earlier stage's DEF, since
+# the cells are fixed from the floorplan on.
 SPARE_VIEW_DEF ?= $(VIEW_FLOW)/final.def
 
 spare_view: $(VIEWS_OUT)/mle_spare_cells.txt
 
-$(VIEWS_OUT)/mle_spare_cells.txt: $(SPARE_VIEW_DEF) flow/views/spare_cells.py
+$(VIEWS_OUT)/mle_spare_cells.txt: $(SPARE_VIEW_DEF) flow/views/spare_cells.py $(SPARE_USED)
 	@mkdir -p $(@D)
-	python3 flow/views/spare_cells.py $< $@
+	python3 flow/views/spare_cells.py $< $@ $(SPARE_USED)
 
 # The committed copies of the text views, renewed after a change of layout
 # or constraints

@@ -56,3 +56,68 @@ $(ECO_FLOW)/synth.v: $(ECO_BUILD)/design.json tools/synth.tcl $(FUNC_SDC) $(SRAM
 	    || { tail -20 $(ECO_FLOW)/synth.log; exit 1; }
 
 eco_synth: $(ECO_FLOW)/synth.v
+
+# ------------------------------------------------------------------------------
+# Start database
+# ------------------------------------------------------------------------------
+# The ECO starts only from a database equal to that of release 1.3's release
+# run: the checksums of its final DEF and netlist are those of that run.
+$(ECO_BUILD)/start.check: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v eco/release_1_3.sha256
+	@mkdir -p $(@D)
+	cd $(FLOW_OUT) && sha256sum -c $(abspath eco/release_1_3.sha256) > $(abspath $@).new \
+	    || { cat $(abspath $@).new; echo "eco: FAIL the start database is not release 1.3's"; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Metal-only layout change
+# ------------------------------------------------------------------------------
+# The spare cells are reconnected in the start database, the changed nets are
+# routed in a scratch session that holds every other net's wiring, and their
+# routed entries are spliced into the start DEF, from which the ECO's database
+# is read back with the marks that a DEF does not carry.
+ECO_WORK := $(ECO_BUILD)/layout
+ECO_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(CELL_LEF) $(SRAM_LEFS)
+ECO_ROUTE_LAYERS := ECO_MIN_LAYER=met1 ECO_MAX_LAYER=met3
+
+$(ECO_WORK)/connect.odb $(ECO_WORK)/connect.def $(ECO_WORK)/changed_nets.txt $(ECO_WORK)/held.txt &: \
+        $(FLOW_OUT)/final.odb $(ECO_BUILD)/start.check eco/spare_patch.txt eco/eco_connect.tcl
+	@mkdir -p $(ECO_WORK)
+	ODB_IN=$(FLOW_OUT)/final.odb PATCH=eco/spare_patch.txt ODB_OUT=$(ECO_WORK)/connect.odb \
+	    DEF_OUT=$(ECO_WORK)/connect.def CHANGED_NETS=$(ECO_WORK)/changed_nets.txt HELD_LIST=$(ECO_WORK)/held.txt \
+	    $(PNR_SCRIPT) eco/eco_connect.tcl > $(ECO_WORK)/connect.log 2>&1 || { tail -20 $(ECO_WORK)/connect.log; exit 1; }
+	@grep '^eco:' $(ECO_WORK)/connect.log
+
+$(ECO_WORK)/route.def: $(ECO_WORK)/connect.odb $(ECO_WORK)/changed_nets.txt eco/eco_route.tcl
+	env $(ECO_ROUTE_LAYERS) ODB_IN=$(ECO_WORK)/connect.odb CHANGED_NETS=$(ECO_WORK)/changed_nets.txt \
+	    DRC_REPORT=$(ECO_WORK)/route_drc.rpt DEF_OUT=$@ \
+	    $(PNR_SCRIPT) eco/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	@grep '^eco_route:\|DRT-0199\|^Total wire length' $(ECO_WORK)/route.log | tail -6
+
+$(ECO_WORK)/eco.def: $(ECO_WORK)/connect.def $(ECO_WORK)/route.def $(ECO_WORK)/changed_nets.txt eco/eco_splice.py
+	python3 eco/eco_splice.py $(ECO_WORK)/connect.def $(ECO_WORK)/route.def $(ECO_WORK)/changed_nets.txt $@
+
+$(ECO_WORK)/eco.odb: $(ECO_WORK)/eco.def $(ECO_WORK)/held.txt eco/eco_final.tcl $(ECO_LEFS)
+	LEFS="$(ECO_LEFS)" DEF_IN=$< HELD_LIST=$(ECO_WORK)/held.txt ODB_OUT=$@ \
+	    $(PNR_SCRIPT) eco/eco_final.tcl > $(ECO_WORK)/final.log 2>&1 || { tail -20 $(ECO_WORK)/final.log; exit 1; }
+	@grep '^eco_final:' $(ECO_WORK)/final.log
+
+# The flow's final report and GDS merge run on the ECO's database as on the
+# release's, in a work folder of their own.
+ECO_ORFS_CMD = $(ORFS_CMD) WORK_HOME=$(abspath $(ECO_BUILD)/orfs)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: $(ECO_WORK)/eco.odb
+	@mkdir -p $(ECO_ORFS) $(ECO_FLOW)
+	cp $< $(ECO_ORFS)/6_1_fill.odb
+	cp $(ORFS_OUT)/5_route.sdc $(ECO_ORFS)/5_route.sdc
+	cp $(ORFS_OUT)/5_route.sdc $(ECO_ORFS)/6_1_fill.sdc
+	$(ECO_ORFS_CMD) do-6_final.sdc do-6_report
+	for ext in odb def v spef; do cp $(ECO_ORFS)/6_final.$$ext $(ECO_FLOW)/final.$$ext; done
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
+	$(ECO_ORFS_CMD) do-gds
+	cp $(ECO_ORFS)/6_final.gds $@
+
+.PHONY: eco_layout eco_final
+eco_layout: $(ECO_WORK)/eco.odb
+eco_final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
