@@ -398,9 +398,9 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 include eco/eco.mk
 
 # The committed pictures of the routed layout, drawn from the final DEF
-.PHONY: picture picture_units picture_clock picture_spares
+.PHONY: picture picture_units picture_clock picture_spares picture_eco
 
-PICTURE_DEF ?= $(FLOW_OUT)/final.def
+PICTURE_DEF ?= $(ECO_FLOW)/final.def
 PICTURE_OUT := $(BUILD)/pictures
 PYTHON_EXE  ?= python3
 
@@ -414,6 +414,11 @@ picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
 
 # The spare cells are highlighted over the placed cells. Display settings
 # take effect only in a started GUI, so it is started offscreen.
+# The ECO's used spares and new wires, over the cells and wiring around them
+picture_eco: $(ECO_FLOW)/final.def eco/spare_patch.txt $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(ECO_FLOW)/final.def PATCH=eco/spare_patch.txt \
+	    PNG=runs/mle_eco_spares.png openroad -gui -no_splash flow/picture_eco.tcl
+
 picture_spares: $(PICTURE_DEF) $(SRAM_LEFS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_spare_cells.png \
 	    openroad -gui -no_splash flow/picture_spares.tcl
@@ -745,21 +750,42 @@ scan_sim_bad:
 # ------------------------------------------------------------------------------
 # The whole build from RTL to GDS and the hand-off views, the sign-off
 # command and the project's own checks, each of which runs and reports before
-# the target fails.
+# the target fails. Both configurations run whole, one after the other,
+# because two runs side by side outgrow the machine's 47 GB: the frozen
+# release 1.3 and its metal-only ECO, each with its record. The own checks of
+# the layout run on each database, and those of the views on the hand-off
+# views, which come from the ECO. The frozen release's clock checks read SPEF
+# written from its own database.
 .PHONY: signoff
 
-SIGNOFF_OUT   := $(BUILD)/signoff/full
-SIGNOFF_ARGS  ?= --record
-LAYOUT_CHECKS := checks spare_check_bad head_slew head_slew_bad scan_sim scan_sim_bad reset_sim reset_sim_bad \
-                 shift_power shift_power_bad
-VIEW_CHECKS   := liberty_check liberty_check_bad lef_check lef_check_bad lef_release lef_release_bad
+SIGNOFF_OUT     := $(BUILD)/signoff/full
+SIGNOFF_ECO_OUT := $(BUILD)/signoff/eco
+SIGNOFF_ARGS    ?= --record
+FROZEN_SPEF_DIR := $(BUILD)/views_frozen
+FROZEN_SPEFS    := $(FROZEN_SPEF_DIR)/mle_ss_100C_1v60.spef $(FROZEN_SPEF_DIR)/mle_ff_n40C_1v95.spef
+LAYOUT_CHECKS   := checks spare_check_bad head_slew head_slew_bad scan_sim scan_sim_bad reset_sim reset_sim_bad \
+                   shift_power shift_power_bad
+VIEW_CHECKS     := liberty_check liberty_check_bad lef_check lef_check_bad lef_release lef_release_bad
+ECO_CHECK_ARGS   = CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_SPEF=$(ECO_FLOW)/final.spef NETLIST=$(ECO_FLOW)/final.v \
+                   SPARE_USED=eco/spare_patch.txt SIGNOFF_PARASITICS=$(SIGNOFF_ECO_OUT)/parasitics \
+                   SIGNOFF_POWER=$(SIGNOFF_ECO_OUT)/power
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco_synth
+	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
 	@status=0; \
 	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(LAYOUT_CHECKS) $(VIEW_CHECKS); do \
+	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$(FROZEN_SPEF_DIR) \
+	        || { echo "$$check (release 1.3): FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) \
+	        || { echo "$$check (ECO): FAILED"; status=1; }; \
+	done; \
+	for check in $(VIEW_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -776,7 +802,7 @@ signoff:
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-VIEW_FLOW    := $(FLOW_OUT)
+VIEW_FLOW    := $(ECO_FLOW)
 FINAL_ODB    := $(VIEW_FLOW)/final.odb
 
 # The slow corner takes the kit's maximum RC, the fast one its minimum and
@@ -879,7 +905,7 @@ clock_figures: $(VIEW_SPEFS)
 # The views' SPEF of the slow and fast corners timed flat against the
 # sign-off run's own extraction, in one session a corner
 SPEF_COMPARE_OUT := $(VIEWS_WORK)/spef_compare
-SPEF_COMPARE_RUN ?= $(BUILD)/signoff/full
+SPEF_COMPARE_RUN ?= $(BUILD)/signoff/eco
 
 spef_compare: $(VIEWS_OUT)/mle.v $(VIEW_SPEFS) $(SRAM_LIBS)
 	TIMER_EXE=$(PNR_EXE) KIT_DIR=$(KIT_OUT) SIGNOFF_REPORT=$(SPEF_COMPARE_RUN)/report.json \

@@ -93,7 +93,7 @@ foreach row $rows {
         puts "eco: new net $net_name"
     }
     $iterm connect $net
-    lappend changed $net_name
+    lappend changed [$net getName]
     set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
     puts [format "eco: %-34s %-3s %-24s -> %s" $name $pin $old_name $net_name]
 }

@@ -35,7 +35,7 @@ def main():
     start_def, routed_def, names_file, output = sys.argv[1:5]
     start_lines = open(start_def).read().split("\n")
     routed_lines = open(routed_def).read().split("\n")
-    wanted = [name for name in open(names_file).read().split() if name]
+    wanted = [name.replace("\\", "") for name in open(names_file).read().split() if name]
 
     # The vias that the router used must be those of the start DEF.
     start_vias = start_lines[slice(*find_section(start_lines, "VIAS"))]
