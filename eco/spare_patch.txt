@@ -26,13 +26,14 @@ spare_c225_sdfrtp_0                 D        eco_restart_relink_d
 spare_c225_sdfrtp_0                 RESET_B  net10212
 spare_c225_sdfrtp_0                 Q        spare_c225_sdfrtp_0_scan_q
 
-# send_restart held while the link-up pass is pending or running
+# send_restart held until the link-up pass has ended
 spare_c225_a21oi_0                  A1       u_rtx.mode[0]
 spare_c225_a21oi_0                  A2       _02307_
 spare_c225_a21oi_0                  B1       u_rtx.pend_linkup
 spare_c225_a21oi_0                  Y        eco_linkup_idle
-spare_c225_inv_0                    A        eco_linkup_idle
-spare_c225_inv_0                    Y        eco_linkup_busy
+spare_c225_nand2_1                  A        eco_linkup_idle
+spare_c225_nand2_1                  B        u_rtx.link_up_seen
+spare_c225_nand2_1                  Y        eco_linkup_busy
 spare_c225_a22o_1                   A1       spare_c225_sdfrtp_0_scan_q
 spare_c225_a22o_1                   A2       eco_linkup_busy
 spare_c225_a22o_1                   B1       net4026
