@@ -783,6 +783,187 @@ engine sends after the first RESTART_ACK may already stand behind the repeat,
 and a clear that waited for the buffers would erase them after they were
 committed. The protocol model found that case.
 
+Since release 1.4 a link reset during the restart makes RESTART due again.
+When the link goes down at the core (``link_fall``) while ``restart_pending``
+is set, ``restart_sent`` is cleared, and the register ``restart_relink`` is
+set if a RESTART had been sent. The repeat is then held while
+``restart_relink`` is set and the link-up pass has not ended: in the cycle
+in which the link is up at the core and ``link_up_seen`` is still clear,
+while ``pend_linkup`` is set, and while ``mode`` is MODE_LINKUP. It is
+loaded into the
+control-frame register in the first cycle after that pass in which the
+register is free. ``restart_stamp`` is loaded at the repeat, so
+``XCHG_TIMEOUT`` counts from it. A RESTART_ACK that arrives during the pass
+ends the restart, and no repeat is sent, because ``send_restart`` is blocked
+in the cycle of a RESTART_ACK and ``restart_pending`` then clears. Such a
+RESTART_ACK is usually one that the partner had queued before the link
+reset and sends first after link-up. Up to release 1.3 a link reset that cut
+the RESTART or its RESTART_ACK left the restart to the timeout (design
+review, section 5, R5-3).
+
+The registers of the rule are given below.
+
+==================  =====  ===================================================
+Register            Reset  Next state
+==================  =====  ===================================================
+``restart_sent``    0      set by ``send_restart``, cleared by the restart
+                           timeout and by ``link_fall`` while
+                           ``restart_pending`` is set
+``restart_relink``  0      ``link_fall`` AND ``restart_pending`` in every
+                           cycle in which ``restart_sent`` is set, held
+                           otherwise
+==================  =====  ===================================================
+
+The first RESTART after a core reset is not held, because ``restart_relink``
+is 0 then. Holding it would let a RESTART_ACK that crossed the core reset end
+the new restart before any RESTART was sent. A RESTART_ACK can cross a core
+reset of the engine in the same way in release 1.3 (the partner's answer to
+the previous restart ends the new one), and the change does not alter that
+case.
+
+The repeat is due whatever became of the RESTART. The segmenter writes
+frames into the transmit FIFO whatever the link state, and the transmitter
+keeps a whole frame in the FIFO through a link reset and drops only the rest
+of a frame that the link reset cut (section 5.3). The partner takes a
+RESTART as new if it has seen a link reset or a data frame since its last
+answer. The cases are given below.
+
+=======================  ========================================================
+Case at the link reset   What follows
+=======================  ========================================================
+RESTART sent             The partner has it. If it answers after its own link
+                         reset, the repeat is answered at once as a repeat.
+                         If its answer was lost or delayed, see the RESTART_ACK
+                         rows.
+RESTART cut              The partner discards it (EOFa). The repeat is the only
+                         RESTART it takes, and it clears once.
+RESTART queued           The RESTART, whole in the control-frame register, the
+                         segmenter or the transmit FIFO, leaves first after
+                         link-up, and the repeat follows after the pass. The
+                         partner is then still handling the first, or has
+                         answered it with no data frame and no link reset
+                         since, so it answers the repeat at once. It costs one
+                         RESTART and one RESTART_ACK more, and the engine drops
+                         the second RESTART_ACK. If the first answer arrives
+                         during the pass, no repeat is sent.
+RESTART_ACK received     The restart has ended, and the rule does not act.
+RESTART_ACK cut          The repeat leaves after the pass. The partner takes it
+                         as new and clears again. No data frame of the engine
+                         is lost, but each open outgoing exchange of the
+                         partner loses one retry.
+RESTART_ACK in the pass  Queued at the partner and sent after link-up, it ends
+                         the restart during the pass, and no repeat is sent.
+RESTART_ACK late         Queued at the partner and delayed beyond the pass, it
+                         arrives after the repeat has left. The partner takes
+                         the repeat as new while data frames of the engine
+                         stand behind it (see below).
+=======================  ========================================================
+
+The bound from the link being up at the core to the SOF of the repeat is
+derived below, with ``MIN_GAP`` at 2, a credit free when the repeat reaches
+the head of the FIFO, and at most 32 open outgoing exchanges.
+
+=====================================  ============
+Term                                   Core cycles
+=====================================  ============
+Edge after the synchronizer            1
+Pass already running at link-up        0 to 259 + 12 *N*
+Link-up pass, up to ``send_restart``   259 + 12 *N*
+Segmenter, register to FIFO            3
+Frames ahead, three of 11 words        50
+Primitives in their gaps               15
+Transmit FIFO and gap                  10
+=====================================  ============
+
+The first, third and last terms are those of section 6.5, and the pass ends
+one cycle before ``send_restart``. The segmenter takes the control-frame register in the
+cycle after it is loaded and writes a word a cycle through its output
+register. No data frame can be ahead of the repeat, because of the restart,
+and the segmenter serves the control-frame register before the ACK-frame
+queue. The frames ahead are therefore the header-only frame on the link,
+the one in the FIFO and the segmenter, and an answer to a partner RESTART
+that takes the register first, each 9 words and 2 gap words at 1.51 core
+cycles a word. In their gaps come at most 6 R_RDY, 3 BB_SC_r and 1 BB_SC_s.
+The rest of a frame that the link reset cut is a header-only frame during
+the restart and is dropped during the pass, so it adds nothing.
+
+With no other pass the bound is 338 + 12 *N*, 722 cycles at *N* = 32. A
+pass that was running at link-up adds what is left of it. This can be the
+link-up pass of a link-up less than a pass earlier, or a restart pass, which
+also runs ahead of a pending link-up pass. With a whole pass ahead the bound
+is 597 + 24 *N*, within 1,024 cycles only up to *N* = 17 and 1,365 cycles
+at *N* = 32. A BB_SC pass counts as a pass only while its ACK frames find
+room in their queue. Without a free credit the repeat also waits for an
+R_RDY of the partner, which can follow one maximum-size frame (788 cycles,
+section 10.1).
+
+The rule works with the others as follows.
+
+- A second link reset before the repeat leaves ``restart_relink`` set,
+  since ``restart_sent`` stays clear, and the next link-up pass holds the
+  repeat again. A link reset after the repeat was loaded clears
+  ``restart_sent`` and sets ``restart_relink`` again, and the repeat is
+  then treated as a RESTART of the table.
+- A core reset during the restart clears ``restart_relink`` and
+  ``restart_sent``, sets ``restart_pending`` and empties the control-frame
+  register, the segmenter and the transmit FIFO. The RESTART after the link
+  reset that follows is the first of a new restart and is not held. A core
+  reset short enough that the core sees the link up for a cycle, loads a
+  RESTART and then sees it fall leaves that RESTART queued, and it is sent
+  after link-up with the repeat after the pass, as in the table (design
+  review, section 3, R3-5).
+- A RESTART_ACK during the link-up pass ends the restart before the repeat.
+  The pass marks nothing, because ``link_cut`` is loaded clear when the link
+  falls during the restart, and no exchange of the engine has sent a frame
+  since the core reset (section 6.5).
+- An ACK that crosses the link reset is ignored while the restart is
+  pending, as every received ACK is.
+- BB_SC recovery is unchanged. The rule acts only on a link reset, so a
+  RESTART or RESTART_ACK lost without one (a CRC error, or an SOF that the
+  receiver missed) still waits for ``XCHG_TIMEOUT``. The partner answers
+  that RESTART at once, since no link reset came between.
+
+The hold leaves one case open. A RESTART_ACK that the partner issued before
+its own link went down waits behind the rest of a data frame that the link
+reset cut at the partner, which its transmitter drops at one word per link
+cycle after link-up too (up to 520 words, 783 core cycles, section 6.5). If
+it reaches the engine after the pass, the repeat has left, and the old
+RESTART_ACK then ends the restart. The engine's first data frames follow the
+repeat in link order. The partner has seen a link reset since its answer,
+so it takes the repeat as new. It waits for its receive buffers, commits the
+data frames that are already there, clears the incoming state of all 256
+lines and drops its queued final ACKs and ACK frames. With the pass at
+259 + 12 *N* cycles, this needs more than about 170 words of the cut frame
+left at link-up at *N* = 0 and 420 words at *N* = 32.
+
+The cost falls on the engine's exchanges that had a frame committed before
+that clear. The partner takes the next frame of such an exchange as a new
+exchange, and its early ACK with commit pointer 0 gives a resend from
+``o_acked`` in the next round, so the partner writes the erased frames twice.
+An exchange that was whole at the clear had its completion issued, and its
+final ACK is dropped, so it is resent after ``XCHG_TIMEOUT``, and the
+partner writes it twice and completes it twice. Each such exchange costs one
+retry. At ``RETRY_LIMIT`` 1 each ends with status RETRY_LIMIT, although the
+partner may have written and completed it. An exchange whose ``o_acked`` an
+early ACK had moved past an erased frame before the clear never sends that
+frame again, and ends with status RETRY_LIMIT after its last round.
+
+A repeat that the partner takes as new (after a cut or a late RESTART_ACK)
+costs the partner's own open outgoing exchanges one retry each, as its first
+clear did. The clear resends each waiting exchange in a new round and gives
+``o_gap`` to each exchange still being sent that has a retry left, and an
+exchange whose job is still queued is sent from frame 0 by that job at no
+cost. With the link-up pass of the same link reset, an exchange of the
+partner loses at most two retries to each link reset during the restart,
+besides the one of its first clear. At ``RETRY_LIMIT`` 1 no resend is
+possible. The second clear ends every waiting exchange of the partner with
+status RETRY_LIMIT, even where the engine has written and completed it, and
+an exchange still being sent gets no ``o_gap`` and ends at its timeout unless
+its final ACK arrives. At ``RETRY_LIMIT`` 15, the largest value, an exchange
+has rounds 0 to 14, and one link reset during the restart takes at most
+three of its 14 retries. The engine's own restart has no retry limit, and
+the repeat costs its exchanges nothing while none of them has sent a frame.
+
 7. Outgoing exchanges
 =====================
 
@@ -1683,3 +1864,163 @@ alone. No spare cell may be missing from the listing or added to it. The
 check runs among the checks of the routed design, and ``make
 spare_check_bad`` must see it fail on one cell moved by one site in a copy
 of the database.
+
+16. Engineering change of release 1.4
+=====================================
+
+16.1 Form
+---------
+
+Release 1.3 (commit de5f539, tag v1.3) is frozen. Its RTL, testbench,
+reference model, design file, scripts and locked limits stay as they are, so
+that make rebuilds its final database. The restart rule of section 6.7 enters
+as a metal-only ECO on that database, made on its spare cells (section 15).
+The RTL change is a patch in ``eco/`` that make applies to a copy under
+``build/eco/``, and the copy is synthesized as the reference of the ECO's
+equivalence check. The gate-level patch is ``eco/spare_patch.txt``. The ECO
+has its own sign-off configuration (``signoff/mle_eco.toml``) with the limits
+of the block and a frozen table that holds the ports, pins, pin order,
+outline, placement, base layers and clock tree of release 1.3.
+
+The ECO starts from release 1.3's final database as make rebuilds it, and
+only if the checksums of that DEF and netlist equal those of release 1.3's
+release run (``eco/release_1_3.sha256``). No cell is added, removed, resized
+or moved. An antenna violation on a new wire is mended in metal by a layer
+change near the gate, and a hold miss only by a spare delay cell, because a
+metal-only change can add no diode or buffer.
+
+16.2 Logic of the change
+------------------------
+
+The RTL change touches ``mle_rtx`` alone. The registers whose next state
+changes are given below.
+
+==================  =====  ===================================================
+Register            Bits   Change
+==================  =====  ===================================================
+``restart_sent``        1  also cleared by ``link_fall`` during the restart
+``restart_relink``      1  new (section 6.7)
+``ctlf_valid``          1  through ``send_restart``, held by the new term
+``ctlf_kind``           1  the same
+``restart_stamp``       8  the same
+==================  =====  ===================================================
+
+Let *s* be the synchronized link state (``link_up_core``), *q* its copy one
+cycle later (``link_up_seen``), *p* ``restart_pending``, *t*
+``restart_sent``, *r* ``restart_relink`` and *n* the next state of
+``restart_sent`` in release 1.3 (net ``_29349_``). ``link_fall`` is
+(NOT *s*) AND *q*, and the link-up pass is busy when
+*b* = (NOT *q*) OR ``pend_linkup`` OR (``mode[0]`` AND NOT ``mode[1]``).
+The first term holds the repeat in the cycle of the link-up edge, before
+``pend_linkup`` is set. The new next
+states are
+
+   ``restart_sent``: (*n* AND *s*) OR (*n* AND NAND(*p*, *q*))
+
+   ``restart_relink``: *t* ? NOR(*s*, NAND(*p*, *q*)) : *r*
+
+In the netlist ``send_restart`` is blocked by the OR gate ``_32934_``
+(``or4b_1``), whose input B took NOT *s* (``net4026``). It now takes
+(NOT *s*) OR (*r* AND *b*), so ``send_restart``, and with it the next states
+of ``ctlf_valid``, ``ctlf_kind`` and ``restart_stamp``, gains the factor
+NOT (*r* AND *b*). The clearing term needs no priority against
+``send_restart``, which requires *s* while ``link_fall`` requires NOT *s*.
+The patch takes *s* from ``net4028``, the D net of ``link_up_seen``, and NOT
+*s* from ``net4026``. Both carry ``u_rtx.u_link_sync.stable[0]`` through the
+inverters ``rebuffer4033`` and ``rebuffer4035``, and the synchronizer's flop
+stands about 430 um from the patch.
+
+16.3 Gate-level patch
+---------------------
+
+The patch takes eight cells of control cluster 225, in the north band of
+``u_rtx`` (section 15.3), and reconnects the pins ``D`` of
+``u_rtx.restart_sent$_DFFE_PP0P_`` and ``B`` of ``_32934_``. The cells are
+given below. The distance is the largest, over the cell's pins, from the
+cell's centre to the centre of the nearest function cell on the net that the
+pin joins, against the reach of section 15.3.
+
+=====================  =============  ===============================  ==========================  =========  =====
+Spare (cluster 225)    Master         Inputs                           Output                      Dist. um   Reach
+=====================  =============  ===============================  ==========================  =========  =====
+``nand2_0``            ``nand2_1``    ``restart_pending``,             ``eco_restart_held_n``       63.0      150
+                                      ``link_up_seen``
+``a22o_0``             ``a22o_1``     ``_29349_`` (A1, B1),            ``eco_restart_sent_d``       76.8      150
+                                      ``net4028``,
+                                      ``eco_restart_held_n``
+``nor2_0``             ``nor2_2``     ``net4028``,                     ``eco_restart_fall``         63.5      150
+                                      ``eco_restart_held_n``
+``mux2_0``             ``mux2_1``     A0 ``restart_relink``,           ``eco_restart_relink_d``     48.6      150
+                                      A1 ``eco_restart_fall``,
+                                      S ``restart_sent``
+``sdfrtp_0``           ``sdfrtp_1``   D ``eco_restart_relink_d``,      ``restart_relink``           64.7      300
+                                      RESET_B ``net10212``
+``a21oi_0``            ``a21oi_2``    ``mode[0]``, ``_02307_``,        ``eco_linkup_idle``         131.0      150
+                                      ``pend_linkup``
+``nand2_1``            ``nand2_1``    ``eco_linkup_idle``,             ``eco_linkup_busy``          64.3      150
+                                      ``link_up_seen``
+``a22o_1``             ``a22o_1``     ``restart_relink``,              ``eco_restart_link_down``    58.7      150
+                                      ``eco_linkup_busy``,
+                                      ``net4026``, ``spare_c225_hi``
+=====================  =============  ===============================  ==========================  =========  =====
+
+The spare names are given without their prefix ``spare_c225_``.
+``_02307_`` is ``mode[1]`` inverted, ``nand2_1`` gives *b* from the
+``a21oi_2``'s NOT (``pend_linkup`` OR (``mode[0]`` AND NOT ``mode[1]``)) and
+``link_up_seen``, and ``spare_c225_hi`` ties the second
+AND of ``a22o_1`` to pass ``net4026``. The flop's output net keeps its name
+``spare_c225_sdfrtp_0_scan_q``. ``eco_restart_sent_d`` drives ``D`` of
+``restart_sent`` in place of ``_29349_``, and ``eco_restart_link_down`` drives
+``B`` of ``_32934_`` in place of ``net4026``.
+
+The spare flop takes ``D`` from the mux, and its ``RESET_B`` moves from the
+cluster's tie-high net to the core reset net ``net10212``, which adds a
+recovery and removal check. ``CLK``, ``SCE`` and ``SCD`` stay as they are,
+and ``Q`` still feeds the next scan input, so its chain stays whole with the
+length of section 15.6. A used spare flop changes what its chain captures,
+so the scan patterns must be generated again.
+
+The output wires of the patch are given below, as the half-perimeter of the
+pins' cells, against the reach at which the driver meets the 1.0 ns
+transition limit (section 15.3).
+
+==============================  =============  =========  ========
+Output net                      Driver         Wire um    Reach um
+==============================  =============  =========  ========
+``eco_restart_held_n``          ``nand2_1``          5.5       251
+``eco_restart_sent_d``          ``a22o_1``          72.7       265
+``eco_restart_fall``            ``nor2_2``          14.7       226
+``eco_restart_relink_d``        ``mux2_1``          17.9       291
+``spare_c225_sdfrtp_0_scan_q``  ``sdfrtp_1``        52.8       311
+``eco_linkup_idle``             ``a21oi_2``         12.4       202
+``eco_linkup_busy``             ``nand2_1``          6.9       251
+``eco_restart_link_down``       ``a22o_1``          58.9       265
+==============================  =============  =========  ========
+
+Every wire is well inside its reach, so no buffer, inverter or delay cell is
+needed. The nets that gain a load keep their drivers. The longest of them
+are ``_02307_`` (an ``inv_1``, 208 um once the ``a21oi_2`` joins it),
+``mode[0]`` (173 um) and ``restart_pending`` (151 um, unchanged), and their
+transitions are taken from the sign-off on the extracted wires.
+
+The used spares and the tie nets that they leave lose their ``dont_touch``
+mark for the reconnection (section 15.5), and the tie nets get it back,
+since they still tie the cluster's unused spares. The spare check then holds
+every other spare to the listing and the eight used cells to their place and
+the nets of the patch (section 15.7).
+
+16.4 Layout
+-----------
+
+Only the nets that the patch reconnects are routed again, on met1 to met3
+with li1 for pin access. The router works in a session where every other
+net is held as special wiring, so no other net's wiring changes, and met4,
+met5, via3 and via4 keep the masks of release 1.3. The changed nets are the
+seven new nets between the spares, the eleven existing nets that gain or
+move a load (``_29349_``, ``restart_sent``, ``restart_pending``,
+``link_up_seen``, ``net4028``, ``net4026``, ``pend_linkup``, ``mode[0]``,
+``_02307_``, ``net10212`` and the spare flop's output net) and the two tie
+nets of cluster 225. No neighbour is moved, so the estimate of rerouted nets
+is these 20, which is the ECO's target. The figures of the ECO run (timing,
+antennas, the rerouted nets and the sign-off) are given in the ECO record of
+release 1.4.
