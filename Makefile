@@ -872,16 +872,18 @@ $(VIEWS_OUT)/mle_pins.txt: $(VIEW_FLOW)/final.def flow/views/pins.py
 	python3 flow/views/pins.py order $< $@
 
 # Every spare cell with its master, place and orientation, for the chip
-# team's metal-only changes, and whether a change has used it (SPARE_USED, as
-# for the spare check). SPARE_VIEW_DEF can name an earlier stage's DEF, since
-# the cells are fixed from the floorplan on.
-SPARE_VIEW_DEF ?= $(VIEW_FLOW)/final.def
+# team's metal-only changes, and whether a change has used it. The views
+# come from the ECO's database, so the ECO's list marks the used spares.
+# SPARE_VIEW_DEF can name an earlier stage's DEF, since the cells are fixed
+# from the floorplan on.
+SPARE_VIEW_DEF  ?= $(VIEW_FLOW)/final.def
+SPARE_VIEW_USED ?= eco/spare_patch.txt
 
 spare_view: $(VIEWS_OUT)/mle_spare_cells.txt
 
-$(VIEWS_OUT)/mle_spare_cells.txt: $(SPARE_VIEW_DEF) flow/views/spare_cells.py $(SPARE_USED)
+$(VIEWS_OUT)/mle_spare_cells.txt: $(SPARE_VIEW_DEF) flow/views/spare_cells.py $(SPARE_VIEW_USED)
 	@mkdir -p $(@D)
-	python3 flow/views/spare_cells.py $< $@ $(SPARE_USED)
+	python3 flow/views/spare_cells.py $< $@ $(SPARE_VIEW_USED)
 
 # The committed copies of the text views, renewed after a change of layout
 # or constraints
