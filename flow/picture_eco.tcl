@@ -42,22 +42,24 @@ foreach net [lsort -unique $nets] {
     select -type Net -name $net -highlight 1
 }
 
-# Area: the changed nets' wiring with a margin
+# Area: the cells on the changed nets, leaving out the reset net's far pins
 set xmin 1e12
 set ymin 1e12
 set xmax 0
 set ymax 0
 foreach net_name [lsort -unique $nets] {
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    set xmin [expr {min($xmin, [$box xMin])}]
-    set ymin [expr {min($ymin, [$box yMin])}]
-    set xmax [expr {max($xmax, [$box xMax])}]
-    set ymax [expr {max($ymax, [$box yMax])}]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set xmin [expr {min($xmin, [$box xMin])}]
+        set ymin [expr {min($ymin, [$box yMin])}]
+        set xmax [expr {max($xmax, [$box xMax])}]
+        set ymax [expr {max($ymax, [$box yMax])}]
+    }
 }
 set margin [expr {15 * $dbu}]
 save_image -area [list [expr {($xmin - $margin) / double($dbu)}] [expr {($ymin - $margin) / double($dbu)}] \
                        [expr {($xmax + $margin) / double($dbu)}] [expr {($ymax + $margin) / double($dbu)}]] \
-    -resolution 0.08 $::env(PNG)
+    -resolution 0.2 $::env(PNG)
 exit
