@@ -1920,22 +1920,24 @@ states are
    ``restart_relink``: *t* ? NOR(*s*, NAND(*p*, *q*)) : *r*
 
 In the netlist ``send_restart`` is blocked by the OR gate ``_32934_``
-(``or4b_1``), whose input B took NOT *s* (``net4026``). It now takes
-(NOT *s*) OR (*r* AND *b*), so ``send_restart``, and with it the next states
-of ``ctlf_valid``, ``ctlf_kind`` and ``restart_stamp``, gains the factor
-NOT (*r* AND *b*). The clearing term needs no priority against
+(``or4b_1``), whose input A took *t*. It now takes *t* OR (*r* AND *b*), so
+``send_restart``, and with it the next states of ``ctlf_valid``,
+``ctlf_kind`` and ``restart_stamp``, gains the factor NOT (*r* AND *b*).
+Input B, which takes NOT *s* (``net4026``), was the first choice, but that
+net runs 430 um on met3 and met4 to the synchronizer, and routing it again
+would have changed the met4 and via3 masks. The clearing term needs no priority against
 ``send_restart``, which requires *s* while ``link_fall`` requires NOT *s*.
-The patch takes *s* from ``net4028``, the D net of ``link_up_seen``, and NOT
-*s* from ``net4026``. Both carry ``u_rtx.u_link_sync.stable[0]`` through the
-inverters ``rebuffer4033`` and ``rebuffer4035``, and the synchronizer's flop
-stands about 430 um from the patch.
+The patch takes *s* from ``net4028``, the D net of ``link_up_seen``, which
+carries ``u_rtx.u_link_sync.stable[0]`` through the inverters
+``rebuffer4033`` and ``rebuffer4035``. The synchronizer's flop stands about
+430 um from the patch.
 
 16.3 Gate-level patch
 ---------------------
 
 The patch takes eight cells of control cluster 225, in the north band of
 ``u_rtx`` (section 15.3), and reconnects the pins ``D`` of
-``u_rtx.restart_sent$_DFFE_PP0P_`` and ``B`` of ``_32934_``. The cells are
+``u_rtx.restart_sent$_DFFE_PP0P_`` and ``A`` of ``_32934_``. The cells are
 given below. The distance is the largest, over the cell's pins, from the
 cell's centre to the centre of the nearest function cell on the net that the
 pin joins, against the reach of section 15.3.
@@ -1959,19 +1961,20 @@ Spare (cluster 225)    Master         Inputs                           Output   
                                       ``pend_linkup``
 ``nand2_1``            ``nand2_1``    ``eco_linkup_idle``,             ``eco_linkup_busy``          64.3      150
                                       ``link_up_seen``
-``a22o_1``             ``a22o_1``     ``restart_relink``,              ``eco_restart_link_down``    58.7      150
+``a22o_1``             ``a22o_1``     ``restart_relink``,              ``eco_restart_blocked``      64.3      150
                                       ``eco_linkup_busy``,
-                                      ``net4026``, ``spare_c225_hi``
+                                      ``restart_sent``,
+                                      ``spare_c225_hi``
 =====================  =============  ===============================  ==========================  =========  =====
 
 The spare names are given without their prefix ``spare_c225_``.
 ``_02307_`` is ``mode[1]`` inverted, ``nand2_1`` gives *b* from the
 ``a21oi_2``'s NOT (``pend_linkup`` OR (``mode[0]`` AND NOT ``mode[1]``)) and
 ``link_up_seen``, and ``spare_c225_hi`` ties the second
-AND of ``a22o_1`` to pass ``net4026``. The flop's output net keeps its name
+AND of ``a22o_1`` to pass ``restart_sent``. The flop's output net keeps its name
 ``spare_c225_sdfrtp_0_scan_q``. ``eco_restart_sent_d`` drives ``D`` of
-``restart_sent`` in place of ``_29349_``, and ``eco_restart_link_down`` drives
-``B`` of ``_32934_`` in place of ``net4026``.
+``restart_sent`` in place of ``_29349_``, and ``eco_restart_blocked`` drives
+``A`` of ``_32934_`` in place of ``restart_sent``.
 
 The spare flop takes ``D`` from the mux, and its ``RESET_B`` moves from the
 cluster's tie-high net to the core reset net ``net10212``, which adds a
@@ -1994,7 +1997,7 @@ Output net                      Driver         Wire um    Reach um
 ``spare_c225_sdfrtp_0_scan_q``  ``sdfrtp_1``        52.8       311
 ``eco_linkup_idle``             ``a21oi_2``         12.4       202
 ``eco_linkup_busy``             ``nand2_1``          6.9       251
-``eco_restart_link_down``       ``a22o_1``          58.9       265
+``eco_restart_blocked``         ``a22o_1``          58.9       265
 ==============================  =============  =========  ========
 
 Every wire is well inside its reach, so no buffer, inverter or delay cell is
@@ -2016,11 +2019,12 @@ Only the nets that the patch reconnects are routed again, on met1 to met3
 with li1 for pin access. The router works in a session where every other
 net is held as special wiring, so no other net's wiring changes, and met4,
 met5, via3 and via4 keep the masks of release 1.3. The changed nets are the
-seven new nets between the spares, the eleven existing nets that gain or
+seven new nets between the spares, the ten existing nets that gain or
 move a load (``_29349_``, ``restart_sent``, ``restart_pending``,
-``link_up_seen``, ``net4028``, ``net4026``, ``pend_linkup``, ``mode[0]``,
-``_02307_``, ``net10212`` and the spare flop's output net) and the two tie
-nets of cluster 225. No neighbour is moved, so the estimate of rerouted nets
-is these 20, which is the ECO's target. The figures of the ECO run (timing,
+``link_up_seen``, ``net4028``, ``pend_linkup``, ``mode[0]``, ``_02307_``,
+``net10212`` and the spare flop's output net) and the two tie nets of
+cluster 225. None of them had wiring on met4 in release 1.3. No neighbour is
+moved, so the estimate of rerouted nets is these 19, which is the ECO's
+target. The figures of the ECO run (timing,
 antennas, the rerouted nets and the sign-off) are given in the ECO record of
 release 1.4.

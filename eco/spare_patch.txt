@@ -36,7 +36,7 @@ spare_c225_nand2_1                  B        u_rtx.link_up_seen
 spare_c225_nand2_1                  Y        eco_linkup_busy
 spare_c225_a22o_1                   A1       spare_c225_sdfrtp_0_scan_q
 spare_c225_a22o_1                   A2       eco_linkup_busy
-spare_c225_a22o_1                   B1       net4026
+spare_c225_a22o_1                   B1       u_rtx.restart_sent
 spare_c225_a22o_1                   B2       spare_c225_hi
-spare_c225_a22o_1                   X        eco_restart_link_down
-_32934_                             B        eco_restart_link_down
+spare_c225_a22o_1                   X        eco_restart_blocked
+_32934_                             A        eco_restart_blocked

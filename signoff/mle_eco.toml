@@ -23,15 +23,16 @@ gds   = "build/eco/flow/final.gds"
 # The ECO starts from release 1.3's final database as make rebuilds it from
 # the frozen scripts. It reconnects eight spare cells of cluster 225 and
 # adds, removes, resizes and moves no cell (specification, section 16). The
-# wiring of every metal and via layer is held, except that of the twenty
-# nets that the patch reconnects, which are routed again on li1 to met3:
+# wiring of every metal and via layer is held, except that of the nineteen
+# nets that the patch reconnects, which are routed again on met1 to met3
+# with li1 for pin access:
 #   eco_*                          the seven new nets between the used spares
 #   _29349_                        restart_sent's old next state, now into the AND-OR spare
-#   u_rtx.restart_sent             a new load, the relink register's select
+#   u_rtx.restart_sent             new loads (the relink register's select and the new AND-OR);
+#                                  send_restart's OR gate now takes the AND-OR's output
 #   u_rtx.restart_pending          a new load on the NAND spare
 #   u_rtx.link_up_seen             a new load on the NAND spare
-#   net4028, net4026               the synchronized link state and its complement, new loads;
-#                                  net4026 leaves send_restart's OR gate to the new AND-OR spare
+#   net4028                        the synchronized link state, new loads
 #   u_rtx.pend_linkup, u_rtx.mode[0], _02307_
 #                                  the link-up pass state (_02307_ is mode[1] inverted), new loads
 #   net10212                       a core reset net, which the spare flop's reset now joins
@@ -42,9 +43,9 @@ start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 except = ["eco_*", "_29349_", "u_rtx.restart_sent", "u_rtx.restart_pending", "u_rtx.link_up_seen", "net4028",
-          "net4026", "u_rtx.pend_linkup", "u_rtx.mode[0]", "_02307_", "net10212", "spare_c225_sdfrtp_0_scan_q",
+          "u_rtx.pend_linkup", "u_rtx.mode[0]", "_02307_", "net10212", "spare_c225_sdfrtp_0_scan_q",
           "spare_c225_lo", "spare_c225_hi"]
-reason = "release 1.3 is frozen, and the restart rule of release 1.4 joins its routed database as a metal-only ECO on eight spare cells of cluster 225; the excepted nets are the twenty that the patch reconnects (seven new, eleven that gain or move a load, and the cluster's two tie nets), routed again on li1 to met3 while every other net keeps its wiring"
+reason = "release 1.3 is frozen, and the restart rule of release 1.4 joins its routed database as a metal-only ECO on eight spare cells of cluster 225; the excepted nets are the nineteen that the patch reconnects (seven new, ten that gain or move a load, and the cluster's two tie nets), routed again on met1 to met3 while every other net keeps its wiring"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -197,7 +198,7 @@ built     = "build/views/*.txt"
 # ----------------------------------------------------------------------------
 
 # A metal-only change adds, removes, resizes and moves no cell. The
-# specification's estimate of rerouted nets (section 16.4) is the twenty
+# specification's estimate of rerouted nets (section 16.4) is the nineteen
 # nets that the patch reconnects, since the router holds every other net's
 # wiring.
 [[goal]]
@@ -218,7 +219,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 19
 
 # Total power and the clock network's share on the workload run, as for
 # release 1.3, which read 127.47 and 29.19 mW.
