@@ -121,3 +121,10 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
 .PHONY: eco_layout eco_final
 eco_layout: $(ECO_WORK)/eco.odb
 eco_final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+
+# ------------------------------------------------------------------------------
+# Masks that the ECO changes
+# ------------------------------------------------------------------------------
+.PHONY: eco_masks
+eco_masks: $(FLOW_OUT)/final.gds $(ECO_FLOW)/final.gds
+	$(PYTHON_EXE) flow/gds_layers.py $(FLOW_OUT)/final.gds $(ECO_FLOW)/final.gds | tee $(ECO_BUILD)/masks.txt
