@@ -199,6 +199,22 @@ gen_wrap short_resets:
 	grep -E 'PHASE|ERROR|BENCH|indices' $(LONG_OUT)/run.log | tail -12; \
 	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
 
+# The late RESTART_ACK of the restart rule of release 1.4, on the ECO's
+# patched copy (specification, section 6.7). It fails until that case is
+# closed, and stays in as a listed miss.
+.PHONY: restart_late_ack
+
+LONG_SEED_restart_late_ack := 13
+ECO_LONG_COPY              := $(BUILD)/eco
+
+restart_late_ack: $(ECO_LONG_COPY)/design.json
+	rm -rf $(LONG_OUT)
+	mkdir -p $(LONG_OUT)
+	@timeout 600 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(RTL:%=$(ECO_LONG_COPY)/%) $(BENCH_SOURCES:%=$(ECO_LONG_COPY)/%) \
+	    +test=$@ +seed=$(LONG_SEED_$@) +period_ns=12.5 > $(LONG_OUT)/run.log 2>&1; \
+	grep -E 'PHASE|ERROR|BENCH' $(LONG_OUT)/run.log | tail -12; \
+	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
+
 # The changed copy is synthesized and proved against the RTL from reset.
 MUTANT_OUT := $(BUILD)/mutant_equiv
 

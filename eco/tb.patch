@@ -1,32 +1,81 @@
 diff --git a/tb/mle_partner.sv b/tb/mle_partner.sv
-index 801ea20..3200092 100644
+index 801ea20..f626939 100644
 --- a/tb/mle_partner.sv
 +++ b/tb/mle_partner.sv
-@@ -55,6 +55,7 @@ module mle_partner (
+@@ -55,6 +55,9 @@ module mle_partner (
      // Protocol corner knobs
      // ------------------------------------------------------------------------
      int restart_ack_delay;      // link cycles
 +    int restart_hold;           // link cycles from link-up to the own RESTART, once
++    bit answer_at_issue;        // RESTART_ACK counts as given when issued
++    bit drain_cut_frame;        // rest of a cut frame drained after link-up
      int repeat_restart;
      int lr_after_lrr;
      int fixed_index = -1;       // new exchanges on this index alone
-@@ -94,6 +95,7 @@ module mle_partner (
+@@ -94,6 +97,8 @@ module mle_partner (
      int restarts_received;
      int restarts_answered;
      int restart_repeats;
 +    int restart_clears;
++    int restart_acks_issued;
      int restart_acks_dropped;
      int acks_ignored;
      int error_acks_ignored;
-@@ -295,6 +297,7 @@ module mle_partner (
+@@ -295,6 +300,8 @@ module mle_partner (
      bit          restart_waiting;
      bit          restart_unanswered;
      longint      restart_stamp;
 +    longint      restart_release;
++    int          drain_words;
  
      // RESTARTs from the partner
      bit          clear_pending;
-@@ -499,6 +502,7 @@ module mle_partner (
+@@ -388,6 +395,7 @@ module mle_partner (
+         requests.delete();
+         writes.delete();
+         buffers_busy   = 0;
++        drain_words    = 0;
+         restart_needed = 1'b1;
+         restart_waiting = 1'b0;
+         restart_unanswered = 1'b1;
+@@ -395,6 +403,23 @@ module mle_partner (
+         link_state = DOWN;
+     endtask
+ 
++    // A RESTART_ACK that falls due is issued at once.
++    function automatic void issue_answer();
++        if (answer_cycle >= 0)
++            answer_cycle = cycle;
++    endfunction
++
++    function automatic bit answer_queued();
++        foreach (control_frames[i])
++            if (control_frames[i] == 1)
++                return 1'b1;
++        return 1'b0;
++    endfunction
++
++    function automatic int words_left();
++        return tx_words.size();
++    endfunction
++
+     task automatic link_down(input int cycles);
+         sync_low_cycles = cycles;
+         begin_link_reset();
+@@ -431,6 +456,8 @@ module mle_partner (
+         answer_pending  = 1'b0;
+         reset_pending   = 1'b0;
+         reset_since_answer = 1'b1;
++        if (drain_cut_frame)
++            drain_words += tx_words.size();
+         tx_words.delete();
+         tx_last_max     = 1'b0;
+         rx_last_max     = 1'b0;
+@@ -496,9 +523,11 @@ module mle_partner (
+         begin_link_reset();
+         credit          = 0;
+         buffers_busy    = 0;
++        drain_words     = 0;
          restart_needed  = 1'b0;
          restart_waiting = 1'b0;
          restart_unanswered = 1'b0;
@@ -34,7 +83,7 @@ index 801ea20..3200092 100644
          drop_index      = -1;
          drop_cycle      = -1;
          recover_cycle   = -1;
-@@ -865,6 +869,7 @@ module mle_partner (
+@@ -865,6 +894,7 @@ module mle_partner (
              restart_repeats++;
              answer_cycle = cycle + longint'(restart_ack_delay);
          end else begin
@@ -42,7 +91,30 @@ index 801ea20..3200092 100644
              clear_pending = 1'b1;
          end
      endfunction
-@@ -1426,13 +1431,19 @@ module mle_partner (
+@@ -1201,7 +1231,7 @@ module mle_partner (
+             restarts_sent++;
+             restart_waiting = restart_unanswered;
+             restart_stamp   = cycle;
+-        end else begin
++        end else if (!answer_at_issue) begin
+             restart_answered();
+         end
+     endfunction
+@@ -1348,6 +1378,13 @@ module mle_partner (
+         if (answer_pending || reset_pending)
+             return {K_FIRST, OS_IDLE};
+ 
++        // rest of a frame cut by the link reset
++        if (drain_words > 0) begin
++            drain_words--;
++            gap_count++;
++            return {K_FIRST, OS_IDLE};
++        end
++
+         if (tx_words.size() != 0) begin
+             logic [35:0] word;
+ 
+@@ -1426,13 +1463,19 @@ module mle_partner (
          gap_count          = 0;
          tx_starved         = 1'b1;
          resend_open();
@@ -63,7 +135,7 @@ index 801ea20..3200092 100644
          end
      endfunction
  
-@@ -1497,6 +1508,13 @@ module mle_partner (
+@@ -1497,6 +1540,13 @@ module mle_partner (
              credit_wait = 0;
          end
  
@@ -77,11 +149,37 @@ index 801ea20..3200092 100644
          // restart without an answer
          if (link_state == UP && restart_waiting && cycle - restart_stamp >= longint'(timeout_cycles)) begin
              restart_waiting = 1'b0;
+@@ -1527,6 +1577,9 @@ module mle_partner (
+         if (answer_cycle >= 0 && cycle >= answer_cycle) begin
+             answer_cycle = -1;
+             control_frames.push_back(1);
++            restart_acks_issued++;
++            if (answer_at_issue)
++                restart_answered();
+         end
+ 
+         if ((cycle & 63) == 0)
 diff --git a/tb/mle_tb.sv b/tb/mle_tb.sv
-index 112bef7..111c2fa 100644
+index 112bef7..8514705 100644
 --- a/tb/mle_tb.sv
 +++ b/tb/mle_tb.sv
-@@ -882,6 +882,17 @@ module mle_tb;
+@@ -851,6 +851,15 @@ module mle_tb;
+     int          core_reset_link_cycles = 0;
+     int          engine_aborts = 0;
+ 
++    // link-ups at the core during the engine's restart
++    localparam int RELINK_MIN = 256;
++    localparam int RELINK_MAX = 1024;
++    bit          restart_open = 1'b1;
++    int          restart_ups = 0;
++    longint      relink_up = -1;
++    bit          relink_used = 1'b0;
++    int          relink_repeats = 0;
++
+     // last data frame of the engine, and one barred after a link reset
+     logic [15:0] last_tx_ox_id = '0;
+     int          last_tx_seq = -1;
+@@ -882,6 +891,17 @@ module mle_tb;
      longint      round_sof[logic [19:0]];
      int          last_round[logic [15:0]];
  
@@ -99,7 +197,69 @@ index 112bef7..111c2fa 100644
      initial begin
          for (int dir = 0; dir < 2; dir++) begin
              frame_open[dir] = 1'b0;
-@@ -957,6 +968,7 @@ module mle_tb;
+@@ -898,6 +918,8 @@ module mle_tb;
+     // counts whole ticks, so one interval may fall short by up to a tick,
+     // but two in a row may not. A link reset starts the count again, and
+     // 100 cycles are allowed for a RESTART held behind another frame.
++    // A link-up at the core after a link reset during the restart allows
++    // one repeat sooner, after the link-up pass.
+     function automatic void check_restart_interval(input longint sof);
+         int     count;
+         longint one;
+@@ -907,6 +929,9 @@ module mle_tb;
+         count = engine_restart_cycles.size();
+         one = longint'(xchg_timeout_now - 1) * 1024 - 100;
+         two = longint'(2 * xchg_timeout_now - 1) * 1024 - 100;
++        if (((count >= 2 && sof - engine_restart_cycles[count - 2] < one) ||
++             (count >= 3 && sof - engine_restart_cycles[count - 3] < two)) && relink_repeat(sof))
++            return;
+         if (count >= 2 && sof - engine_restart_cycles[count - 2] < one)
+             fail($sformatf("engine repeated its RESTART after %0d cycles with XCHG_TIMEOUT %0d",
+                            sof - engine_restart_cycles[count - 2], xchg_timeout_now));
+@@ -915,6 +940,42 @@ module mle_tb;
+                            sof - engine_restart_cycles[count - 3], xchg_timeout_now));
+     endfunction
+ 
++    // The engine had a RESTART loaded if the link was up at the core earlier
++    // in the restart. The link-up is rebuilt from the ports, so a link reset
++    // before the engine loaded its RESTART is let through too.
++    function automatic void note_restart_link_up();
++        if (!restart_open)
++            return;
++        if (restart_ups > 0) begin
++            relink_up   = core_cycle;
++            relink_used = 1'b0;
++        end
++        restart_ups++;
++    endfunction
++
++    function automatic void open_restart();
++        restart_open = 1'b1;
++        restart_ups  = 0;
++        relink_up    = -1;
++        relink_used  = 1'b0;
++    endfunction
++
++    function automatic bit relink_repeat(input longint sof);
++        if (relink_up < 0 || relink_used || sof < relink_up || sof - relink_up > RELINK_MAX)
++            return 1'b0;
++        relink_used = 1'b1;
++        if (sof - relink_up < RELINK_MIN) begin
++            fail($sformatf("engine repeated its RESTART %0d cycles after the link came up at the core, before the link-up pass ended",
++                           sof - relink_up));
++            return 1'b1;
++        end
++        relink_repeats++;
++        engine_restart_cycles.delete();
++        engine_restart_cycles.push_back(sof);
++        note($sformatf("engine repeated its RESTART %0d cycles after the link came up at the core", sof - relink_up));
++        return 1'b1;
++    endfunction
++
+     function automatic void link_word(input int dir, input logic [31:0] data, input logic [3:0] k);
+         if (dir == 0 && k == 4'b1000 && (data == 32'hBC49_BF49 || data == 32'hBC35_BF49))
+             engine_restart_cycles.delete();
+@@ -957,6 +1018,7 @@ module mle_tb;
                  note_round();
              if (dir == 0 && cut_watch && frame_words[0] == 6 + cut_words)
                  watch_cut();
@@ -107,7 +267,7 @@ index 112bef7..111c2fa 100644
          end
      endfunction
  
-@@ -973,6 +985,26 @@ module mle_tb;
+@@ -973,6 +1035,26 @@ module mle_tb;
              last_round[ox_id] = round;
      endfunction
  
@@ -134,7 +294,27 @@ index 112bef7..111c2fa 100644
      // A cut_seq of -1 cuts the exchange's last frame.
      function automatic void watch_cut();
          if (frame_header[0][0][31:24] != 8'h01 || int'(frame_header[0][5][31:16]) != cut_slot ||
-@@ -1049,10 +1081,14 @@ module mle_tb;
+@@ -985,13 +1067,17 @@ module mle_tb;
+         cut_ox_id = frame_header[0][4][31:16];
+     endfunction
+ 
+-    always @(posedge clk_core) begin : link_up_watch
++    // The engine's synchronizer is reset at once, so a core reset shorter
++    // than a cycle clears the link-up too.
++    always @(posedge clk_core or negedge rst_core_n) begin : link_up_watch
+         if (!rst_core_n) begin
+             up_sync[0] = 1'b0;
+             up_sync[1] = 1'b0;
+         end else begin
+-            if (up_sync[0] && !up_sync[1])
++            if (up_sync[0] && !up_sync[1]) begin
+                 link_up_cycles.push_back(core_cycle);
++                note_restart_link_up();
++            end
+             up_sync[1] = up_sync[0];
+             up_sync[0] = up_link;
+         end
+@@ -1049,10 +1135,14 @@ module mle_tb;
                          last_tx_seq   = int'(seq_cnt);
                          last_tx_round = int'(seq_id);
                      end
@@ -150,7 +330,60 @@ index 112bef7..111c2fa 100644
                          tx_frames_sent[ox_id] = (tx_frames_sent.exists(ox_id) ? tx_frames_sent[ox_id] : 32'h0) |
                                                  (32'h1 << seq_cnt);
                      end
-@@ -2887,7 +2923,7 @@ module mle_tb;
+@@ -1088,6 +1178,7 @@ module mle_tb;
+                 final_ack_cycle[ox_id] = core_cycle;
+             if (good_end && r_ctl == 8'hC9) begin
+                 restart_wait = 1'b0;
++                restart_open = 1'b0;
+                 restart_ack_cycles.push_back(core_cycle);
+             end
+             if (good_end && r_ctl == 8'hC8)
+@@ -1439,6 +1530,7 @@ module mle_tb;
+         final_ack_cycle.delete();
+         early_acks.delete();
+         restart_wait = 1'b1;
++        open_restart();
+         model.dut_core_reset();
+         wait_cycles(cycles);
+         foreach (partner_jobs[i])
+@@ -1479,6 +1571,7 @@ module mle_tb;
+         final_ack_cycle.delete();
+         early_acks.delete();
+         restart_wait = 1'b1;
++        open_restart();
+         model.dut_core_reset();
+         foreach (partner_jobs[i])
+             if (partner_jobs[i].check && partner_jobs[i].e.seen < 2) begin
+@@ -1915,6 +2008,8 @@ module mle_tb;
+     task automatic run_short_resets();
+         int     frames_before;
+         int     restarts_before;
++        int     relinks_before;
++        int     restarts;
+         longint limit;
+ 
+         watchdog_cycles = 150000;
+@@ -1932,12 +2027,17 @@ module mle_tb;
+             if (sof_count[1] == frames_before)
+                 fail("no partner frame started");
+             restarts_before = engine_restarts;
++            relinks_before = relink_repeats;
+             short_core_reset(SHORT_RESET_STEP * step, SHORT_RESET_WIDTH);
+             wait_cycles(300);
+             wait_link_up();
+             wait_all_done(20000, "after a short core reset");
+-            if (engine_restarts - restarts_before != 1)
+-                fail($sformatf("engine sent %0d RESTART frames after one core reset", engine_restarts - restarts_before));
++
++            // a repeat after a link-up of the restart is not counted
++            restarts = engine_restarts - restarts_before - (relink_repeats - relinks_before);
++            if (restarts != 1)
++                fail($sformatf("engine sent %0d RESTART frames after one core reset, and %0d repeats after a link-up",
++                               restarts, relink_repeats - relinks_before));
+             counter_expect(CNT_HDR_ERRORS, "CNT_HDR_ERRORS since the core reset", 0, 0);
+             expect_frame_counters("after a short core reset");
+         end
+@@ -2887,7 +2987,7 @@ module mle_tb;
          int          resends;
          int          timeouts;
  
@@ -159,16 +392,16 @@ index 112bef7..111c2fa 100644
          cfg_xchg_timeout = 6;
          configure();
          wait_link_up();
-@@ -3026,9 +3062,457 @@ module mle_tb;
+@@ -3026,6 +3126,592 @@ module mle_tb;
          wait_link_up();
          resubmit_lost();
          wait_all_done(50000, "after the configuration was loaded");
 +
 +        restart_cut_cases();
 +        counter_expect(CNT_UNDERRUNS, "CNT_UNDERRUNS", 0, 0);
-         finish_run();
-     endtask
- 
++        finish_run();
++    endtask
++
 +    // ========================================================================
 +    // Restart cut: cases of the restart run
 +    // ========================================================================
@@ -177,7 +410,10 @@ index 112bef7..111c2fa 100644
 +    // the partner's answer delay and how the partner must take the repeated
 +    // RESTART. A case is one add_cut_case line, and a second cut one
 +    // add_second_cut line after it.
-+    localparam int RESTART_BOUND = 1024;
++    localparam int RESTART_BOUND = RELINK_MAX;
++
++    // latest end of a link-up pass, 259 + 12 N cycles with 32 open exchanges
++    localparam int PASS_MAX = 259 + 12 * 32;
 +
 +    // cut points
 +    localparam int CUT_RESTART = 0;
@@ -185,10 +421,14 @@ index 112bef7..111c2fa 100644
 +    localparam int CUT_UP      = 2;
 +    localparam int CUT_TAKEN   = 3;
 +    localparam int CUT_LATER   = 4;
++    localparam int CUT_ISSUED  = 5;
 +
 +    // means of the cut
 +    localparam int BY_RESET = 0;
 +    localparam int BY_SYNC  = 1;
++
++    // The bench issues the partner's answer itself in CUT_ISSUED cases.
++    localparam int ANSWER_BY_BENCH = 1000000;
 +
 +    typedef struct {
 +        string name;
@@ -204,6 +444,12 @@ index 112bef7..111c2fa 100644
 +        bit    timer_after_repeat;
 +        bit    partner_side;
 +        bit    answer_at_once;
++        int    restarts;
++        bit    held;
++        int    issue_left;
++        bit    answer_at_issue;
++        bit    drain;
++        bit    ack_in_pass;
 +    } cut_case_t;
 +
 +    cut_case_t cut_cases[$];
@@ -212,10 +458,11 @@ index 112bef7..111c2fa 100644
 +
 +    // CUT_RESTART and CUT_ACK cut the frame after offset words of it,
 +    // CUT_UP comes offset core cycles after the next link-up at the core,
-+    // CUT_TAKEN offset link cycles after the partner took a RESTART and
-+    // CUT_LATER offset link cycles after the cut before it. The partner must
-+    // clear its contexts exactly clears times and take at least repeats
-+    // RESTARTs as repeats.
++    // CUT_TAKEN offset link cycles after the partner took a RESTART,
++    // CUT_LATER offset link cycles after the cut before it and CUT_ISSUED
++    // offset link cycles after the partner issued its RESTART_ACK behind a
++    // data frame. The partner must clear its contexts exactly clears times
++    // and take at least repeats RESTARTs as repeats.
 +    function automatic void add_cut_case(input string name, input int point, input int means, input int offset,
 +                                         input int clears, input int repeats = 0, input int ack_delay = 0,
 +                                         input int timeout = 6, input bit ack_after_repeat = 0,
@@ -238,7 +485,41 @@ index 112bef7..111c2fa 100644
 +        c.timer_after_repeat = timer_after_repeat;
 +        c.partner_side = 1'b0;
 +        c.answer_at_once = 1'b0;
++        c.restarts = -1;
++        c.held = 1'b0;
++        c.issue_left = 0;
++        c.answer_at_issue = 1'b0;
++        c.drain = 1'b0;
++        c.ack_in_pass = 1'b0;
 +        cut_cases.push_back(c);
++    endfunction
++
++    // The RESTART queued at the cut leaves after link-up and the repeat
++    // follows after the link-up pass. The partner answers the repeat as one.
++    function automatic void expect_held_restart();
++        int last;
++
++        last = cut_cases.size() - 1;
++        cut_cases[last].held = 1'b1;
++        cut_cases[last].restarts = 2;
++        cut_cases[last].repeats = 1;
++    endfunction
++
++    // The partner issues its RESTART_ACK when issue_left words of a data
++    // frame are still to be sent, and loss of sync cuts the frame. The
++    // partner drains the rest after link-up and judges a repeat by the time
++    // of its answer, as the engine does. With ack_in_pass the RESTART_ACK
++    // must reach the engine within the link-up pass and no repeat is sent.
++    function automatic void add_answer_case(input string name, input int issue_left, input bit ack_in_pass);
++        int last;
++
++        add_cut_case(name, CUT_ISSUED, BY_SYNC, 2, 1, 0, ANSWER_BY_BENCH);
++        last = cut_cases.size() - 1;
++        cut_cases[last].issue_left = issue_left;
++        cut_cases[last].answer_at_issue = 1'b1;
++        cut_cases[last].drain = 1'b1;
++        cut_cases[last].ack_in_pass = ack_in_pass;
++        cut_cases[last].restarts = ack_in_pass ? 0 : -1;
 +    endfunction
 +
 +    // The partner restarts and the engine answers. CUT_RESTART then cuts the
@@ -263,8 +544,9 @@ index 112bef7..111c2fa 100644
 +    endfunction
 +
 +    task automatic wait_cut_point(input int point, input int offset, input int ups_before, input int taken_before,
-+                                  input bit partner_side);
++                                  input bit partner_side, input int issue_left = 0);
 +        longint limit;
++        int     issued;
 +
 +        limit = core_cycle + 20000;
 +        case (point)
@@ -295,6 +577,20 @@ index 112bef7..111c2fa 100644
 +                    fail("no RESTART was taken before the cut");
 +                repeat (offset) @(posedge clk_link);
 +            end
++            CUT_ISSUED: begin
++                while ((u_partner.answer_cycle < 0 || u_partner.words_left() != issue_left) && core_cycle < limit)
++                    @(posedge clk_link);
++                if (u_partner.answer_cycle < 0 || u_partner.words_left() != issue_left) begin
++                    fail("no partner data frame to issue the RESTART_ACK behind");
++                    return;
++                end
++                issued = u_partner.restart_acks_issued;
++                u_partner.issue_answer();
++                u_partner.restart_ack_delay = 0;
++                repeat (offset) @(posedge clk_link);
++                if (u_partner.restart_acks_issued == issued || !u_partner.answer_queued())
++                    fail("RESTART_ACK not held in the partner's transmitter at the cut");
++            end
 +            default: repeat (offset) @(posedge clk_link);
 +        endcase
 +    endtask
@@ -324,9 +620,12 @@ index 112bef7..111c2fa 100644
 +    endtask
 +
 +    // Every link-up at the core after the first cut, while the restart is
-+    // pending, must bring a RESTART within the bound unless a cut comes
-+    // first.
-+    function automatic void check_restart_bound(input string name, input int ups_before, input longint answered);
++    // pending, must bring a RESTART after the link-up pass and within the
++    // bound, unless a cut comes first or the RESTART_ACK arrives before the
++    // pass can have ended. A held RESTART leaves at link-up and is not the
++    // repeat.
++    function automatic void check_restart_bound(input string name, input int ups_before, input longint answered,
++                                                input longint held_sof = -1);
 +        longint up;
 +        longint next_up;
 +        longint next_cut;
@@ -346,8 +645,16 @@ index 112bef7..111c2fa 100644
 +                    next_cut = cut_cycles[j];
 +            sof = -1;
 +            foreach (restart_sofs[j])
-+                if (sof < 0 && restart_sofs[j] >= up && (next_up < 0 || restart_sofs[j] < next_up))
++                if (sof < 0 && restart_sofs[j] != held_sof && restart_sofs[j] >= up &&
++                    (next_up < 0 || restart_sofs[j] < next_up))
 +                    sof = restart_sofs[j];
++            if (answered >= up && answered - up <= PASS_MAX && (sof < 0 || answered < sof) &&
++                (next_cut < 0 || answered < next_cut)) begin
++                measured++;
++                note($sformatf("%s: RESTART_ACK reached the engine %0d core cycles after the link came up at cycle %0d, ahead of a repeat",
++                               name, answered - up, up));
++                continue;
++            end
 +            if (sof >= 0 && (next_cut < 0 || sof < next_cut)) begin
 +                latency = int'(sof - up);
 +                measured++;
@@ -358,6 +665,9 @@ index 112bef7..111c2fa 100644
 +                if (latency > RESTART_BOUND)
 +                    fail($sformatf("%s: RESTART left %0d core cycles after the link came up, bound %0d",
 +                                   name, latency, RESTART_BOUND));
++                if (latency < RELINK_MIN)
++                    fail($sformatf("%s: RESTART left %0d core cycles after the link came up, before the link-up pass ended",
++                                   name, latency));
 +            end else if (next_cut < 0 || next_cut - up > RESTART_BOUND) begin
 +                fail($sformatf("%s: no RESTART within %0d core cycles of the link-up at cycle %0d",
 +                               name, RESTART_BOUND, up));
@@ -378,6 +688,9 @@ index 112bef7..111c2fa 100644
 +        longint      repeat_sof;
 +        longint      interval;
 +        longint      limit;
++        longint      held_sof;
++        longint      up_after;
++        int          restarts_after;
 +
 +        phase(c.name);
 +
@@ -399,6 +712,8 @@ index 112bef7..111c2fa 100644
 +        held_data_sof = -1;
 +        set_xchg_timeout(c.timeout);
 +        u_partner.restart_ack_delay = c.ack_delay;
++        u_partner.answer_at_issue = c.answer_at_issue;
++        u_partner.drain_cut_frame = c.drain;
 +        clears_before = u_partner.restart_clears;
 +        repeats_before = u_partner.restart_repeats;
 +
@@ -421,7 +736,7 @@ index 112bef7..111c2fa 100644
 +
 +        // cuts
 +        for (int k = 0; k < c.cuts; k++) begin
-+            wait_cut_point(c.point[k], c.offset[k], link_up_cycles.size(), taken_before, c.partner_side);
++            wait_cut_point(c.point[k], c.offset[k], link_up_cycles.size(), taken_before, c.partner_side, c.issue_left);
 +            cut_link(c.means[k]);
 +            if (c.point[k] == CUT_UP)
 +                expect_restart_queued(c.name, c.means[k]);
@@ -436,7 +751,38 @@ index 112bef7..111c2fa 100644
 +            return;
 +        end
 +        answered = (restart_ack_cycles.size() > 0) ? restart_ack_cycles[0] : -1;
-+        check_restart_bound(c.name, ups_before, answered);
++        held_sof = -1;
++        restarts_after = 0;
++        foreach (restart_sofs[i])
++            if (restart_sofs[i] > cut_cycles[c.cuts - 1]) begin
++                if (held_sof < 0)
++                    held_sof = restart_sofs[i];
++                restarts_after++;
++            end
++        check_restart_bound(c.name, ups_before, answered, c.held ? held_sof : -1);
++
++        // RESTARTs after the last cut
++        note($sformatf("%s: engine sent %0d RESTARTs after the last cut", c.name, restarts_after));
++        if (c.restarts >= 0 && restarts_after != c.restarts)
++            fail($sformatf("%s: engine sent %0d RESTARTs after the last cut, expected %0d", c.name, restarts_after,
++                           c.restarts));
++
++        // RESTART_ACK within the link-up pass
++        up_after = -1;
++        foreach (link_up_cycles[i])
++            if (up_after < 0 && link_up_cycles[i] > cut_cycles[c.cuts - 1])
++                up_after = link_up_cycles[i];
++        if (c.ack_in_pass) begin
++            if (answered < cut_cycles[c.cuts - 1] || up_after < 0 || answered - up_after >= RELINK_MIN)
++                fail($sformatf("%s: RESTART_ACK at cycle %0d, not within the link-up pass of the link-up at %0d",
++                               c.name, answered, up_after));
++            if (restart_ack_cycles.size() != 1)
++                fail($sformatf("%s: %0d RESTART_ACKs reached the engine, expected 1", c.name,
++                               restart_ack_cycles.size()));
++        end else if (c.point[c.cuts - 1] == CUT_ISSUED && answered >= 0 && up_after >= 0) begin
++            note($sformatf("%s: RESTART_ACK reached the engine %0d core cycles after the link came up", c.name,
++                           answered - up_after));
++        end
 +
 +        // RESTART_ACK ahead of the data
 +        if (answered < 0)
@@ -489,6 +835,8 @@ index 112bef7..111c2fa 100644
 +                               u_partner.out_status(partner_tags[i])));
 +
 +        u_partner.restart_ack_delay = 0;
++        u_partner.answer_at_issue = 1'b0;
++        u_partner.drain_cut_frame = 1'b0;
 +        set_xchg_timeout(cfg_xchg_timeout);
 +        wait_cycles(200);
 +    endtask
@@ -604,7 +952,12 @@ index 112bef7..111c2fa 100644
 +        // A RESTART that the link reset did not reach goes out after the
 +        // link-up, and the repeat follows it.
 +        add_cut_case("RESTART held in the segmenter across a link reset", CUT_UP, BY_RESET, 0, 1);
++        expect_held_restart();
 +        add_cut_case("RESTART held in the transmit FIFO across loss of sync", CUT_UP, BY_SYNC, 0, 1);
++        expect_held_restart();
++
++        // partner RESTART_ACK queued across the link reset
++        add_answer_case("RESTART_ACK held across loss of sync, sent within the link-up pass", 100, 1);
 +
 +        foreach (cut_cases[i])
 +            restart_cut_case(i, cut_cases[i]);
@@ -614,6 +967,29 @@ index 112bef7..111c2fa 100644
 +                       restart_latency_max, RESTART_BOUND));
 +    endtask
 +
-     // ========================================================================
-     // Link-up resend: cases of the cut_last_frame and cut_middle_frame runs
-     // ========================================================================
++    // ========================================================================
++    // Run: restart_late_ack (outside the sign-off runs)
++    // ========================================================================
++    // The partner's RESTART_ACK waits behind the rest of a data frame that
++    // loss of sync cut, and reaches the engine after the link-up pass, so
++    // the repeat has left. The partner must still clear once and write every
++    // frame once.
++    task automatic run_restart_late_ack();
++        watchdog_cycles = 80000;
++        cfg_xchg_timeout = 6;
++        configure();
++        wait_link_up();
++
++        add_answer_case("RESTART_ACK held across loss of sync, sent after the link-up pass", 480, 0);
++        restart_cut_case(0, cut_cases[0]);
+         finish_run();
+     endtask
+ 
+@@ -3595,6 +4281,7 @@ module mle_tb;
+             "cut_last_frame":   run_cut_last_frame();
+             "cut_middle_frame": run_cut_middle_frame();
+             "short_resets": run_short_resets();
++            "restart_late_ack": run_restart_late_ack();
+             "gen_wrap":    run_gen_wrap();
+             default: begin
+                 $display("BENCH FAIL unknown run %s", test_name);
