@@ -814,6 +814,15 @@ Register            Reset  Next state
                            otherwise
 ==================  =====  ===================================================
 
+``restart_relink`` stays set after a RESTART_ACK has ended the restart
+during the pass, until the next core reset. This is harmless, because
+``send_restart`` needs ``restart_pending``, which only a core reset sets, and
+the core reset clears ``restart_relink``. The partner counts its RESTART_ACK
+as sent when it issues it into its control-frame register, since
+``answered`` is set there, so a link reset that follows the issue makes the
+next RESTART new to it even while the RESTART_ACK still waits in its
+transmitter.
+
 The first RESTART after a core reset is not held, because ``restart_relink``
 is 0 then. Holding it would let a RESTART_ACK that crossed the core reset end
 the new restart before any RESTART was sent. A RESTART_ACK can cross a core
@@ -920,10 +929,23 @@ The rule works with the others as follows.
   pending, as every received ACK is.
 - BB_SC recovery is unchanged. The rule acts only on a link reset, so a
   RESTART or RESTART_ACK lost without one (a CRC error, or an SOF that the
-  receiver missed) still waits for ``XCHG_TIMEOUT``. The partner answers
-  that RESTART at once, since no link reset came between.
+  receiver missed) still waits for ``XCHG_TIMEOUT``. After a lost
+  RESTART_ACK the partner answers the timeout's RESTART at once, since no
+  link reset came between. After a lost RESTART it takes it as new.
+- The restart timeout clears ``restart_sent`` before the RESTART is loaded
+  again. A link reset between the two leaves ``restart_relink`` clear, and
+  the RESTART after link-up is then not held, as in release 1.3. The hold
+  also applies to the timeout's RESTART while ``restart_relink`` is set, and
+  it lasts only while a link-up pass is pending or running, so it never
+  holds a RESTART for longer than the passes of the bound above.
+- Each link reset during the restart can cost each open outgoing exchange
+  of the partner two retries (the link-up mark and a second clear), so
+  several link resets in one restart can end such an exchange at any
+  ``RETRY_LIMIT``. In release 1.3 the second clear came at most once in
+  ``XCHG_TIMEOUT``.
 
-The hold leaves one case open. A RESTART_ACK that the partner issued before
+The hold leaves one failure that release 1.3 did not have (design review,
+section 7, R7-1). A RESTART_ACK that the partner issued before
 its own link went down waits behind the rest of a data frame that the link
 reset cut at the partner, which its transmitter drops at one word per link
 cycle after link-up too (up to 520 words, 783 core cycles, section 6.5). If
@@ -934,7 +956,14 @@ so it takes the repeat as new. It waits for its receive buffers, commits the
 data frames that are already there, clears the incoming state of all 256
 lines and drops its queued final ACKs and ACK frames. With the pass at
 259 + 12 *N* cycles, this needs more than about 170 words of the cut frame
-left at link-up at *N* = 0 and 420 words at *N* = 32.
+left at link-up at *N* = 0 and 420 words at *N* = 32. A partner that is
+sending a resend when it answers and a link reset in the few hundred cycles
+before its RESTART_ACK leaves are both needed, so the case follows only a
+link reset during a restart that itself follows a core reset. Closing it
+needs an all-layer change: a hold of at least 850 cycles after link-up,
+which needs a 10-bit count that the spare cells do not provide and leaves
+only about 90 cycles against the bound, or a partner that judges a repeat
+by the departure of its RESTART_ACK rather than by its issue.
 
 The cost falls on the engine's exchanges that had a frame committed before
 that clear. The partner takes the next frame of such an exchange as a new
@@ -1884,8 +1913,10 @@ outline, placement, base layers and clock tree of release 1.3.
 
 The ECO starts from release 1.3's final database as make rebuilds it, and
 only if the checksums of that DEF and netlist equal those of release 1.3's
-release run (``eco/release_1_3.sha256``). No cell is added, removed, resized
-or moved. An antenna violation on a new wire is mended in metal by a layer
+release run (``eco/release_1_3.sha256``). A rebuild that differs stops the
+ECO before its first step, and the difference must then be found in the
+rebuild, because the patch names nets of release 1.3's netlist. No cell is
+added, removed, resized or moved. An antenna violation on a new wire is mended in metal by a layer
 change near the gate, and a hold miss only by a spare delay cell, because a
 metal-only change can add no diode or buffer.
 
@@ -1981,24 +2012,27 @@ cluster's tie-high net to the core reset net ``net10212``, which adds a
 recovery and removal check. ``CLK``, ``SCE`` and ``SCD`` stay as they are,
 and ``Q`` still feeds the next scan input, so its chain stays whole with the
 length of section 15.6. A used spare flop changes what its chain captures,
-so the scan patterns must be generated again.
+so the scan patterns must be generated again. The register ``restart_relink``
+of the RTL is the flop ``spare_c225_sdfrtp_0`` of the netlist, and the
+equivalence checks pair the two by their next-state functions.
 
 The output wires of the patch are given below, as the half-perimeter of the
-pins' cells, against the reach at which the driver meets the 1.0 ns
-transition limit (section 15.3).
+pins' cells, against the spares' reach of section 15.3 (150 um for a gate,
+300 um for the flop), which keeps a third of the wire at the 1.0 ns limit
+for detours. That wire is given too.
 
-==============================  =============  =========  ========
-Output net                      Driver         Wire um    Reach um
-==============================  =============  =========  ========
-``eco_restart_held_n``          ``nand2_1``          5.5       251
-``eco_restart_sent_d``          ``a22o_1``          72.7       265
-``eco_restart_fall``            ``nor2_2``          14.7       226
-``eco_restart_relink_d``        ``mux2_1``          17.9       291
-``spare_c225_sdfrtp_0_scan_q``  ``sdfrtp_1``        52.8       311
-``eco_linkup_idle``             ``a21oi_2``         12.4       202
-``eco_linkup_busy``             ``nand2_1``          6.9       251
-``eco_restart_blocked``         ``a22o_1``          58.9       265
-==============================  =============  =========  ========
+==============================  =============  =========  ========  ===============
+Output net                      Driver         Wire um    Reach um  Wire at 1.0 ns
+==============================  =============  =========  ========  ===============
+``eco_restart_held_n``          ``nand2_1``          5.5       150              251
+``eco_restart_sent_d``          ``a22o_1``          72.7       150              265
+``eco_restart_fall``            ``nor2_2``          14.7       150              226
+``eco_restart_relink_d``        ``mux2_1``          17.9       150              291
+``spare_c225_sdfrtp_0_scan_q``  ``sdfrtp_1``        52.8       300              311
+``eco_linkup_idle``             ``a21oi_2``         12.4       150              202
+``eco_linkup_busy``             ``nand2_1``          6.9       150              251
+``eco_restart_blocked``         ``a22o_1``          58.9       150              265
+==============================  =============  =========  ========  ===============
 
 Every wire is well inside its reach, so no buffer, inverter or delay cell is
 needed. The nets that gain a load keep their drivers. The longest of them
