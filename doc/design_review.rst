@@ -316,3 +316,75 @@ R6-14   low       Skew is measured with the derates at one.       None. Both fig
 R6-15   low       Figures that disagreed (channel width, repair   Corrected where the text was wrong.             specification, sections 12.2,
                   cell count, cluster span, grid count).                                                          15.2 to 15.5
 ======  ========  ==============================================  ==============================================  ==============================
+
+7. Review of the restart rule of release 1.4
+============================================
+
+The restart rule of release 1.4 and its metal-only ECO were reviewed before
+the release run by one reviewer, from the requirements, the specification's
+sections 6.5 to 6.7 and 15, and the change's plan (section 16 with the
+gate-level patch and its spare assignment) alone. The review worked the
+cases of a RESTART cut on the link or queued, a RESTART_ACK cut, received or
+held at the partner, a second link reset, a core reset, a RESTART_ACK during
+the link-up pass, an ACK across the link reset, BB_SC recovery and
+``RETRY_LIMIT`` at 1 and 15, and checked the patch pin by pin against the
+Boolean forms and the cells against the spares' reach and drive. The review
+found the patch equal to its forms and every wire within reach. The plan
+reviewed already held the repeat for the link-up pass, which came from the
+protocol analysis of a first form of the rule that repeated at once at
+link-up. The findings are listed in the table below with what was done and
+what covers each. Finding R5-3 of section 5 is the change itself.
+
+======  ========  ==============================================  ==============================================  ==============================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==============================
+R7-1    high      A RESTART_ACK that the partner issued before    None in release 1.4. The hold of the link-up    open; specification, section
+                  its link went down, held behind the dropped     pass covers a held RESTART_ACK that arrives     6.7; make restart_late_ack
+                  rest of a data frame that the link reset cut,   within the pass (case e1). A hold of 850        (listed miss)
+                  can reach the engine after the link-up pass.    cycles needs a 10-bit count beyond the spare
+                  The repeat has then left, the partner takes it  cells, so the case is stated as a failure with
+                  as new and erases frames of the engine that it  its conditions and cost.
+                  had committed. Release 1.3 had no repeat here.
+R7-2    medium    The protocol model was not rerun for the rule   The message model takes the rule with its hold  model record; make eco_model
+                  of release 1.4.                                 and a RESTART_ACK held across the link reset.
+R7-3    medium    The bound of 1,024 cycles holds with no other   The bound is stated once with its conditions,   specification, section 6.7;
+                  pass ahead (338 + 12 N) and not with a whole    as for the link-up resend of section 6.5.       restart run (bound assertion)
+                  pass ahead at more than 17 open exchanges, or
+                  without a free credit.
+R7-4    medium    Whether the hold covers the whole pass without  The hold also covers the link-up edge           restart run (a repeat before
+                  a gap cycle was not shown, and the mode         (link_up_seen clear), before pend_linkup is     256 cycles fails); sign-off
+                  encoding was not given.                         set. The RTL gives the encoding, and the        equiv and rtl
+                                                                  netlist is proved equal to it.
+R7-5    medium    No hold or setup analysis of the new paths,     None needed: the sign-off times every path at   sign-off slack (ECO record)
+                  and no delay cell named for a hold miss.        both corners with extracted wires.
+R7-6    medium    ``_02307_`` is driven by an ``inv_1`` and       None needed: the sign-off judges its            sign-off electrical (ECO
+                  grows to 208 um.                                transition on the extracted wire.               record)
+R7-7    low       The spare flop's reset branch was not named.    ``net10212`` is the core reset branch of        specification, section 16.3;
+                                                                  ``restart_sent`` (a buffer of the synchronized  sign-off slack (recovery and
+                                                                  ``rst_core_n``, 19 loads).                      removal); scan shift
+                                                                                                                  simulation
+R7-8    low       The masks that change were not listed.          Listed from a layer-by-layer comparison of the  make eco_masks; integration
+                                                                  two GDS files.                                  notes, section 10.4
+R7-9    low       What the chip team must redo was not listed.    Listed: scan patterns, test program, chip       integration notes, section
+                                                                  timing with the new views, chip DRC and LVS.    10.4
+R7-10   low       ``restart_relink`` stays set after the restart  Stated as harmless.                             specification, section 6.7
+                  ends.
+R7-11   low       A link reset between the restart timeout and    Stated.                                         specification, section 6.7
+                  the RESTART's reload leaves the RESTART
+                  unheld.
+R7-12   low       The hold also holds the timeout's RESTART,      Stated: only while a link-up pass is pending    specification, section 6.7
+                  with no stated limit.                           or running.
+R7-13   low       Retries of the partner's exchanges over         Stated: two for each link reset during the      specification, section 6.7
+                  several link resets were not bounded.           restart.
+R7-14   low       Three statements of section 6.7 were not exact  Reworded.                                       specification, section 6.7
+                  (when an answer counts as sent, the timeout
+                  RESTART after a lost RESTART, a RESTART_ACK
+                  received before the link reset).
+R7-15   low       The wire table compared with the wire at 1.0    The table gives both.                           specification, section 16.3
+                  ns, not with the reach.
+R7-16   low       The spare listing was not among the review's    The spare check holds the used spares to their  make spare_check on the ECO
+                  inputs, and the register map was not given.     places and nets; the map is stated.             database; specification,
+                                                                                                                  section 16.3
+R7-17   low       No action was stated for a start database that  Stated: the ECO stops.                          specification, section 16.1;
+                  fails its checksums.                                                                            make eco_final
+======  ========  ==============================================  ==============================================  ==============================
