@@ -478,3 +478,47 @@ The spare flops are on ``clk_core``, so a change that needs a flop of
 ``clk_link`` or ``clk_reg`` cannot be made with them. It needs an all-layer
 change, as release 1.2's did.
 
+
+10.4 Change of release 1.4
+--------------------------
+
+Release 1.4 is a metal-only change of release 1.3, the restart rule of the
+Maitland-MLE Specification, section 6.7, made on eight spare cells of
+cluster 225 in the north band of the retransmit unit (specification,
+section 16). No cell was added, removed, resized or moved, and the outline,
+pins, pin order and abstract are those of release 1.3. The used spares are
+given below, and ``views/mle_spare_cells.txt`` marks them in its ``used``
+column. The other 3,423 spare cells, 108 of them flops, stay tied as in
+section 10.2.
+
+=========================  =================  ==========================================
+Spare cell                 Master             Use
+=========================  =================  ==========================================
+``spare_c225_nand2_0``     ``nand2_1``        NAND of the pending restart and the link
+                                              state
+``spare_c225_a22o_0``      ``a22o_1``         next state of ``restart_sent``
+``spare_c225_nor2_0``      ``nor2_2``         link reset during the restart
+``spare_c225_mux2_0``      ``mux2_1``         next state of ``restart_relink``
+``spare_c225_sdfrtp_0``    ``sdfrtp_1``       the register ``restart_relink``, reset by
+                                              the core reset
+``spare_c225_a21oi_0``     ``a21oi_2``        link-up pass idle
+``spare_c225_nand2_1``     ``nand2_1``        link-up pass busy
+``spare_c225_a22o_1``      ``a22o_1``         hold of the repeated RESTART
+=========================  =================  ==========================================
+
+The masks that the change alters were found by comparing the GDS files of
+the two releases layer by layer (``make eco_masks``). They are li1, mcon,
+met1, via, met2, via2 and met3, where the new wires and their contacts to
+the cells' pins stand. Every base layer, via3, met4, via4 and met5 keep the
+masks of release 1.3, so the power grid and the clock trunks are unchanged.
+The chip team must renew the following:
+
+- the scan patterns, because ``spare_c225_sdfrtp_0`` now captures
+  ``restart_relink`` in its chain, and the eight used gates add faults,
+- the test program built on those patterns,
+- chip timing with the views of release 1.4 (section 8), whose SPEF and
+  netlist hold the changed nets,
+- chip DRC and LVS with the GDS of release 1.4, and any fill that the chip
+  puts over the block.
+
+The chain lengths and order are those of section 10.2.
