@@ -1004,9 +1004,10 @@ lef_check_bad: $(VIEWS_OUT)/mle.lef $(VIEW_FLOW)/final.def
 	@echo "lef_check_bad: PASS, the moved $(LEF_BAD_PIN) failed as it must"
 
 # The abstract and the pin order of this release against those of release
-# 1.2, which tests/cases/release_1_2 holds as make views_update wrote them at
-# tag v1.2. The bad run moves one pin of a copy of the new abstract.
-RELEASE_VIEWS := tests/cases/release_1_2
+# 1.3, which tests/cases/release_1_3 holds as make views_update wrote them at
+# tag v1.3 (those of release 1.2, in tests/cases/release_1_2, are equal).
+# The bad run moves one pin of a copy of the new abstract.
+RELEASE_VIEWS := tests/cases/release_1_3
 
 lef_release: $(VIEWS_OUT)/mle.lef $(VIEWS_OUT)/mle_pins.txt
 	python3 flow/views/pins.py same $(RELEASE_VIEWS)/mle.lef $(VIEWS_OUT)/mle.lef mle \
