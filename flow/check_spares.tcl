@@ -202,7 +202,9 @@ foreach line $plan {
         if {[dict exists $connections $pin]} {
             set wanted [dict get $connections $pin]
             set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-            if {$actual ne $wanted} {
+
+            # The database keeps the escapes of a bus bit's name
+            if {[string map {\\ {}} $actual] ne $wanted} {
                 fail "$name/$pin is on $actual, the change names $wanted"
             }
             continue
