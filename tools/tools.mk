@@ -59,6 +59,11 @@ MUTANT_EQUIV_CMD = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
                    SYNTH_LEFS="$(SYNTH_LEFS)" EQUIV_THREADS=$(THREADS) \
                    EQUIV_BUDGET=$(EQUIV_BUDGET) sh tools/eqcheck_mutant.sh
 
+# One unit of a changed copy against the same unit of the RTL, from the
+# unit's own reset
+UNIT_EQUIV_CMD = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) EQUIV_LIBS="$(SYNTH_LIBS)" \
+                 EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) sh tools/eqcheck_unit.sh
+
 # ------------------------------------------------------------------------------
 # Long testbench runs
 # ------------------------------------------------------------------------------
@@ -66,6 +71,13 @@ MUTANT_EQUIV_CMD = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
 # and without their specify blocks.
 BENCH_SIM_CMD = $(SIM_EXE) sim --top mle_tb --threads 1 --build-threads 2 --timescale 1ns/1ps \
                 -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS:%=-v %) -Itb -Imodel
+
+# ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+# Four states, with the same cell models as the top-level testbench
+UNIT_SIM_CMD = $(SIM_EXE) sim --top tb --threads 1 --build-threads 2 \
+               -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS:%=-v %)
 
 # ------------------------------------------------------------------------------
 # Reset simulation
