@@ -229,23 +229,40 @@ mutant_equiv: $(SRAM_LIBS) $(SRAM_LEFS)
 # A hand mutant against the testbench runs of the design file, or those
 # given as TEST:SEED in MUTANT_RUNS. Every run is made, so that the result
 # names each run that kills it. A run that ends without a BENCH verdict
-# fails the target, and a surviving mutant fails it too.
+# fails the target, and a surviving mutant fails it too. PATCH=none runs the
+# unchanged copy, which fails the target unless it passes every run.
+#
+# With ECO=1 the mutant is applied to the ECO's patched RTL, and the
+# testbench, reference model, source lists and runs are those of the patched
+# copy (make eco_copy). Each run starts in the mutant's folder, where tb and
+# model are links to the copy in use. The simulator takes include folders in
+# the order given, so a run from the project's root would include the frozen
+# testbench's files.
 .PHONY: mutant_run mutant_table
 
-MUTANT_RUNS ?= $(shell python3 -c "import json; print(' '.join(a.replace('+test=', '').replace(' +seed=', ':') for a in json.load(open('design.json'))['bench']['plusargs']))")
-MUTANT_RUN_OUT = $(BUILD)/mutants/$(basename $(notdir $(PATCH)))
+MUTANT_FROM    = $(if $(ECO),$(BUILD)/eco,.)
+MUTANT_DESIGN  = $(MUTANT_FROM)/design.json
+MUTANT_RUN_OUT = $(BUILD)/mutants$(if $(ECO),/eco)/$(basename $(notdir $(PATCH)))
 
-mutant_run:
+MUTANT_RUNS  ?= $(shell python3 -c "import json; print(' '.join(a.replace('+test=', '').replace(' +seed=', ':') for a in json.load(open('$(MUTANT_DESIGN)'))['bench']['plusargs']))")
+MUTANT_FILES  = python3 -c "import json, os; d = json.load(open('$(MUTANT_DESIGN)')); print(' '.join(os.path.relpath(f, '$(MUTANT_FROM)') for f in $(1)))"
+MUTANT_RTL    = $(shell $(call MUTANT_FILES,d['files']))
+MUTANT_BENCH  = $(shell $(call MUTANT_FILES,d['bench']['files']))
+
+mutant_run: $(if $(ECO),eco_copy)
 	@test -n "$(PATCH)" || { echo "mutant_run: FAIL, no PATCH given"; exit 1; }
 	rm -rf $(MUTANT_RUN_OUT)
 	mkdir -p $(MUTANT_RUN_OUT)
-	cp -r rtl $(MUTANT_RUN_OUT)/rtl
-	patch -s -d $(MUTANT_RUN_OUT) -p0 < $(PATCH)
+	cp -r $(MUTANT_FROM)/rtl $(MUTANT_RUN_OUT)/rtl
+	ln -s $(abspath $(MUTANT_FROM)/tb) $(MUTANT_RUN_OUT)/tb
+	ln -s $(abspath $(MUTANT_FROM)/model) $(MUTANT_RUN_OUT)/model
+	ln -s $(abspath tests) $(MUTANT_RUN_OUT)/tests
+	$(if $(filter none,$(PATCH)),,patch -s -d $(MUTANT_RUN_OUT) -p0 < $(PATCH))
 	@killers=""; errors=""; \
 	for run in $(MUTANT_RUNS); do \
 	    test=$${run%:*}; seed=$${run#*:}; log=$(MUTANT_RUN_OUT)/$$test.log; \
-	    timeout 900 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(RTL:%=$(MUTANT_RUN_OUT)/%) $(BENCH_SOURCES) \
-	        +test=$$test +seed=$$seed +period_ns=12.5 > $$log 2>&1; \
+	    ( cd $(MUTANT_RUN_OUT) && timeout 900 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(MUTANT_RTL) $(MUTANT_BENCH) \
+	        +test=$$test +seed=$$seed +period_ns=12.5 ) > $$log 2>&1; \
 	    if grep -q '^BENCH PASS$$' $$log; then verdict=pass; \
 	    elif grep -q 'BENCH FAIL' $$log; then verdict=killed; killers="$$killers $$test"; \
 	    else verdict=error; errors="$$errors $$test"; fi; \
@@ -253,12 +270,63 @@ mutant_run:
 	done > $(MUTANT_RUN_OUT)/runs.txt; \
 	cat $(MUTANT_RUN_OUT)/runs.txt; \
 	if [ -n "$$errors" ]; then echo "mutant_run $(notdir $(PATCH)): FAIL, no verdict from$$errors"; exit 1; \
+	elif [ "$(PATCH)" = none ]; then \
+	    if [ -n "$$killers" ]; then echo "mutant_run none: FAIL, the unchanged copy fails$$killers"; exit 1; fi; \
+	    echo "mutant_run none: the unchanged copy passes $(words $(MUTANT_RUNS)) runs"; \
 	elif [ -n "$$killers" ]; then echo "mutant_run $(notdir $(PATCH)): killed by$$killers"; \
 	else echo "mutant_run $(notdir $(PATCH)): survived $(words $(MUTANT_RUNS)) runs"; exit 1; fi
 
-# Every hand mutant of the link-up rule, two at a time, into one table
+# Every hand mutant of the link-up rule, two at a time, into one table. With
+# ECO=1 the mutants of the ECO's restart rule go into a table of their own.
 mutant_table:
-	sh tests/mutants/run_all.sh $(BUILD)/mutants/table.txt
+	ECO=$(ECO) sh tests/mutants/run_all.sh $(BUILD)/mutants$(if $(ECO),/eco)/table.txt
+
+# A hand mutant against the unit testbench of its unit, also with ECO=1,
+# for cases that the top-level runs cannot place to the cycle. The mutant is
+# killed by the testbench's FAIL line, and a PASS line means it survived.
+# PATCH=none runs the unchanged copy, which must pass.
+.PHONY: mutant_unit_run
+
+MUTANT_UNIT_TB      ?= tests/unit/mle_rtx_tb.sv
+MUTANT_UNIT_RUN_OUT  = $(BUILD)/mutant_unit_runs$(if $(ECO),/eco)/$(basename $(notdir $(PATCH)))
+
+mutant_unit_run: $(if $(ECO),eco_copy)
+	@test -n "$(PATCH)" || { echo "mutant_unit_run: FAIL, no PATCH given"; exit 1; }
+	rm -rf $(MUTANT_UNIT_RUN_OUT)
+	mkdir -p $(MUTANT_UNIT_RUN_OUT)
+	cp -r $(MUTANT_FROM)/rtl $(MUTANT_UNIT_RUN_OUT)/rtl
+	$(if $(filter none,$(PATCH)),,patch -s -d $(MUTANT_UNIT_RUN_OUT) -p0 < $(PATCH))
+	@log=$(MUTANT_UNIT_RUN_OUT)/run.log; \
+	timeout 300 $(UNIT_SIM_CMD) $(wildcard $(MUTANT_FROM)/tb/models/*.v) \
+	    $(MUTANT_RTL:%=$(MUTANT_UNIT_RUN_OUT)/%) $(MUTANT_UNIT_TB) > $$log 2>&1; \
+	grep -E 'ERROR|^PASS|FAIL' $$log | head -5; \
+	if [ "$(PATCH)" = none ]; then \
+	    grep -q '^PASS ' $$log || { echo "mutant_unit_run none: FAIL, the unchanged copy fails"; exit 1; }; \
+	    echo "mutant_unit_run none: the unchanged copy passes $(notdir $(MUTANT_UNIT_TB))"; \
+	elif grep -q '^PASS ' $$log; then echo "mutant_unit_run $(notdir $(PATCH)): survived $(notdir $(MUTANT_UNIT_TB))"; exit 1; \
+	elif grep -q 'FAIL ' $$log; then echo "mutant_unit_run $(notdir $(PATCH)): killed by $(notdir $(MUTANT_UNIT_TB))"; \
+	else echo "mutant_unit_run $(notdir $(PATCH)): FAIL, no verdict, see $$log"; exit 1; fi
+
+# One unit of the changed copy against the same unit of the RTL, also with
+# ECO=1. The unit's other inputs are free, so a proof holds in the block,
+# while a difference may need inputs that the block never gives.
+.PHONY: mutant_equiv_unit
+
+MUTANT_UNIT       ?= mle_rtx
+MUTANT_UNIT_FILES ?= mle_rtx.v mle_sync.v
+MUTANT_UNIT_CLOCK ?= clk
+MUTANT_UNIT_RESET ?= rst_n
+MUTANT_UNIT_OUT    = $(BUILD)/mutant_unit$(if $(ECO),/eco)/$(basename $(notdir $(PATCH)))
+
+mutant_equiv_unit: $(SRAM_LIBS) $(if $(ECO),eco_copy)
+	@test -n "$(PATCH)" || { echo "mutant_equiv_unit: FAIL, no PATCH given"; exit 1; }
+	rm -rf $(MUTANT_UNIT_OUT)
+	mkdir -p $(MUTANT_UNIT_OUT)
+	cp -r $(MUTANT_FROM)/rtl $(MUTANT_UNIT_OUT)/rtl
+	patch -s -d $(MUTANT_UNIT_OUT) -p0 < $(PATCH)
+	EQUIV_UNIT=$(MUTANT_UNIT) EQUIV_UNIT_RTL="$(MUTANT_UNIT_FILES:%=$(MUTANT_FROM)/rtl/%)" \
+	    EQUIV_UNIT_CLOCK=$(MUTANT_UNIT_CLOCK) EQUIV_UNIT_RESET=$(MUTANT_UNIT_RESET) \
+	    $(UNIT_EQUIV_CMD) $(MUTANT_UNIT_OUT)/rtl $(MUTANT_UNIT_OUT)/work
 
 # Routed wiring of two layouts, net by net, and how far from the new and
 # changed cells the router changed other nets. A database is written out as

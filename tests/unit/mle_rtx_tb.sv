@@ -344,6 +344,15 @@ module tb;
     integer ctlfs = 0;
     integer resends = 0;
     integer timeouts = 0;
+    integer closed_gap_writes = 0;
+    integer late_restarts = 0;
+    integer late_pins = 0;
+    integer cycle = 0;
+    integer release_cycle = 0;
+    integer restarts_since_reset = 0;
+    integer repeat_cycle = 0;
+    reg        late_watch = 1'b0;
+    reg [7:0]  late_index = 8'd0;
     reg [7:0]  j_index;
     reg [7:0]  j_gen;
     reg [4:0]  j_entry;
@@ -396,10 +405,21 @@ module tb;
             icpls = icpls + 1;
             c_data = icpl_data;
         end
+        cycle = cycle + 1;
         if (ctlf_valid) begin
             ctlfs = ctlfs + 1;
             c_kind = ctlf_kind;
         end
+        if (ctlf_valid && !ctlf_kind) begin
+            restarts_since_reset = restarts_since_reset + 1;
+            repeat_cycle = cycle - release_cycle;
+        end
+        if (ctlf_valid && !ctlf_kind && !restart_pending)
+            late_restarts = late_restarts + 1;
+        if (line_write && !line_new_ack_word[0] && line_new_ack_word[2])
+            closed_gap_writes = closed_gap_writes + 1;
+        if (late_watch && pin_req && pin_ack && pin_index == late_index)
+            late_pins = late_pins + 1;
         if (ev_resend)
             resends = resends + 1;
         if (ev_timeout)
@@ -467,6 +487,15 @@ module tb;
         idle(8);
     endtask
 
+    task automatic core_reset();
+        @(negedge clk);
+        rst_n = 1'b0;
+        idle(3);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        restarts_since_reset = 0;
+    endtask
+
     task automatic received(input [1:0] kind, input [15:0] ox_id, input [5:0] pointer,
                             input [3:0] round, input final_ack, input error);
         @(negedge clk);
@@ -493,6 +522,10 @@ module tb;
 
     integer base;
     integer base_ctlf;
+    integer base_resends;
+    integer base_dones;
+    integer due;
+    integer offset;
 
     initial begin
         idle(3);
@@ -696,6 +729,98 @@ module tb;
         idle(1200);
         check(ctlfs == base_ctlf + 3 && c_kind == 1'b1, "RESTART after link reset answered");
         check(u_ctx1.u_macro.mem[210] == 32'd0, "RESTART after link reset clears");
+
+        // RESTART_ACK taken after the link fall. The restart ends while the
+        // link is down, and the link-up pass marks nothing, because the link
+        // reset began before the RESTART was answered and no data frame had
+        // left. The exchange's job is in the segmenter throughout.
+        core_reset();
+        wait (core_ready);
+        idle(10);
+        check(restart_pending && data_hold, "data held after the second reset");
+        new_exchange(5'd14, 6'd2);
+        check(j_entry == 5'd14 && j_round == 4'd0, "job issued during the restart");
+        base = jobs;
+        base_resends = resends;
+        link_up = 1'b0;
+        idle(4);
+        received(2'd3, 16'hFFFF, 6'd0, 4'd0, 1'b0, 1'b0);
+        check(!restart_pending && !data_hold, "RESTART_ACK during the link reset ends the hold");
+        link_up = 1'b1;
+        idle(700);
+        sent(j_index, j_gen);
+        check(jobs == base && resends == base_resends,
+              "no resend of an exchange held back by the RESTART across the link reset");
+        received(2'd1, {j_gen, j_index}, 6'd0, 4'd0, 1'b1, 1'b0);
+
+        // Final ACK ahead of the link-up action on its line. ACKs of another
+        // round keep the action engine busy while the pass finds the waiting
+        // exchange, and the final ACK closes the line before the pass's
+        // action reads it. A closed line is never written with o_gap.
+        new_exchange(5'd15, 6'd2);
+        sent(j_index, j_gen);
+        base = jobs;
+        base_dones = dones;
+        link_up = 1'b0;
+        idle(20);
+        link_up = 1'b1;
+        @(negedge clk);
+        aq_valid   = 1'b1;
+        aq_kind    = 2'd0;
+        aq_ox_id   = {j_gen, j_index};
+        aq_pointer = 6'd1;
+        aq_round   = 4'd5;
+        aq_final   = 1'b0;
+        aq_error   = 1'b0;
+        repeat (100) begin
+            @(posedge clk);
+            while (!aq_ready)
+                @(posedge clk);
+        end
+        @(negedge clk);
+        aq_final = 1'b1;
+        @(posedge clk);
+        while (!aq_ready)
+            @(posedge clk);
+        @(negedge clk);
+        aq_valid   = 1'b0;
+        late_index = j_index;
+        late_watch = 1'b1;
+        idle(700);
+        late_watch = 1'b0;
+        check(late_pins == 1, "link-up action on the line after its final ACK");
+        check(closed_gap_writes == 0, "no o_gap written into a closed line");
+        check(jobs == base && dones == base_dones + 1 && d_entry == 5'd15 && d_status == 3'd0,
+              "exchange closed ahead of the link-up action completes without a resend");
+
+        // RESTART_ACK taken around the cycle in which the timer makes the
+        // RESTART due again. The answer ends the restart, and no RESTART may
+        // follow it. A restart without an answer gives the cycle of the
+        // repeat, counted from the end of the core reset, and the answer is
+        // then offered in each cycle around it.
+        xchg_timeout = 7'd1;
+        core_reset();
+        while (restarts_since_reset < 2)
+            idle(1);
+        due = repeat_cycle;
+        for (offset = -4; offset <= 2; offset = offset + 1) begin
+            core_reset();
+            while (cycle - release_cycle < due + offset)
+                @(negedge clk);
+            aq_valid   = 1'b1;
+            aq_kind    = 2'd3;
+            aq_ox_id   = 16'hFFFF;
+            aq_final   = 1'b0;
+            @(posedge clk);
+            while (!aq_ready)
+                @(posedge clk);
+            @(negedge clk);
+            aq_valid = 1'b0;
+            idle(2100);
+            check(!restart_pending && restarts_since_reset <= 2, "RESTART_ACK around the repeat ends the restart");
+        end
+        check(late_restarts == 0, "no RESTART after the RESTART_ACK that ended the restart");
+        xchg_timeout = 7'd64;
 
         $display("checks: %0d", checks);
         if (errors == 0)
