@@ -977,6 +977,46 @@ partner may have written and completed it. An exchange whose ``o_acked`` an
 early ACK had moved past an erased frame before the clear never sends that
 frame again, and ends with status RETRY_LIMIT after its last round.
 
+The protocol model checked the rule of release 1.4 as restated here. With
+the rule of release 1.3 and no RESTART timeout, a RESTART that a link reset
+drops leaves the restart pending for good, which the model reports as a
+deadlock. With the repeat sent as soon as the link was up, which was the
+first form of the rule, the model found the fault that led to the hold. A
+RESTART_ACK that the partner issued before its link went down waited whole in
+its transmit FIFO and crossed the repeat after link-up. It ended the restart,
+and the partner took the repeat as new and cleared frames of the engine that
+it had already committed. Without timeouts the exchange then stays open for
+good, and with the exchange timeout as a resend it is completed twice. With
+the hold, the model passes when such a RESTART_ACK arrives before the
+link-up pass has ended, and it stops on the same deadlock when the hold is
+removed. It also passes with one and with two link resets before the
+repeat, with a second core reset during the restart, with the RESTART or its
+RESTART_ACK cut, and with one, two and three allowed rounds. When the
+RESTART_ACK arrives after the pass, the model stops on the deadlock of the
+late case above. That run is kept as one that must stop, so that the open
+case stays visible until the partner judges a repeat by the departure of its
+RESTART_ACK, a rule with which the model passes whether the RESTART_ACK
+comes before or after the pass.
+
+The model was written with these decisions. The link-up pass is a step of
+its own in the runs of the hold, and the model counts no words, so whether a
+RESTART_ACK that waits in the partner's transmitter arrives within the pass
+is set for each run. The partner opens its repeat window when it issues
+RESTART_ACK, as the RTL does, and a link reset closes it. The link reset of
+the rule is a loss of sync at either engine while a restart is pending, and
+the RESTART or RESTART_ACK last sent before it is either cut or kept whole
+for link-up. Neither the RESTART timeout nor the exchange timeout resends
+anything, so a restart or exchange that only a timer could move shows as a
+deadlock, and the restart of the timeout count at the repeat is left to the
+testbench. ``restart_relink`` is cleared when the restart ends, which changes
+nothing, because ``send_restart`` needs ``restart_pending``. Core resets are
+taken at one engine, and with two core resets only while the engine's link
+is up. With the pass as a step of its own, with two link resets or two core
+resets, or with three allowed rounds, the partner starts no exchange,
+because those runs did not finish within five minutes with one. The
+commit-pipeline model is unchanged, because it holds none of the restart
+state and the rule adds no update of a context line.
+
 A repeat that the partner takes as new (after a cut or a late RESTART_ACK)
 costs the partner's own open outgoing exchanges one retry each, as its first
 clear did. The clear resends each waiting exchange in a new round and gives

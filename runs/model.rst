@@ -452,3 +452,181 @@ checked. Two link resets at ``RETRY_LIMIT`` = 2 with exchanges from both
 engines passed in 291 s (15,411,949 states) and stay out of ``make eco_model``.
 The job queue and job register are not modelled, so the model marks a job
 that has written no frame yet and resends it once more than the RTL does.
+
+14. Restart rule of release 1.4
+===============================
+
+Since release 1.4 a link reset during the restart makes RESTART due again
+(Specification, section 6.7). When the link falls at the core while the
+restart is pending, ``restart_sent`` is cleared and ``restart_relink`` is set
+if a RESTART had been sent. The repeat is held until the engine's link-up
+pass has ended, and a RESTART_ACK that arrives before then ends the restart
+with no repeat. The first RESTART after a core reset is not held.
+
+The protocol model carries this rule through the ECO's model patch, which
+``make eco_model`` applies to a copy of the models. Its settings are given
+in the table below.
+
+======================  ====================================================
+Setting                 Effect
+======================  ====================================================
+``RELEASE_1_4``         false gives the rule of release 1.3
+``RESTART_TIMEOUT``     false leaves out the RESTART timeout as a resend
+``LINK_LOSS_BUDGET``    losses of sync at either engine while a restart is
+                        pending
+``CONTROL_CUT_BUDGET``  RESTART or RESTART_ACK cut by the link reset
+``CONTROL_WAIT_BUDGET`` RESTART or RESTART_ACK that waits whole in the
+                        transmit FIFO and leaves first after link-up
+``REPEAT_AT_QUEUE``     partner's repeat window opened when RESTART_ACK is
+                        issued (as in ``mle_rtx``), else when it leaves
+``PASS_STEP``           link-up pass as a rule of its own
+``ANSWER_BEFORE_PASS``  a RESTART_ACK that waits at the partner or is on the
+                        wire reaches the engine before its pass step
+======================  ====================================================
+
+Without ``PASS_STEP`` the pass ends at the entry to UP and the hold delays
+nothing. ``mle_rtx`` keeps ``restart_relink`` set after the restart has
+ended, where it has no effect, and the model clears it at that RESTART_ACK
+to keep the state count down.
+
+A first form of the rule, which sent the repeat as soon as the link was up,
+was modelled before the rule was restated. Its run ``restart_queue`` stopped
+on a deadlock after 1,759,275 states, and on ``exchange completed twice``
+after 2,346,176 states with the exchange timeout as a resend. A RESTART_ACK
+that B had issued before its link went down waited in its transmit FIFO,
+crossed A's repeat after link-up and ended A's restart. B had seen a link
+reset since the answer, so it took the repeat as new, committed A's first
+frames while it waited for its buffers, and then cleared them with the
+queued final ACK. This case led to the hold.
+
+14.1 Hold before the repeat
+---------------------------
+
+``restart_queue`` now has the pass as a step of its own and the RESTART_ACK
+delivered before that step, and it passes::
+
+    restart_queue        27138 states, 77410 rules fired in 1s.               0.52 s  PASS
+
+With the hold taken out of the rule "send RESTART" and the other settings
+kept, the same run stops on the deadlock of the first form after 20,839
+states, so the hold is what closes the case. A takes the waiting
+RESTART_ACK during its pass and sends no repeat. The testbench checks the
+same case as e1.
+
+14.2 RESTART_ACK after the pass
+-------------------------------
+
+``restart_queue_late`` lets the RESTART_ACK arrive after the pass step and
+must stop on the deadlock, which is the open finding R7-1 of the design
+review (section 7)::
+
+    restart_queue_late   19822 states, 53166 rules fired in 0s.               0.33 s  PASS (stops on: deadlock)
+
+1. A has a core reset. After the link reset it sends RESTART 1, which is
+   not held, and runs its pass.
+2. B clears on RESTART 1 and issues RESTART_ACK 1. A loses sync before
+   RESTART_ACK 1 starts, so it waits in B's FIFO, and B's link reset
+   closes its repeat window.
+3. After link-up A runs its pass and sends RESTART 2. RESTART_ACK 1 then
+   arrives and ends the restart.
+4. A sends the three frames of a new exchange behind RESTART 2. B commits
+   them, clears on RESTART 2 and erases the context and the queued final
+   ACK.
+
+The run stays in ``make model`` as a run that must stop, so that the make
+passes while the fault stays visible. It is to become a passing run when the
+partner judges a repeat by the departure of its RESTART_ACK. With the window
+at departure ``restart_pass`` already passes with the RESTART_ACK free to
+come before or after the pass. ``make restart_late_ack`` runs the case in
+the testbench, outside the sign-off.
+
+14.3 Runs
+---------
+
+The runs of the rule are given in the table below, from one
+``make -j2 eco_model`` on a clean clone. The restart set is A 1, B 1, one
+core reset of A, one loss of sync while a restart is pending, and neither
+the RESTART timeout nor the exchange timeout as a resend. The model's
+``RETRY_LIMIT`` counts resends, so its value *n* stands for the register
+value *n* + 1.
+
+The counts before are those of the first form of the rule. ``restart_queue``
+then had B 1 and the pass at the entry to UP, and it failed.
+``restart_pass`` fell from 53,570 to 29,372 states, because the hold removes
+the orders in which the repeat leaves before the pass.
+
+====================  ======================================  =================  ==========  ======  ======
+Run                   Settings beyond the restart set         States before      States now  Time    Result
+====================  ======================================  =================  ==========  ======  ======
+restart_r13           release 1.3, one cut                    88,404             107,722     1 s     stops
+restart               one cut                                 5,400,922          5,406,160   128 s   pass
+restart_wait          one control frame waiting in the FIFO   7,918,873          7,924,111   186 s   pass
+restart_twice         B 0, two link resets, one cut, one      75,356             75,506      1 s     pass
+                      wait
+restart_core          B 0, two core resets while UP, one cut  41,076             41,252      1 s     pass
+restart_pass          B 0, link-up pass as a rule, one wait   53,570             29,372      1 s     pass
+restart_single        one cut, ``RETRY_LIMIT`` = 0            783,752            784,920     16 s    pass
+restart_retry2        B 0, one cut, one wait,                 8,580              8,597       0 s     pass
+                      ``RETRY_LIMIT`` = 2
+restart_twice_single  two link resets, one cut, one wait,     8,735,844          8,749,364   176 s   pass
+                      ``RETRY_LIMIT`` = 0
+restart_core_single   two core resets while UP, one cut,      4,823,378          4,839,151   91 s    pass
+                      ``RETRY_LIMIT`` = 0
+restart_queue         B 0, one wait, window at issue, pass    1,759,275 (fails)  27,138      1 s     pass
+                      as a rule, answer before the pass
+restart_queue_late    B 0, one wait, window at issue, pass    none               19,822      0 s     stops
+                      as a rule, answer at any time
+====================  ======================================  =================  ==========  ======  ======
+
+The runs with the pass as a rule keep B idle. ``restart_queue`` with an
+exchange from B was stopped unfinished after 106 s at 2,480,000 states and
+was not run to the limit. The restart runs without ``PASS_STEP`` kept their
+settings, so they check the rule with a pass that takes no time. The time
+that the pass and the partner's transmitter take is not modelled, and
+whether a waiting RESTART_ACK arrives within the pass is set per run. The
+RESTART timer and ``restart_stamp`` are left out, so the restart of the
+timeout count at the repeat is left to the testbench, as is a core reset in
+the middle of a link reset. The commit model is not changed, since it holds
+none of the restart state and the rule adds no update of a context line.
+
+The other runs of ``make eco_model`` are given in the table below, with the
+counts of the earlier draft of this change, and every one passes or stops
+where intended. The protocol runs that pass have the same counts, because
+without a link loss the hold and ``restart_relink`` never act. The runs that
+stop, and the bounded or stopping commit runs, reach their end after a
+number of states that varies with the order of the four threads.
+
+==================  ==========  ==========  =====
+Run                 States      States      Time
+                    before      now         now
+==================  ==========  ==========  =====
+normal              4,451,878   4,451,878   150 s
+wire_loss           415,033     415,033     14 s
+wire_crc            142,341     142,341     5 s
+rrdy_loss           212,476     212,476     7 s
+link_reset          6,829,238   6,829,238   167 s
+core_reset          2,804,331   2,804,331   78 s
+gen_wrap            7,672,988   7,672,988   171 s
+linkup_r11          44,532      78,896      2 s
+linkup_r11_report   102,820     454,460     9 s
+linkup_r11_restart  20,949      9,526       0 s
+linkup              970,724     970,724     27 s
+linkup_twice        8,985,299   8,985,299   175 s
+linkup_single       360,388     360,388     7 s
+linkup_retry2       4,931,235   4,931,235   106 s
+linkup_restart      4,661,230   4,661,230   129 s
+commit_main         42,047,480  42,310,728  218 s
+commit_hot3         1,858,067   2,691,809   13 s
+commit_dr04         19,182      8,574       0 s
+==================  ==========  ==========  =====
+
+All 30 runs of ``make -j2 eco_model`` on a clean clone ended as intended,
+and the make ended with no error after 28 min 14 s, compilation included::
+
+    restart_queue        27138 states, 77410 rules fired in 1s.               0.52 s  PASS
+    restart_queue_late   19822 states, 53166 rules fired in 0s.               0.33 s  PASS (stops on: deadlock)
+    commit_main          42310728 states, 54523697 rules fired in 218s.     217.84 s  PASS
+
+``commit_main`` took 218 s, ``restart_wait`` 186 s and ``restart_twice_single``
+176 s at a load average of about 25, so these stay within the limit but not
+far from it.
