@@ -467,22 +467,22 @@ The protocol model carries this rule through the ECO's model patch, which
 ``make eco_model`` applies to a copy of the models. Its settings are given
 in the table below.
 
-======================  ====================================================
-Setting                 Effect
-======================  ====================================================
-``RELEASE_1_4``         false gives the rule of release 1.3
-``RESTART_TIMEOUT``     false leaves out the RESTART timeout as a resend
-``LINK_LOSS_BUDGET``    losses of sync at either engine while a restart is
-                        pending
-``CONTROL_CUT_BUDGET``  RESTART or RESTART_ACK cut by the link reset
-``CONTROL_WAIT_BUDGET`` RESTART or RESTART_ACK that waits whole in the
-                        transmit FIFO and leaves first after link-up
-``REPEAT_AT_QUEUE``     partner's repeat window opened when RESTART_ACK is
-                        issued (as in ``mle_rtx``), else when it leaves
-``PASS_STEP``           link-up pass as a rule of its own
-``ANSWER_BEFORE_PASS``  a RESTART_ACK that waits at the partner or is on the
-                        wire reaches the engine before its pass step
-======================  ====================================================
+========================  ====================================================
+Setting                   Effect
+========================  ====================================================
+``RELEASE_1_4``           false gives the rule of release 1.3
+``RESTART_TIMEOUT``       false leaves out the RESTART timeout as a resend
+``LINK_LOSS_BUDGET``      losses of sync at either engine while a restart is
+                          pending
+``CONTROL_CUT_BUDGET``    RESTART or RESTART_ACK cut by the link reset
+``CONTROL_WAIT_BUDGET``   RESTART or RESTART_ACK that waits whole in the
+                          transmit FIFO and leaves first after link-up
+``REPEAT_AT_QUEUE``       partner's repeat window opened when RESTART_ACK is
+                          issued (as in ``mle_rtx``), else when it leaves
+``PASS_STEP``             link-up pass as a rule of its own
+``ANSWER_BEFORE_PASS``    a RESTART_ACK that waits at the partner or is on the
+                          wire reaches the engine before its pass step
+========================  ====================================================
 
 Without ``PASS_STEP`` the pass ends at the entry to UP and the hold delays
 nothing. ``mle_rtx`` keeps ``restart_relink`` set after the restart has
