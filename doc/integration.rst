@@ -10,7 +10,10 @@ with eight kit SRAMs inside. It faces the PCS on its south edge and the cache
 fabric on its north edge, runs at 80 MHz on ``clk_core``, and was closed at
 the end-of-life derates of the Maitland-MLE Specification, section 10.4.
 Every figure below comes from the routed database of release 1.3 and the
-views built from it, unless the text names another run. Release 1.3 is a
+views built from it, unless the text names another run. Release 1.4 is a
+metal-only change of that database (section 10.4), whose views are the
+committed ones; its timing, power, clock and scan figures equal release
+1.3's within the precision given here (sign-off record, section 10). Release 1.3 is a
 new layout of release 1.2's function, with spare cells for metal-only
 changes (section 10) and rebuilt upper levels of the core clock tree, on
 the outline, pins and pin order of release 1.2, so the abstract's outline

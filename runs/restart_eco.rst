@@ -93,6 +93,23 @@ the link being up at the core to the repeat's SOF (no sooner than 256
 cycles), that every exchange completes OK and is written exactly once at
 the partner, and that no data frame leaves before RESTART_ACK.
 
+The table below maps each counterexample of the protocol model (model
+record, section 14) to the testbench case that covers it. The model's two
+faults of its own (a third RESTART before the first was answered, and a
+stale LRR after a core reset during a link reset) were mended in the model
+and need no case.
+
+=============================================  ==============================================
+Model counterexample                           Testbench case
+=============================================  ==============================================
+RESTART dropped by a link reset, release 1.3   a1 to a3 (the bound fails on the frozen RTL)
+rule (``restart_r13``, deadlock)
+RESTART_ACK that waited out the link reset,    e1 (passes with the hold, fails without it)
+first form of the rule (``restart_queue``)
+The same, arriving after the link-up pass      ``make restart_late_ack`` (listed miss)
+(``restart_queue_late``, open R7-1)
+=============================================  ==============================================
+
 With the hold taken out of ``send_restart`` in a copy of the patched RTL,
 e1 fails as the model predicts: the repeat leaves 9 cycles after link-up,
 the partner clears twice and two RESTART_ACKs reach the engine. Every other
@@ -166,3 +183,118 @@ Mutant                                Outcome
 A proof of mutant 08 with ``mle_rtx``, ``mle_ctx`` and the context SRAM
 models together, which could hold the invariant on the line data, was not
 tried.
+
+5. ECO runs
+===========
+
+The runs that decided the ECO are listed below in order, failed ones too.
+Each started from release 1.3's final database after its DEF and netlist
+checksums matched those of release 1.3's release run.
+
+====  ===========  ====================================  ==========================================
+Run   Commit       Patch                                 Result
+====  ===========  ====================================  ==========================================
+1     83eb242      first form, two spares, 7 nets        routed clean, 0 cells changed, 7 nets
+                                                         rerouted; ``frozen`` failed 7 of 14 items,
+                                                         because its ``layers`` lists layers to
+                                                         hold, and the changed nets were then named
+                                                         in ``except``
+2     3e49400      restated rule, eight spares           stopped in the router: ``u_rtx.mode[0]``
+                                                         kept its wiring, since the database
+                                                         writes it with escapes; the changed nets
+                                                         are taken by their database names
+3     3e49400      the same                              20 nets routed clean; the spare check
+                                                         failed on the same escapes, mended in the
+                                                         check
+4     cbe7e12      hold also in the link-up cycle        20 nets; GDS comparison showed met4 and
+                                                         via3 changed, because ``net4026``, the
+                                                         gate's input B, ran on met4 and was routed
+                                                         again on met1 to met3
+5     4cd31b2      input A of the gate, on               19 nets, met1 to met3; masks li1 to met3
+                   ``restart_sent``, in place of B       changed, met4 and above unchanged;
+                                                         ``frozen`` 19 of 19, routing, antenna,
+                                                         slack (+0.831 ns, +0.125 ns at ff),
+                                                         electrical, equiv and rtl passed
+6     31cbc96      the same, full sign-off of the ECO    31 checks passed; record failed on
+                                                         the rows of release 1.2's ECO, which
+                                                         a run with ``--record`` renews
+7     31cbc96      release run, both configurations      SIGNOFF PASS for both (30 and 31
+                                                         checks), every own check passed on
+                                                         both databases, 9,409 s
+====  ===========  ====================================  ==========================================
+
+Runs 5 to 7 wrote the same ECO DEF, byte for byte. The router's own report
+of run 5 gives 1,640 um of new wire (278 um on met1, 767 um on met2, 594 um
+on met3), 298 vias and no violation.
+
+6. Release 1.3 and the ECO
+==========================
+
+The table below gives the figures of the frozen release 1.3 and of the ECO
+from the release run of commit 31cbc96, in which both configurations were
+signed off from one build, and the own checks of the two databases.
+
+==============================  ==========================  ==========================
+Figure                          Release 1.3 (frozen)        ECO, release 1.4
+==============================  ==========================  ==========================
+Setup at ss_100C_1v60           +0.827 ns                   +0.831 ns
+Hold at ff_n40C_1v95            +0.125 ns                   +0.125 ns
+Power, workload run             127.47 mW                   127.47 mW
+Clock network power             29.19 mW                    29.19 mW
+Static IR drop, VDD and VSS     1.23% and 1.20%             1.23% and 1.20%
+Cells, placed function          63,193                      63,193
+Spare cells, used               3,431, none                 3,431, 8 in cluster 225
+Cells added, removed, resized,  --                          0, 0, 0, 0
+moved
+Nets rerouted                   --                          19
+Scan chains                     8, 16,128 flops             8, 16,128 flops
+Clock stage slew above taps     0.391 ns                    0.391 ns
+Core clock skew, ss and ff      0.514 ns, 0.213 ns          0.514 ns, 0.213 ns
+Core clock insertion, ss        3.294 ns derated            3.294 ns derated
+Scan shift estimate             92.85 mW, 1.58% and 1.56%   92.86 mW, 1.58% and 1.56%
+Sign-off                        SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
+==============================  ==========================  ==========================
+
+7. Routed change
+================
+
+``make eco_route_diff`` compared the two final DEFs net by net. No cell was
+added, removed, moved or resized. Of the 64,441 nets of the ECO, 7 are new
+and 12 changed their wiring, all of them on used spares or on pins that the
+patch moved, and the router changed no other net::
+
+   nets in new only               7
+   nets with changed wires       12
+     on new or changed cells, or with changed pins        12
+     changed by the router alone                           0
+
+``make eco_masks`` compared the two GDS files layer by layer. The changed
+masks are those of the new wires and their contacts to the cells' pins::
+
+   layer            shapes  instances
+   li1                   0         39
+   mcon                  0         39
+   met1                167        165
+   met2                213        246
+   met3                 87        120
+   via                   0        126
+   via2                  0        120
+   unchanged: poly licon1 via3 met4 via4 met5
+
+The shapes are the top cell's own wires and the instances its via cells,
+each of which holds a contact and its two landing pads. The picture
+``runs/mle_eco_spares.png`` shows the eight used spares of cluster 225 and
+the two function cells whose pins the patch moved (highlighted), and the
+wiring of the 19 changed nets (yellow) over the cells around them, in a
+frame of about 260 by 130 um.
+
+8. Not done
+===========
+
+- The late RESTART_ACK of section 2 stays open (design review, R7-1).
+- The double write that the model shows for it was not reproduced in
+  simulation, because the partner model clears at once.
+- The specification's section 16 was written after runs 1 to 4; the
+  gate-level patch file came before run 1.
+- No metal fill is drawn over the block, in release 1.3 as in 1.4.
+- Mutant 08 of release 1.2 stays undecided (section 4).

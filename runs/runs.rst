@@ -75,6 +75,12 @@ Drive 2 spares,         --       ECO stage, extracted  +0.394   0        +0.133 
 centres at ends
 Centres half way        c3e7761  ECO stage, extracted  +0.759   0        +0.134      1 track   0      spare cells record
 Release 1.3             de5f539  sign-off, extracted   +0.827   0        +0.125 ff   1 track   0      sign-off record
+ECO, input A of the     4cd31b2  sign-off slack,       +0.831   0        +0.125 ff   --        0      restart ECO record
+OR gate                          extracted
+ECO, full sign-off      31cbc96  sign-off, extracted   +0.831   0        +0.125 ff   --        0      restart ECO record
+Release 1.4, frozen     31cbc96  sign-off, extracted   +0.827   0        +0.125 ff   1 track   0      sign-off record
+release 1.3
+Release 1.4, ECO        31cbc96  sign-off, extracted   +0.831   0        +0.125 ff   --        0      sign-off record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -99,6 +105,9 @@ Spare cells, 258acb6   808,592 and     61,110 and     50.9%
 (tree stage)           22,364 spare    3,382 spare
 Release 1.3, de5f539   829,752 and     63,193 and     51.4%
                        27,916 spare    3,431 spare
+Release 1.4, 31cbc96   829,752 and     63,193 and     51.4%
+                       27,916 spare,   3,431 spare,
+                       8 cells used    8 used
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at

@@ -256,3 +256,14 @@ The spare flops and the larger tree add about 0.9 mW of clock power
 against release 1.2 (13.31 against 12.43 mW), and the drop stays about
 half of the 3% limit. The bad run failed on every bad dump, as it must.
 
+
+8. Release 1.4
+==============
+
+The release run of release 1.4 (commit 31cbc96) ran ``make shift_power``
+and ``make shift_power_bad`` on the frozen release 1.3 database and on the
+ECO's, each with its own sign-off extraction at tt_025C_1v80. The frozen
+database gave the figures of section 7. The ECO's gave 92.86 mW in all,
+13.31 mW in the clock network, and 1.578% (28.41 mV) on VDD and 1.561%
+(28.09 mV) on VSS, within 0.01 mW of release 1.3. The bad
+run failed on every bad dump on both databases.

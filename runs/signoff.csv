@@ -18,16 +18,16 @@ mle,wire_length_um,4.63278e+06
 mle_eco,bench_linkup_resend_cycles,931
 mle_eco,bench_rx_frame_cycles,787.4
 mle_eco,bench_tx_frame_cycles,787.4
-mle_eco,cell_area_um2,822342
+mle_eco,cell_area_um2,857668
 mle_eco,core_area_um2,5.48033e+06
 mle_eco,die_area_um2,5.59635e+06
 mle_eco,excepted_endpoints,2388
 mle_eco,exceptions,13
-mle_eco,hold_slack_ns,0.117311
+mle_eco,hold_slack_ns,0.124645
 mle_eco,max_delays_ns,12.5
 mle_eco,period_ns,12.5
-mle_eco,power_mw,124.412
-mle_eco,setup_slack_ns,0.583732
-mle_eco,synth_cells,44877
-mle_eco,timed_endpoints,78458
-mle_eco,wire_length_um,4.48605e+06
+mle_eco,power_mw,127.471
+mle_eco,setup_slack_ns,0.831162
+mle_eco,synth_cells,45074
+mle_eco,timed_endpoints,78925
+mle_eco,wire_length_um,4.63373e+06

@@ -496,3 +496,77 @@ A sign-off of the same layout at commit da67d3f, started in the working
 tree before the release run, was stopped in its DRC check to free the
 machine's memory for the release run, after 27 checks had passed. Its
 rebuilt check failed because the views were committed after it started.
+
+10. Release 1.4 run
+===================
+
+``make signoff`` ran whole from a clean checkout of commit 31cbc96, in a
+folder with the lock beside it: the frozen flow from RTL to GDS, the ECO of
+release 1.4 on its database, the hand-off views from the ECO's database,
+the sign-off command for both configurations with ``--record``, and every
+own check with its bad-input run on both databases. It took 9,409 s and
+exited 0. The ECO's start database matched release 1.3's release run::
+
+   final.def: OK
+   final.v: OK
+
+The frozen release 1.3 (``signoff/mle.toml``) gave the figures of its own
+release run, the lock included::
+
+   PASS  drc          3 of 3 items passed, 3963 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mle: 30 passed; not applicable: frozen, levels, faults, record
+
+The ECO (``signoff/mle_eco.toml``) gave::
+
+   PASS  frozen       19 of 19 items passed, 874 s
+   PASS  lvs          11 of 11 items passed, 2258 s
+   PASS  drc          3 of 3 items passed, 4112 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=45074 ... cell_area_um2=8.5767e+05 wire_length_um=4.6337e+06 power_mw=127.47
+     setup_slack_ns=0.83116 hold_slack_ns=0.12465 ...
+   SIGNOFF PASS mle_eco: 31 passed; not applicable: levels, faults, record
+
+The record check is not applicable in a run that records. Each
+configuration records under its own name, so ``runs/signoff.csv`` holds the
+frozen release's rows ``mle`` (unchanged) and the ECO's rows ``mle_eco``,
+which replace those of release 1.2's ECO. The goals held the ECO to no cell
+added, removed, resized or moved, 19 nets rerouted against 19, power at
+127.47 mW against 128 and the clock network at 29.19 mW against 30.
+The own checks of the two databases gave the lines below, release 1.3's
+first and the ECO's second where the two differ::
+
+   check_clocks ss_100C_1v60: pass       (skew 0.514 ns, insertion 3.294 ns derated; both)
+   check_clocks ff_n40C_1v95: pass       (skew 0.213 ns; both)
+   check_trunks: pass, 128679.0 um of trunk wire on the rule
+   check_hold_share: pass, 1.85 % within 8 %
+   check_utilization: pass, starting utilization 0.450 (0.455 with spare cells) against 0.45
+   check_spares: pass, 3431 spare cells with 109 flops at their planned places, tied and held
+   check_spares: pass, 3431 spare cells with 109 flops at their planned places, 8 used as listed in eco/spare_patch.txt and the rest tied and held
+   clk_core stage slew at ss: PASS, 130 stages, worst 0.391 ns, limit 0.450 ns, from mle_ss_100C_1v60.spef
+   scan shift PASS: 8 chains, 4956 cycles
+   reset_sim: PASS
+   shift_power 92.85 mW and 92.86 mW, 1.578 % VDD and 1.561 % VSS on both
+   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0389 ns
+   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0197 ns
+   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0292 ns
+   check_lef: pass
+   compare_releases: pass, outline, pins and pin order equal
+
+The bad-input runs, each on both databases where it is a layout check,
+read::
+
+   spare_check_bad: PASS, the move of spare_c0_nand2_0 failed as it must
+   spare_check_bad: PASS, the reconnect of spare_c0_nand2_0 failed as it must
+   head_slew_bad: PASS, the weakened clk_core_north_east_head1 failed as it must
+   scan_sim_bad: PASS, chain 3 failed as it must
+   reset_sim_bad: passed, the bad copy failed on lite_awready
+   shift_power_bad: PASS, every bad dump failed as it must
+   liberty_check_bad: PASS, the altered desc_valid setup arc failed as it must
+   lef_check_bad: PASS, the moved desc_valid failed as it must
+   lef_release_bad: PASS, the moved desc_valid failed as it must
+
+The views were written from the ECO's database, and ``make lef_release``
+compared them with release 1.3's.
