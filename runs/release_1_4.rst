@@ -53,6 +53,10 @@ The figures of the two configurations from the release run are given in the
 restart ECO record, section 6. The sign-off of the frozen release 1.3 in
 the same run gave the figures of release 1.3's own release run.
 
+The CI script (``.ci/run``) ran on a clean checkout of commit 31cbc96 with
+an empty environment and home folder, and passed its 13 steps in 1,690 s,
+the ECO's lock, design, bench, mutant and coverage checks among them.
+
 4. Not done
 ===========
 
