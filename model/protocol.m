@@ -29,6 +29,29 @@ const
   -- true makes the segmenter's report of a job a rule of its own
   REPORT_STEP        : false;
 
+  -- false gives the restart rule of release 1.3
+  RELEASE_1_4        : true;
+
+  -- false leaves out the RESTART timeout as a means of recovery
+  RESTART_TIMEOUT    : true;
+
+  -- true opens the repeat window when RESTART_ACK is queued, as mle_rtx
+  -- does, and false when it leaves on the link
+  REPEAT_AT_QUEUE    : false;
+
+  -- false limits core resets to engine A
+  CORE_RESET_ANY     : true;
+
+  -- true takes a core reset only while the engine's link is UP
+  CORE_RESET_IN_UP   : false;
+
+  -- true makes the link-up pass a rule of its own after entry to UP
+  PASS_STEP          : false;
+
+  -- true delivers a RESTART_ACK that is under way at link-up before the
+  -- restarting engine's link-up pass step, false lets it come at any time
+  ANSWER_BEFORE_PASS : false;
+
   -- fault budgets, set per run
   LOSS_BUDGET        : 0;
   CRC_BUDGET         : 0;
@@ -38,6 +61,9 @@ const
   RESTART_BUDGET     : 0;
   EARLY_TIMER_BUDGET : 1;
   CUT_BUDGET         : 0;
+  LINK_LOSS_BUDGET   : 0;
+  CONTROL_CUT_BUDGET : 0;
+  CONTROL_WAIT_BUDGET: 0;
 
 --------------------------------------------------------------------------------
 -- Types
@@ -141,6 +167,10 @@ type
     restart_new     : boolean;
     restart_data    : boolean;
     link_cut        : boolean;
+    restart_relink  : boolean;
+    pass_due        : boolean;
+    control_held    : boolean;
+    control_kind    : kind_t;
     started         : serial_t;
     next_index      : index_t;
     next_gen        : array [index_t] of generation_t;
@@ -171,6 +201,9 @@ var
   restart_left    : 0..RESTART_BUDGET;
   early_timer_left: 0..EARLY_TIMER_BUDGET;
   cut_left        : 0..CUT_BUDGET;
+  link_loss_left  : 0..LINK_LOSS_BUDGET;
+  control_cut_left: 0..CONTROL_CUT_BUDGET;
+  control_wait_left: 0..CONTROL_WAIT_BUDGET;
 
 --------------------------------------------------------------------------------
 -- Helpers
@@ -316,7 +349,32 @@ begin
              n < wire[p].count & wire[p].item[n].kind = RESTART_ACK
            endexists) &
          !engine[p].restart_seen & !engine[p].restart_ack_due &
-         !engine[p].restart_held;
+         !engine[p].restart_held &
+         !(engine[e].control_held & engine[e].control_kind = RESTART) &
+         !(engine[p].control_held & engine[p].control_kind = RESTART_ACK);
+end;
+
+function is_control(k : kind_t) : boolean;
+begin
+  return k = RESTART | k = RESTART_ACK;
+end;
+
+function restart_pending() : boolean;
+begin
+  return exists s : engine_t do engine[s].restart != RUNNING endexists;
+end;
+
+-- a RESTART_ACK for a restarting engine e waits in the partner's FIFO or is
+-- on the wire
+function answer_under_way(e : engine_t) : boolean;
+var p : engine_t;
+begin
+  p := partner(e);
+  return engine[e].restart != RUNNING &
+         ((engine[p].control_held & engine[p].control_kind = RESTART_ACK) |
+          exists n : slot_t do
+            n < wire[p].count & wire[p].item[n].kind = RESTART_ACK
+          endexists);
 end;
 
 procedure push(s : engine_t; it : item_t);
@@ -619,6 +677,12 @@ procedure begin_reset(e : engine_t; next : link_t);
 begin
   if engine[e].link = UP then
     engine[e].link_cut := engine[e].restart = RUNNING;
+
+    -- release 1.4: RESTART due again after the link-up pass
+    if RELEASE_1_4 & engine[e].restart = RESTART_WAIT then
+      engine[e].restart := RESTART_DUE;
+      engine[e].restart_relink := true;
+    end;
   end;
   engine[e].link := next;
   engine[e].restart_repeat := false;
@@ -629,7 +693,20 @@ begin
   end;
 end;
 
+procedure link_up_pass(e : engine_t);
+begin
+  for i : index_t do
+    if waiting(e, i) then
+      resend(e, i);
+    elsif engine[e].outgoing[i].o_open & RELEASE_1_2 &
+          engine[e].link_cut & engine[e].outgoing[i].o_round < RETRY_LIMIT then
+      engine[e].outgoing[i].o_gap := true;
+    end;
+  end;
+end;
+
 procedure enter_up(e : engine_t);
+var it : item_t;
 begin
   engine[e].link            := UP;
   engine[e].credit          := CREDITS;
@@ -639,14 +716,23 @@ begin
   engine[e].rrdy_sent       := 0;
   lost[e] := 0;
 
-  -- link-up pass
-  for i : index_t do
-    if waiting(e, i) then
-      resend(e, i);
-    elsif engine[e].outgoing[i].o_open & RELEASE_1_2 &
-          engine[e].link_cut & engine[e].outgoing[i].o_round < RETRY_LIMIT then
-      engine[e].outgoing[i].o_gap := true;
+  -- A control frame that waited whole in the transmit FIFO leaves first.
+  -- Its RESTART_ACK is sent only now, after the link reset.
+  if engine[e].control_held then
+    undefine it;
+    it.kind := engine[e].control_kind;
+    send_frame(e, it);
+    if it.kind = RESTART_ACK & !REPEAT_AT_QUEUE then
+      engine[e].restart_repeat := true;
     end;
+    engine[e].control_held := false;
+    undefine engine[e].control_kind;
+  end;
+
+  if PASS_STEP then
+    engine[e].pass_due := true;
+  else
+    link_up_pass(e);
   end;
 end;
 
@@ -793,8 +879,10 @@ begin
       -- A RESTART that arrives while an earlier one is still pending is
       -- held and judged when RESTART_ACK goes out. It is new only if a data
       -- frame came between the two, so a link reset between them is no cause.
+      -- Since release 1.4 each link reset can bring one more RESTART, and a
+      -- third one joins the held one, as mle_rtx keeps one held RESTART.
       if engine[e].restart_held then
-        error "third RESTART before the first is answered";
+        engine[e].restart_new := engine[e].restart_new | engine[e].restart_data;
       elsif engine[e].restart_seen | engine[e].restart_ack_due then
         engine[e].restart_held := true;
         engine[e].restart_new := engine[e].restart_data;
@@ -805,9 +893,12 @@ begin
       end;
       engine[e].restart_data := false;
     case RESTART_ACK:
-      -- the first answer ends the restart, later ones are dropped
+      -- The first answer ends the restart, later ones are dropped.
+      -- restart_relink is cleared here to keep the state count down. In
+      -- mle_rtx it stays set until the next core reset and has no effect.
       send_rrdy(e);
       engine[e].restart := RUNNING;
+      engine[e].restart_relink := false;
     end;
   end;
 end;
@@ -835,6 +926,9 @@ begin
     engine[e].restart_new     := false;
     engine[e].restart_data    := false;
     engine[e].link_cut        := false;
+    engine[e].restart_relink  := false;
+    engine[e].pass_due        := false;
+    engine[e].control_held    := false;
     engine[e].started         := 0;
     engine[e].next_index      := 0;
     for i : index_t do
@@ -870,6 +964,9 @@ begin
   restart_left    := RESTART_BUDGET;
   early_timer_left:= EARLY_TIMER_BUDGET;
   cut_left        := CUT_BUDGET;
+  link_loss_left  := LINK_LOSS_BUDGET;
+  control_cut_left:= CONTROL_CUT_BUDGET;
+  control_wait_left:= CONTROL_WAIT_BUDGET;
 end;
 
 --------------------------------------------------------------------------------
@@ -1009,10 +1106,13 @@ end;
 
 ruleset e : engine_t do
 
+  -- A repeat after a link reset is held until the link-up pass has ended.
+  -- restart_relink clears once a RESTART is sent, as in mle_rtx.
   rule "send RESTART"
     engine[e].link = UP &
     engine[e].credit > 0 &
-    engine[e].restart = RESTART_DUE
+    engine[e].restart = RESTART_DUE &
+    !(engine[e].restart_relink & engine[e].pass_due)
   ==>
   var it : item_t;
   begin
@@ -1020,9 +1120,11 @@ ruleset e : engine_t do
     it.kind := RESTART;
     send_frame(e, it);
     engine[e].restart := RESTART_WAIT;
+    engine[e].restart_relink := false;
   end;
 
   rule "restart timeout"
+    RESTART_TIMEOUT &
     engine[e].restart = RESTART_WAIT &
     restart_quiet(e)
   ==>
@@ -1088,6 +1190,56 @@ ruleset e : engine_t do
   begin
     link_reset_left := link_reset_left - 1;
     begin_reset(e, DRAIN_LR);
+  end;
+
+  rule "link-up pass"
+    engine[e].pass_due &
+    !(ANSWER_BEFORE_PASS & answer_under_way(e))
+  ==>
+  begin
+    engine[e].pass_due := false;
+    link_up_pass(e);
+  end;
+
+  rule "link lost"
+    engine[e].link = UP &
+    restart_pending() &
+    link_loss_left > 0
+  ==>
+  begin
+    link_loss_left := link_loss_left - 1;
+    begin_reset(e, DRAIN_LR);
+  end;
+
+  -- The RESTART or RESTART_ACK that was being sent when the link left UP
+  -- ends with EOFa. The partner drops a frame of an engine that answered
+  -- the reset, so only the engine that began it needs this rule.
+  rule "control frame cut by the link reset"
+    engine[e].link = DRAIN_LR &
+    wire[e].count > 0 &
+    is_control(wire[e].item[wire[e].count - 1].kind) &
+    control_cut_left > 0
+  ==>
+  begin
+    control_cut_left := control_cut_left - 1;
+    wire[e].count := wire[e].count - 1;
+    undefine wire[e].item[wire[e].count];
+  end;
+
+  -- A control frame that had not started when the link left UP waits whole
+  -- in the transmit FIFO and leaves after link-up.
+  rule "control frame waits out the link reset"
+    (engine[e].link = DRAIN_LR | engine[e].link = DRAIN_LRR) &
+    wire[e].count > 0 &
+    is_control(wire[e].item[wire[e].count - 1].kind) &
+    control_wait_left > 0
+  ==>
+  begin
+    control_wait_left := control_wait_left - 1;
+    wire[e].count := wire[e].count - 1;
+    engine[e].control_held := true;
+    engine[e].control_kind := wire[e].item[wire[e].count].kind;
+    undefine wire[e].item[wire[e].count];
   end;
 
   rule "send LR"
@@ -1224,6 +1376,8 @@ ruleset e : engine_t do
   -- Writes accepted by the fabric before the reset still land. The fabric
   -- port is reset with the core, so none is left to land later.
   rule "core reset"
+    (CORE_RESET_ANY | e = 0) &
+    (!CORE_RESET_IN_UP | engine[e].link = UP) &
     core_reset_left > 0
   ==>
   var p : engine_t;
@@ -1265,6 +1419,10 @@ ruleset e : engine_t do
     engine[e].restart_new := false;
     engine[e].restart_data := false;
     engine[e].link_cut := false;
+    engine[e].restart_relink := false;
+    engine[e].pass_due := false;
+    engine[e].control_held := false;
+    undefine engine[e].control_kind;
     engine[e].link := LR_SENT;
     push_kind(e, PRIM_LR);
   end;
