@@ -199,18 +199,16 @@ gen_wrap short_resets:
 	grep -E 'PHASE|ERROR|BENCH|indices' $(LONG_OUT)/run.log | tail -12; \
 	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
 
-# The late RESTART_ACK of the restart rule of release 1.4, on the ECO's
-# patched copy (specification, section 6.7). It fails until that case is
-# closed, and stays in as a listed miss.
+# The late RESTART_ACK of the restart rule (specification, section 6.7). It
+# fails until that case is closed, and stays in as a listed miss.
 .PHONY: restart_late_ack
 
 LONG_SEED_restart_late_ack := 13
-ECO_LONG_COPY              := $(BUILD)/eco
 
-restart_late_ack: $(ECO_LONG_COPY)/design.json
+restart_late_ack:
 	rm -rf $(LONG_OUT)
 	mkdir -p $(LONG_OUT)
-	@timeout 600 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(RTL:%=$(ECO_LONG_COPY)/%) $(BENCH_SOURCES:%=$(ECO_LONG_COPY)/%) \
+	@timeout 600 $(BENCH_SIM_CMD) $(SRAM_MODELS) $(RTL) $(BENCH_SOURCES) \
 	    +test=$@ +seed=$(LONG_SEED_$@) +period_ns=12.5 > $(LONG_OUT)/run.log 2>&1; \
 	grep -E 'PHASE|ERROR|BENCH' $(LONG_OUT)/run.log | tail -12; \
 	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
@@ -232,24 +230,20 @@ mutant_equiv: $(SRAM_LIBS) $(SRAM_LEFS)
 # fails the target, and a surviving mutant fails it too. PATCH=none runs the
 # unchanged copy, which fails the target unless it passes every run.
 #
-# With ECO=1 the mutant is applied to the ECO's patched RTL, and the
-# testbench, reference model, source lists and runs are those of the patched
-# copy (make eco_copy). Each run starts in the mutant's folder, where tb and
-# model are links to the copy in use. The simulator takes include folders in
-# the order given, so a run from the project's root would include the frozen
-# testbench's files.
+# Each run starts in the mutant's folder, where tb and model are links to
+# the project's own.
 .PHONY: mutant_run mutant_table
 
-MUTANT_FROM    = $(if $(ECO),$(BUILD)/eco,.)
+MUTANT_FROM    = .
 MUTANT_DESIGN  = $(MUTANT_FROM)/design.json
-MUTANT_RUN_OUT = $(BUILD)/mutants$(if $(ECO),/eco)/$(basename $(notdir $(PATCH)))
+MUTANT_RUN_OUT = $(BUILD)/mutants/$(basename $(notdir $(PATCH)))
 
 MUTANT_RUNS  ?= $(shell python3 -c "import json; print(' '.join(a.replace('+test=', '').replace(' +seed=', ':') for a in json.load(open('$(MUTANT_DESIGN)'))['bench']['plusargs']))")
 MUTANT_FILES  = python3 -c "import json, os; d = json.load(open('$(MUTANT_DESIGN)')); print(' '.join(os.path.relpath(f, '$(MUTANT_FROM)') for f in $(1)))"
 MUTANT_RTL    = $(shell $(call MUTANT_FILES,d['files']))
 MUTANT_BENCH  = $(shell $(call MUTANT_FILES,d['bench']['files']))
 
-mutant_run: $(if $(ECO),eco_copy)
+mutant_run:
 	@test -n "$(PATCH)" || { echo "mutant_run: FAIL, no PATCH given"; exit 1; }
 	rm -rf $(MUTANT_RUN_OUT)
 	mkdir -p $(MUTANT_RUN_OUT)
@@ -276,21 +270,23 @@ mutant_run: $(if $(ECO),eco_copy)
 	elif [ -n "$$killers" ]; then echo "mutant_run $(notdir $(PATCH)): killed by$$killers"; \
 	else echo "mutant_run $(notdir $(PATCH)): survived $(words $(MUTANT_RUNS)) runs"; exit 1; fi
 
-# Every hand mutant of the link-up rule, two at a time, into one table. With
-# ECO=1 the mutants of the ECO's restart rule go into a table of their own.
-mutant_table:
-	ECO=$(ECO) sh tests/mutants/run_all.sh $(BUILD)/mutants$(if $(ECO),/eco)/table.txt
+# Every hand mutant of one rule, two at a time, into one table: GROUP=linkup
+# for the link-up resend, GROUP=restart for the restart rule.
+GROUP ?= linkup
 
-# A hand mutant against the unit testbench of its unit, also with ECO=1,
+mutant_table:
+	GROUP=$(GROUP) sh tests/mutants/run_all.sh $(BUILD)/mutants/$(GROUP)/table.txt
+
+# A hand mutant against the unit testbench of its unit,
 # for cases that the top-level runs cannot place to the cycle. The mutant is
 # killed by the testbench's FAIL line, and a PASS line means it survived.
 # PATCH=none runs the unchanged copy, which must pass.
 .PHONY: mutant_unit_run
 
 MUTANT_UNIT_TB      ?= tests/unit/mle_rtx_tb.sv
-MUTANT_UNIT_RUN_OUT  = $(BUILD)/mutant_unit_runs$(if $(ECO),/eco)/$(basename $(notdir $(PATCH)))
+MUTANT_UNIT_RUN_OUT  = $(BUILD)/mutant_unit_runs/$(basename $(notdir $(PATCH)))
 
-mutant_unit_run: $(if $(ECO),eco_copy)
+mutant_unit_run:
 	@test -n "$(PATCH)" || { echo "mutant_unit_run: FAIL, no PATCH given"; exit 1; }
 	rm -rf $(MUTANT_UNIT_RUN_OUT)
 	mkdir -p $(MUTANT_UNIT_RUN_OUT)
@@ -307,8 +303,7 @@ mutant_unit_run: $(if $(ECO),eco_copy)
 	elif grep -q 'FAIL ' $$log; then echo "mutant_unit_run $(notdir $(PATCH)): killed by $(notdir $(MUTANT_UNIT_TB))"; \
 	else echo "mutant_unit_run $(notdir $(PATCH)): FAIL, no verdict, see $$log"; exit 1; fi
 
-# One unit of the changed copy against the same unit of the RTL, also with
-# ECO=1. The unit's other inputs are free, so a proof holds in the block,
+# One unit of the changed copy against the same unit of the RTL. The unit's other inputs are free, so a proof holds in the block,
 # while a difference may need inputs that the block never gives.
 .PHONY: mutant_equiv_unit
 
@@ -316,9 +311,9 @@ MUTANT_UNIT       ?= mle_rtx
 MUTANT_UNIT_FILES ?= mle_rtx.v mle_sync.v
 MUTANT_UNIT_CLOCK ?= clk
 MUTANT_UNIT_RESET ?= rst_n
-MUTANT_UNIT_OUT    = $(BUILD)/mutant_unit$(if $(ECO),/eco)/$(basename $(notdir $(PATCH)))
+MUTANT_UNIT_OUT    = $(BUILD)/mutant_unit/$(basename $(notdir $(PATCH)))
 
-mutant_equiv_unit: $(SRAM_LIBS) $(if $(ECO),eco_copy)
+mutant_equiv_unit: $(SRAM_LIBS)
 	@test -n "$(PATCH)" || { echo "mutant_equiv_unit: FAIL, no PATCH given"; exit 1; }
 	rm -rf $(MUTANT_UNIT_OUT)
 	mkdir -p $(MUTANT_UNIT_OUT)
@@ -478,13 +473,10 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	$(ORFS_CMD) do-gds
 	cp $(ORFS_OUT)/6_final.gds $@
 
-# The metal-only ECO of release 1.4 on this database
-include eco/eco.mk
-
 # The committed pictures of the routed layout, drawn from the final DEF
-.PHONY: picture picture_units picture_clock picture_spares picture_eco
+.PHONY: picture picture_units picture_clock picture_spares
 
-PICTURE_DEF ?= $(ECO_FLOW)/final.def
+PICTURE_DEF ?= $(FLOW_OUT)/final.def
 PICTURE_OUT := $(BUILD)/pictures
 PYTHON_EXE  ?= python3
 
@@ -498,11 +490,6 @@ picture_units: $(PICTURE_DEF) $(SRAM_LEFS)
 
 # The spare cells are highlighted over the placed cells. Display settings
 # take effect only in a started GUI, so it is started offscreen.
-# The ECO's used spares and new wires, over the cells and wiring around them
-picture_eco: $(ECO_FLOW)/final.def eco/spare_patch.txt $(SRAM_LEFS)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(ECO_FLOW)/final.def PATCH=eco/spare_patch.txt \
-	    PNG=runs/mle_eco_spares.png openroad -gui -no_splash flow/picture_eco.tcl
-
 picture_spares: $(PICTURE_DEF) $(SRAM_LEFS)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_OUT) DEF=$(PICTURE_DEF) PNG=runs/mle_spare_cells.png \
 	    openroad -gui -no_splash flow/picture_spares.tcl
@@ -834,42 +821,22 @@ scan_sim_bad:
 # ------------------------------------------------------------------------------
 # The whole build from RTL to GDS and the hand-off views, the sign-off
 # command and the project's own checks, each of which runs and reports before
-# the target fails. Both configurations run whole, one after the other,
-# because two runs side by side outgrow the machine's 47 GB: the frozen
-# release 1.3 and its metal-only ECO, each with its record. The own checks of
-# the layout run on each database, and those of the views on the hand-off
-# views, which come from the ECO. The frozen release's clock checks read SPEF
-# written from its own database.
+# the target fails. The own checks of the layout run on the final database,
+# and those of the views on the hand-off views written from it.
 .PHONY: signoff
 
-SIGNOFF_OUT     := $(BUILD)/signoff/full
-SIGNOFF_ECO_OUT := $(BUILD)/signoff/eco
-SIGNOFF_ARGS    ?= --record
-FROZEN_SPEF_DIR := $(BUILD)/views_frozen
-FROZEN_SPEFS    := $(FROZEN_SPEF_DIR)/mle_ss_100C_1v60.spef $(FROZEN_SPEF_DIR)/mle_ff_n40C_1v95.spef
-LAYOUT_CHECKS   := checks spare_check_bad head_slew head_slew_bad scan_sim scan_sim_bad reset_sim reset_sim_bad \
-                   shift_power shift_power_bad
-VIEW_CHECKS     := liberty_check liberty_check_bad lef_check lef_check_bad lef_release lef_release_bad
-ECO_CHECK_ARGS   = CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_SPEF=$(ECO_FLOW)/final.spef NETLIST=$(ECO_FLOW)/final.v \
-                   SPARE_USED=eco/spare_patch.txt SIGNOFF_PARASITICS=$(SIGNOFF_ECO_OUT)/parasitics \
-                   SIGNOFF_POWER=$(SIGNOFF_ECO_OUT)/power
+SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_ARGS  ?= --record
+LAYOUT_CHECKS := checks spare_check_bad head_slew head_slew_bad scan_sim scan_sim_bad reset_sim reset_sim_bad \
+                 shift_power shift_power_bad
+VIEW_CHECKS   := liberty_check liberty_check_bad lef_check lef_check_bad lef_release lef_release_bad
 
 signoff:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco_synth
-	$(MAKE) --no-print-directory eco_final
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory $(FROZEN_SPEFS) VIEWS_OUT=$(FROZEN_SPEF_DIR) VIEW_FLOW=$(FLOW_OUT)
 	@status=0; \
 	signoff run signoff/mle.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mle_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$(FROZEN_SPEF_DIR) \
-	        || { echo "$$check (release 1.3): FAILED"; status=1; }; \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) \
-	        || { echo "$$check (ECO): FAILED"; status=1; }; \
-	done; \
-	for check in $(VIEW_CHECKS); do \
+	for check in $(LAYOUT_CHECKS) $(VIEW_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -886,7 +853,7 @@ signoff:
 VIEWS_OUT    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_OUT)/work
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-VIEW_FLOW    := $(ECO_FLOW)
+VIEW_FLOW    := $(FLOW_OUT)
 FINAL_ODB    := $(VIEW_FLOW)/final.odb
 
 # The slow corner takes the kit's maximum RC, the fast one its minimum and
@@ -956,12 +923,12 @@ $(VIEWS_OUT)/mle_pins.txt: $(VIEW_FLOW)/final.def flow/views/pins.py
 	python3 flow/views/pins.py order $< $@
 
 # Every spare cell with its master, place and orientation, for the chip
-# team's metal-only changes, and whether a change has used it. The views
-# come from the ECO's database, so the ECO's list marks the used spares.
+# team's metal-only changes, and whether a change has used it (none has in
+# this layout).
 # SPARE_VIEW_DEF can name an earlier stage's DEF, since the cells are fixed
 # from the floorplan on.
 SPARE_VIEW_DEF  ?= $(VIEW_FLOW)/final.def
-SPARE_VIEW_USED ?= eco/spare_patch.txt
+SPARE_VIEW_USED ?=
 
 spare_view: $(VIEWS_OUT)/mle_spare_cells.txt
 
@@ -991,7 +958,7 @@ clock_figures: $(VIEW_SPEFS)
 # The views' SPEF of the slow and fast corners timed flat against the
 # sign-off run's own extraction, in one session a corner
 SPEF_COMPARE_OUT := $(VIEWS_WORK)/spef_compare
-SPEF_COMPARE_RUN ?= $(BUILD)/signoff/eco
+SPEF_COMPARE_RUN ?= $(BUILD)/signoff/full
 
 spef_compare: $(VIEWS_OUT)/mle.v $(VIEW_SPEFS) $(SRAM_LIBS)
 	TIMER_EXE=$(PNR_EXE) KIT_DIR=$(KIT_OUT) SIGNOFF_REPORT=$(SPEF_COMPARE_RUN)/report.json \

@@ -25,10 +25,6 @@ step() {
 # Sources, bench, mutants and coverage, the last since the RTL freeze
 step bench signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j 8
 
-# The same for the ECO of release 1.4, on its patched copy
-step eco_copy make eco_copy
-step eco_bench signoff run signoff/mle_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco -j 8
-
 # Short core resets as a partner frame arrives
 step short_resets make short_resets
 

@@ -8,27 +8,18 @@ jobs=${MUTANT_JOBS:-2}
 out=$(dirname "$table")
 mkdir -p "$out"
 
-# Link-up mutants on the frozen RTL, or restart mutants on the ECO's copy
-eco=${ECO:-}
-if [ -n "$eco" ]; then
-    group=restart
-    make --no-print-directory eco_copy > "$out/eco_copy.out" 2>&1 || { cat "$out/eco_copy.out"; exit 1; }
-else
-    group=linkup
-fi
+group=${GROUP:-linkup}
 
 # A run that the unchanged copy fails would count as a kill of every mutant,
 # so the table is made only on a copy that passes every run.
-make --no-print-directory -o build/eco/design.json mutant_run ECO="$eco" PATCH=none > "$out/none.out" 2>&1 \
+make --no-print-directory mutant_run PATCH=none > "$out/none.out" 2>&1 \
     || { cat "$out/none.out"; echo "mutant_table: FAIL, no table"; exit 1; }
 tail -1 "$out/none.out"
 
-# Two mutants at a time keep the simulator within four threads. The patched
-# copy is made once above, because two runs that both renew it would race on
-# its stamp.
+# Two mutants at a time keep the simulator within four threads.
 ls tests/mutants/${group}_*.patch | xargs -P "$jobs" -n 1 \
-    sh -c 'make --no-print-directory -o build/eco/design.json mutant_run ECO="$2" PATCH="$3" \
-        > "$1/$(basename "$3" .patch).out" 2>&1' sh "$out" "$eco"
+    sh -c 'make --no-print-directory mutant_run PATCH="$2" \
+        > "$1/$(basename "$2" .patch).out" 2>&1' sh "$out"
 
 # ------------------------------------------------------------------------------
 # Table
