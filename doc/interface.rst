@@ -213,7 +213,9 @@ The outcome of requests that meet on one address or resource is given below.
 - Overlapping descriptors: a descriptor whose partner byte range overlaps an
   exchange in flight, or an older held descriptor, starts only after that one
   completes. Its writes therefore land after the older ones. Descriptors that
-  overlap nothing may start, and complete, in any order.
+  overlap nothing may start, and complete, in any order, but an accepted
+  descriptor starts within a bound that the descriptors after it do not
+  lengthen (specification, section 3.2).
 - Order of completions: outgoing completions follow the order of the final
   ACKs, not the order of the descriptors. Incoming completions follow the
   order of the events that make their final ACKs due. The order between the

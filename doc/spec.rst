@@ -178,13 +178,16 @@ generation, and turns the exchange into a frame job.
 
 ``mle_seg`` runs one frame job at a time. A job is an exchange, a first frame
 and a round, and comes from a new exchange or from a resend request of
-``mle_rtx``. Resend requests go first. For each frame the segmenter gives
-``mle_axi_rd`` a fetch request (source address and beat count) and queues the
-frame's header fields. The transmit side takes the queued headers in the same
-order, writes the six header words and then the payload beats from the
-prefetch buffer into the transmit FIFO, two 32-bit words for each 64-bit beat.
-When the last frame of a job has been written, ``mle_seg`` tells
-``mle_rtx``, which starts the exchange's timeout.
+``mle_rtx``. Resend requests go first. Jobs are issued in round-robin order of
+their table entries, starting after the entry of the last new exchange issued.
+A new exchange therefore waits for at most one new exchange of every other
+entry, and for resends, which the retry limit bounds. For each frame the
+segmenter gives ``mle_axi_rd`` a fetch request (source address and beat count)
+and queues the frame's header fields. The transmit side takes the queued
+headers in the same order, writes the six header words and then the payload
+beats from the prefetch buffer into the transmit FIFO, two 32-bit words for
+each 64-bit beat. When the last frame of a job has been written, ``mle_seg``
+tells ``mle_rtx``, which starts the exchange's timeout.
 
 A data frame starts only when its first beat is in the prefetch buffer, 64 of
 its beats (or all of them, if it is shorter) have been buffered or requested,
