@@ -554,12 +554,15 @@ generation.
 - An early ACK of the current round sets ``o_acked`` to its commit pointer if
   that is larger. If frames are still being sent, ``o_gap`` is set and the
   resend follows when the last frame has been sent. Otherwise a resend from
-  ``o_acked`` in the next round is requested. Since release 1.2 an exchange
-  in its last allowed round gets no ``o_gap``, and its timeout ends it. In
-  release 1.1 the resend at the report ended the exchange while its job
-  still counted as held, so its completion was never issued. The protocol
-  model found that case on release 1.1 after two link resets, and in the
-  RESTART answer (section 6.7) after a core reset.
+  ``o_acked`` in the next round is requested. An exchange in its last
+  allowed round gets no ``o_gap``, and its timeout ends it. If
+  ``RETRY_LIMIT`` is lowered after ``o_gap`` was set, the resend due at the
+  report has no retry left and the exchange ends with RETRY_LIMIT then. The
+  job just reported sent does not count as held by the segmenter, so the
+  completion is issued at once. The protocol model found that an exchange
+  ending at this report while its job still counted as held was never
+  completed, after two link resets and in the RESTART answer (section 6.7)
+  after a core reset.
 - An exchange whose frames have all been sent (``o_waiting``) and whose
   ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
   in the next round. If every frame has been acknowledged (``o_acked`` equals
