@@ -178,13 +178,16 @@ generation, and turns the exchange into a frame job.
 
 ``mle_seg`` runs one frame job at a time. A job is an exchange, a first frame
 and a round, and comes from a new exchange or from a resend request of
-``mle_rtx``. Resend requests go first. For each frame the segmenter gives
-``mle_axi_rd`` a fetch request (source address and beat count) and queues the
-frame's header fields. The transmit side takes the queued headers in the same
-order, writes the six header words and then the payload beats from the
-prefetch buffer into the transmit FIFO, two 32-bit words for each 64-bit beat.
-When the last frame of a job has been written, ``mle_seg`` tells
-``mle_rtx``, which starts the exchange's timeout.
+``mle_rtx``. Resend requests go first. Jobs are issued in round-robin order of
+their table entries, starting after the entry of the last new exchange issued.
+A new exchange therefore waits for at most one new exchange of every other
+entry, and for resends, which the retry limit bounds. For each frame the
+segmenter gives ``mle_axi_rd`` a fetch request (source address and beat count)
+and queues the frame's header fields. The transmit side takes the queued
+headers in the same order, writes the six header words and then the payload
+beats from the prefetch buffer into the transmit FIFO, two 32-bit words for
+each 64-bit beat. When the last frame of a job has been written, ``mle_seg``
+tells ``mle_rtx``, which starts the exchange's timeout.
 
 A data frame starts only when its first beat is in the prefetch buffer, 64 of
 its beats (or all of them, if it is shorter) have been buffered or requested,
@@ -551,12 +554,15 @@ generation.
 - An early ACK of the current round sets ``o_acked`` to its commit pointer if
   that is larger. If frames are still being sent, ``o_gap`` is set and the
   resend follows when the last frame has been sent. Otherwise a resend from
-  ``o_acked`` in the next round is requested. Since release 1.2 an exchange
-  in its last allowed round gets no ``o_gap``, and its timeout ends it. In
-  release 1.1 the resend at the report ended the exchange while its job
-  still counted as held, so its completion was never issued. The protocol
-  model found that case on release 1.1 after two link resets, and in the
-  RESTART answer (section 6.7) after a core reset.
+  ``o_acked`` in the next round is requested. An exchange in its last
+  allowed round gets no ``o_gap``, and its timeout ends it. If
+  ``RETRY_LIMIT`` is lowered after ``o_gap`` was set, the resend due at the
+  report has no retry left and the exchange ends with RETRY_LIMIT then. The
+  job just reported sent does not count as held by the segmenter, so the
+  completion is issued at once. The protocol model found that an exchange
+  ending at this report while its job still counted as held was never
+  completed, after two link resets and in the RESTART answer (section 6.7)
+  after a core reset.
 - An exchange whose frames have all been sent (``o_waiting``) and whose
   ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
   in the next round. If every frame has been acknowledged (``o_acked`` equals
