@@ -82,10 +82,15 @@ Reset           Effect
                 configuration (section 8.2).
 ==============  ==========================================================================
 
-Both sides of each asynchronous FIFO are cleared when either of its domains is
-reset, so the Gray pointers always restart together. The FIFO reset is the AND
-of ``rst_core_n`` and ``rst_link_n``, released through a reset synchronizer in
-each domain.
+Each side of an asynchronous FIFO is reset with its own domain, and is cleared
+on its own clock while the other domain is in reset, so the Gray pointers
+always restart together. The clear comes through a two-flop synchronizer of
+the other domain's reset, so the logic that reads a side never sees it change
+between clock edges. The read side adds a third stage to the write pointer, so
+the clear always masks the read side before a write pointer reset to zero can
+reach it. ``rst_core_n`` and ``rst_link_n`` must each be held low for at least
+8 link cycles (150 ns), so that the other side is cleared before the side in
+reset comes out of it.
 
 The AXI4 fabric port behind the block must be reset together with
 ``rst_core_n``. A core reset in the middle of a write burst otherwise leaves the
@@ -1278,8 +1283,9 @@ receive FIFO           lrx to rx_in          FIFO    36-bit words (section 5.3)
                                                      configuration loaded
 ``rx_empty``           core to link          level   no receive payload buffer is occupied
 ``rrdy_count[2:0]``    core to link          Gray    count of released buffers whose R_RDY
-                                                     is due; not advanced while the core
-                                                     sees the link down
+                                                     is due, one step a core cycle at most;
+                                                     not advanced while the core sees the
+                                                     link down
 ``link_up``            link to core          level   link state UP
 ``lost_toggle``        link to core          toggle  BB_SC_s found a lost frame
 ``link_enable``        reg to link           level   ``CTRL.LINK_ENABLE``

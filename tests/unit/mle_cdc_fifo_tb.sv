@@ -28,11 +28,13 @@ module tb;
         .test_mode (1'b0),
         .wr_clk    (wr_clk),
         .wr_rst_n  (rst_n),
+        .wr_clear  (1'b0),
         .wr_valid  (wr_valid),
         .wr_ready  (wr_ready),
         .wr_data   (wr_data),
         .rd_clk    (rd_clk),
         .rd_rst_n  (rst_n),
+        .rd_clear  (1'b0),
         .rd_valid  (rd_valid),
         .rd_ready  (rd_ready),
         .rd_data   (rd_data)

@@ -39,12 +39,14 @@ module link_end (
 );
 
     wire link_rst_n;
-    wire fifo_core_rst_n;
-    wire fifo_link_rst_n;
+    wire core_rst_n;
+    wire link_live_core;
+    wire core_live_link;
 
     mle_rst_sync u_link_rst (.clk(clk_link), .rst_in_n(rst_link_n), .test_mode(1'b0), .rst_out_n(link_rst_n));
-    mle_rst_sync u_fifo_core_rst (.clk(clk_core), .rst_in_n(rst_core_n & rst_link_n), .test_mode(1'b0), .rst_out_n(fifo_core_rst_n));
-    mle_rst_sync u_fifo_link_rst (.clk(clk_link), .rst_in_n(rst_core_n & rst_link_n), .test_mode(1'b0), .rst_out_n(fifo_link_rst_n));
+    mle_rst_sync u_core_rst (.clk(clk_core), .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_rst_n));
+    mle_sync u_link_live_core (.clk(clk_core), .rst_n(core_rst_n), .d(link_rst_n), .q(link_live_core));
+    mle_sync u_core_live_link (.clk(clk_link), .rst_n(link_rst_n), .d(core_rst_n), .q(core_live_link));
 
     wire        ltx_live;
     wire        ltx_valid;
@@ -73,12 +75,14 @@ module link_end (
     mle_cdc_fifo u_tx_fifo (
         .test_mode (1'b0),
         .wr_clk    (clk_core),
-        .wr_rst_n  (fifo_core_rst_n),
+        .wr_rst_n  (core_rst_n),
+        .wr_clear  (~link_live_core),
         .wr_valid  (tx_valid),
         .wr_ready  (tx_ready),
         .wr_data   (tx_data),
         .rd_clk    (clk_link),
-        .rd_rst_n  (fifo_link_rst_n),
+        .rd_rst_n  (link_rst_n),
+        .rd_clear  (~core_live_link),
         .rd_live   (ltx_live),
         .rd_valid  (ltx_valid),
         .rd_ready  (ltx_ready),
@@ -90,12 +94,14 @@ module link_end (
     ) u_rx_fifo (
         .test_mode (1'b0),
         .wr_clk    (clk_link),
-        .wr_rst_n  (fifo_link_rst_n),
+        .wr_rst_n  (link_rst_n),
+        .wr_clear  (~core_live_link),
         .wr_valid  (lrx_valid),
         .wr_ready  (),
         .wr_data   (lrx_data),
         .rd_clk    (clk_core),
-        .rd_rst_n  (fifo_core_rst_n),
+        .rd_rst_n  (core_rst_n),
+        .rd_clear  (~link_live_core),
         .rd_live   (),
         .rd_valid  (rx_valid),
         .rd_ready  (rx_ready),
