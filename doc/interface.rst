@@ -223,6 +223,10 @@ The outcome of requests that meet on one address or resource is given below.
   final ACK is sent again. Neither gives a second completion.
 - Frames of one exchange may be written to memory out of order after a resend,
   but every byte of an exchange is written before its incoming completion.
+- Overlapping writes: the first AW burst of a received frame is issued only
+  once every burst of an earlier frame that overlaps its byte range has been
+  answered, whatever the exchange or index of that frame. Writes to one
+  address therefore land in the order in which their frames were committed.
 - ACKs of an older round, and ACKs of another generation, are ignored.
 - An exchange index is reused only after its outgoing exchange has completed.
 - A register written and read in the same cycle: the read returns the value

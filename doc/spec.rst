@@ -486,14 +486,20 @@ new incoming exchange: the incoming fields and the bitmap are cleared, and
 generation change nothing.
 
 A new generation opens only once the writes of the old one have all answered
-(``i_wout`` zero). Until then its frames are dropped like stale frames and the
-sender resends them. An exchange that failed at the retry limit can still
-have writes outstanding at the receiver, and a later exchange on the same
-index may write the same addresses, since the sender no longer holds an
-overlapping descriptor once the failed one has ended. The writes use
-different AXI4 IDs, so without the wait the late write could land over the
-new data after the new exchange was acknowledged. The protocol model found
-that case.
+(``i_wout`` zero), so that ``i_wout`` counts the writes of one generation.
+Until then its frames are dropped like stale frames and the sender resends
+them.
+
+Writes to overlapping addresses land in the order of their commits, whatever
+their exchange or index. Each payload buffer writes with its own AXI4 ID, and
+AXI4 orders writes only within one ID, so ``mle_axi_wr`` starts the AW bursts
+of a frame only when no unanswered burst of another buffer overlaps the
+frame's byte range. The frames committed after it wait too, because the write
+jobs are issued in commit order. The rule matters after an exchange that ends
+without its final ACK (at the retry limit, on a read error, at a timeout),
+which can still have writes outstanding while a later exchange on any index
+writes the same addresses. The sender holds overlapping descriptors apart
+while both are in flight (section 7.2), so steady traffic does not wait.
 
 A frame of an older generation can never follow a newer one, because the link
 keeps order and the sender reuses an index only once the segmenter has handed
