@@ -115,12 +115,7 @@ reason = "write IDs are the four buffer numbers, reads use ID 0 only and return 
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_link_n", "rst_reg_n"]
-reason = "each reset input is released through a two-flop synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rst_link.stable", "u_rst_core.stable"]
-reason = "the core and link resets, taken on both edges by the other domain to clear its side of each FIFO"
+reason = "each reset input is released through a two-flop synchronizer of its own domain, and the AND of the core and link resets through one in each of the two domains, whose output is taken on two more edges to clear that side of each FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
