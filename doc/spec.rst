@@ -1099,6 +1099,9 @@ Every event is counted in its own domain by a 16-bit wrapping counter and
 crosses to the register clock as a toggle, a Gray count or a handshake, never
 as a one-cycle pulse. Core counters are read over the timed path between the
 related clocks, and link counters through Gray counts and ``mle_sync``.
+The synchronizer of the link counts and the underrun count that
+``IRQ_STATUS`` compares against have no reset, so a register reset alone
+changes no count and raises no underrun interrupt.
 
 9. Memories
 ===========
