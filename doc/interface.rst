@@ -308,3 +308,5 @@ Offset   Name                 Domain  Counts
   ``CTRL.LINK_ENABLE`` is clear.
 - After ``rst_reg_n`` software must write the configuration again and then set
   ``CTRL.CFG_VALID``. Until then the engine runs with its last configuration.
+- ``rst_reg_n`` must be held low for at least one ``clk_reg`` period, with
+  ``clk_reg`` running, because the registers are cleared at a ``clk_reg`` edge.

@@ -1086,6 +1086,11 @@ last configuration. After a core reset the copy is invalid until it has been
 loaded, and until then ``desc_ready`` is low and received data frames are
 dropped with their R_RDYs.
 
+The register reset is sampled on ``clk_reg`` through ``mle_sync``, and
+``CFG_VALID`` and the other registers are cleared together at the third or
+fourth ``clk_reg`` edge of the reset, over paths timed to ``clk_core``. The
+copy therefore never loads a partly cleared register file.
+
 ``CTRL.LINK_ENABLE``, ``BB_SC_N``, ``MIN_GAP`` and ``CREDIT_TIMEOUT`` are used
 in the link domain and are taken from the core's copy, so that they too hold
 through a register reset. ``LINK_ENABLE`` crosses through a synchronizer. The

@@ -372,9 +372,11 @@ module tb;
         if (!cfg_loaded || local_id !== 24'h000077 || !link_enable)
             fail("copy not reloaded");
 
-        // register reset alone keeps the copy
+        // register reset alone keeps the copy, held as the reset synchronizer
+        // holds it: two clk_reg edges, released after a rising edge
         rst_reg_n = 1'b0;
-        #30;
+        repeat (2) @(posedge clk_reg);
+        #1;
         rst_reg_n = 1'b1;
         if (!cfg_loaded || local_id !== 24'h000077)
             fail("register reset changed the copy");
