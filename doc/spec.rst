@@ -83,14 +83,14 @@ Reset           Effect
 ==============  ==========================================================================
 
 Each side of an asynchronous FIFO is reset with its own domain, and is cleared
-on its own clock while the other domain is in reset, so the Gray pointers
-always restart together. The clear comes through a two-flop synchronizer of
-the other domain's reset, so the logic that reads a side never sees it change
-between clock edges. The read side adds a third stage to the write pointer, so
-the clear always masks the read side before a write pointer reset to zero can
-reach it. ``rst_core_n`` and ``rst_link_n`` must each be held low for at least
-8 link cycles (150 ns), so that the other side is cleared before the side in
-reset comes out of it.
+on its own clock while either domain is in reset, so the Gray pointers always
+restart together. The AND of ``rst_core_n`` and ``rst_link_n`` is caught by a
+reset synchronizer of each clock, so a pulse of any width clears both sides,
+and is taken on two more edges, so the logic that reads a side never sees the
+clear change between clock edges. The clear is then held 4 more core cycles
+and 2 more link cycles, so neither side leaves it before the other side's
+pointer is cleared and has passed its synchronizer, and the third stage of
+each write pointer is cleared with the read side.
 
 The AXI4 fabric port behind the block must be reset together with
 ``rst_core_n``. A core reset in the middle of a write burst otherwise leaves the
