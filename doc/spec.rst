@@ -200,15 +200,20 @@ payload words into the receive FIFO, followed by a status word (section 5.3).
 ``mle_rx_in`` checks the header, pins the context line of the frame's exchange
 index in ``mle_ctx`` and writes the payload into the payload buffer that the
 frame's credit gave it. The status word reaches ``mle_commit``, which decides
-in one cycle whether the frame is committed. A committed frame becomes a write
+in one cycle whether the frame is committed. The status word is read even if
+the frame's line is still being filled, and then waits for its pin in the
+commit's request register. The intake stops reading the receive FIFO only
+while that register still holds the previous frame's status. A committed frame becomes a write
 job for ``mle_axi_wr``, which reads the buffer through port 1 and writes it to
 memory. When every write response of the frame has returned, the writes
 outstanding count of its exchange is decremented, the line is unpinned and the
 buffer is released, which returns its credit with an R_RDY.
 
 ACK frames and final ACKs carried in ``RX_ID`` go from ``mle_rx_in`` to
-``mle_rtx`` through a 4-entry queue. The buffer of an ACK frame is released
-as soon as its status word has been read.
+``mle_rtx`` through a 4-entry queue. Each entry keeps its frame's buffer
+occupied until ``mle_rtx`` takes it, so the queue has room for every frame
+that the credit admits. The buffer of an ACK frame is released when its entry
+is taken.
 
 3.4 Commit step
 ---------------
@@ -222,9 +227,10 @@ read-modify-write loop is not pipelined.
 A frame's EOF reaches its commit decision in at most 12 core cycles: 2 link
 cycles (3 core cycles) from the EOF word to the FIFO write, 3 core cycles
 through the Gray-pointer synchronizer and the read, 1 cycle for status decode,
-1 cycle for the commit, and 4 cycles of margin. The context line was filled
-and pinned when the header arrived, so no SRAM access lies between EOF and the
-decision.
+1 cycle for the commit, and 4 cycles of margin. The context line is pinned when the
+header arrives, so no SRAM access lies between EOF and the decision. A short
+frame can reach EOF while its line is still being filled, and its commit then
+waits for the fill.
 
 Several units can update one hot line in the same cycle (a commit, a write
 response and a received ACK, for example). Each field has its own write enable,
@@ -537,6 +543,10 @@ queued. A final ACK with no error rides in ``RX_ID`` of the next data frame if
 one is waiting, and is otherwise sent as an ACK frame. A final ACK with an
 error is always an ACK frame. The receiver of a final ACK ignores its
 ``SEQ_ID`` and ``SEQ_CNT``.
+
+A final or early ACK that finds its 4-entry queue full is dropped rather than
+held, because the queues empty only as frames leave. The sender's timeout then
+resends, and the repeated frame is answered again (rule 1).
 
 6.3 Sender side
 ---------------

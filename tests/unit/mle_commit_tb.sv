@@ -32,6 +32,7 @@ module tb;
     reg         st_valid = 1'b0;
     wire        st_ready;
     reg         st_good = 1'b0;
+    reg         st_pinned = 1'b1;
     reg  [1:0]  st_buffer = 2'd0;
     reg  [4:0]  st_entry = 5'd0;
     reg  [7:0]  st_index = 8'd0;
@@ -51,7 +52,6 @@ module tb;
     reg         wr_unpin_valid = 1'b0;
     reg  [4:0]  wr_unpin_entry = 5'd0;
 
-    reg         cm_space = 1'b1;
     reg         fin_space = 1'b1;
 
     // ------------------------------------------------------------------------
@@ -116,6 +116,7 @@ module tb;
         .st_valid       (st_valid),
         .st_ready       (st_ready),
         .st_good        (st_good),
+        .st_pinned      (st_pinned),
         .st_buffer      (st_buffer),
         .st_entry       (st_entry),
         .st_index       (st_index),
@@ -125,6 +126,8 @@ module tb;
         .st_last        (st_last),
         .st_offset      (st_offset),
         .st_beats       (st_beats),
+        .pin_ack        (rx_pin_ack),
+        .pin_entry      (rx_pin_entry),
         .cm_fire        (cm_fire),
         .cm_select      (cm_select),
         .cm_slot        (cm_slot),
@@ -135,7 +138,6 @@ module tb;
         .cm_new_bitmap  (cm_new_bitmap),
         .cm_new_gen     (cm_new_gen),
         .cm_increment   (cm_increment),
-        .cm_space       (cm_space),
         .wd_valid       (wd_valid),
         .wd_ready       (wd_ready),
         .wd_entry       (wd_entry),
@@ -595,26 +597,27 @@ module tb;
         wr_unpin_valid = 1'b0;
         check(total_pins() == 0, "victim test leaves no pin");
 
-        // commit held while the ACK queues are full
-        cm_space = 1'b0;
-        pin(8'd60, e0);
+        // status ahead of its pin
         @(negedge clk);
         st_valid  = 1'b1;
+        st_pinned = 1'b0;
         st_good   = 1'b1;
-        st_entry  = e0;
+        st_entry  = 5'd31;
         st_index  = 8'd60;
         st_gen    = 8'd0;
         st_seq    = 5'd0;
         st_last   = 1'b0;
         st_offset = 32'h003C_0000;
         @(negedge clk);
-        st_valid = 1'b0;
+        st_valid  = 1'b0;
+        st_pinned = 1'b1;
         base_jobs = jobs;
         repeat (5) @(negedge clk);
-        check(jobs == base_jobs && !st_ready, "commit waits for space");
-        cm_space = 1'b1;
+        check(jobs == base_jobs && !st_ready, "commit waits for its pin");
+        pin(8'd60, e0);
         repeat (3) @(negedge clk);
-        check(jobs == base_jobs + 1, "commit after space returns");
+        check(jobs == base_jobs + 1, "commit once the pin is granted");
+        check(last_job_entry == e0, "commit takes the granted entry");
 
         $display("checks: %0d", checks);
         if (errors == 0)

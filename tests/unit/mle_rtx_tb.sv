@@ -90,7 +90,6 @@ module tb;
     wire        icpl_valid;
     wire [63:0] icpl_data;
     wire        aq_ready;
-    wire        cm_space;
     wire        fin_space;
     wire        pin_req;
     wire [7:0]  pin_index;
@@ -190,7 +189,6 @@ module tb;
         .ce_ox_id          (ce_ox_id),
         .ce_pointer        (ce_pointer),
         .ce_round          (ce_round),
-        .cm_space          (cm_space),
         .fin_valid         (fin_valid),
         .fin_ox_id         (fin_ox_id),
         .fin_error         (fin_error),
