@@ -544,9 +544,13 @@ one is waiting, and is otherwise sent as an ACK frame. A final ACK with an
 error is always an ACK frame. The receiver of a final ACK ignores its
 ``SEQ_ID`` and ``SEQ_CNT``.
 
-A final or early ACK that finds its 4-entry queue full is dropped rather than
-held, because the queues empty only as frames leave. The sender's timeout then
-resends, and the repeated frame is answered again (rule 1).
+The ACK queues hold 4 entries each and empty only as frames leave. A write
+response whose final ACK finds less than two free entries waits for at most
+two timer ticks (2,048 core cycles), because no frame leaves while a link
+reset waits for the receive buffers to empty. After that, and always for the
+early and repeated final ACKs of the commit step, an ACK that finds its queue
+full is dropped. The sender's timeout then resends, and the repeated frame is
+answered again (rule 1).
 
 6.3 Sender side
 ---------------
