@@ -199,6 +199,27 @@ gen_wrap short_resets:
 	grep -E 'PHASE|ERROR|BENCH|indices' $(LONG_OUT)/run.log | tail -12; \
 	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
 
+# Clock-crossing runs of the top-level testbench. They read probes inside
+# the design, which hold in RTL simulation alone, so they stay out of the
+# sign-off runs. Each takes a few seconds and passes on its own PASS line.
+.PHONY: cdc_runs
+
+CDC_RUNS := gray_release:21 reg_reset_skew:22 link_reset_pinned:23 core_reset_sending:24
+
+cdc_runs:
+	@rm -rf $(BUILD)/cdc_runs
+	@mkdir -p $(BUILD)/cdc_runs
+	@failed=0; \
+	for entry in $(CDC_RUNS); do \
+	    run=$${entry%%:*}; \
+	    log=$(BUILD)/cdc_runs/$$run.log; \
+	    timeout 600 $(BENCH_SIM_CMD) -DMLE_CDC_PROBES $(SRAM_MODELS) $(RTL) $(BENCH_SOURCES) \
+	        +test=$$run +seed=$${entry##*:} +period_ns=12.5 > $$log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $$log; then echo "$$run: PASS"; \
+	    else echo "$$run: FAIL, see $$log"; grep -E '] ERROR |BENCH FAIL' $$log | head -3; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # The late RESTART_ACK of the restart rule of release 1.4, on the ECO's
 # patched copy (specification, section 6.7). It fails until that case is
 # closed, and stays in as a listed miss.
