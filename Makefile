@@ -199,6 +199,37 @@ gen_wrap short_resets:
 	grep -E 'PHASE|ERROR|BENCH|indices' $(LONG_OUT)/run.log | tail -12; \
 	grep -q '^BENCH PASS$$' $(LONG_OUT)/run.log || { echo "$@: FAIL, see $(LONG_OUT)/run.log"; exit 1; }
 
+# Runs of the top-level testbench beyond the sign-off's twelve, each a few
+# seconds long, passing on its own PASS line. The clock-crossing runs read
+# probes inside the design, which hold in RTL simulation alone, so they stay
+# out of the sign-off runs, which are repeated on netlists.
+.PHONY: stress_runs cdc_runs
+
+STRESS_RUNS := rx_flow_burst:13 rx_flow_hold:14 rx_flow_cpl:15 rx_flow_credit:16 rx_flow_lr:17
+CDC_RUNS    := gray_release:21 reg_reset_skew:22 link_reset_pinned:23 core_reset_sending:24
+
+# $(1) output folder, $(2) runs as NAME:SEED, $(3) simulator options
+define bench_runs
+@rm -rf $(1)
+@mkdir -p $(1)
+@failed=0; \
+for entry in $(2); do \
+    run=$${entry%%:*}; \
+    log=$(1)/$$run.log; \
+    timeout 600 $(BENCH_SIM_CMD) $(3) $(SRAM_MODELS) $(RTL) $(BENCH_SOURCES) \
+        +test=$$run +seed=$${entry##*:} +period_ns=12.5 > $$log 2>&1; \
+    if grep -q '^BENCH PASS$$' $$log; then echo "$$run: PASS"; \
+    else echo "$$run: FAIL, see $$log"; grep -E '] ERROR |BENCH FAIL' $$log | head -3; failed=1; fi; \
+done; \
+exit $$failed
+endef
+
+stress_runs:
+	$(call bench_runs,$(BUILD)/stress_runs,$(STRESS_RUNS),)
+
+cdc_runs:
+	$(call bench_runs,$(BUILD)/cdc_runs,$(CDC_RUNS),-DMLE_CDC_PROBES)
+
 # The late RESTART_ACK of the restart rule (specification, section 6.7). It
 # fails until that case is closed, and stays in as a listed miss.
 .PHONY: restart_late_ack
