@@ -127,9 +127,11 @@
     // The engine spends its 4 credits and then holds the final ACKs of 60
     // partner exchanges for 120 us. The partner's credit timeout is cut to
     // 4,096 link cycles, so a link reset falls inside the hold whenever the
-    // engine keeps its buffers.
+    // engine keeps its buffers. Final ACKs that find the ACK queues full are
+    // dropped and answered again at the partner's resend (specification,
+    // section 6.2), so the wait covers one partner timeout.
     task automatic run_rx_flow_hold();
-        watchdog_cycles = 90000;
+        watchdog_cycles = 160000;
         configure();
         wait_link_up();
         flow_watch = 1'b1;
@@ -143,7 +145,7 @@
         u_partner.hold_rrdy = 1'b0;
         note($sformatf("partner R_RDYs released, %0d link resets so far", u_partner.link_resets));
 
-        wait_all_done(60000, "partner exchanges after the hold");
+        wait_all_done(130000, "partner exchanges after the hold");
         flow_check_end();
         counter_expect(CNT_IN_DONE, "CNT_IN_DONE", 60, 60);
         finish_run();
