@@ -205,7 +205,8 @@ gen_wrap short_resets:
 # out of the sign-off runs, which are repeated on netlists.
 .PHONY: stress_runs cdc_runs
 
-STRESS_RUNS := rx_flow_burst:13 rx_flow_hold:14 rx_flow_cpl:15 rx_flow_credit:16 rx_flow_lr:17
+STRESS_RUNS := rx_flow_burst:13 rx_flow_hold:14 rx_flow_cpl:15 rx_flow_credit:16 rx_flow_lr:17 \
+               late_writes:22 fair_start:23 retry_lowered:24 reg_reset_counts:25
 CDC_RUNS    := gray_release:21 reg_reset_skew:22 link_reset_pinned:23 core_reset_sending:24
 
 # $(1) output folder, $(2) runs as NAME:SEED, $(3) simulator options
