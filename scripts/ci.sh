@@ -25,8 +25,11 @@ step() {
 # Sources, bench, mutants and coverage, the last since the RTL freeze
 step bench signoff run signoff/mle.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j 8
 
-# Short core resets as a partner frame arrives
+# Short core resets as a partner frame arrives, and the runs beyond the
+# sign-off's twelve
 step short_resets make short_resets
+step stress_runs make stress_runs
+step cdc_runs make cdc_runs
 
 # Four-state reset simulation of the RTL
 step reset_rtl make reset_sim_rtl
