@@ -273,21 +273,21 @@ R6-1    high      The reach was derived for ``nand2_1``. The      The stacked ga
                   ``a21oi_1``, ``o21ai_1``, ``xor2_1``) gave      reach is derived at the 1.0 ns limit for every  kit's Liberty); make
                   1.15 to 1.31 ns at 150 um of wire, over the     cell of the mix. The weakest, ``a21oi_2``,      spare_check on the release
                   1.0 ns limit.                                   reaches 202 um and gives 0.78 ns at 150 um.     database
-R6-2    high      A change of release 1.2's size (193 gates)      None to the plan. Section 15.1 states the       specification, section 15.1;
+R6-2    high      A change of release 1.2's size (193 gates)      None to the plan. Section 14.1 states the       specification, section 15.1;
                   near ``mle_rtx`` would draw cells from 350 to   capacity (about 55 logic cells within reach of  a trial metal-only change is
                   600 um away, beyond the reach.                  one point) and that such a change stays an      not run (the next change)
                                                                   all-layer change.
 R6-3    high      A metal-only change cannot resize, and hold     A delay cell in each general cluster in place   specification, sections 15.2
-                  repair by ``buf_4`` gives 0.07 to 0.09 ns at    of one ``buf_4``. Section 15.5 limits metal     and 15.5; not run
+                  repair by ``buf_4`` gives 0.07 to 0.09 ns at    of one ``buf_4``. Section 14.5 limits metal     and 15.5; not run
                   ff.                                             repair to the spare buffers, inverters and
                                                                   delay cells near the change.
-R6-4    high      A used spare is ``dont_touch``, and the spare   Section 15.5 gives the steps: clear the mark,   specification, section 15.5;
+R6-4    high      A used spare is ``dont_touch``, and the spare   Section 14.5 gives the steps: clear the mark,   specification, section 15.5;
                   check would fail on it.                         reconnect, and list the used spares, which the  the check's list of used
                                                                   check then holds to their place alone.          spares is not written yet
 R6-5    medium    Hold of a used spare flop, often on a leaf      None. The released database holds every spare   sign-off hold at ff (release
                   buffer of its own.                              flop's scan path, and hold is timed on it.      run); a used flop is timed by
                                                                                                                   its change's sign-off
-R6-6    medium    Reset value and clock domain of a used spare    Section 15.5 gives the reset connection and     specification, sections 15.5
+R6-6    medium    Reset value and clock domain of a used spare    Section 14.5 gives the reset connection and     specification, sections 15.5
                   flop.                                           the two inverters of a reset value of 1. Spare  and 15.6; not run
                                                                   flops serve ``clk_core`` only.
 R6-7    high      The 300 um flop reach was not derived.          Derived from ``sdfrtp_1`` ``Q`` at 1.0 ns       specification, section 15.3

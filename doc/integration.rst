@@ -395,7 +395,7 @@ model's figure, and the IR drop at 5 mW, and both are estimates too.
 From release 1.3 the block holds spare cells for metal-only changes, on the
 outline, pins and pin order of release 1.2. The figures below are those of
 the release 1.3 layout. Their plan is derived in the Maitland-MLE
-Specification, section 15.
+Specification, section 14.
 
 10.1 Clusters and names
 -----------------------

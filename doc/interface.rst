@@ -182,7 +182,8 @@ is given in the table below.
 Bits          Field       Description
 ============  ==========  =======================================================
 [15:0]        tag         descriptor tag (outgoing), 0 (incoming)
-[31:16]       slot        slot of the exchange
+[31:16]       slot        slot of the exchange, or of the descriptor with
+                          DESC_ERROR
 [47:32]       ox_id       OX_ID of the exchange: own (outgoing), partner's
                           (incoming); 0 with DESC_ERROR
 [53:48]       frames      frame count of the exchange; 0 with DESC_ERROR
@@ -216,10 +217,9 @@ The outcome of requests that meet on one address or resource is given below.
   overlap nothing may start, and complete, in any order, but an accepted
   descriptor starts within a bound that the descriptors after it do not
   lengthen (specification, section 3.2).
-- Order of completions: outgoing completions follow the order of the final
-  ACKs, not the order of the descriptors. Incoming completions follow the
-  order of the events that make their final ACKs due. The order between the
-  two kinds is free.
+- Order of completions: the order of outgoing completions is free; the tag
+  identifies each. Incoming completions follow the order of the events that
+  make their final ACKs due. The order between the two kinds is free.
 - Duplicate frames: a frame whose bitmap bit is set is dropped without a
   write. A frame of a generation that has completed is not written, and its
   final ACK is sent again. Neither gives a second completion.
@@ -231,8 +231,9 @@ The outcome of requests that meet on one address or resource is given below.
   address therefore land in the order in which their frames were committed.
 - ACKs of an older round, and ACKs of another generation, are ignored.
 - An exchange index is reused only after its outgoing exchange has completed.
-- A register written and read in the same cycle: the read returns the value
-  before the write.
+- A register written and read: a write takes effect at the ``clk_reg`` edge
+  at which ``lite_bvalid`` rises. A read accepted at that edge or earlier
+  returns the value before the write.
 - A write to a read-only register or an unmapped address is ignored.
 - A transfer in the first cycle after a reset: a reset ends inside the block
   two rising edges of its clock after the reset input is released, when its
@@ -277,15 +278,24 @@ Offset   Name                Type  Reset         Fields
 0x050    ``MIN_GAP``         RW    2             [3:0] words between frames, 2 to 15
 =======  ==================  ====  ============  ====================================================
 
+Bit 0 of ``IRQ_STATUS`` is set whenever the link leaves UP, a core or link
+reset included, and bit 1 whenever it enters UP, and after a register reset
+alone while the link is up. Bit 2 is set when an error completion enters the
+completion queue, which can be before the completion port takes it. Bit 3 is
+set when ``CNT_UNDERRUNS`` advances.
+
 The counters are read-only, 16 bits wide, wrap, and restart at zero when their
-own domain is reset. They are listed in the table below.
+own domain is reset. A read accepted at either of the first two ``clk_reg``
+edges after the reset of a counter's domain is asserted can return the count
+from before that reset. They are listed in the table below.
 
 =======  ===================  ======  ===================================================
 Offset   Name                 Domain  Counts
 =======  ===================  ======  ===================================================
 0x100    ``CNT_TX_FRAMES``    link    frames sent (data, ACK and RESTART)
 0x104    ``CNT_RX_FRAMES``    link    frames received with any status
-0x108    ``CNT_CRC_ERRORS``   link    frames received with a CRC error
+0x108    ``CNT_CRC_ERRORS``   link    frames received while the link is up that end
+                                      with EOFn or EOFt and fail the CRC check
 0x10C    ``CNT_UNDERRUNS``    link    frames ended with EOFa on an empty FIFO
 0x110    ``CNT_CREDIT_TMO``   link    credit timeouts
 0x114    ``CNT_LINK_RESETS``  link    link resets completed (entries to UP)

@@ -70,16 +70,18 @@ The effect of each reset alone is given in the table below.
 Reset           Effect
 ==============  ==========================================================================
 ``rst_core_n``  ``desc_ready``, ``cpl_valid`` and every AXI4 valid and ready output are
-                low. The link transmitter sends idles and the link is down. Every core
-                register, queue and hot line is cleared. After release the four context
-                SRAMs are cleared through port 0 (256 cycles), and until then
-                ``desc_ready`` stays low and received frames are discarded.
-``rst_link_n``  Received words are dropped and nothing is sent. The core sees the link
+                low. Within four ``clk_link`` cycles the link transmitter ends a frame
+                in progress with EOFa, may send R_RDY or BB_SC_r, and then sends
+                idles, and the link is down. Every core register, queue and hot line
+                is cleared. After release the four context SRAMs are cleared through
+                port 0 (256 cycles), and until then ``desc_ready`` stays low and
+                received frames are discarded.
+``rst_link_n``  Received words are dropped and idles are sent. The core sees the link
                 as down and abandons a received frame that the cleared FIFO cut
                 short, releasing its buffer. Link counters restart at zero.
-``rst_reg_n``   The AXI4-Lite port accepts nothing. Registers return to their reset
-                values, ``CTRL.CFG_VALID`` is cleared, and the engine keeps its last
-                configuration (section 8.2).
+``rst_reg_n``   The AXI4-Lite port accepts nothing. Registers other than the counters
+                return to their reset values, ``CTRL.CFG_VALID`` is cleared, and the
+                engine keeps its last configuration (section 8.2).
 ==============  ==========================================================================
 
 Each side of an asynchronous FIFO is reset with its own domain, and is cleared
@@ -369,7 +371,8 @@ BB_SC_r        ``BC95D6D6``    1000  after every 2^BB_SC_N R_RDYs sent
 LR             ``BC49BF49``    1000  link reset, sent continuously
 LRR            ``BC35BF49``    1000  link reset response, sent continuously
 SOFi3          ``BCB55656``    1000  start of frame 0 of an exchange
-SOFn3          ``BCB53636``    1000  start of any other frame
+SOFn3          ``BCB53636``    1000  start of any other frame, and of every ACK, RESTART
+                                     and RESTART_ACK frame
 EOFn           ``BC95D5D5``    1000  end of frame
 EOFt           ``BC957575``    1000  end of the last frame of an exchange and of
                                      every ACK or RESTART frame
@@ -584,19 +587,19 @@ generation.
   ``RETRY_LIMIT`` is lowered after ``o_gap`` was set, the resend due at the
   report has no retry left and the exchange ends with RETRY_LIMIT then. The
   job just reported sent does not count as held by the segmenter, so the
-  completion is issued at once. The protocol model found that an exchange
-  ending at this report while its job still counted as held was never
-  completed, after two link resets and in the RESTART answer (section 6.7)
-  after a core reset.
+  completion is issued at once.
 - An exchange whose frames have all been sent (``o_waiting``) and whose
   ``o_stamp`` is ``XCHG_TIMEOUT`` ticks old or older is resent from ``o_acked``
   in the next round. If every frame has been acknowledged (``o_acked`` equals
   ``o_frames``) and only the final ACK is missing, the last frame is resent,
-  so that the partner answers it with the final ACK again.
+  so that the partner answers it with the final ACK again. Any resend with
+  ``o_acked`` equal to ``o_frames`` sends the last frame.
 
 Every resend starts a new round and counts one retry, so an exchange uses
 rounds 0 to ``RETRY_LIMIT`` - 1, and a resend that would start round
 ``RETRY_LIMIT`` ends the exchange with an error completion (RETRY_LIMIT).
+A ``RETRY_LIMIT`` written while an exchange is open applies at its next
+resend, which ends it if its round would reach ``RETRY_LIMIT``.
 Resends after a link reset and after a RESTART count too. With
 ``RETRY_LIMIT`` at 1 no resend is possible, so any frame that is lost or
 dropped (including by the wait of section 6.1) ends its exchange with an error
@@ -639,7 +642,8 @@ is released returns its credit with an R_RDY, whatever the reason: written out,
 an ACK or RESTART frame consumed, a duplicate, a completed generation, a stale
 generation, a failed CRC or header check, or an EOFa.
 
-The link reset brings both ends to 4 credits and empty buffers. The link
+The link reset brings both ends to 4 credits and empty buffers. Every state
+goes to DOWN on loss of sync, disable or a core that is not ready. The link
 states are given in the table below.
 
 =============  =========  ===================================================
@@ -699,38 +703,11 @@ Any, after a core reset    Nothing, if the link reset began before this
 
 The mark and the resend it causes count one retry, as the resend of a waiting
 exchange does. An exchange in its last allowed round is not marked, and ends
-with status RETRY_LIMIT at its timeout as before. A resend due at the report
-would end such an exchange while its reported job still counted as held by
-the segmenter, and the completion would then never be issued. An early ACK that sets ``o_gap`` as well still gives one
-resend, and an early ACK of the current round only advances ``o_acked``. A
+with status RETRY_LIMIT at its timeout. An early ACK that sets ``o_gap`` as
+well still gives one resend, and an early ACK of the current round only advances ``o_acked``. A
 final ACK that crosses the link reset ends the exchange, and a queued resend
 job is then lost. A second link reset before the resend marks the exchange
-again, or finds it waiting. This rule came with release 1.2. Before it, an
-exchange whose last frame was cut before the segmenter reported it sent left
-no gap at the partner and was recovered only by its timeout
-(``XCHG_TIMEOUT``, 65,536 core cycles at the reset value).
-
-The protocol model found that case. With the rule of release 1.1 and no
-resend by the timeout, an exchange whose last frame a link reset cut before
-the report stays open for good, which the model reports as a deadlock. With
-the rule of release 1.2 the model passes with one and with two link resets,
-with a core reset, and with one, two and three allowed rounds. In the model
-the mark also recovers an exchange whose early ACK the link reset dropped
-while its job was still being sent, because the partner sends no second
-early ACK in the same round. The model was written with these decisions.
-The exchange timeout is left out as a means of recovery and kept only where
-it ends an exchange in its last allowed round, so an exchange that only its
-timeout could resend shows as a deadlock. The segmenter's report is a step
-of its own, which may come before or after the cut and before or after
-link-up. The cut drops the last frame that an engine sent before its own
-credit timeout, and the partner drops every frame that reaches it once it
-has left UP. The job queue and the job register are not modelled, so the
-model marks a job that has written no frame yet and resends it once more
-than the RTL does. The commit-pipeline model is unchanged, because the
-change writes only ``o_gap``, which it does not hold, through the action
-engine that already applies ACKs and reports one at a time. A core reset
-together with a credit timeout did not finish within five minutes, so the
-``link_cut`` condition is checked by the testbench alone.
+again, or finds it waiting.
 
 The mark is conservative. A job that the segmenter took while the link was
 down is marked, although its frames wait whole in the FIFO, and such an
@@ -738,7 +715,7 @@ exchange is resent once more than needed. The partner answers the repeated
 frames as duplicates or as frames of a completed generation. This follows the
 resend of waiting exchanges, whose frames may likewise have arrived. An exact
 mark would need the transmitter to record the OX_ID of the frame that it cut
-and carry it to the core, which the ECO of release 1.2 does not take on.
+and carry it to the core.
 
 The bound from the link being up at the core to the SOF of the resend's first
 frame is derived below, for a cut last frame whose resend has no other job
@@ -781,7 +758,8 @@ clear) with its commit pointer and ``i_round``. The sender resends as on an
 early ACK. On BB_SC_r the sender compares its count of R_RDYs received with
 2^N and adds the missing ones to its credit. R_RDYs owed by this recovery are
 dropped when the link leaves UP, and the credit never exceeds the BB_Credit
-of 4.
+of 4. The counts are modulo 2^N, so the loss of every frame or R_RDY of one
+interval is not seen, and that credit returns with the next link reset.
 
 6.7 Restart
 -----------
@@ -1400,7 +1378,7 @@ cluster within 150 um (Manhattan), and the regions of the retransmit,
 commit and credit units have one within 100 um. The clusters are placed
 right after the well taps, before global placement, so the placer works
 around them. They take 27,916 um2, which raises the starting utilization
-from 45.0% to 45.5%. Their plan is given in section 15.
+from 45.0% to 45.5%. Their plan is given in section 14.
 
 13. Power and clock structure
 =============================
@@ -1546,99 +1524,10 @@ only the root, and that part is paid in the timing checks.
 The ``clk_reg`` tree serves the register file in the north-west, and the
 ``clk_link`` tree serves the south band.
 
-14. Engineering change of release 1.2
-=====================================
-
-14.1 Form
----------
-
-Release 1.1 (commit cdbf9f1) is frozen. Its RTL, constraints, testbench,
-reference model, design file and scripts stay as they are, so that make
-rebuilds its final database. The link-up rule of section 6.5 enters as an
-all-layer ECO on that database, because the layout holds no spare cells. The
-RTL change is a patch in ``eco/`` that make applies to a copy of the RTL,
-testbench and design file under ``build/eco/``, and the copy is synthesized
-as the reference of the ECO's equivalence check. The ECO has its own sign-off
-configuration (``signoff/mle_eco.toml``) with the same limits, a frozen table
-that holds ports, pins, pin order, outline, placement and the clock tree of
-release 1.1, and its own targets.
-
-14.2 Logic of the change
-------------------------
-
-The RTL change touches ``mle_rtx`` alone. The sweep offers every open
-exchange to the action engine during the link-up pass, and the engine's
-decisions for a link-up action and a job action gain the writes of ``o_gap``
-of section 6.5. One new register, ``link_cut``, is loaded when the link goes
-down at the core, and is set only if this engine's RESTART is not pending.
-The pass marks exchanges only while it is set. The gate patch computes only the difference from release
-1.1. Its inputs are register outputs of the routed netlist (the sweep
-pipeline, the engine's state, action kind, line entry, action index and job
-register, the restart flag, the hot lines' first three acknowledgement bits
-and the ack store's port-1 capture), together with the nets that now drive
-the D pins of the registers whose next state changes. Its outputs drive those
-D pins in their place. Where the new rule changes nothing, each output equals
-the old next state. The registers whose next state changes are listed below.
-
-==============  =====  ==========================================================
-Group           Bits   Registers and change
-==============  =====  ==========================================================
-Candidate          13  ``cand_valid``, ``cand_index`` and ``cand_kind``: an open
-                       exchange that is not waiting becomes a link-up candidate.
-Sweep pipeline     51  ``sweep_pointer``, ``swp_en``, ``swp_addr``, the
-                       ``a_``, ``b_`` and ``c_`` stages, ``pass_count``, ``mode``
-                       and ``restart_pass_done``: the sweep rewinds when such a
-                       candidate finds the candidate slot full.
-Action engine       2  ``act_write`` and ``line_new_ack_word[2]``: the link-up
-                       action sets ``o_gap`` and the job action clears it.
-Link state          1  ``link_cut``, new.
-==============  =====  ==========================================================
-
-Before the first ECO run the patch was estimated at 160 gates and no flop,
-and the repairs at about 100 buffers and resized patch gates on the long
-nets between the context unit's hot lines and the engine registers. The
-ECO's target for added cells is twice that estimate of 260, and no start cell
-may be removed or moved. The change's new testbench runs and its design
-review (design review, section 5, R5-1, R5-7 and R5-8) then showed that a
-first link-up after a core reset must mark nothing and that an exchange in
-its last allowed round must get no gap. The first takes the one flop
-``link_cut``, and the second reads each hot line's round and the retry
-limit, which brought the patch to 193 gates. It is a scan flop
-(``sdfrtp_1``) beside ``link_up_seen``, on the same clock leaf, reset and scan
-enable, and it joins the scan chain right behind ``link_up_seen``, so that
-chain grows by one flop. The chain lengths after the ECO are given below.
-
-=====  ============  =================  ==============
-Chain  Clock         Release 1.1        Release 1.2
-=====  ============  =================  ==============
-0, 1   ``clk_core``  2,451 each         2,451 each
-2      ``clk_core``  2,451              2,452
-3 - 5  ``clk_core``  2,451 each         2,451 each
-6      ``clk_link``  807                807
-7      ``clk_reg``   505                505
-Total                16,018             16,019
-=====  ============  =================  ==============
-
-14.3 Layout
------------
-
-The patch gates start at the centre of the registers that they read and
-drive, and a gate that drives a D pin starts beside its register. The
-detailed placer then moves them into free sites with every start cell
-locked, after the fill cells have been taken out. Repairs size the patch
-gates and buffer the patch nets and the start nets that the patch reads, and
-every other cell and net is held untouched. Only the nets of new and changed
-cells are routed again, with the antenna margin of release 1.1, and repair
-rounds on the extracted wires follow until setup holds a 0.3 ns margin.
-Trunk repair passes then route again any clock trunk net that the new wires
-left at single width, with the signal nets beside it, and move no cell.
-Fill is then put back, and the flow's final report and GDS merge run on the
-ECO's database.
-
-15. Spare cells
+14. Spare cells
 ===============
 
-15.1 Plan
+14.1 Plan
 ---------
 
 From release 1.3 the layout holds spare cells, so that a later change of a
@@ -1669,7 +1558,7 @@ Spare flops are then added, one at most to a cluster, until every point of
 the rows has a flop within 300 um, and every point of a control region one
 within 150 um.
 
-15.2 Mix
+14.2 Mix
 --------
 
 The mix is taken from the cells that release 1.2's change and the flow's
@@ -1708,7 +1597,7 @@ strength 4 (``buf_4`` 1,339, ``inv_4`` 791, ``clkbuf_4`` 192, ``clkinv_4``
 
 The two mixes are given below. A metal-only change cannot resize a cell, so
 each gate is of the smallest drive that reaches 150 um of wire within the
-1.0 ns data limit (section 15.3). That is drive 1 for ``nand2_1``,
+1.0 ns data limit (section 14.3). That is drive 1 for ``nand2_1``,
 ``a22o_1`` and ``mux2_1``, whose outputs are strong, and drive 2 for the
 gates with stacked p-devices (``nor2``, ``a21oi``, ``o21ai``, ``xor2``),
 whose drive 1 reaches only 106 to 126 um. A general cluster also holds a
@@ -1743,7 +1632,7 @@ A general cluster thus holds 14 cells in 102.59 um2 and a control cluster
 (31.28 um2), the scan flop with reset that the scan swap gives a
 ``dfrtp_1`` and that release 1.2's change used.
 
-15.3 Reach and grid
+14.3 Reach and grid
 -------------------
 
 The reach is the length of wire that every spare gate drives at the slow
@@ -1825,7 +1714,7 @@ between ``u_bmp`` and ``u_ack``
 ``u_ack`` and ``u_pay0``
 =====================================  ====================  ==========================
 
-15.4 Count, area and utilization
+14.4 Count, area and utilization
 --------------------------------
 
 The clusters that the script placed in the floorplan of release 1.3 are
@@ -1850,7 +1739,7 @@ and in the channels. The 27,916 um2 are 3.4% of the 829,752 um2 of the
 function's standard cells in the routed database, and 5.0% of the
 563,105 um2 synthesized. That is above the 1 to 3% first expected, because
 the gates with stacked p-devices are of drive 2 and each general cluster
-holds a delay cell (section 15.2).
+holds a delay cell (section 14.2).
 
 The function's cells and the spare cells are counted apart below, from the
 trial layout at 4 threads. Taps and fill are left out, and the routed
@@ -1873,7 +1762,7 @@ check holds the figure without them to its three points, because the core
 was sized for the function, and prints the figure with them, which is over
 the 48% that the tolerance allows.
 
-15.5 Connections and repairs
+14.5 Connections and repairs
 ----------------------------
 
 The connections of the spare cells are listed below. Every cell of a
@@ -1909,14 +1798,14 @@ whole, and takes new loads on ``Q``. A register with a reset moves
 ``RESET_B`` from ``spare_cN_hi`` to the core reset net, which adds a
 recovery and removal check, and a reset value of 1 needs an inverter on
 ``D`` and on ``Q``. The change lists the spares that it used, and the spare
-check (section 15.7) must then hold every other spare to the listing and
+check (section 14.7) must then hold every other spare to the listing and
 the used ones only to their place. A used spare flop changes what its chain
 captures, so the scan patterns are generated again. Timing repair in metal
 is limited to the spare ``buf_4``, ``inv_2`` and delay cells near the
 change, because no cell can be resized and a weak gate can only be helped by
 a buffer of its own cluster.
 
-15.6 Spare flops, clock and scan
+14.6 Spare flops, clock and scan
 --------------------------------
 
 Spare flops are clocked from the ``clk_core`` tree and stitched into the
@@ -1957,7 +1846,7 @@ Total                16,019             16,128
 
 The longest chain, and so a scan load, grows by 18 shift cycles.
 
-15.7 Listing and check
+14.7 Listing and check
 ----------------------
 
 ``make spare_view`` writes ``views/mle_spare_cells.txt`` from the final DEF,
@@ -1973,172 +1862,3 @@ alone. No spare cell may be missing from the listing or added to it. The
 check runs among the checks of the routed design, and ``make
 spare_check_bad`` must see it fail on one cell moved by one site in a copy
 of the database.
-
-16. Engineering change of release 1.4
-=====================================
-
-16.1 Form
----------
-
-Release 1.3 (commit de5f539, tag v1.3) is frozen. Its RTL, testbench,
-reference model, design file, scripts and locked limits stay as they are, so
-that make rebuilds its final database. The restart rule of section 6.7 enters
-as a metal-only ECO on that database, made on its spare cells (section 15).
-The RTL change is a patch in ``eco/`` that make applies to a copy under
-``build/eco/``, and the copy is synthesized as the reference of the ECO's
-equivalence check. The gate-level patch is ``eco/spare_patch.txt``. The ECO
-has its own sign-off configuration (``signoff/mle_eco.toml``) with the limits
-of the block and a frozen table that holds the ports, pins, pin order,
-outline, placement, base layers and clock tree of release 1.3.
-
-The ECO starts from release 1.3's final database as make rebuilds it, and
-only if the checksums of that DEF and netlist equal those of release 1.3's
-release run (``eco/release_1_3.sha256``). A rebuild that differs stops the
-ECO before its first step, and the difference must then be found in the
-rebuild, because the patch names nets of release 1.3's netlist. No cell is
-added, removed, resized or moved. An antenna violation on a new wire is mended in metal by a layer
-change near the gate, and a hold miss only by a spare delay cell, because a
-metal-only change can add no diode or buffer.
-
-16.2 Logic of the change
-------------------------
-
-The RTL change touches ``mle_rtx`` alone. The registers whose next state
-changes are given below.
-
-==================  =====  ===================================================
-Register            Bits   Change
-==================  =====  ===================================================
-``restart_sent``        1  also cleared by ``link_fall`` during the restart
-``restart_relink``      1  new (section 6.7)
-``ctlf_valid``          1  through ``send_restart``, held by the new term
-``ctlf_kind``           1  the same
-``restart_stamp``       8  the same
-==================  =====  ===================================================
-
-Let *s* be the synchronized link state (``link_up_core``), *q* its copy one
-cycle later (``link_up_seen``), *p* ``restart_pending``, *t*
-``restart_sent``, *r* ``restart_relink`` and *n* the next state of
-``restart_sent`` in release 1.3 (net ``_29349_``). ``link_fall`` is
-(NOT *s*) AND *q*, and the link-up pass is busy when
-*b* = (NOT *q*) OR ``pend_linkup`` OR (``mode[0]`` AND NOT ``mode[1]``).
-The first term holds the repeat in the cycle of the link-up edge, before
-``pend_linkup`` is set. The new next
-states are
-
-   ``restart_sent``: (*n* AND *s*) OR (*n* AND NAND(*p*, *q*))
-
-   ``restart_relink``: *t* ? NOR(*s*, NAND(*p*, *q*)) : *r*
-
-In the netlist ``send_restart`` is blocked by the OR gate ``_32934_``
-(``or4b_1``), whose input A took *t*. It now takes *t* OR (*r* AND *b*), so
-``send_restart``, and with it the next states of ``ctlf_valid``,
-``ctlf_kind`` and ``restart_stamp``, gains the factor NOT (*r* AND *b*).
-Input B, which takes NOT *s* (``net4026``), was the first choice, but that
-net runs 430 um on met3 and met4 to the synchronizer, and routing it again
-would have changed the met4 and via3 masks. The clearing term needs no priority against
-``send_restart``, which requires *s* while ``link_fall`` requires NOT *s*.
-The patch takes *s* from ``net4028``, the D net of ``link_up_seen``, which
-carries ``u_rtx.u_link_sync.stable[0]`` through the inverters
-``rebuffer4033`` and ``rebuffer4035``. The synchronizer's flop stands about
-430 um from the patch.
-
-16.3 Gate-level patch
----------------------
-
-The patch takes eight cells of control cluster 225, in the north band of
-``u_rtx`` (section 15.3), and reconnects the pins ``D`` of
-``u_rtx.restart_sent$_DFFE_PP0P_`` and ``A`` of ``_32934_``. The cells are
-given below. The distance is the largest, over the cell's pins, from the
-cell's centre to the centre of the nearest function cell on the net that the
-pin joins, against the reach of section 15.3.
-
-=====================  =============  ===============================  ==========================  =========  =====
-Spare (cluster 225)    Master         Inputs                           Output                      Dist. um   Reach
-=====================  =============  ===============================  ==========================  =========  =====
-``nand2_0``            ``nand2_1``    ``restart_pending``,             ``eco_restart_held_n``       63.0      150
-                                      ``link_up_seen``
-``a22o_0``             ``a22o_1``     ``_29349_`` (A1, B1),            ``eco_restart_sent_d``       76.8      150
-                                      ``net4028``,
-                                      ``eco_restart_held_n``
-``nor2_0``             ``nor2_2``     ``net4028``,                     ``eco_restart_fall``         63.5      150
-                                      ``eco_restart_held_n``
-``mux2_0``             ``mux2_1``     A0 ``restart_relink``,           ``eco_restart_relink_d``     48.6      150
-                                      A1 ``eco_restart_fall``,
-                                      S ``restart_sent``
-``sdfrtp_0``           ``sdfrtp_1``   D ``eco_restart_relink_d``,      ``restart_relink``           64.7      300
-                                      RESET_B ``net10212``
-``a21oi_0``            ``a21oi_2``    ``mode[0]``, ``_02307_``,        ``eco_linkup_idle``         131.0      150
-                                      ``pend_linkup``
-``nand2_1``            ``nand2_1``    ``eco_linkup_idle``,             ``eco_linkup_busy``          64.3      150
-                                      ``link_up_seen``
-``a22o_1``             ``a22o_1``     ``restart_relink``,              ``eco_restart_blocked``      64.3      150
-                                      ``eco_linkup_busy``,
-                                      ``restart_sent``,
-                                      ``spare_c225_hi``
-=====================  =============  ===============================  ==========================  =========  =====
-
-The spare names are given without their prefix ``spare_c225_``.
-``_02307_`` is ``mode[1]`` inverted, ``nand2_1`` gives *b* from the
-``a21oi_2``'s NOT (``pend_linkup`` OR (``mode[0]`` AND NOT ``mode[1]``)) and
-``link_up_seen``, and ``spare_c225_hi`` ties the second
-AND of ``a22o_1`` to pass ``restart_sent``. The flop's output net keeps its name
-``spare_c225_sdfrtp_0_scan_q``. ``eco_restart_sent_d`` drives ``D`` of
-``restart_sent`` in place of ``_29349_``, and ``eco_restart_blocked`` drives
-``A`` of ``_32934_`` in place of ``restart_sent``.
-
-The spare flop takes ``D`` from the mux, and its ``RESET_B`` moves from the
-cluster's tie-high net to the core reset net ``net10212``, which adds a
-recovery and removal check. ``CLK``, ``SCE`` and ``SCD`` stay as they are,
-and ``Q`` still feeds the next scan input, so its chain stays whole with the
-length of section 15.6. A used spare flop changes what its chain captures,
-so the scan patterns must be generated again. The register ``restart_relink``
-of the RTL is the flop ``spare_c225_sdfrtp_0`` of the netlist, and the
-equivalence checks pair the two by their next-state functions.
-
-The output wires of the patch are given below, as the half-perimeter of the
-pins' cells, against the spares' reach of section 15.3 (150 um for a gate,
-300 um for the flop), which keeps a third of the wire at the 1.0 ns limit
-for detours. That wire is given too.
-
-==============================  =============  =========  ========  ===============
-Output net                      Driver         Wire um    Reach um  Wire at 1.0 ns
-==============================  =============  =========  ========  ===============
-``eco_restart_held_n``          ``nand2_1``          5.5       150              251
-``eco_restart_sent_d``          ``a22o_1``          72.7       150              265
-``eco_restart_fall``            ``nor2_2``          14.7       150              226
-``eco_restart_relink_d``        ``mux2_1``          17.9       150              291
-``spare_c225_sdfrtp_0_scan_q``  ``sdfrtp_1``        52.8       300              311
-``eco_linkup_idle``             ``a21oi_2``         12.4       150              202
-``eco_linkup_busy``             ``nand2_1``          6.9       150              251
-``eco_restart_blocked``         ``a22o_1``          58.9       150              265
-==============================  =============  =========  ========  ===============
-
-Every wire is well inside its reach, so no buffer, inverter or delay cell is
-needed. The nets that gain a load keep their drivers. The longest of them
-are ``_02307_`` (an ``inv_1``, 208 um once the ``a21oi_2`` joins it),
-``mode[0]`` (173 um) and ``restart_pending`` (151 um, unchanged), and their
-transitions are taken from the sign-off on the extracted wires.
-
-The used spares and the tie nets that they leave lose their ``dont_touch``
-mark for the reconnection (section 15.5), and the tie nets get it back,
-since they still tie the cluster's unused spares. The spare check then holds
-every other spare to the listing and the eight used cells to their place and
-the nets of the patch (section 15.7).
-
-16.4 Layout
------------
-
-Only the nets that the patch reconnects are routed again, on met1 to met3
-with li1 for pin access. The router works in a session where every other
-net is held as special wiring, so no other net's wiring changes, and met4,
-met5, via3 and via4 keep the masks of release 1.3. The changed nets are the
-seven new nets between the spares, the ten existing nets that gain or
-move a load (``_29349_``, ``restart_sent``, ``restart_pending``,
-``link_up_seen``, ``net4028``, ``pend_linkup``, ``mode[0]``, ``_02307_``,
-``net10212`` and the spare flop's output net) and the two tie nets of
-cluster 225. None of them had wiring on met4 in release 1.3. No neighbour is
-moved, so the estimate of rerouted nets is these 19, which is the ECO's
-target. The figures of the ECO run (timing,
-antennas, the rerouted nets and the sign-off) are given in the ECO record of
-release 1.4.
