@@ -24,14 +24,15 @@ frame of an exchange after a CRC error at the partner, a timeout or a lost
 credit.
 
 The block is one flat level in sky130hd with eight kit SRAMs, and is closed
-at end-of-life grade at 80 MHz. The requirements estimated about 37,000
-placed standard cells. The corrected estimate at ``HOT_ENTRIES`` = 8, the
-low end of the accepted range, is about 45,000 cells after synthesis and
-55,000 after placement. The prefetch buffer in flops, the exchange table's
-range comparators and the retransmit unit's queues account for the
-difference (sizing record, section 2). The locked cell limit is a ceiling on
-the synthesized netlist, not a planned size. The ports and registers are specified in the interface
-document (Maitland-MLE Interface, sections 2 to 6).
+at end-of-life grade at 80 MHz. At ``HOT_ENTRIES`` = 8, the low end of the
+accepted range, the block has about 45,000 cells after synthesis and 55,000
+after placement, against the 37,000 placed standard cells of the
+requirements. The prefetch buffer in flops, the exchange table's range
+comparators and the retransmit unit's queues account for the difference
+(sizing record, section 2). The locked cell limit is a ceiling on the
+synthesized netlist, not a planned size. The ports and registers are
+specified in the interface document (Maitland-MLE Interface, sections 2
+to 6).
 
 2. Clocks, resets and modes
 ===========================
@@ -521,11 +522,10 @@ while both are in flight (section 7.2), so steady traffic does not wait.
 A frame of an older generation can never follow a newer one, because the link
 keeps order and the sender reuses an index only once the segmenter has handed
 every frame of the previous exchange to the link (section 6.3). The receiver
-therefore need not know which generation is newer. An earlier rule, which
-took only the next generation as new, stopped an index for good once an
-exchange had failed at the retry limit without the receiver ever seeing it:
-every later generation then looked stale until the counter wrapped. The
-protocol model found that case.
+therefore need not know which generation is newer. Taking only the next
+generation as new would stop an index for good once an exchange had failed
+at the retry limit without the receiver seeing it, because every later
+generation would then look stale until the counter wrapped.
 
 6.2 Commit and acknowledgement
 ------------------------------
@@ -780,8 +780,7 @@ has queued (they name exchanges of the reset engine from before its reset),
 clears the incoming fields and the bitmap of all 256 lines, sets ``o_acked``
 to 0 and requests a resend in a new round for each of its open outgoing
 exchanges, and then answers with RESTART_ACK. An exchange that is still being
-sent gets ``o_gap`` in place of the resend, and since release 1.2 only if it
-has a retry left.
+sent gets ``o_gap`` in place of the resend, and only if it has a retry left.
 
 A RESTART that arrives when the partner has received no data frame and seen
 no link reset since it last sent RESTART_ACK is a repeat of that one. The
@@ -790,25 +789,22 @@ earlier one is still being handled is judged once that one is answered, and
 data frames are counted in link order, from the previous RESTART. The data frames that the reset
 engine sends after the first RESTART_ACK may already stand behind the repeat,
 and a clear that waited for the buffers would erase them after they were
-committed. The protocol model found that case.
+committed.
 
-Since release 1.4 a link reset during the restart makes RESTART due again.
-When the link goes down at the core (``link_fall``) while ``restart_pending``
-is set, ``restart_sent`` is cleared, and the register ``restart_relink`` is
-set if a RESTART had been sent. The repeat is then held while
-``restart_relink`` is set and the link-up pass has not ended: in the cycle
-in which the link is up at the core and ``link_up_seen`` is still clear,
-while ``pend_linkup`` is set, and while ``mode`` is MODE_LINKUP. It is
-loaded into the
-control-frame register in the first cycle after that pass in which the
-register is free. ``restart_stamp`` is loaded at the repeat, so
+A link reset during the restart makes RESTART due again (design review,
+section 5, R5-3). When the link goes down at the core (``link_fall``) while
+``restart_pending`` is set, ``restart_sent`` is cleared, and the register
+``restart_relink`` is set if a RESTART had been sent. The repeat is then
+held while ``restart_relink`` is set and the link-up pass has not ended: in
+the cycle in which the link is up at the core and ``link_up_seen`` is still
+clear, while ``pend_linkup`` is set, and while ``mode`` is MODE_LINKUP. It
+is loaded into the control-frame register in the first cycle after that pass
+in which the register is free. ``restart_stamp`` is loaded at the repeat, so
 ``XCHG_TIMEOUT`` counts from it. A RESTART_ACK that arrives during the pass
 ends the restart, and no repeat is sent, because ``send_restart`` is blocked
 in the cycle of a RESTART_ACK and ``restart_pending`` then clears. Such a
-RESTART_ACK is usually one that the partner had queued before the link
-reset and sends first after link-up. Up to release 1.3 a link reset that cut
-the RESTART or its RESTART_ACK left the restart to the timeout (design
-review, section 5, R5-3).
+RESTART_ACK is usually one that the partner had queued before the link reset
+and sends first after link-up.
 
 The registers of the rule are given below.
 
@@ -834,10 +830,9 @@ transmitter.
 
 The first RESTART after a core reset is not held, because ``restart_relink``
 is 0 then. Holding it would let a RESTART_ACK that crossed the core reset end
-the new restart before any RESTART was sent. A RESTART_ACK can cross a core
-reset of the engine in the same way in release 1.3 (the partner's answer to
-the previous restart ends the new one), and the change does not alter that
-case.
+the new restart before any RESTART was sent. A RESTART_ACK can also cross a
+core reset of the engine, so that the partner's answer to the previous
+restart ends the new one. The hold does not cover that case.
 
 The repeat is due whatever became of the RESTART. The segmenter writes
 frames into the transmit FIFO whatever the link state, and the transmitter
@@ -936,43 +931,42 @@ The rule works with the others as follows.
   since the core reset (section 6.5).
 - An ACK that crosses the link reset is ignored while the restart is
   pending, as every received ACK is.
-- BB_SC recovery is unchanged. The rule acts only on a link reset, so a
-  RESTART or RESTART_ACK lost without one (a CRC error, or an SOF that the
-  receiver missed) still waits for ``XCHG_TIMEOUT``. After a lost
+- The rule takes no part in BB_SC recovery. It acts only on a link reset,
+  so a RESTART or RESTART_ACK lost without one (a CRC error, or an SOF that
+  the receiver missed) waits for ``XCHG_TIMEOUT``. After a lost
   RESTART_ACK the partner answers the timeout's RESTART at once, since no
   link reset came between. After a lost RESTART it takes it as new.
 - The restart timeout clears ``restart_sent`` before the RESTART is loaded
   again. A link reset between the two leaves ``restart_relink`` clear, and
-  the RESTART after link-up is then not held, as in release 1.3. The hold
-  also applies to the timeout's RESTART while ``restart_relink`` is set, and
-  it lasts only while a link-up pass is pending or running, so it never
-  holds a RESTART for longer than the passes of the bound above.
+  the RESTART after link-up is then not held. The hold also applies to the
+  timeout's RESTART while ``restart_relink`` is set, and it lasts only while
+  a link-up pass is pending or running, so it never holds a RESTART for
+  longer than the passes of the bound above.
 - Each link reset during the restart can cost each open outgoing exchange
   of the partner two retries (the link-up mark and a second clear), so
   several link resets in one restart can end such an exchange at any
-  ``RETRY_LIMIT``. In release 1.3 the second clear came at most once in
-  ``XCHG_TIMEOUT``.
+  ``RETRY_LIMIT``.
 
-The hold leaves one failure that release 1.3 did not have (design review,
-section 7, R7-1). A RESTART_ACK that the partner issued before
-its own link went down waits behind the rest of a data frame that the link
-reset cut at the partner, which its transmitter drops at one word per link
-cycle after link-up too (up to 520 words, 783 core cycles, section 6.5). If
-it reaches the engine after the pass, the repeat has left, and the old
-RESTART_ACK then ends the restart. The engine's first data frames follow the
-repeat in link order. The partner has seen a link reset since its answer,
-so it takes the repeat as new. It waits for its receive buffers, commits the
-data frames that are already there, clears the incoming state of all 256
-lines and drops its queued final ACKs and ACK frames. With the pass at
-259 + 12 *N* cycles, this needs more than about 170 words of the cut frame
-left at link-up at *N* = 0 and 420 words at *N* = 32. A partner that is
-sending a resend when it answers and a link reset in the few hundred cycles
-before its RESTART_ACK leaves are both needed, so the case follows only a
-link reset during a restart that itself follows a core reset. Closing it
-needs an all-layer change: a hold of at least 850 cycles after link-up,
+The hold leaves one known open case, a RESTART_ACK delayed beyond the
+link-up pass (design review, section 7, R7-1). A RESTART_ACK that the
+partner issued before its own link went down waits behind the rest of a data
+frame that the link reset cut at the partner, which its transmitter drops at
+one word per link cycle after link-up too (up to 520 words, 783 core cycles,
+section 6.5). If it reaches the engine after the pass, the repeat has left,
+and the old RESTART_ACK then ends the restart. The engine's first data
+frames follow the repeat in link order. The partner has seen a link reset
+since its answer, so it takes the repeat as new. It waits for its receive
+buffers, commits the data frames that are already there, clears the incoming
+state of all 256 lines and drops its queued final ACKs and ACK frames. With
+the pass at 259 + 12 *N* cycles, this needs more than about 170 words of the
+cut frame left at link-up at *N* = 0 and 420 words at *N* = 32. A partner
+that is sending a resend when it answers and a link reset in the few hundred
+cycles before its RESTART_ACK leaves are both needed, so the case follows
+only a link reset during a restart that itself follows a core reset. Closing
+it needs an all-layer change: a hold of at least 850 cycles after link-up,
 which needs a 10-bit count that the spare cells do not provide and leaves
-only about 90 cycles against the bound, or a partner that judges a repeat
-by the departure of its RESTART_ACK rather than by its issue.
+only about 90 cycles against the bound, or a partner that judges a repeat by
+the departure of its RESTART_ACK rather than by its issue.
 
 The cost falls on the engine's exchanges that had a frame committed before
 that clear. The partner takes the next frame of such an exchange as a new
@@ -986,45 +980,13 @@ partner may have written and completed it. An exchange whose ``o_acked`` an
 early ACK had moved past an erased frame before the clear never sends that
 frame again, and ends with status RETRY_LIMIT after its last round.
 
-The protocol model checked the rule of release 1.4 as restated here. With
-the rule of release 1.3 and no RESTART timeout, a RESTART that a link reset
-drops leaves the restart pending for good, which the model reports as a
-deadlock. With the repeat sent as soon as the link was up, which was the
-first form of the rule, the model found the fault that led to the hold. A
-RESTART_ACK that the partner issued before its link went down waited whole in
-its transmit FIFO and crossed the repeat after link-up. It ended the restart,
-and the partner took the repeat as new and cleared frames of the engine that
-it had already committed. Without timeouts the exchange then stays open for
-good, and with the exchange timeout as a resend it is completed twice. With
-the hold, the model passes when such a RESTART_ACK arrives before the
-link-up pass has ended, and it stops on the same deadlock when the hold is
-removed. It also passes with one and with two link resets before the
-repeat, with a second core reset during the restart, with the RESTART or its
-RESTART_ACK cut, and with one, two and three allowed rounds. When the
-RESTART_ACK arrives after the pass, the model stops on the deadlock of the
-late case above. That run is kept as one that must stop, so that the open
-case stays visible until the partner judges a repeat by the departure of its
-RESTART_ACK, a rule with which the model passes whether the RESTART_ACK
-comes before or after the pass.
-
-The model was written with these decisions. The link-up pass is a step of
-its own in the runs of the hold, and the model counts no words, so whether a
-RESTART_ACK that waits in the partner's transmitter arrives within the pass
-is set for each run. The partner opens its repeat window when it issues
-RESTART_ACK, as the RTL does, and a link reset closes it. The link reset of
-the rule is a loss of sync at either engine while a restart is pending, and
-the RESTART or RESTART_ACK last sent before it is either cut or kept whole
-for link-up. Neither the RESTART timeout nor the exchange timeout resends
-anything, so a restart or exchange that only a timer could move shows as a
-deadlock, and the restart of the timeout count at the repeat is left to the
-testbench. ``restart_relink`` is cleared when the restart ends, which changes
-nothing, because ``send_restart`` needs ``restart_pending``. Core resets are
-taken at one engine, and with two core resets only while the engine's link
-is up. With the pass as a step of its own, with two link resets or two core
-resets, or with three allowed rounds, the partner starts no exchange,
-because those runs did not finish within five minutes with one. The
-commit-pipeline model is unchanged, because it holds none of the restart
-state and the rule adds no update of a context line.
+The protocol model holds the rule and the hold. Its run in which the
+RESTART_ACK arrives after the pass must stop on a deadlock, which is the
+open case above. The model counts no words and resends nothing on either
+timeout, so the restart of the timeout count at the repeat is checked by
+the testbench alone. The commit-pipeline model holds none of the restart
+state, since the rule adds no update of a context line. What the models
+leave out is listed in Protocol and Commit Pipeline Models, section 4.
 
 A repeat that the partner takes as new (after a cut or a late RESTART_ACK)
 costs the partner's own open outgoing exchanges one retry each, as its first
@@ -1169,21 +1131,21 @@ core cycles. A read is issued when 16 beats of the 80-beat buffer are free, so
 64 x 3.01 = 193 core cycles. A read therefore keeps line rate if its first
 beat returns within 192 cycles of its request, which covers the stated maximum
 of 180 cycles with 12 cycles to spare, and the 8-word transmit FIFO adds about
-12 more. With the plan's 64-beat buffer and four bursts the same count gives
-48 x 3.01 = 145 cycles, short of 180.
+12 more. A 64-beat buffer with four bursts would give 48 x 3.01 = 145
+cycles by the same count, short of 180.
 
 At a frame boundary the next frame's reads are still in flight, because they
 were issued only as the current frame freed space, so only about 16 of its
 beats are buffered when its header could start. Waiting for 64 buffered beats
-would cost about 145 cycles a frame (931.9 cycles a frame was measured at 180
+would cost about 145 cycles a frame (931.9 cycles a frame at 180
 cycles of latency). The frame instead starts once its first beat is buffered,
 64 of its beats have been buffered or requested, and a start wait has run out.
 The read unit sets the wait on every read it issues to 174 - 3 *b* cycles,
 where *b* is the read's first beat within the frame, so that the transmitter,
 which reaches beat *b* about 10 + 3.01 *b* cycles after the frame starts,
-never reaches a beat less than 184 cycles after its read was issued. A unit
-test of the segmenter and read unit measured 787.4 cycles a frame at a fixed
-latency of 180 and 190 cycles, and underruns from 195 cycles.
+never reaches a beat less than 184 cycles after its read was issued. The
+unit test of the segmenter and read unit gives 787.4 cycles a frame at a
+fixed latency of 180 and 190 cycles, and underruns from 195 cycles.
 
 10.3 Receive drain
 ------------------
@@ -1325,16 +1287,16 @@ since the last core reset), ``region_base[39:12]``, ``cache_base[39:12]``,
 ------------
 
 The outline is 3:1, with the PCS neighbour on the south long edge and the
-cache fabric on the north. At the first synthesis the core area is set to the
-standard-cell area plus the 1.901 mm2 of the eight SRAMs
-(4 x 683.1 x 416.54 um plus 4 x 479.78 x 397.5 um), divided by the starting
-utilization of 0.45. With the planned 0.46 mm2 of cells this gives 5.25 mm2,
-or a core of about 3,970 by 1,323 um. At RTL freeze the flow computed it
-from the synthesized netlist's area, which gave a die of 4,074.22 by
-1,373.60 um (5.596 mm2) and a core of 4,053.98 by 1,351.84 um. The outline
-is now a constant of the floorplan, and the locked limits hold the die area
-to it. The margin between die and core is 22 sites at the sides and 4 rows
-at the top and bottom, for the pins and the ends of the supply straps.
+cache fabric on the north. The core area is the standard-cell area plus the
+1.901 mm2 of the eight SRAMs (4 x 683.1 x 416.54 um plus
+4 x 479.78 x 397.5 um), divided by the starting utilization of 0.45. With
+the planned 0.46 mm2 of cells this gives 5.25 mm2, or a core of about 3,970
+by 1,323 um. The outline is computed from the area of the netlist
+synthesized at RTL freeze, which gives a die of 4,074.22 by 1,373.60 um
+(5.596 mm2) and a core of 4,053.98 by 1,351.84 um. It is a constant of the
+floorplan, and the locked limits hold the die area to it. The margin
+between die and core is 22 sites at the sides and 4 rows at the top and
+bottom, for the pins and the ends of the supply straps.
 
 12.2 Macro strip
 ----------------
@@ -1370,15 +1332,14 @@ met5.
 12.4 Spare cells
 ----------------
 
-From release 1.3 the layout holds spare cells for metal-only changes, on the
-outline and pins of release 1.2. They stand in fixed clusters of two rows on
-a grid over the standard-cell area, in both bands and in the nine channels,
-and never in an SRAM keep-out or a channel mouth. A point of the rows has a
-cluster within 150 um (Manhattan), and the regions of the retransmit,
-commit and credit units have one within 100 um. The clusters are placed
-right after the well taps, before global placement, so the placer works
-around them. They take 27,916 um2, which raises the starting utilization
-from 45.0% to 45.5%. Their plan is given in section 14.
+The layout holds spare cells for metal-only changes. They stand in fixed
+clusters of two rows on a grid over the standard-cell area, in both bands
+and in the nine channels, and never in an SRAM keep-out or a channel mouth.
+A point of the rows has a cluster within 150 um (Manhattan), and the regions
+of the retransmit, commit and credit units have one within 100 um. The
+clusters are placed right after the well taps, before global placement, so
+the placer works around them. They take 27,916 um2, which raises the
+starting utilization from 45.0% to 45.5%. Their plan is given in section 14.
 
 13. Power and clock structure
 =============================
@@ -1436,8 +1397,8 @@ levels are:
 
 The reach of a head follows from the slew limit. With the sign-off's
 extraction and the kit's maximum RC, the double-width trunk nets carry
-about 0.21 fF per um, and a ``clkinv_16`` input takes 0.038 pF. The heads
-of release 1.2 read 0.30 ns at the farthest load at 0.28 pF, 0.43 ns at
+about 0.21 fF per um, and a ``clkinv_16`` input takes 0.038 pF. Heads that
+are not moved read 0.30 ns at the farthest load at 0.28 pF, 0.43 ns at
 0.37 pF and 0.54 ns at 0.44 pF, the last on 1,770 um of spine to two band
 drivers. To stay within 0.40 ns at the far load, which leaves 0.05 ns of the
 stage limit to placement, a net may carry about 0.35 pF, or 1,300 um of
@@ -1447,10 +1408,9 @@ the north band neither net exceeds half of the 2,000 um from the channel to
 the core's end, and in the south band, where the central driver also
 carries the 760 um channel run, each net gets about 1,400 um at the
 farthest band drivers that the core allows and 1,100 um at those of the
-current placement. The second pin buffer keeps the central drivers' input
-slew at that of release 1.2, because four ``clkinv_16`` inputs on one pin
-net took its load from 0.148 to 0.233 pF and the latest sink 0.11 ns later
-in the first trial.
+current placement. The central drivers are split between two pin buffers,
+because four ``clkinv_16`` inputs on one pin net raise its load from 0.148
+to 0.233 pF and make the latest sink 0.11 ns later.
 
 Groups at each level are grown from the westmost free item by the item
 nearest to the group's centre, as long as the group keeps to its count and
@@ -1459,9 +1419,8 @@ with other gates' flops, because each sits beside the logic of its bit. So
 ahead of detailed placement the flops of each gate are grouped in the same
 way over 200 um, and each flop is moved half way to its group's centre,
 19 um on average, which the detailed placer then legalizes. The tree then
-needs 2,320 gates and copies, against 4,305 in release 1.0. Every copy takes
-the gate's enables, and the enable nets are buffered to hold the 1.0 ns data
-transition limit.
+needs 2,320 gates and copies. Every copy takes the gate's enables, and the
+enable nets are buffered to hold the 1.0 ns data transition limit.
 
 Most of the tree's power is spent at the full clock rate in the three lowest
 levels. A copy's latch takes about 2.3 uW at each clock edge even while it
@@ -1473,7 +1432,7 @@ the latch, so they save nothing. Leaf buffers are the smallest cells that
 hold the clock-pin slew, because the internal energy of a ``clkbuf_16`` is
 about five times that of a ``clkbuf_4``. Taps are ``clkbuf_16`` above
 0.06 pF all the same, because ``clkbuf_8`` taps into the longer tap nets of
-this tree took the latest sink over 3.5 ns with the kit's maximum RC.
+this tree take the latest sink over 3.5 ns with the kit's maximum RC.
 
 A branch that the clock reaches early gets a delay cell at its input, from
 the heads down, so that one cell serves a whole early branch. A branch is
@@ -1485,9 +1444,9 @@ derates (1.134 on cells, 1.05 on wires), from the kit's Liberty tables with
 0.21 fF/um and 0.09 ohm/um of double-width wire down to the taps and
 0.15 fF/um below them, and an estimate of each level's power at
 tt_025C_1v80 from the Liberty energy tables at 80 MHz. Each level is taken
-at its largest group of the routed tree of release 1.3, with the counts of
-the built tree, so the power figures are upper bounds. The port driver is
-the ``buf_4`` that the constraints assume.
+at its largest group of a routed tree of this floorplan with the spare
+cells, with that tree's counts, so the power figures are upper bounds. The
+port driver is the ``buf_4`` that the constraints assume.
 
 ==============  =============  =====  ======  =======  =======  ==========  ========  ======  ========
 Level           Cell           Count  Fanout  Wire um  Load pF  Slew in ns  Stage ns  Sum ns  Power mW
@@ -1506,9 +1465,9 @@ Leaf buffer     ``clkbuf_8``     457      12      200    0.050       0.238     0
 A path that met the largest group at every level would reach its sink at
 3.749 ns. No path of the built tree does, because the large groups lie in
 different branches and the balance pads only early branches. The insertion
-limit is therefore judged on the routed tree, whose latest sink reads
-3.294 ns in the trial at 4 threads, against the 3.5 ns limit. The power
-estimate leaves out the delay cells and the ``clk_reg`` and ``clk_link``
+limit is therefore judged on the routed tree. The tree on which the table
+is based has its latest sink at 3.294 ns, against the 3.5 ns limit. The
+power estimate leaves out the delay cells and the ``clk_reg`` and ``clk_link``
 trees. The tree stage's own power run gives the whole clock network
 (``make clock_power``). The table is printed by ``flow/clock_budget.py``
 from the Liberty files (``make clock_budget``).
@@ -1530,13 +1489,13 @@ The ``clk_reg`` tree serves the register file in the north-west, and the
 14.1 Plan
 ---------
 
-From release 1.3 the layout holds spare cells, so that a later change of a
-few tens of gates can be made in metal alone. Within the reach of any one
-point of the retransmit unit there are about five clusters, some 55 logic
-cells, so a change of that size can be made in metal where it is needed. A
-change of release 1.2's size (193 gates, about 290 spare cells once mapped
-to the mix, and 140 repair cells) is beyond the spares near any one point:
-it would draw cells from 350 to 600 um away, and repair buffers from over a
+The layout holds spare cells, so that a change of a few tens of gates can
+be made in metal alone. Within the reach of any one point of the retransmit
+unit there are about five clusters, some 55 logic cells, so a change of that
+size can be made in metal where it is needed. A change of 193 gates, the
+size of the link-up resend change (about 290 spare cells once mapped to the
+mix, and 140 repair cells), is beyond the spares near any one point. It
+would draw cells from 350 to 600 um away, and repair buffers from over a
 millimetre, so it stays an all-layer change. Each cluster has its own tie
 cell ``spare_cN_tie``, which drives the nets ``spare_cN_lo`` and
 ``spare_cN_hi``, and its cells are named ``spare_cN_FUNCTION_I`` (for
@@ -1561,12 +1520,10 @@ within 150 um.
 14.2 Mix
 --------
 
-The mix is taken from the cells that release 1.2's change and the flow's
-repairs used. The change added 335 cells to release 1.1's layout, counted
-from the two releases' final netlists (62,004 and 62,339 cells, none
-removed or changed). The routed DEF of release 1.1 kept beside its netlist
-is of another run (it holds 55,815 cells, 2,527 of them absent from the
-final netlist), so it was not used. The added cells are grouped by function below.
+The mix is based on the cells of the link-up resend change and of the
+flow's repairs. The change adds 335 cells to a final netlist of 62,004
+cells, giving 62,339, and removes or changes none. The added cells are
+grouped by function below.
 
 =========================  =====  ==========================================================
 Cells of the change        Count  Masters
@@ -1585,15 +1542,16 @@ Repair inverters              11  ``inv_2`` 9, ``inv_4`` 1, ``inv_6`` 1
 =========================  =====  ==========================================================
 
 Three of the logic cells (``xnor2_1``, ``or3_1``, ``inv_1``) come from two
-cones that the repair rebuilt. Section 14.2 counts the inverter among the
-repair cells, hence its 193 gates and 141 repair cells.
+cones that the repair rebuilt. With that inverter counted among the repair
+cells, the change has 193 gates and 141 repair cells.
 
-Release 1.2's routed database holds 9,954 buffers and inverters of the
-flow's design and timing repairs (8,203 ``rebuffer``, 1,635 ``load_slew``,
-34 ``max_cap`` and 82 antenna buffers), besides 2,444 hold cells and 552
-port buffers. Of these 9,954, 60% are of drive strength 1 or 2 and 24% of
-strength 4 (``buf_4`` 1,339, ``inv_4`` 791, ``clkbuf_4`` 192, ``clkinv_4``
-82). Of the change's 140 repair cells, 91% are of strength 4 or less.
+A routed database of the design with that change holds 9,954 buffers and
+inverters of the flow's design and timing repairs (8,203 ``rebuffer``, 1,635
+``load_slew``, 34 ``max_cap`` and 82 antenna buffers), besides 2,444 hold
+cells and 552 port buffers. Of these 9,954, 60% are of drive strength 1 or 2
+and 24% of strength 4 (``buf_4`` 1,339, ``inv_4`` 791, ``clkbuf_4`` 192,
+``clkinv_4`` 82). Of the change's 140 repair cells, 91% are of strength 4 or
+less.
 
 The two mixes are given below. A metal-only change cannot resize a cell, so
 each gate is of the smallest drive that reaches 150 um of wire within the
@@ -1630,7 +1588,7 @@ Cell               General   Control   Area um2   Reason
 A general cluster thus holds 14 cells in 102.59 um2 and a control cluster
 12 cells in 90.09 um2, tie cells included. Spare flops are ``sdfrtp_1``
 (31.28 um2), the scan flop with reset that the scan swap gives a
-``dfrtp_1`` and that release 1.2's change used.
+``dfrtp_1`` and that the link-up resend change used.
 
 14.3 Reach and grid
 -------------------
@@ -1676,28 +1634,28 @@ sign-off itself, so the reach is held to the limit. The spare flop's ``Q``
 reaches 311 um, which gives the flops' reach of 300 um.
 
 A point is counted as reached from a cluster's centre if the Manhattan
-distance is within the reach and one of the two L-shaped routes between
-them passes no SRAM. Clusters stand on a diamond grid, rows 135.2 um apart
-and points 279.6 um apart along a row, every second row shifted by
-139.8 um. No point of such a grid lies farther from a grid point than the
-mean of the two spacings, 137.5 um. The script fits the grid to the core
-with that mean within 140 um, and checks the rows on a 10 um sample grid
-against the same 140 um, so that a point between samples is within
-150 um. On an unbounded plane this grid needs one cluster for each
-39,200 um2 (2 x 140 x 140), about 90 for the 3.52 mm2 of rows. The band
-edges beside the SRAMs and the nine channels take the rest. The control
-regions are covered in the same way at 100 um, more than twice the density
-of gates, and flops at 300 um over the core and at 150 um in the control
-regions, since a flop is needed far less often than a gate (one in the 335
-cells of release 1.2's change) and costs a clock pin at the full rate. The
-data that a used spare flop takes from farther than 150 um needs a spare
-``inv_2`` or ``buf_4`` on the way, because the driving gate may be weak.
+distance is within the reach and one of the two L-shaped routes between them
+passes no SRAM. Clusters stand on a diamond grid, rows 135.2 um apart and
+points 279.6 um apart along a row, every second row shifted by 139.8 um. No
+point of such a grid lies farther from a grid point than the mean of the two
+spacings, 137.5 um. The script fits the grid to the core with that mean
+within 140 um, and checks the rows on a 10 um sample grid against the same
+140 um, so that a point between samples is within 150 um. On an unbounded
+plane this grid needs one cluster for each 39,200 um2 (2 x 140 x 140), about
+90 for the 3.52 mm2 of rows. The band edges beside the SRAMs and the nine
+channels take the rest. The control regions are covered in the same way at
+100 um, more than twice the density of gates, and flops at 300 um over the
+core and at 150 um in the control regions, since a flop is needed far less
+often than a gate (one in the 335 cells of the link-up resend change) and
+costs a clock pin at the full rate. The data that a used spare flop takes
+from farther than 150 um needs a spare ``inv_2`` or ``buf_4`` on the way,
+because the driving gate may be weak.
 
-The control regions are taken from release 1.2's placement. The cells of
-each unit whose instance names carry its prefix (mostly registers) were
-counted in 100 um squares of the final DEF, and the squares with five or
-more were joined into the boxes below, which the unit picture of
-``runs/mle_units.png`` also shows.
+The control regions are based on a routed placement of the design without
+spare cells. The cells of each unit whose instance names carry its prefix
+(mostly registers) are counted in 100 um squares of its final DEF, and the
+squares with five or more are joined into the boxes below, which the unit
+picture of ``runs/mle_units.png`` also shows.
 
 =====================================  ====================  ==========================
 Region                                 Box (um)              Named cells in it
@@ -1717,10 +1675,11 @@ between ``u_bmp`` and ``u_ack``
 14.4 Count, area and utilization
 --------------------------------
 
-The clusters that the script placed in the floorplan of release 1.3 are
-counted below. No spare cell stands in an SRAM keep-out or a channel mouth.
-The coverage is measured by the script from the placed cells on every row,
-and no point of the rows is beyond 150 um of a cluster or 300 um of a flop.
+The clusters are counted below as the script places them in the layout on
+which the plan is sized. No spare cell stands in an SRAM keep-out or a
+channel mouth. The coverage is measured by the script from the placed cells
+on every row, and no point of the rows is beyond 150 um of a cluster or
+300 um of a flop.
 
 ====================  ========  =====  =====  =========
 Kind                  Clusters  Cells  Flops  Area um2
@@ -1737,14 +1696,13 @@ are moved to the strip's edges, so about 50 grid clusters stand at SRAM
 edges, and the gap clusters close what the grid leaves at the band edges
 and in the channels. The 27,916 um2 are 3.4% of the 829,752 um2 of the
 function's standard cells in the routed database, and 5.0% of the
-563,105 um2 synthesized. That is above the 1 to 3% first expected, because
+563,105 um2 synthesized. That is above the usual 1 to 3%, because
 the gates with stacked p-devices are of drive 2 and each general cluster
 holds a delay cell (section 14.2).
 
-The function's cells and the spare cells are counted apart below, from the
-trial layout at 4 threads. Taps and fill are left out, and the routed
-function cells include the clock tree, the repair, hold and port buffers
-and the antenna diodes.
+The function's cells and the spare cells of that layout are counted apart
+below. Taps and fill are left out, and the routed function cells include the
+clock tree, the repair, hold and port buffers and the antenna diodes.
 
 =========================  ==============  =========  ===========  =========
 Stage                      Function cells  Area um2   Spare cells  Area um2
@@ -1753,7 +1711,7 @@ Synthesis                          44,877    563,105            0          0
 Routed                             63,193    829,752        3,431     27,916
 =========================  ==============  =========  ===========  =========
 
-The outline stays that of release 1.2. The starting utilization, the
+The outline is that of section 12.1. The starting utilization, the
 synthesized cells and SRAMs over the core, is 45.0% without the spare cells
 and 45.5% with them, both within the target of 45% and the utilization
 check's two points. The floorplan check's own figure, the placed cells
@@ -1824,16 +1782,17 @@ rising and 0.0292 pJ at a falling edge (at an input transition of 0.12 ns)
 and has 2.44 fF, so it spends 3.8 uW internally and 0.6 uW in switching at
 80 MHz, 4.4 uW a flop and 0.48 mW for the 109 flops. A spare flop with no
 core flop within the leaf span of 120 um also takes a leaf buffer of its
-own. The trial layout's tree has 457 leaf buffers, against 407 in the trial
-without spare cells, and the clock network power of the whole design is
-given by the sign-off (README).
+own. The tree of the layout on which the plan is sized has 457 leaf
+buffers, against 407 without spare cells, and the clock network power of
+the whole design is given by the sign-off (README).
 
 The stitch treats a spare flop, whose ``D`` is tied, as the first stage of
 a synchronizer, so no chain ends on one. The chain lengths with the spare
-flops are given below, as traced from the trial layout's netlist.
+flops are given below, beside those without them, as traced from the
+routed netlists.
 
 =====  ============  =================  =================
-Chain  Clock         Release 1.2        Release 1.3
+Chain  Clock         No spare flops     With spare flops
 =====  ============  =================  =================
 0, 1   ``clk_core``  2,451 each         2,469 each
 2      ``clk_core``  2,452              2,470
@@ -1844,7 +1803,8 @@ Chain  Clock         Release 1.2        Release 1.3
 Total                16,019             16,128
 =====  ============  =================  =================
 
-The longest chain, and so a scan load, grows by 18 shift cycles.
+The spare flops lengthen the longest chain, and so a scan load, by 18
+shift cycles.
 
 14.7 Listing and check
 ----------------------
