@@ -268,12 +268,12 @@ gates were all of drive 1.
 ======  ========  ==============================================  ==============================================  ==============================
 ID      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ==============================
-R6-1    high      The reach was derived for ``nand2_1``. The      The stacked gates are of drive 2 (``nor2_2``,   specification, section 15.3
+R6-1    high      The reach was derived for ``nand2_1``. The      The stacked gates are of drive 2 (``nor2_2``,   specification, section 14.3
                   stacked gates of drive 1 (``nor2_1``,           ``a21oi_2``, ``o21ai_2``, ``xor2_2``), and the  (table of every cell from the
                   ``a21oi_1``, ``o21ai_1``, ``xor2_1``) gave      reach is derived at the 1.0 ns limit for every  kit's Liberty); make
                   1.15 to 1.31 ns at 150 um of wire, over the     cell of the mix. The weakest, ``a21oi_2``,      spare_check on the release
                   1.0 ns limit.                                   reaches 202 um and gives 0.78 ns at 150 um.     database
-R6-2    high      A change of release 1.2's size (193 gates)      None to the plan. Section 14.1 states the       specification, section 15.1;
+R6-2    high      A change of release 1.2's size (193 gates)      None to the plan. Section 14.1 states the       specification, section 14.1;
                   near ``mle_rtx`` would draw cells from 350 to   capacity (about 55 logic cells within reach of  a trial metal-only change is
                   600 um away, beyond the reach.                  one point) and that such a change stays an      not run (the next change)
                                                                   all-layer change.
@@ -281,7 +281,7 @@ R6-3    high      A metal-only change cannot resize, and hold     A delay cell i
                   repair by ``buf_4`` gives 0.07 to 0.09 ns at    of one ``buf_4``. Section 14.5 limits metal     and 15.5; not run
                   ff.                                             repair to the spare buffers, inverters and
                                                                   delay cells near the change.
-R6-4    high      A used spare is ``dont_touch``, and the spare   Section 14.5 gives the steps: clear the mark,   specification, section 15.5;
+R6-4    high      A used spare is ``dont_touch``, and the spare   Section 14.5 gives the steps: clear the mark,   specification, section 14.5;
                   check would fail on it.                         reconnect, and list the used spares, which the  the check's list of used
                                                                   check then holds to their place alone.          spares is not written yet
 R6-5    medium    Hold of a used spare flop, often on a leaf      None. The released database holds every spare   sign-off hold at ff (release
@@ -290,7 +290,7 @@ R6-5    medium    Hold of a used spare flop, often on a leaf      None. The rele
 R6-6    medium    Reset value and clock domain of a used spare    Section 14.5 gives the reset connection and     specification, sections 15.5
                   flop.                                           the two inverters of a reset value of 1. Spare  and 15.6; not run
                                                                   flops serve ``clk_core`` only.
-R6-7    high      The 300 um flop reach was not derived.          Derived from ``sdfrtp_1`` ``Q`` at 1.0 ns       specification, section 15.3
+R6-7    high      The 300 um flop reach was not derived.          Derived from ``sdfrtp_1`` ``Q`` at 1.0 ns       specification, section 14.3
                                                                   (311 um). Data from farther than 150 um needs
                                                                   a spare buffer on the way.
 R6-8    medium    Spare flops add leaf buffers, trunk wire and    None. Their cost is measured.                   sign-off clock power, make
@@ -323,7 +323,10 @@ R6-15   low       Figures that disagreed (channel width, repair   Corrected wher
 The restart rule of release 1.4 and its metal-only ECO were reviewed before
 the release run by one reviewer, from the requirements, the specification's
 sections 6.5 to 6.7 and 15, and the change's plan (section 16 with the
-gate-level patch and its spare assignment) alone. The review worked the
+gate-level patch and its spare assignment) alone. Those section numbers are
+those of the specification at commit 31cbc96, where section 16 described the
+metal-only change; the rule is now in the RTL, and the spare cells are
+section 14. The review worked the
 cases of a RESTART cut on the link or queued, a RESTART_ACK cut, received or
 held at the partner, a second link reset, a core reset, a RESTART_ACK during
 the link-up pass, an ACK across the link reset, BB_SC recovery and

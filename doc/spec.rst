@@ -963,9 +963,8 @@ cut frame left at link-up at *N* = 0 and 420 words at *N* = 32. A partner
 that is sending a resend when it answers and a link reset in the few hundred
 cycles before its RESTART_ACK leaves are both needed, so the case follows
 only a link reset during a restart that itself follows a core reset. Closing
-it needs an all-layer change: a hold of at least 850 cycles after link-up,
-which needs a 10-bit count that the spare cells do not provide and leaves
-only about 90 cycles against the bound, or a partner that judges a repeat by
+it needs a hold of at least 850 cycles after link-up, which needs a 10-bit
+count and leaves only about 90 cycles against the bound, or a partner that judges a repeat by
 the departure of its RESTART_ACK rather than by its issue.
 
 The cost falls on the engine's exchanges that had a frame committed before
