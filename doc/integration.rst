@@ -7,18 +7,12 @@ Maitland-MLE Cache-Mirror Link Engine: Integration Notes
 
 The mirror link engine ``mle`` is delivered as one hardened sky130hd block
 with eight kit SRAMs inside. It faces the PCS on its south edge and the cache
-fabric on its north edge, runs at 80 MHz on ``clk_core``, and was closed at
-the end-of-life derates of the Maitland-MLE Specification, section 10.4.
-Every figure below comes from the routed database of release 1.3 and the
-views built from it, unless the text names another run. Release 1.4 is a
-metal-only change of that database (section 10.4), whose views are the
-committed ones; its timing, power, clock and scan figures equal release
-1.3's within the precision given here (sign-off record, section 10). Release 1.3 is a
-new layout of release 1.2's function, with spare cells for metal-only
-changes (section 10) and rebuilt upper levels of the core clock tree, on
-the outline, pins and pin order of release 1.2, so the abstract's outline
-and pins are those of the earlier releases. Its full sign-off run, from a
-clean checkout by ``make signoff``, gave SIGNOFF PASS.
+fabric on its north edge, runs at 80 MHz on ``clk_core``, and is closed at
+the end-of-life derates of the Maitland-MLE Specification, section 10.4. It
+holds spare cells for metal-only changes (section 10), none of which is used.
+Every figure below comes from the routed database of release 1.5, its full
+sign-off run from a clean checkout by ``make signoff``, which gave SIGNOFF
+PASS, and the views built from it.
 
 1.1 Outline and placement
 -------------------------
@@ -92,20 +86,20 @@ each strap whole as the pin, together with a 1.6 um square at each end.
 
 The specification's limit of 3% static drop for each rail is split between
 the block and the chip, whose drops add. The block's own drop, with the
-strap ends as ideal sources and each SRAM at 5 mW, is given below with the
-share that remains for the chip's grid up to the strap ends.
+strap ends as ideal sources and each SRAM at its Liberty power plus 5 mW, is
+given below with the share that remains for the chip's grid up to the strap
+ends.
 
 ================================  ====================  =========================
 Figure                            Value                 Source
 ================================  ====================  =========================
-Block power, workload, typical    127.5 mW              full sign-off run of
-                                                        release 1.3
-Block static drop, worst rail     1.23% (22.2 mV)       full sign-off run of
-                                                        release 1.3
-Block power, scan shift, 20 MHz   92.9 mW               estimate, shift power
+Block power, workload, typical    125.2 mW              full sign-off run
+Block static drop, workload       1.22% (22.0 mV) VDD,  full sign-off run
+                                  1.19% (21.4 mV) VSS
+Block power, scan shift, 20 MHz   91.7 mW               estimate, shift power
                                                         record
-Block static drop, scan shift     1.58% (28.4 mV)       estimate, shift power
-                                                        record
+Block static drop, scan shift     1.57% (28.3 mV) VDD,  estimate, shift power
+                                  1.56% (28.0 mV) VSS   record
 Chip share at the strap ends      at most 1.42%         3% less the block's
                                   (25.6 mV)             larger drop
 ================================  ====================  =========================
@@ -141,41 +135,40 @@ passes a synchronizer or an asynchronous FIFO and needs no relation.
 The chip balances its own registers on each interface to the block's mean
 register arrival, from which the port budgets count (section 6). The figures
 of each tree at each corner are given in the table below. They were measured
-on the routed database of release 1.3, with the parasitics of the views
-(section 8), by ``make clock_figures``, which prints the rows of
-this table. Sinks are the clock pins of the flops and SRAMs at their rising
-edge. Earliest, latest and skew are without derates. The derated columns
-carry the end-of-life derates. They give the latest late arrival, and the
-mean over the flops (SRAMs aside) of each one's early and late arrival,
-which is the reference of the port budgets.
+on the routed database with the parasitics of the views (section 8) by
+``make clock_figures``, which prints the rows of this table. Sinks are the
+clock pins of the flops and SRAMs at their rising edge. Earliest, latest and
+skew are without derates. The derated columns carry the end-of-life
+derates. They give the latest late arrival, and the mean over the flops
+(SRAMs aside) of each one's early and late arrival, which is the reference
+of the port budgets.
 
 ============  ==============  ======  ========  ========  ========  ========  ========
 Clock         Corner          Sinks   Earliest  Latest    Skew      Latest,   Mean,
                                       (ns)      (ns)      (ns)      derated   derated
 ============  ==============  ======  ========  ========  ========  ========  ========
-``clk_core``  ss_100C_1v60     14832     2.413     2.927     0.514     3.294     2.761
-``clk_reg``   ss_100C_1v60       505     1.908     1.949     0.041     2.194     1.980
-``clk_link``  ss_100C_1v60       807     1.993     2.197     0.204     2.478     2.110
-``clk_core``  ff_n40C_1v95     14832     0.933     1.146     0.213     1.282     1.063
-``clk_reg``   ff_n40C_1v95       505     0.721     0.756     0.035     0.847     0.757
-``clk_link``  ff_n40C_1v95       807     0.738     0.818     0.080     0.920     0.792
-``clk_core``  tt_025C_1v80     14832     1.369     1.675     0.306     1.879     1.564
-``clk_reg``   tt_025C_1v80       505     1.080     1.118     0.038     1.255     1.120
-``clk_link``  tt_025C_1v80       807     1.110     1.216     0.107     1.369     1.178
+``clk_core``  ss_100C_1v60     14867     2.311     2.817     0.506     3.173     2.678
+``clk_reg``   ss_100C_1v60       507     1.993     2.044     0.051     2.307     2.067
+``clk_link``  ss_100C_1v60       815     1.919     2.216     0.297     2.497     2.092
+``clk_core``  ff_n40C_1v95     14867     0.882     1.098     0.217     1.232     1.027
+``clk_reg``   ff_n40C_1v95       507     0.745     0.786     0.041     0.884     0.786
+``clk_link``  ff_n40C_1v95       815     0.724     0.810     0.086     0.911     0.781
+``clk_core``  tt_025C_1v80     14867     1.299     1.599     0.300     1.797     1.514
+``clk_reg``   tt_025C_1v80       507     1.113     1.175     0.062     1.324     1.177
+``clk_link``  tt_025C_1v80       815     1.075     1.229     0.154     1.383     1.162
 ============  ==============  ======  ========  ========  ========  ========  ========
 
-The ``clk_core`` tree of release 1.3 has two pin buffers, a central
-driver for each quarter and heads that move out along their bands, so that
-no stage above the taps reads more than 0.45 ns of slew with the kit's
-maximum RC at ss (0.391 ns at most). Its sinks include the 109 spare flops
-(section 10). The latest derated arrival of ``clk_core`` at ss_100C_1v60,
-3.294 ns, is within the specification's insertion limit of 3.5 ns, and its
-skew without derates, 0.514 ns, is within the limit of 0.6 ns. The
-``clk_reg`` and ``clk_link`` trees, which the flow's tree builder builds,
-read less insertion than in release 1.2 on this placement (``clk_link``
-latest 2.197 against 2.658 ns without derates). Their port budgets count
-from their own mean arrivals, so they move with them, and the sign-off's
-port checks passed.
+The ``clk_core`` tree has two pin buffers, a central driver for each
+quarter and heads that move out along their bands (specification, section
+13.2), so that no stage above the taps reads more than 0.45 ns of slew with
+the kit's maximum RC at ss (0.361 ns at most, over 84 stages). Its sinks are
+the 14,851 flops of ``clk_core``, the 109 spare flops of section 10 among
+them, and the 16 SRAM clock pins. The latest derated arrival of ``clk_core``
+at ss_100C_1v60, 3.173 ns, is within the specification's insertion limit of
+3.5 ns, and its skew without derates, 0.506 ns, is within the limit of
+0.6 ns. The ``clk_reg`` and ``clk_link`` trees are built by the flow's tree
+builder. Their port budgets count from their own mean arrivals, and the
+sign-off's port skew checks passed at every corner.
 
 5. Resets
 =========
@@ -195,18 +188,28 @@ Reset           Domain        Rule
                               the wrong addresses. After release the block
                               clears its context SRAMs for 256 cycles and
                               keeps ``desc_ready`` low until then.
-``rst_reg_n``   ``clk_reg``   The AXI4-Lite port accepts nothing in reset. The
-                              engine keeps its last configuration.
+``rst_reg_n``   ``clk_reg``   ``rst_reg_n`` must be held low for at least one
+                              ``clk_reg`` period with ``clk_reg`` running,
+                              because the registers are cleared at a
+                              ``clk_reg`` edge. The AXI4-Lite port accepts
+                              nothing in reset, and the engine keeps its last
+                              configuration. Software must then write the
+                              configuration again and set ``CTRL.CFG_VALID``.
 ``rst_link_n``  ``clk_link``  The link is down in reset. A core or link reset
                               is followed by an FC link reset on the link.
 ==============  ============  =================================================
 
+The core and link resets need no minimum width. The AND of ``rst_core_n``
+and ``rst_link_n`` is caught by a reset synchronizer of each clock, so a
+pulse of any width clears both sides of each asynchronous FIFO, and each
+side is cleared on its own clock (specification, section 2.2).
+
 The reset inputs carry no clock relation. The integration SDC bounds each
-from its pin to the flops that it resets at 12.5 ns without clock latency. The Liberty
-models give them recovery arcs against their clock at the block's pin, so
-those arcs already subtract the tree's insertion delay. The chip should
-therefore judge its reset delay against the SDC bound, not against the
-model.
+from its pin to the flops that it resets at 12.5 ns without clock latency.
+The Liberty models give them recovery arcs against their clock at the
+block's pin, so those arcs already subtract the tree's insertion delay. The
+chip should therefore judge its reset delay against the SDC bound, not
+against the model.
 
 6. Port budgets and environment
 ===============================
@@ -239,26 +242,25 @@ uncertainty is 0.4 ns. The block's transition limit is 1.0 ns on data and
 
 The block has eight scan chains, stitched by location, one group of chains
 for each clock so that no chain mixes clocks. The chains are listed below,
-with lengths traced from the final netlist of release 1.3, the spare flops
-of section 10 included.
+with lengths traced from the final netlist. The 109 spare flops of section
+10 are members of chains 0 to 5 and are counted.
 
-=====  ============  =======  ===================================
-Chain  Clock         Flops    Ports
-=====  ============  =======  ===================================
-0, 1   ``clk_core``  2,469    ``scan_in[0..1]``, ``scan_out[0..1]``
-2      ``clk_core``  2,470    ``scan_in[2]``, ``scan_out[2]``
-3, 4   ``clk_core``  2,469    ``scan_in[3..4]``, ``scan_out[3..4]``
-5      ``clk_core``  2,470    ``scan_in[5]``, ``scan_out[5]``
-6      ``clk_link``  807      ``scan_in[6]``, ``scan_out[6]``
-7      ``clk_reg``   505      ``scan_in[7]``, ``scan_out[7]``
-=====  ============  =======  ===================================
+======  ============  =======  =====================================
+Chain   Clock         Flops    Ports
+======  ============  =======  =====================================
+0 to 4  ``clk_core``  2,475    ``scan_in[0..4]``, ``scan_out[0..4]``
+5       ``clk_core``  2,476    ``scan_in[5]``, ``scan_out[5]``
+6       ``clk_link``  815      ``scan_in[6]``, ``scan_out[6]``
+7       ``clk_reg``   507      ``scan_in[7]``, ``scan_out[7]``
+======  ============  =======  =====================================
 
 In functional mode ``test_mode`` and ``scan_en`` must both be held low. In
 shift mode every clock runs at 20 MHz from the tester, ``test_mode`` and
 ``scan_en`` are high, every clock gate is enabled and the reset
 synchronizers are bypassed. The tester drives and samples every port at
-20 ns of the 50 ns period. The block then draws about 92.9 mW, 13.3 mW of
-it in the clock network (estimate, section 3.2).
+20 ns of the 50 ns period. A shift through the longest chain takes 2,476
+cycles. The block then draws about 91.7 mW, 12.1 mW of it in the clock
+network (estimate, section 3.2).
 
 8. Views
 ========
@@ -283,8 +285,8 @@ File                      Committed   Content
 ``mle_CORNER.spef``       no          parasitics at the same corners
 ``mle.sdc``               yes         functional constraints for integration
 ``mle_pins.txt``          yes         pin order with side, layer and position
-``mle_spare_cells.txt``   yes         spare cells with master, place and orientation
-                                      (from release 1.3)
+``mle_spare_cells.txt``   yes         spare cells with master, place, orientation and
+                                      use
 ========================  ==========  ==================================================
 
 8.2 Timing models and derates
@@ -319,57 +321,47 @@ fast corner the minimum and the typical corner the nominal, so the corners
 differ in wire resistance and capacitance as well as in cells. ``make
 spef_compare`` times the final netlist flat with the functional
 constraints, once with the views' SPEF and once with the sign-off run's
-own extraction, in one session a corner. Its worst slacks on the release
-1.3 database are given below.
+own extraction, in one session a corner. Its worst slacks are given below.
 
 ==============================  ================  ================
 Parasitics                      Setup, ss_100C    Hold, ff_n40C
 ==============================  ================  ================
-Views' SPEF                     +0.831 ns         +0.125 ns
-Sign-off run's extraction       +0.831 ns         +0.125 ns
-Sign-off run's own timer        +0.827 ns         +0.125 ns
+Views' SPEF                     +0.466 ns         +0.127 ns
+Sign-off run's extraction       +0.466 ns         +0.127 ns
+Sign-off run's own timer        +0.468 ns         +0.126 ns
 ==============================  ================  ================
 
-Up to release 1.1 the views' SPEF came from the router's own extraction. At
-release 1.0 it read the worst setup at ss 0.225 ns worse than the sign-off's
-extraction, because it gave the nets of the worst path 5 to 10% more
-capacitance and its launch clock 0.106 ns more latency. Repeated on release
-1.1's database, the comparison read setup at ss 0.178 ns worse (+0.641
-against +0.819 ns) and hold at ff 3 ps better (+0.122 against +0.118 ns).
-The cause lies in the extraction alone. The router's extractor gives each
-via of a small net about 0.125 fF more than the sign-off's, and reads the
-double-width clock trunks at their drawn width, which raises both the data
-nets and the clock spine. Since release 1.2 the views' SPEF is written by
-the sign-off's extractor.
-
-The chip team should time the block with the views' SPEF, or with its own
-extraction of the GDS by the kit's rules, and not with parasitics estimated
-by a router. The views' SPEF and the sign-off's timing then agree, and the
-slow Liberty model, which is written with the same SPEF, follows the
-sign-off's setup figures.
+The two files also give the same mean register arrival of every clock at
+both corners. The chip team should time the block with the views' SPEF, or
+with its own extraction of the GDS by the kit's rules, and not with
+parasitics estimated by a router. A router's extractor gives the vias of
+small nets more capacitance than the sign-off's and reads the double-width
+clock trunks at their drawn width, which makes both the data nets and the
+clock spine slower. With the views' SPEF the chip's timing agrees with the
+sign-off's, and the slow Liberty model, which is written with the same
+SPEF, follows the sign-off's setup figures.
 
 8.4 Checks of the views
 -----------------------
 
 Two checks of the project judge the views, and both run in ``make signoff``.
 Each was seen to fail on a spoiled copy (``liberty_check_bad`` and
-``lef_check_bad``). Their results in the full sign-off run of release 1.3
-are given below, with the comparison of the abstract and the pin order
-with release 1.2's (``lef_release``, and ``lef_release_bad`` on a moved
-pin).
+``lef_check_bad``). Their results in the full sign-off run are given below,
+with the comparison of the abstract and the pin order with those of release
+1.3 (``lef_release``, and ``lef_release_bad`` on a moved pin).
 
 ===============  ==============================================  ================================
 Check            Comparison                                      Result
 ===============  ==============================================  ================================
 liberty_check    setup and hold of each input, late and early    1,250 arcs at each corner, within
-                 clock-to-output of each output, model against   39 ps at ss, 20 ps at ff and 29
+                 clock-to-output of each output, model against   50 ps at ss, 26 ps at ff and 34
                  flat timing with the same budgets and SPEF,     ps at tt (tolerance 80 ps)
                  one corner a session
 lef_check        outline, and each pin's direction, layer,       690 pins equal
                  side and position, against the final DEF
 lef_release      outline, every pin's direction, use and         equal, 690 pins and 888 pin
                  shapes, and the pin order, against release      order rows
-                 1.2's
+                 1.3's
 ===============  ==============================================  ================================
 
 The reset inputs and the clock pins are not compared by the Liberty check,
@@ -386,16 +378,15 @@ corner under the SRAM derates. Every internal path into or out of an SRAM,
 and so the block's own slack at ss and ff, is an estimate. No port arc of
 the Liberty models ends on an SRAM pin, and the clock trees contain no SRAM
 timing, so the port arcs and the clock figures rest on the kit's
-characterized cells. The power of section 3.2 counts each SRAM at its own
-model's figure, and the IR drop at 5 mW, and both are estimates too.
+characterized cells. The power and IR drop of section 3.2 count each SRAM
+at its own model's figure plus 5 mW, and both are estimates too.
 
 10. Spare cells
 ===============
 
-From release 1.3 the block holds spare cells for metal-only changes, on the
-outline, pins and pin order of release 1.2. The figures below are those of
-the release 1.3 layout. Their plan is derived in the Maitland-MLE
-Specification, section 14.
+The block holds spare cells for metal-only changes, placed by the plan of
+the Maitland-MLE Specification, section 14. Every spare cell is unused in
+this layout and stays tied off as described in section 10.2.
 
 10.1 Clusters and names
 -----------------------
@@ -407,7 +398,7 @@ commit and credit units. No cluster stands in an SRAM keep-out or a channel
 mouth. Each cluster is named by its number ``N``, and its cells are named
 ``spare_cN_FUNCTION_I``, for example ``spare_c12_nand2_0``. The committed
 view ``views/mle_spare_cells.txt`` lists every spare cell with its master,
-lower-left corner in um and orientation, and ``runs/mle_spare_cells.png``
+lower-left corner in um, orientation and use, and ``runs/mle_spare_cells.png``
 shows the clusters. The clusters hold the cells below.
 
 =======================  ========  ==============================================
@@ -440,19 +431,7 @@ or moves a spare cell or buffers a tie net. Hold and repair buffers may
 stand on the scan path after a spare flop, as on other scan paths.
 
 The spare flops are sinks of the ``clk_core`` tree and members of the scan
-chains. With them the chains hold the flops below, which replace the
-figures of section 7 from release 1.3.
-
-=====  ============  =======  ===================================
-Chain  Clock         Flops    Ports
-=====  ============  =======  ===================================
-0, 1   ``clk_core``  2,469    ``scan_in[0..1]``, ``scan_out[0..1]``
-2      ``clk_core``  2,470    ``scan_in[2]``, ``scan_out[2]``
-3, 4   ``clk_core``  2,469    ``scan_in[3..4]``, ``scan_out[3..4]``
-5      ``clk_core``  2,470    ``scan_in[5]``, ``scan_out[5]``
-6      ``clk_link``  807      ``scan_in[6]``, ``scan_out[6]``
-7      ``clk_reg``   505      ``scan_in[7]``, ``scan_out[7]``
-=====  ============  =======  ===================================
+chains, and the chain lengths of section 7 include them.
 
 10.3 Use in a metal-only change
 -------------------------------
@@ -463,8 +442,9 @@ layer, cell and place left as it is. It is planned as follows:
 1. Find the cells that the change needs in ``views/mle_spare_cells.txt``,
    from the clusters nearest to the logic that it touches. Every spare gate
    drives 150 um of wire at ss_100C_1v60 within 0.8 ns, against the 1.0 ns
-   transition limit, so its loads should lie within that distance. A
-   change within reach of one point finds about 55 logic cells there.
+   transition limit, so its loads should lie within that distance. Within
+   reach of any one point of the retransmit unit there are about five
+   clusters, some 55 logic cells.
 2. Lift the ``dont_touch`` mark of the cells used, and of any tie net that
    is cut, in the change's own database.
 3. Cut each used input from ``spare_cN_lo`` (or ``spare_cN_hi``) and route
@@ -475,53 +455,8 @@ layer, cell and place left as it is. It is planned as follows:
    the reset of the logic that it joins, or stays tied high.
 5. Extract the changed nets and time the block at every corner, with the
    slew and load limits, before the change is released. The scan chain
-   lengths and order stay those of section 10.2.
+   lengths and order stay those of section 7.
 
 The spare flops are on ``clk_core``, so a change that needs a flop of
 ``clk_link`` or ``clk_reg`` cannot be made with them. It needs an all-layer
-change, as release 1.2's did.
-
-
-10.4 Change of release 1.4
---------------------------
-
-Release 1.4 is a metal-only change of release 1.3, the restart rule of the
-Maitland-MLE Specification, section 6.7, made on eight spare cells of
-cluster 225 in the north band of the retransmit unit (specification,
-section 16). No cell was added, removed, resized or moved, and the outline,
-pins, pin order and abstract are those of release 1.3. The used spares are
-given below, and ``views/mle_spare_cells.txt`` marks them in its ``used``
-column. The other 3,423 spare cells, 108 of them flops, stay tied as in
-section 10.2.
-
-=========================  =================  ==========================================
-Spare cell                 Master             Use
-=========================  =================  ==========================================
-``spare_c225_nand2_0``     ``nand2_1``        NAND of the pending restart and the link
-                                              state
-``spare_c225_a22o_0``      ``a22o_1``         next state of ``restart_sent``
-``spare_c225_nor2_0``      ``nor2_2``         link reset during the restart
-``spare_c225_mux2_0``      ``mux2_1``         next state of ``restart_relink``
-``spare_c225_sdfrtp_0``    ``sdfrtp_1``       the register ``restart_relink``, reset by
-                                              the core reset
-``spare_c225_a21oi_0``     ``a21oi_2``        link-up pass idle
-``spare_c225_nand2_1``     ``nand2_1``        link-up pass busy
-``spare_c225_a22o_1``      ``a22o_1``         hold of the repeated RESTART
-=========================  =================  ==========================================
-
-The masks that the change alters were found by comparing the GDS files of
-the two releases layer by layer (``make eco_masks``). They are li1, mcon,
-met1, via, met2, via2 and met3, where the new wires and their contacts to
-the cells' pins stand. Every base layer, via3, met4, via4 and met5 keep the
-masks of release 1.3, so the power grid and the clock trunks are unchanged.
-The chip team must renew the following:
-
-- the scan patterns, because ``spare_c225_sdfrtp_0`` now captures
-  ``restart_relink`` in its chain, and the eight used gates add faults,
-- the test program built on those patterns,
-- chip timing with the views of release 1.4 (section 8), whose SPEF and
-  netlist hold the changed nets,
-- chip DRC and LVS with the GDS of release 1.4, and any fill that the chip
-  puts over the block.
-
-The chain lengths and order are those of section 10.2.
+change.
