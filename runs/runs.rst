@@ -81,6 +81,9 @@ ECO, full sign-off      31cbc96  sign-off, extracted   +0.831   0        +0.125 
 Release 1.4, frozen     31cbc96  sign-off, extracted   +0.827   0        +0.125 ff   1 track   0      sign-off record
 release 1.3
 Release 1.4, ECO        31cbc96  sign-off, extracted   +0.831   0        +0.125 ff   --        0      sign-off record
+Release 1.5, trial      a97b226  ECO stage, extracted  +0.522   0        +0.128      1 track   0      release 1.5 record
+Release 1.5, trial      a97b226  sign-off, extracted   +0.468   0        +0.126 ff   1 track   0      release 1.5 record
+Release 1.5             e93455e  sign-off, extracted   +0.468   0        +0.126 ff   1 track   0      sign-off record
 ======================  =======  ====================  =======  =======  ==========  ========  =====  ====================
 
 The standard-cell area and counts of the same runs are given in the table
@@ -108,6 +111,8 @@ Release 1.3, de5f539   829,752 and     63,193 and     51.4%
 Release 1.4, 31cbc96   829,752 and     63,193 and     51.4%
                        27,916 spare,   3,431 spare,
                        8 cells used    8 used
+Release 1.5, e93455e   818,877 and     62,841 and     51.2%
+                       27,916 spare    3,431 spare
 =====================  ==============  =============  ============
 
 The utilization counts cells, taps and macros over the core, and was 45% at

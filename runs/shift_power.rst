@@ -267,3 +267,31 @@ database gave the figures of section 7. The ECO's gave 92.86 mW in all,
 13.31 mW in the clock network, and 1.578% (28.41 mV) on VDD and 1.561%
 (28.09 mV) on VSS, within 0.01 mW of release 1.3. The bad
 run failed on every bad dump on both databases.
+
+
+9. Release 1.5
+==============
+
+The release run of release 1.5 (commit e93455e) ran ``make shift_power``
+and ``make shift_power_bad`` on the new layout's database with its
+sign-off extraction at tt_025C_1v80. The estimate is given below::
+
+   Activity     shift.vcd from 123800 ns, 98.71 % of 262539 pins (9325 clock pins), clk_core at 50.0 ns
+   Clock gates  2125 of 2125 open, test_mode high at each
+
+   Group            Cells  Internal mW  Switching mW  Leakage mW  Total mW
+   Clock network     3164         5.50          6.56       0.000     12.06
+   Registers        16173        17.97          3.73       0.000     21.71
+   Logic            46935         2.68          7.62       0.000     10.30
+   SRAMs, Liberty       8         7.49          0.01       0.109      7.61
+   SRAMs, fixed         8         0.00          0.00       0.000     40.00
+   Total                                                             91.67
+
+   Net   Sources  Drop mV  Drop %  Limit %  Result  Cells' drop mV  Worst pin (um)
+   VDD        98    28.33   1.574      3.0  within            9.82  u_pay0.u_macro (2249.9900, 690.2000)
+   VSS       100    28.02   1.557      3.0  within            9.78  u_pay0.u_macro (2249.9900, 690.2000)
+
+The clock network takes 1.25 mW less than release 1.4's (12.06 against
+13.31 mW), with 3,164 clock cells against 3,903 and 2,125 clock gates
+against 2,460, and the drop stays about half of the 3% limit. The bad run
+failed on every bad dump, as it must.
