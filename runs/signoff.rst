@@ -439,8 +439,7 @@ run. It took 4,242 s and exited 0. The last lines of the sign-off read::
    SIGNOFF PASS mle: 29 passed; not applicable: lock, frozen, levels, faults, record
 
 The lock check was not applicable, because the checkout stood in a folder
-beside which no lock of the specification lies (``there is no
-../shared/lock, so nothing was compared``). ``signoff lock`` had passed on
+beside which no lock of the specification lies, so nothing was compared. ``signoff lock`` had passed on
 the same commit in the working tree (``LOCK PASS``, 34 files). ``make
 signoff`` was therefore run whole a second time, from another clean
 checkout of the same commit with the lock beside it. It took 4,409 s,
