@@ -1711,13 +1711,14 @@ Routed                             63,193    829,752        3,431     27,916
 =========================  ==============  =========  ===========  =========
 
 The outline is that of section 12.1. The starting utilization, the
-synthesized cells and SRAMs over the core, is 45.0% without the spare cells
-and 45.5% with them, both within the target of 45% and the utilization
+synthesized cells and SRAMs over the core, is 45.2% without the spare cells
+and 45.7% with them, both within the target of 45% and the utilization
 check's two points. The floorplan check's own figure, the placed cells
-without taps over the core, is 47.9% without and 48.4% with them. The
-check holds the figure without them to its three points, because the core
-was sized for the function, and prints the figure with them, which is over
-the 48% that the tolerance allows.
+without taps, spare cells and the timing-driven placement's buffers over
+the core, is 47.1%. It is 48.1% with those buffers and 48.6% with the spare
+cells too. The check holds the figure without them to its three points,
+because the core was sized for the function, and prints the others, which
+are over the 48% that the tolerance allows.
 
 14.5 Connections and repairs
 ----------------------------

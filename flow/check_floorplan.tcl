@@ -42,11 +42,13 @@ if {abs($aspect - 3.0) > 0.02} {
     pass [format "core %.1f x %.1f um" $width $height]
 }
 
-# Cells that the flow adds later (taps, spare cells, buffers, scan enable
-# tree) are left out, so the figure is the one that sized the core. The
-# spare cells are reported beside it.
+# Cells that the flow adds later (taps, spare cells, the timing-driven
+# placement's buffers, scan enable tree) are left out, so the figure is the
+# one that sized the core. The spare cells and the placement's buffers are
+# reported beside it.
 set area 0.0
 set spare_area 0.0
+set buffer_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -54,15 +56,22 @@ foreach inst [$block getInsts] {
         set spare_area [expr {$spare_area + $cell_area}]
         continue
     }
+    if {[string match rebuffer* [$inst getName]]} {
+        set buffer_area [expr {$buffer_area + $cell_area}]
+        continue
+    }
     if {[string match *tapvpwrvgnd* [$master getName]] || [string match scan_en_l* [$inst getName]]} continue
     set area [expr {$area + $cell_area}]
 }
-set utilization [expr {$area / ($width * $height)}]
-set with_spares [expr {($area + $spare_area) / ($width * $height)}]
+set core_area   [expr {$width * $height}]
+set utilization [expr {$area / $core_area}]
+set with_others [format "%.3f with %.0f um2 of placement buffers, %.3f with %.0f um2 of spare cells too" \
+    [expr {($area + $buffer_area) / $core_area}] $buffer_area \
+    [expr {($area + $buffer_area + $spare_area) / $core_area}] $spare_area]
 if {abs($utilization - $::env(START_UTILIZATION)) > 0.03} {
-    fail [format "utilization %.3f, target %.2f (%.3f with spare cells)" $utilization $::env(START_UTILIZATION) $with_spares]
+    fail [format "utilization %.3f, target %.2f (%s)" $utilization $::env(START_UTILIZATION) $with_others]
 } else {
-    pass [format "utilization %.3f (%.3f with %.0f um2 of spare cells)" $utilization $with_spares $spare_area]
+    pass [format "utilization %.3f (%s)" $utilization $with_others]
 }
 
 # ------------------------------------------------------------------------------
