@@ -161,9 +161,23 @@ Short core resets, first FIFO clear     43ef7a0   the link stayed down after a c
 Sign-off of the layout                  a97b226   29 checks passed; rebuilt failed on the views         sign-off record,
                                                   committed before the layout, renewed in c682732, and  section 11
                                                   record because the run did not record
-Release run                             e93455e   SIGNOFF PASS and every own check passed               sign-off record,
-                                                                                                        section 11
+Release run                             e93455e   SIGNOFF PASS, 30 checks, and every own check passed,  sign-off record,
+                                                  in 5,405 s                                            section 11
+CI run                                  65e0e33   floorplan check failed: utilization 0.481 against     below
+                                                  0.45 within three points
+CI run                                  4b5425b   13 steps passed with the floorplan check leaving out  sign-off record,
+                                                  the placement buffers                                 section 11
 ======================================  ========  ====================================================  ==================
+
+The floorplan check holds the placed design to the starting utilization of
+45% within three points. The mended RTL synthesizes 0.2 points larger
+(45.2%), and the placed figure with the timing-driven placement's 9,209
+``rebuffer`` cells (53,236 um2) came to 48.1%, over the check's 48%. The
+check's comment named the buffers that the flow adds as left out, but its
+code counted them. It now leaves them out, as it does the spare cells, and
+prints both figures beside its own, 47.1%. The change was made after the
+failure, and it still fails a wrong target (0.40: FAIL at 0.471). It is
+listed as open in README.
 
 The worst setup path at ss runs from the port ``axi_wready`` to the write
 unit's ``reserved`` register, through the overlap check of fault 2's mend,
@@ -229,4 +243,6 @@ Router violations, DRC, LVS     0, 0, clean                     0, 0, clean
 - The fault runs stand outside the sign-off's bench (section 2), so the
   sign-off's mutant and coverage figures do not count them.
 - The integration notes were renewed from the figures of the sign-off run
-  of commit a97b226, whose layout the release run rebuilt.
+  of commit a97b226, whose layout and figures the release run repeated.
+- The floorplan check leaves out the placement's buffers since the CI run
+  of commit 65e0e33 failed it (section 5).

@@ -569,3 +569,71 @@ read::
 
 The views were written from the ECO's database, and ``make lef_release``
 compared them with release 1.3's.
+
+
+11. Release 1.5 run
+===================
+
+``make signoff THREADS=8`` ran whole from a clean checkout of commit
+e93455e, in a folder with the lock beside it: the flow from RTL to GDS, the
+hand-off views, the sign-off command with ``--record``, and every own check
+with its bad-input run. It took 5,405 s and exited 0. The sign-off gave::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  coverage     3 of 3 items passed, 487 s
+   PASS  mutants      2 of 2 items passed, 1570 s
+   PASS  lvs          11 of 11 items passed, 2728 s
+   PASS  drc          3 of 3 items passed, 4395 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mle: 30 passed; not applicable: frozen, levels, faults, record
+
+The record check is not applicable in a run that records. The rows ``mle``
+of ``runs/signoff.csv`` now hold release 1.5's figures, and the rows
+``mle_eco`` stay those of release 1.4's ECO. Setup at ss was +0.468 ns, hold
+at ff +0.126 ns, the workload's power 125.15 mW with 26.42 mW in the clock
+network, the static drop 1.22% on VDD and 1.19% on VSS, coverage 99.1% of
+lines and 97.5% of branches, and 28 of 30 mutants (18 of 20 in control
+logic) were killed. Every figure but the bench's simulation time equals that
+of the sign-off run of commit a97b226, whose layout this run rebuilt. The
+survivors were::
+
+   survivor 3 (all): rtl/mle_ctx.v:176: 'victim == e[4:0]' stuck at 0
+   survivor 17 (all): rtl/mle_rst_sync.v:15: u_fifo_held_link.meta stuck at 1
+   survivor 93 (control): rtl/mle_rx_in.v:288: 'in_frame && (hdr_count != 3'd6)' stuck at 1
+   survivor 108 (control): rtl/mle_cdc_fifo.v:63: u_rxfifo.wr_live stuck at 1
+
+The own checks gave::
+
+   check_clocks ss_100C_1v60: pass       (skew 0.506 ns, 0.570 ns derated; insertion 3.173 ns derated)
+   check_clocks ff_n40C_1v95: pass       (skew 0.217 ns, 0.242 ns derated)
+   check_trunks: pass, 121470.6 um of trunk wire on the rule
+   check_hold_share: pass, 1.58 % within 8 %
+   check_utilization: pass, starting utilization 0.452 (0.457 with spare cells) against 0.45
+   check_spares: pass, 3431 spare cells with 109 flops at their planned places, tied and held
+   clk_core stage slew at ss: PASS, 84 stages, worst 0.361 ns, limit 0.450 ns, from mle_ss_100C_1v60.spef
+   scan shift PASS: 8 chains, 4968 cycles
+   reset_sim: PASS
+   shift_power 91.67 mW, clock network 12.06 mW
+   check_liberty ss_100C_1v60: 1250 port arcs compared, largest difference -0.0498 ns
+   check_liberty ff_n40C_1v95: 1250 port arcs compared, largest difference -0.0262 ns
+   check_liberty tt_025C_1v80: 1250 port arcs compared, largest difference -0.0342 ns
+   check_lef: pass
+   compare_releases: pass, outline, pins and pin order equal
+
+The bad-input runs read::
+
+   spare_check_bad: PASS, the move of spare_c0_nand2_0 failed as it must
+   spare_check_bad: PASS, the reconnect of spare_c0_nand2_0 failed as it must
+   head_slew_bad: PASS, the weakened clk_core_north_east_head1 failed as it must
+   scan_sim_bad: PASS, chain 3 failed as it must
+   reset_sim_bad: passed, the bad copy failed on lite_awready
+   shift_power_bad: PASS, every bad dump failed as it must
+   liberty_check_bad: PASS, the altered desc_valid setup arc failed as it must
+   lef_check_bad: PASS, the moved desc_valid failed as it must
+   lef_release_bad: PASS, the moved desc_valid failed as it must
+
+The CI run (``.ci/run`` in an empty environment) on commit 4b5425b, which
+adds the floorplan check's change and a comment of ``mle_rtx`` to the
+release commit, passed its 13 steps in 1,236 s. The same run on commit
+65e0e33 had failed the floorplan check (release 1.5 record, section 5).
